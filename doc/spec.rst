@@ -1,0 +1,523 @@
+.. ============================================================================
+.. spec.rst : gorzow_pcc macro specification
+.. ============================================================================
+
+=====================================
+gorzow_pcc paired-carrier canceller
+=====================================
+
+1 Design
+========
+
+gorzow_pcc removes one return carrier from the composite downlink of a
+four-channel TDMA satellite terminal modem. The composite (12-bit I/Q, one
+sample every 8 core clocks, with a 32-bit timestamp) enters on the north edge
+and leaves on the south edge 4 core clocks later. During each scheduled burst
+of this instance's carrier, an estimate of the carrier's echo is subtracted.
+The chip stacks four instances in a column, one for each concurrent return
+carrier, so the composite passes through all four.
+
+The estimate is an N-tap complex FIR applied to the terminal's own transmitted
+samples (the reference), after a 4-tap fractional-delay interpolator has
+aligned them by the slot's delay. Over each burst a least-squares estimator
+accumulates the reference autocorrelation and the reference-to-composite
+cross-correlation. After the burst it solves the normal equations for the
+slot's taps, derives delay, gain and phase, stores taps and delay for the next
+burst on that slot and reports them on the status port.
+
+The macro is hardened on IHP SG13G2 at 115 MHz with six single-port SRAMs.
+The tap count N (package parameter ``NUM_TAPS``) is 8. Every rule below is
+written for any N from 6 to 12; sizes quoted as numbers are for N = 8.
+
+Table 1 gives the derived constants.
+
+================  ==========================  ======  =======
+Name              Definition                  N = 8   N = 12
+================  ==========================  ======  =======
+C                 floor(N / 2), centre tap    4       6
+FIR lanes         ceil(N / 8)                 1       2
+Tap words         ceil(N / 2)                 4       6
+Solver lanes LS   see section 6.5             3       11
+================  ==========================  ======  =======
+
+2 Clocks, resets and modes
+==========================
+
+Table 2 lists the clocks.
+
+==========  ==========  ===================  ===========  ==========================
+Clock       Port        func period          shift period Uncertainty setup / hold
+==========  ==========  ===================  ===========  ==========================
+core_clk    core_clk    8.695 ns (115 MHz)   40 ns        0.26 / 0.05 ns
+ctrl_clk    ctrl_clk    20 ns (50 MHz)       40 ns        0.6 / 0.05 ns
+==========  ==========  ===================  ===========  ==========================
+
+ctrl_clk is asynchronous to core_clk. The modes are func and shift. In shift
+mode scan_en and test_mode are 1 and the tester drives both clocks at 25 MHz.
+Scan capture is timed by func.
+
+core_rst_n and ctrl_rst_n are active low, asserted asynchronously and released
+through two-flop synchronizers in their own domains. With test_mode = 1 each
+reset port drives its flops directly.
+
+core_rst_n alone flushes the descriptor queue, the reference window, the
+accumulators and the solver. During it s_comp_valid is low and no north
+sample, descriptor or reference word is accepted. When it ends, an
+initialization pass writes every tap word and every slot record to zero (512
+clocks), then core_ready is set and w_desc_tready and w_ref_tready may rise.
+The register bank is not touched.
+
+ctrl_rst_n alone returns the register bank to its defaults. e_reg_ack stays
+low until it ends. The core keeps its own copy of the configuration bits and
+keeps cancelling. An indirect SRAM access that the core has already taken
+completes, and its response is dropped.
+
+3 Sample timing
+===============
+
+3.1 Phases
+----------
+
+n_comp_valid is high for one clock in every 8. Phase 0 is the clock edge at
+which the north register captures n_comp_valid high; cycle p of a sample
+period is the clock cycle after edge p (p = 0 to 7). The scheduler keeps a
+cadence counter that restarts at every captured valid. A valid captured 8
+clocks after the previous one is on cadence. A valid captured earlier, or no
+valid within 8 clocks, is off cadence.
+
+3.2 Pass-through
+----------------
+
+The composite path has four registers. c0 captures n_comp_i, n_comp_q,
+n_comp_valid and n_ts at the north pins, c1 lies at the subtract, c2 holds
+the saturated difference and c3 drives the south pins. A sample captured by c0
+at edge k is on the south pins after edge k + 3, and the next instance's north
+register captures it at edge k + 4. Valid and timestamp take the same
+registers, so the latency of all three is exactly 4 clocks. Inside a burst
+window, for a sample that is cancelled,
+
+    y = sat12(r - e)
+
+where r is the composite and e the estimate (section 5.3), separately for I and
+Q. Every other sample, and every sample while CTRL.cancel_en is 0, passes
+unchanged. sat12 clamps to -2048 .. 2047.
+
+3.3 Estimate tags and slips
+---------------------------
+
+The FIR computes the estimate for sample t during the period of sample t - 1
+and tags it with the expected timestamp, which is the previous sample's
+timestamp plus one. A sample is cancelled only if its timestamp equals the
+tag and it arrived on cadence. Inside a window, and between a burst's load and
+its window, a tag mismatch, an off-cadence valid or a missing valid is a
+timestamp slip. The sample passes unchanged, cancellation ends for the rest of
+that burst, its correlations are discarded, the rest of its reference packet
+is discarded and its status reports slip and not estimated. The scheduler then
+takes the new sample's timestamp as its time and applies the late rule again
+to the queue head. Outside that span a slip only resets the cadence.
+
+4 Burst schedule
+================
+
+4.1 Descriptors and packets
+---------------------------
+
+A descriptor holds the start timestamp T0 in bits 31:0, L - 1 in bits 43:32
+(L = 1 to 4,096 samples) and the slot in bits 49:44. Bits 63:50 are reserved
+and ignored. The queue holds 8 descriptors; w_desc_tready is low while it is
+full or core_ready is 0.
+
+For each descriptor, in queue order, the reference feed carries one packet
+ended by w_ref_tlast: a header word equal to T0, then L + 32 samples x(j) for
+j = -16 to L + 15, where x(0) is the burst's first transmitted sample. A
+reference word holds I in bits 15:0 and Q in bits 31:16.
+
+Timestamps are compared modulo 2^32: a is before b when (b - a) mod 2^32 lies
+in 1 .. 2^31 - 1.
+
+4.2 Packet pairing
+------------------
+
+The window pairs each header with the oldest queued descriptor that has no
+packet yet. It holds w_ref_tready low on a header while no such descriptor
+exists.
+
+- Header equal to that descriptor's T0: the packet is written to the window.
+- Header before it: the packet belongs to a descriptor that has gone and is
+  discarded up to its tlast.
+- Header after it: that descriptor's packet is missing. The descriptor is
+  marked, and will report underflow at its load, and the header is compared
+  with the next descriptor.
+
+After core_rst_n the window discards words up to and including the next word
+with w_ref_tlast, so the tail of a packet cut by the reset is never paired.
+
+Sample x(j) of a packet with header T0 is written at window index
+k = (T0 + j) mod 2048, in bank k mod 4 at word (k div 4) mod 512. A word is
+accepted only if its timestamp T0 + j is less than 2048 samples after the
+oldest sample that the active burst still needs (or, with no burst loaded,
+after T0 - 16 of the head descriptor), so the window never overwrites a
+sample in use. A 4,096-sample burst streams through the 2,048-sample window
+in this way.
+
+4.3 Head rules
+--------------
+
+The head is the oldest queued descriptor that has not been loaded. The
+scheduler evaluates it once per sample period, in cycle 1, with t the
+timestamp of the sample in c0, in this order:
+
+1. Guard: if a previous burst was loaded since the last core reset and T0 is
+   before its T0 + L + 24, the descriptor is dropped with the guard flag.
+2. Late: else if T0 - t < 16 (signed), it is dropped with the late flag.
+3. Load: else if T0 - t = 16, the load starts.
+
+A dropped descriptor gives a status beat at once and its packet is still
+consumed. At most one descriptor leaves the head per sample period.
+
+4.4 Load
+--------
+
+The load instant is cycle 1 of the period whose sample has timestamp T0 - 16.
+The store phase of the load reads the slot record, then the ceil(N/2) tap
+words, on consecutive clocks. It starts at the load instant unless a
+write-back (section 6.6) is running, in which case it starts in the clock
+after that write-back's last word. A write-back never starts while a store
+phase runs. A burst therefore uses exactly what its slot holds when its store
+phase starts.
+
+After the store phase the interpolator fills its history from the window
+(section 5.1). The whole load, write-back wait included, ends within 55
+clocks, before the FIR starts the first estimate of the earliest possible
+window (T0 - 8) in the period of sample T0 - 9.
+
+4.5 Window
+----------
+
+The loaded delay D is a 10-bit two's complement number in units of 1/64
+sample (-8 to +7 63/64). Write Dint = floor(D / 64) and f = D mod 64. The
+burst's window is the L samples t = T0 + Dint .. T0 + Dint + L - 1. Inside
+it, estimates are subtracted and correlations accumulated. With the guard of
+24 samples and |Dint| at most 8, consecutive windows are at least 10 samples
+apart.
+
+The burst ends after its last window sample, or at an underflow or slip.
+The correlators take each sample one period after it (section 5.4), so the
+hand-off is in cycle 0 of the second period after the burst's last window
+sample, or of the second period after the period of the underflow or slip.
+Then the accumulators, the loaded delay and taps, the slot, T0, the flags and
+the residual energy are handed to the solver (section 6.1), and the queue
+entry is freed.
+
+4.6 Underflow
+-------------
+
+A reference sample that the interpolator needs before it has been written is
+an underflow. So is a burst whose packet is marked missing, or whose header
+has not been taken by its load instant; the load then ends in that period. It
+ends
+cancellation for the rest of the burst, discards the rest of its packet, and
+the burst reports underflow and not estimated. A packet whose header arrives
+after the load instant therefore gives an underflow in the period of the load
+instant, and no sample of that burst is cancelled.
+
+5 Signal path
+=============
+
+5.1 Interpolator
+----------------
+
+For sample t of a burst with start T0 and delay D, let a = t - T0 - Dint + C.
+The aligned reference is
+
+    u(t) = sum over m = 0..3 of coef[f][m] * x(a - 2 + m)
+
+separately for I and Q, rounded as sat16((s + 2^13) >> 14), where >> is an
+arithmetic shift and sat16 clamps to -32768 .. 32767. It interpolates the
+reference at position a - f/64. coef[f][m] is the cubic Lagrange weight of
+node a - 2 + m for that position:
+
+    s = -f / 64,  o = (-2, -1, 0, 1)
+    w[m] = product over j != m of (s - o[j]) / (o[m] - o[j])
+    coef[f][m] = floor(w[m] * 16384 + 1/2)
+
+computed in exact rational arithmetic. coef[0] = (0, 0, 16384, 0). Table 3
+gives a few rows; model/pcc_model.py prints the full table.
+
+=====  =======  =======  =======  =======
+f      m = 0    m = 1    m = 2    m = 3
+=====  =======  =======  =======  =======
+0      0        0        16384    0
+1      -43      258      16252    -83
+16     -640     4480     13440    -896
+32     -1024    9216     9216     -1024
+48     -896     13440    4480     -640
+63     -83      16252    258      -43
+=====  =======  =======  =======  =======
+
+The interpolator computes u(t + 2) during the period of sample t. During the
+load it first computes the history u(T0 + Dint - N + 1) onward as fast as its
+multipliers allow, then keeps two samples ahead.
+
+5.2 FIR
+-------
+
+The taps h[k] (k = 0 .. N - 1) are complex Q2.14. Tap C multiplies the
+reference at exactly the slot's delay, so a pure echo g * x(t - T0 - D) is
+cancelled by h[C] = g and all other taps zero.
+
+5.3 Estimate
+------------
+
+    E(t) = sum over k of h[k] * u(t - k)      (complex, exact)
+    e(t) = sat12((E(t) + 2^17) >> 18)          (I and Q)
+
+This is E rounded half-up from Q3.29 to 12 bits. The FIR computes it one tap
+per lane per clock during the period of sample t - 1.
+
+5.4 Correlations
+----------------
+
+For every window sample t that is cancelled (or would be, with cancel_en 0),
+and l = 0 .. N - 1, with r the composite (before subtraction):
+
+    R(l) += ((uI(t) uI(t-l) + uQ(t) uQ(t-l)) >> 5)
+          + j ((uQ(t) uI(t-l) - uI(t) uQ(t-l)) >> 5)
+    p(l) += ((rI(t) uI(t-l) + rQ(t) uQ(t-l)) >> 1)
+          + j ((rQ(t) uI(t-l) - rI(t) uQ(t-l)) >> 1)
+
+Each bracket is summed exactly and shifted once. The accumulators are 40-bit
+two's complement. A term of R is at most 2^26 and a term of p at most 2^26,
+so 4,096 full-scale samples cannot overflow them. Both sums are in units of
+2^-25. The correlators take lag l of sample t in cycle l mod 8 on lane
+l div 8 of the period of sample t + 1, when it is known whether sample t was
+cancelled.
+
+5.5 Residual energy
+-------------------
+
+For every window sample of an active burst the residual energy accumulates
+yI^2 + yQ^2 of the output (36 bits, unsigned), whether or not cancel_en
+is set. It is reported as a 13-bit
+pseudo-float: 0 for zero, else with e the index of its most significant one,
+((e + 1) << 7) | m, where m is the 7 bits below that one (zero-filled).
+
+6 Estimator
+===========
+
+6.1 Hand-off and normalization
+------------------------------
+
+A burst is estimated unless it had an underflow or slip, or R(0) is zero.
+Otherwise it goes through the solver as a token that writes nothing back and
+reports not estimated.
+
+With e the index of the most significant one of R(0) and sh = e - 15, each
+component of R(l) and p(l) is shifted right by sh (arithmetic) when sh >= 0,
+or left by -sh, then Rn(l) is saturated to 18 bits and pn(l) to 20 bits.
+Rn(0) lies in 2^15 .. 2^16 - 1 and its imaginary part is zero. Then
+
+    inv   = floor(2^31 / Rn(0))                         (17 bits, unsigned)
+    Rs(l) = sat18((Rn(l) * inv + 2^15) >> 16)           l = 1 .. N - 1
+    ps(l) = sat20((pn(l) * inv + 2^15) >> 16)           l = 0 .. N - 1
+
+Rs and ps are R and p divided by R(0), in units of 2^-15.
+
+6.2 Gauss-Seidel sweeps
+-----------------------
+
+The taps are seeded with the taps that the burst was loaded with. Four
+sweeps follow, each updating i = 0 .. N - 1 in order:
+
+    acc  = ps(i) * 2^14 - sum over k != i of M(i, k) * h[k]
+    h[i] = sat16((acc + 2^14) >> 15)                    (I and Q)
+
+where M(i, k) = Rs(i - k) for k < i and conj(Rs(k - i)) for k > i. Every
+product is exact and h[k] is the newest value. The diagonal is 1 after
+normalization, so no division is needed inside the sweep.
+
+6.3 Delay, gain and phase
+-------------------------
+
+With mag(h) = max(|hI|, |hQ|) + (min(|hI|, |hQ|) >> 1) on the solved taps,
+kp is the first index of the largest magnitude, m0 = mag(h[kp]), and m- and
+m+ are the magnitudes of its neighbours (0 beyond either end). If m0 is zero,
+the correction is zero and gain and phase are zero. Otherwise
+
+    q     = floor(32 * |m+ - m-| / (m- + m0 + m+))      (0 .. 31)
+    delta = q with the sign of m+ - m-
+    c     = (kp - C) * 64 + delta
+    D'    = clamp(D + c, -512, 511)
+
+gain = m0 >> 5 (12 bits). phase is the angle of h[kp] in units of 1/1024
+turn, by this CORDIC: (x, y, z) = (hI, hQ, 0), or (-hI, -hQ, 32768) when
+hI < 0; then for i = 0 .. 11, if y >= 0 then (x + (y >> i), y - (x >> i),
+z + A[i]) else (x - (y >> i), y + (x >> i), z - A[i]), with
+A = (8192, 4836, 2555, 1297, 651, 326, 163, 81, 41, 20, 10, 5);
+phase = ((z + 32) >> 6) mod 1024.
+
+6.4 Re-alignment
+----------------
+
+The stored taps are re-aligned to the new delay so that the next burst's
+estimate does not move. With ca = D' - D, cw = floor(ca / 64) and
+cf = ca mod 64, each new tap is the old tap vector read at k + ca/64:
+
+- cf = 0: h'[k] = h[k + cw];
+- else, with P = k + cw + 1 and f = 64 - cf:
+  h'[k] = sat16((sum over m of coef[f][m] * h[P - 2 + m] + 2^13) >> 14),
+
+separately for I and Q, with h[j] = 0 outside 0 .. N - 1.
+
+6.5 Solver timing
+-----------------
+
+The solver has three stages, each with a fixed clock count.
+
+===============  ====================================  ======  =======
+Stage            Clocks                                N = 8   N = 12
+===============  ====================================  ======  =======
+copy             T_COPY = max(2N + 2, 20)              20      26
+core             T_CORE = ceil(N / LS) + 3
+                 + 4N (ceil((N - 1) / LS) + 2)          166     149
+derive           T_DERIVE = 48                         48      48
+write-back       T_WB = ceil(N / 2) + 1                5       7
+===============  ====================================  ======  =======
+
+LS is the smallest lane count for which 4N (ceil((N - 1) / LS) + 2) is at
+most 160 (3 at N = 8, 11 at N = 12). The copy stage starts in the hand-off
+clock, or when the core takes the previous copy. The core takes a copy when it
+is idle, the derive stage takes the core's result when it is idle, and the
+write-back starts after T_DERIVE unless a store phase runs (section 4.4). A
+token (not estimated) takes the same clocks and issues no write-back.
+
+Bursts end at least 80 clocks apart and, over m bursts, at least 200 m - 120
+clocks apart. The core starts a burst at most T_COPY + 120 - (200 - T_CORE)
+= 106 clocks after its hand-off, so the correlators are always free before
+the next window starts, and the last write-back word is written at most
+106 + 166 + 48 + 64 + 5 = 389 clocks after the hand-off. The sustained rate is
+one solve per 200 clocks.
+
+6.6 Write-back and status
+-------------------------
+
+The write-back writes the ceil(N/2) re-aligned tap words and then the slot
+record (delay D', residual power, used, gain and phase), on consecutive
+clocks. A token, or a burst loaded while CTRL.adapt_en was 0, issues no
+write-back. The status beat is issued in the clock after the write-back's
+last word, or T_DERIVE clocks after the derive stage took the result when
+there is no write-back. Status beats leave in the order in which their bursts complete, so a
+drop can overtake an earlier burst that is still in the solver.
+
+7 Memories
+==========
+
+All six macros are single-port RM_IHPSG13_1P macros on core_clk, with the
+BIST inputs tied off, A_DLY tied high and the bit masks tied high. Every read
+is captured in a register beside the macro with no logic before it.
+
+================  ======================  =====================  ========================================
+Instance          Macro                   Size (um)              Contents
+================  ======================  =====================  ========================================
+reference 0 - 3   512x32                  416.64 x 191.34        x at window index k in bank k mod 4
+tap store         512x64                  784.48 x 191.34        slot s, word 8s + w: taps 2w, 2w + 1
+slot store        64x64                   784.48 x 64.36         slot s: record
+================  ======================  =====================  ========================================
+
+A tap word holds tap 2w in bits 31:0 and tap 2w + 1 in bits 63:32, each with
+Q in 31:16 and I in 15:0. The tap store reserves 8 words per slot (word
+8s + w). Words past ceil(N/2), and the upper half of the last word for odd N,
+are unused and hold zero from the initialization pass. The slot record is
+given in table 4.
+
+=======  ==========================================
+Bits     Field
+=======  ==========================================
+9:0      delay D (two's complement, 1/64 sample)
+22:10    residual power of the last estimated burst
+23       used: set by the first write-back
+35:24    gain
+45:36    phase
+63:46    zero
+=======  ==========================================
+
+8 Status beat
+=============
+
+One e_stat_data beat per descriptor, with e_stat_valid high for one clock
+and no back-pressure.
+
+=======  ==========================================
+Bits     Field
+=======  ==========================================
+5:0      slot
+13:6     T0 bits 7:0
+14       late
+15       guard
+16       underflow
+17       not estimated
+18       timestamp slip
+28:19    delay: D' when estimated, else the loaded delay (0 when dropped)
+40:29    gain
+50:41    phase
+63:51    residual power (section 5.5)
+=======  ==========================================
+
+A dropped descriptor reports late or guard and not estimated, with every
+field from bit 19 up zero.
+
+9 Units
+=======
+
+Table 7 lists the units in data-flow order. Each is one module in its own
+file under rtl/, and pcc_pkg holds the sizes, formats and hand-off types.
+
+==============  ==========================================================
+Unit            Function
+==============  ==========================================================
+pcc_passthru    north capture, subtract, saturate, south launch, residual
+pcc_sched       cadence, slips, descriptor queue, head rules, load, window
+pcc_refwin      packet pairing, writes into four banks, reads, underflow
+pcc_interp      4 taps, 64 phases, history fill
+pcc_fir         N-tap complex FIR, tap and history registers, rounding
+pcc_corr        R(l) and p(l), 40-bit accumulators, hand-off registers
+pcc_solver      copy, core sweeps, derive, re-align, write-back request
+pcc_store       tap and slot stores, initialization, arbitration
+pcc_regs        register bank on ctrl_clk
+pcc_regs_core   core side of the crossings, indirect access dispatch
+pcc_status      status beat merge and launch
+==============  ==========================================================
+
+9.1 Internal hand-shakes
+------------------------
+
+Hand-off (correlators to solver). ho_valid is high from the hand-off clock
+until ho_release, with ho_ctx stable. ho_sel selects accumulator R(l) for
+0 .. N - 1 and p(l - N) for N .. 2N - 1, and ho_acc shows it in the same
+clock. The solver's copy stage starts in the first clock in which ho_valid is
+high and its input registers are free, captures ho_ctx then, and pulses
+ho_release within T_COPY clocks. The correlators may hand off the next burst
+from the clock after ho_release.
+
+Load (scheduler to stores). ld_start is high for one clock at the load
+instant with ld_slot. The store phase starts in that clock, or in the clock
+after a running write-back's last word. The record and each tap word come
+back with a one-clock valid, then ld_done.
+
+Write-back (solver to stores). wb_req rises T_DERIVE clocks after the derive
+stage took its result and stays high, with wb_slot, wb_taps and wb_record
+stable, until wb_done. The store grants it in the first clock in which wb_req
+is high, no store phase runs and ld_start is low, and writes the tap words
+then the record on the following consecutive clocks. wb_done is high for one
+clock after the last word.
+
+Indirect access (pcc_regs_core to the stores and the window). mem_req is
+high for one clock. Memories 4 and 5 are served by pcc_store and 0 to 3 by
+pcc_refwin, each at its lowest priority, and mem_done is high for one clock
+with mem_rdata for a read. pcc_regs_core answers errors itself and never
+issues mem_req for them.
+
+Clock requests. Each gated domain has a root clock gate at the die's centre
+with scan_en on its test enable. Its enable is the OR of the busy outputs of
+the units on it and the requests that can wake it (a descriptor or reference
+word offered, a hand-off, a load, an indirect access).
