@@ -31,14 +31,14 @@ written for any N from 6 to 12; sizes quoted as numbers are for N = 8.
 
 Table 1 gives the derived constants.
 
-================  ==========================  ======  =======
-Name              Definition                  N = 8   N = 12
-================  ==========================  ======  =======
-C                 floor(N / 2), centre tap    4       6
-FIR lanes         ceil(N / 8)                 1       2
-Tap words         ceil(N / 2)                 4       6
-Solver lanes LS   see section 6.5             3       11
-================  ==========================  ======  =======
+================  ==========================  ======  ======  =======
+Name              Definition                  N = 6   N = 8   N = 12
+================  ==========================  ======  ======  =======
+C                 floor(N / 2), centre tap    3       4       6
+FIR lanes         ceil(N / 8)                 1       1       2
+Tap words         ceil(N / 2)                 3       4       6
+Solver lanes LS   see section 6.5             2       3       11
+================  ==========================  ======  ======  =======
 
 2 Clocks, resets and modes
 ==========================
@@ -374,18 +374,18 @@ separately for I and Q, with h[j] = 0 outside 0 .. N - 1.
 
 The solver has three stages, each with a fixed clock count.
 
-===============  ====================================  ======  =======
-Stage            Clocks                                N = 8   N = 12
-===============  ====================================  ======  =======
-copy             T_COPY = max(2N + 2, 20)              20      26
+===============  ====================================  ======  ======  =======
+Stage            Clocks                                N = 6   N = 8   N = 12
+===============  ====================================  ======  ======  =======
+copy             T_COPY = max(2N + 2, 20)              20      20      26
 core             T_CORE = ceil(N / LS) + 3
-                 + 4N (ceil((N - 1) / LS) + 2)          166     149
-derive           T_DERIVE = 48                         48      48
-write-back       T_WB = ceil(N / 2) + 1                5       7
-===============  ====================================  ======  =======
+                 + 4N (ceil((N - 1) / LS) + 2)          126     166     149
+derive           T_DERIVE = 48                         48      48      48
+write-back       T_WB = ceil(N / 2) + 1                4       5       7
+===============  ====================================  ======  ======  =======
 
 LS is the smallest lane count for which 4N (ceil((N - 1) / LS) + 2) is at
-most 160 (3 at N = 8, 11 at N = 12). The copy stage starts in the hand-off
+most 160 (2 at N = 6, 3 at N = 8, 11 at N = 12). The copy stage starts in the hand-off
 clock, or when the core takes the previous copy. The core takes a copy when it
 is idle, the derive stage takes the core's result when it is idle, and the
 write-back starts after T_DERIVE unless a store phase runs (section 4.4). A
@@ -521,3 +521,128 @@ Clock requests. Each gated domain has a root clock gate at the die's centre
 with scan_en on its test enable. Its enable is the OR of the busy outputs of
 the units on it and the requests that can wake it (a descriptor or reference
 word offered, a hand-off, a load, an indirect access).
+
+10 Floorplan
+============
+
+10.1 Outline
+------------
+
+The six macros take 519,500 um2 (table 8). At 33,000 cells the standard
+cells take about 620,000 um2: 5,400 scan flops at 63.5 um2 and the rest at
+about 9.5 um2. Utilization counts macros and standard cells over the core
+area, so 53% gives a core of about 2.15 mm2. With a 10 um margin round the
+core and a die twice as wide as it is tall, (2H - 20)(H - 20) = 2.15 mm2
+gives a die of about 2,104 x 1,052 um. The outline is fixed at RTL freeze
+from the first placed utilization.
+
+=====================  ========  ===========  ==========
+Macro                  Count     Each (um2)   Total (um2)
+=====================  ========  ===========  ==========
+512x32                 4         79,720       318,881
+512x64                 1         150,102      150,102
+64x64                  1         50,489       50,489
+Total                                         519,472
+=====================  ========  ===========  ==========
+
+10.2 Macros
+-----------
+
+The macros lie in two rows along the north and south core edges. Every
+macro has all its signal pins on its bottom edge, so the north row is placed
+R0 and the south row MX, and all pins face the central band, where the read
+capture registers sit. The four reference banks are at the west end, two in
+each row, next to the reference feed. The tap store is at the east end of the
+north row and the slot store at the east end of the south row, next to the
+solver. A west group is 2 x 416.64 + 40 = 873 um wide and the tap store 784
+um, so a core about 2,084 um wide leaves a corridor of about 420 um free of
+macros from edge to edge. The central band between the rows is about 650 um
+tall. Channels between macros are at least 40 um, with soft placement
+blockages at their mouths, and every macro has a halo.
+
+10.3 Placement of the logic
+---------------------------
+
+The central band holds, from west to east, the reference fill and
+interpolator, the FIR, the subtract in the corridor, the correlators, the
+solver and scheduler, and the register port. The pass-through runs straight
+down the corridor from the north pins to the south pins.
+
+10.4 Pins
+---------
+
+=====  ==========  =======================================================
+Edge   Layer       Pins
+=====  ==========  =======================================================
+North  Metal4      n_comp_i, n_comp_q, n_comp_valid, n_ts in the corridor
+South  Metal4      s_* at exactly the x offsets of their n_* twins
+West   Metal3      w_ref_* near the reference banks, w_desc_* near
+                   mid-height, core_clk and core_rst_n at mid-height
+East   Metal3      e_reg_*, e_stat_*, ctrl_clk, ctrl_rst_n, scan_en,
+                   test_mode, scan_in, scan_out
+=====  ==========  =======================================================
+
+The flow writes the pin placement as a file for the chip integrator.
+
+10.5 Power grid
+---------------
+
+Metal1 rails feed the rows. Metal5 horizontal straps cross the rows and the
+SRAMs' Metal4 supply pins (VDD!, VDDARRAY!, VSS!). TopMetal1 vertical straps
+are the macro's VDD and VSS pins, to which the chip's TopMetal2 straps
+connect. Signals route on Metal2 to Metal5, and TopMetal2 stays empty. Static
+IR drop is at most 3% of 1.08 V (32 mV) on each rail, fed at the TopMetal1
+pins.
+
+11 Clock tree and gating
+========================
+
+core_clk enters at mid-west and runs on a trunk to a cluster of root clock
+gates at the die's centre, one for each gated domain: reference and FIR
+(pcc_refwin, pcc_interp, pcc_fir), correlators, solver (pcc_solver and
+pcc_store) and queue. Below each gate a tree is balanced to the same
+insertion. Insertion delay is 2.0 to 2.7 ns at every flop and SRAM clock pin
+at the slow corner with extracted parasitics. A tree of cells shrinks by about
+1.45 to typical and 2.1 to fast, so the window is held at the slow corner
+only. The typical and fast figures (about 1.65 and 1.15 ns at the flops) are
+reported, and skew stays at most 0.6 ns at all three corners. The SRAM clock
+pins sit at the early end (about 2.1 ns) and the flops near 2.4 ns, which
+gives the SRAM read paths about 0.3 ns of useful skew. ctrl_clk enters at
+mid-east with its own tree, padded into the same window.
+
+At least 85% of the flops are behind clock gates, counting the root gates
+and the fine gates that synthesis infers from register enables. The
+pass-through, the timestamp tracking, pcc_regs_core and pcc_status stay on
+the ungated root, since the pass-through can never be gated off. At idle
+(composite passing, queue empty, no reference traffic) every gated domain
+stops, and the standard-cell power must be at most 15% of full load
+(back-to-back bursts at the 24-sample guard, each one estimated). The clock
+gates are sg13g2_slgcp_1 with scan_en on the test enable.
+
+12 Scan
+=======
+
+Every flop is a scan flop. There are 9 chains of at most about 700 flops:
+chains 0 to 7 on core_clk and chain 8 on ctrl_clk, stitched by location after
+the first global placement. No chain ends on a synchronizer's first stage.
+scan_en and test_mode are left free in the flow and held by case analysis in
+each mode's constraints.
+
+13 Timing budgets
+=================
+
+Port budgets count from the mean clock arrival at the registers. A south
+output holds for at least 0.5 ns after its own mean clock arrival, and the
+insertion window lets the next instance's mean arrival be up to 0.7 ns later,
+so a north input can change 0.2 ns before the mean arrival. This gives the
+north input budget of -0.2 / 3.1 ns and the south output budget of -0.5 /
+3.1 ns.
+
+Each SRAM read is captured beside the macro, because clock-to-output is 6.4
+ns of the 8.695 ns period at the slow corner. The macros' address, control and
+data inputs need about 1.0 ns of hold at the slow corner at the tree's clock
+slew, so each of about 325 macro inputs gets about 0.5 ns of added delay.
+
+The crossings between core_clk and ctrl_clk are four-phase handshakes with
+two-flop synchronizers, and the data they carry is held stable while the
+request is up. Each is bounded by one core period.

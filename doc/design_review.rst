@@ -1,0 +1,129 @@
+.. ============================================================================
+.. design_review.rst : findings of the plan review and their cover
+.. ============================================================================
+
+==================
+Design review
+==================
+
+The plan was reviewed before design work by reviewers who had only the
+requirements and the plan. Each finding below came with a failing case, and
+the plan was fixed before the specification was written. Table 1 lists them
+with the test or run that covers each. A bench run is named by its case
+(``+case=NAME``).
+
+.. list-table:: Review findings
+   :header-rows: 1
+   :widths: 5 40 8 30 25
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - All macro signal pins lie on the macro's bottom edge. With the north
+       row mirrored and the south row unrotated, all 1,442 pins faced the
+       core boundary, with no rows for the read capture registers.
+     - high
+     - North row R0, south row MX, pins facing the central band
+       (specification, section 7 of the floorplan).
+     - Floorplan check in CI (orientation, pins towards the band); layout
+       picture in runs/.
+   * - R2
+     - One-sample bursts at the 24-sample guard need one solve every 200
+       clocks. Skipping bursts under 32 samples, and one lane at N = 12
+       (528 products against 448 clocks), both broke that.
+     - high
+     - Every burst is estimated. The solver's lanes are sized from N so that
+       one solve per 200 clocks holds, with derive and write-back overlapped
+       as a second stage (specification, section 6.5).
+     - Bench run short_bursts, every burst bit-exact and estimated; the
+       model asserts the stage bounds in every case.
+   * - R3
+     - A load of slot 5 in the clock after burst A's write-back of words 0
+       to 2 read new words 0 to 2, old word 3 and the old record.
+     - high
+     - A write-back is one sequence of tap words and record. A load waits
+       for one already running, and a burst uses what its slot holds when
+       its store phase starts (section 4.4).
+     - Bench run same_slot: pairs with the second load stepped sample by
+       sample across the first write-back, both outcomes bit-exact.
+   * - R4
+     - A burst loaded before the previous write-back of its slot was seeded
+       with the new taps but corrected the old delay, so the delay drifted.
+       A half-sample correction stored beside unchanged taps moved the next
+       burst by half a sample.
+     - medium
+     - Loaded delay and taps travel with the burst. The seed is the loaded
+       taps, the new delay is the loaded delay plus the correction, and the
+       stored taps are re-aligned (section 6.4).
+     - Model test of a moving echo whose residual power falls and stays
+       low; bench run delay_ramp, bit-exact.
+   * - R5
+     - With a delay of 32 on a fixed window, the last 32 echo samples of a
+       200-sample burst were never cancelled.
+     - high
+     - The delay is signed, -8 to +8 samples, and the window moves with its
+       whole part. Packets carry 16 samples on either side.
+     - Bench run window_edges: delays -8, 0 and +8 with 1, 32 and
+       4,096-sample bursts, both window edges bit-exact.
+   * - R6
+     - After a core reset in mid-packet, the tail of the old packet paired
+       with the next descriptor and every later burst was one packet off.
+     - high
+     - Each packet starts with a header equal to its descriptor's start
+       timestamp. Stale packets are dropped, missing ones flagged, and the
+       tail after a core reset discarded (section 4.2).
+     - Bench run core_reset: reset in mid-packet and mid-burst, then new
+       traffic, every later burst bit-exact.
+   * - R7
+     - A timestamp jump of 30 inside a burst advanced the read point by one,
+       and every later estimate was 29 samples off and still stored.
+     - high
+     - A slip inside a window ends the burst without an estimate, discards
+       its packet, reloads the time and applies the late rule again
+       (section 3.3).
+     - Bench run slips: a jump and an off-cadence sample inside and
+       between bursts, and a timestamp wrap.
+   * - R8
+     - A packet after the load left the accumulators at zero, 1/R(0) was
+       1/0, and zero taps overwrote the slot's learned taps.
+     - medium
+     - A burst with an underflow, a slip or R(0) of zero writes nothing
+       and reports not estimated (section 6.1).
+     - Bench run underflow: late, missing and stale packets and an all-zero
+       reference; the slot store is read back unchanged.
+   * - R9
+     - An indirect write during a core reset was acknowledged and lost, and
+       one just after the reset raced the initialization pass.
+     - medium
+     - core_ready status bit. An indirect command while it is low fails
+       with ind_error and has no effect (interface, section 3.3).
+     - Bench runs core_reset and ctrl_reset: an access during each reset
+       and in the first clock after each reset ends.
+   * - R10
+     - Cell delays shrink by about 1.45 to typical and 2.1 to fast, and the
+       insertion window allows only 2.7 / 2.0 = 1.35.
+     - high
+     - None possible. The window is held at the slow corner with extracted
+       parasitics, typical and fast figures are reported, and skew stays
+       within 0.6 ns at every corner.
+     - Insertion and skew script at all three corners after the clock tree
+       and on the routed design.
+   * - R11
+     - 2,070 x 1,035 um was the core at 53%; with a margin round it the die
+       was no longer 2:1 or the utilization no longer 53%.
+     - low
+     - The die is 2:1 and the core inside its 10 um margin is at 53%, about
+       2,100 x 1,050 um.
+     - Floorplan check (aspect, utilization over the core) and the die
+       area goal from RTL freeze.
+   * - R12
+     - The SRAM input hold of 0.85 ns is the table's value at 8 ps slew. At
+       the tree's slew it is about 1.0 ns at the slow corner.
+     - low
+     - About 0.5 ns of added delay on each of about 325 macro inputs is
+       budgeted.
+     - Hold slack into the SRAMs at slow and fast in the placed and routed
+       timing reports.
