@@ -1,0 +1,91 @@
+# ------------------------------------------------------------------------------
+# Makefile : synthesis, layout and checks of gorzow_pcc
+# ------------------------------------------------------------------------------
+
+include tools/tools.mk
+
+TOP        := gorzow_pcc
+RTL_LIST   ?= rtl/files.f
+SDC_FUNC   := constraints/func.sdc
+SDC_SHIFT  := constraints/shift.sdc
+BUILD      := build
+FLOW_BUILD ?= $(BUILD)/flow
+SYNTH_DIR  := $(FLOW_BUILD)/synth
+LOG_DIR    := $(FLOW_BUILD)/logs
+SIGNOFF    ?= signoff
+
+RTL_FILES  = $(shell sed -e 's|//.*||' -e 's|\#.*||' $(RTL_LIST) 2>/dev/null | \
+               while read f; do [ -n "$$f" ] && { [ -f "$$f" ] && echo "$$f" || echo "$(dir $(RTL_LIST))$$f"; }; done)
+FLOW_TCL   = flow/settings.tcl flow/setup.tcl
+
+export FLOW_BUILD
+export SDC     = $(SDC_FUNC)
+export NETLIST = $(SYNTH_DIR)/$(TOP).v
+
+# Runs a step with its log in LOG_DIR and shows the log's end when it fails
+define logged
+	@mkdir -p $(LOG_DIR)
+	@echo "[$(1)] $(2)"
+	@start=$$(date +%s); \
+	if $(2) > $(LOG_DIR)/$(1).log 2>&1; then \
+	    echo "[$(1)] done in $$(( $$(date +%s) - start )) s"; \
+	else \
+	    tail -25 $(LOG_DIR)/$(1).log; echo "[$(1)] FAILED, see $(LOG_DIR)/$(1).log"; exit 1; \
+	fi
+endef
+
+.PHONY: all ci synth floorplan pdn place check-floorplan eqcheck early clean-flow
+
+all: place
+
+ci: synth place check-floorplan eqcheck early
+
+# ------------------------------------------------------------------------------
+# Synthesis
+# ------------------------------------------------------------------------------
+
+synth: $(NETLIST)
+
+$(NETLIST): $(RTL_LIST) $(RTL_FILES) $(SDC_FUNC) tools/synth.tcl flow/settings.tcl
+	@test -f $(RTL_LIST) || { echo "no file list $(RTL_LIST)"; exit 1; }
+	@mkdir -p $(SYNTH_DIR)
+	$(call logged,synth,$(SYNTH_RUN) $(RTL_LIST) $(SDC_FUNC) $(SYNTH_DIR) $(THREADS))
+	@grep -E '^(cells|registers|area|worst slack|total negative)' $(SYNTH_DIR)/results.rpt
+	@cat $(SYNTH_DIR)/counts.rpt
+
+# ------------------------------------------------------------------------------
+# Layout through placement
+# ------------------------------------------------------------------------------
+
+floorplan: $(FLOW_BUILD)/1_floorplan.odb
+pdn:       $(FLOW_BUILD)/2_pdn.odb
+place:     $(FLOW_BUILD)/4_dplace.odb
+
+$(FLOW_BUILD)/1_floorplan.odb: $(NETLIST) $(SDC_FUNC) $(FLOW_TCL) flow/floorplan.tcl flow/pins.tcl
+	$(call logged,floorplan,$(PNR_RUN) flow/floorplan.tcl)
+
+$(FLOW_BUILD)/2_pdn.odb: $(FLOW_BUILD)/1_floorplan.odb flow/pdn.tcl
+	$(call logged,pdn,$(PNR_RUN) flow/pdn.tcl)
+
+$(FLOW_BUILD)/4_dplace.odb: $(FLOW_BUILD)/2_pdn.odb flow/place.tcl
+	$(call logged,place,$(PNR_RUN) flow/place.tcl)
+	@grep -E '^4_dplace:' $(LOG_DIR)/place.log
+
+# ------------------------------------------------------------------------------
+# Checks
+# ------------------------------------------------------------------------------
+
+check-floorplan: $(FLOW_BUILD)/4_dplace.odb
+	python3 scripts/check_floorplan.py --def $(FLOW_BUILD)/4_dplace.def --settings flow/settings.tcl \
+	    --report $(FLOW_BUILD)/reports/check_floorplan.rpt
+
+eqcheck: $(FLOW_BUILD)/4_dplace.odb
+	$(call logged,eqcheck,env HINTS=$(SYNTH_DIR)/hints $(LEC_RUN) $(FLOW_BUILD)/4_dplace.v $(RTL_LIST) $(FLOW_BUILD)/lec $(THREADS))
+	@tail -1 $(LOG_DIR)/eqcheck.log
+
+early: $(FLOW_BUILD)/4_dplace.odb
+	$(SIGNOFF) run signoff/$(TOP).toml --early $(FLOW_BUILD)/4_dplace.def
+
+clean-flow:
+	rm -rf $(FLOW_BUILD)/synth $(FLOW_BUILD)/logs $(FLOW_BUILD)/reports $(FLOW_BUILD)/lec \
+	    $(FLOW_BUILD)/[0-9]_*.odb $(FLOW_BUILD)/[0-9]_*.def $(FLOW_BUILD)/[0-9]_*.v $(FLOW_BUILD)/$(TOP).pins.tcl

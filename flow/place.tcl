@@ -1,0 +1,39 @@
+# ------------------------------------------------------------------------------
+# place.tcl : global and detailed placement at the slow corner
+# ------------------------------------------------------------------------------
+
+source [file join [file dirname [info script]] setup.tcl]
+
+load_stage 2_pdn
+set_dont_use $dont_use_layout
+set_routing_layers -signal $signal_layer_min-$signal_layer_max
+
+# ------------------------------------------------------------------------------
+# Global placement
+# ------------------------------------------------------------------------------
+
+global_placement -timing_driven -density $place_density
+
+save_stage 3_gplace
+
+# ------------------------------------------------------------------------------
+# Port buffers and design repair
+# ------------------------------------------------------------------------------
+
+estimate_parasitics -placement
+buffer_ports -inputs -outputs
+repair_design
+
+# ------------------------------------------------------------------------------
+# Detailed placement
+# ------------------------------------------------------------------------------
+
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+
+estimate_parasitics -placement
+report_stage 4_dplace
+
+save_stage 4_dplace
+write_verilog $build_dir/4_dplace.v

@@ -1,0 +1,98 @@
+# ------------------------------------------------------------------------------
+# settings.tcl : libraries, floorplan and flow settings
+# ------------------------------------------------------------------------------
+
+set design_top   gorzow_pcc
+set platform_dir $::env(FLOW_HOME)/platforms/ihp-sg13g2
+set kit_dir      $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
+
+# ------------------------------------------------------------------------------
+# Libraries
+# ------------------------------------------------------------------------------
+
+# Layout reads the platform's views, which sign-off reads too. Synthesis reads
+# the kit's slow Liberty of the same cells.
+set tech_lef       $platform_dir/lef/sg13g2_tech.lef
+set cell_lef       $platform_dir/lef/sg13g2_stdcell.lef
+set cell_lib_slow  $platform_dir/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+set cell_lib_fast  $platform_dir/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
+set synth_lib_slow $kit_dir/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+
+set macro_masters {
+    RM_IHPSG13_1P_512x32_c2_bm_bist
+    RM_IHPSG13_1P_512x64_c2_bm_bist
+    RM_IHPSG13_1P_64x64_c2_bm_bist
+}
+set macro_lefs     [lmap master $macro_masters { string cat $kit_dir/sg13g2_sram/lef/$master.lef }]
+set macro_libs_slow [lmap master $macro_masters { string cat $kit_dir/sg13g2_sram/lib/${master}_slow_1p08V_125C.lib }]
+
+# Clock gates without a test enable, the hold-only delay cells, the scan flops
+# (placed by the scan step) and cells kept for special use.
+set dont_use_synth {
+    sg13g2_lgcp_1
+    sg13g2_sighold
+    sg13g2_dfrbp_2
+    sg13g2_sdf*
+    sg13g2_dlygate*
+    sg13g2_antennanp
+    sg13g2_fill_*
+    sg13g2_decap_*
+}
+set dont_use_layout {
+    sg13g2_lgcp_1
+    sg13g2_sighold
+    sg13g2_dfrbp_2
+    sg13g2_antennanp
+    sg13g2_fill_*
+    sg13g2_decap_*
+}
+
+# ------------------------------------------------------------------------------
+# Floorplan
+# ------------------------------------------------------------------------------
+
+# The outline is sized from the specification's estimate of standard-cell area
+# and the macros' own area, and becomes fixed at RTL freeze.
+set cell_area_estimate 620000.0
+set start_utilization  0.53
+set die_aspect         2.0
+set core_margin        10.0
+
+set site_name   CoreSite
+set site_width  0.48
+set row_height  3.78
+
+set macro_halo       10.0
+set macro_channel    40.0
+set channel_blockage 20.0
+
+# Corridor of the pass-through, free of macros from edge to edge
+set corridor_min 400.0
+
+# ------------------------------------------------------------------------------
+# Pins
+# ------------------------------------------------------------------------------
+
+set pin_layer_ns    Metal4
+set pin_layer_ew    Metal3
+set pin_pitch_ns    4.80
+set pin_pitch_ew    4.20
+
+# ------------------------------------------------------------------------------
+# Power grid
+# ------------------------------------------------------------------------------
+
+set rail_width      0.44
+set m5_strap_width  2.2
+set m5_strap_pitch  12.6
+set tm1_strap_width 4.0
+set tm1_strap_pitch 100.0
+
+# ------------------------------------------------------------------------------
+# Placement and routing
+# ------------------------------------------------------------------------------
+
+set signal_layer_min Metal2
+set signal_layer_max Metal5
+set place_density    0.60
+set pnr_threads      4

@@ -1,0 +1,154 @@
+# ------------------------------------------------------------------------------
+# setup.tcl : views, constraints and stage checks for layout
+# ------------------------------------------------------------------------------
+
+source [file join [file dirname [info script]] settings.tcl]
+
+set build_dir $::env(FLOW_BUILD)
+file mkdir $build_dir/reports
+set_thread_count $pnr_threads
+
+# ------------------------------------------------------------------------------
+# Views
+# ------------------------------------------------------------------------------
+
+proc read_views {} {
+    global tech_lef cell_lef macro_lefs cell_lib_slow macro_libs_slow
+    read_lef $tech_lef
+    read_lef $cell_lef
+    foreach lef $macro_lefs { read_lef $lef }
+    read_liberty $cell_lib_slow
+    foreach lib $macro_libs_slow { read_liberty $lib }
+}
+
+proc load_stage {stage} {
+    global build_dir platform_dir
+    read_views
+    read_db $build_dir/$stage.odb
+    read_constraints $::env(SDC)
+    source $platform_dir/setRC.tcl
+}
+
+proc save_stage {stage} {
+    global build_dir
+    write_db  $build_dir/$stage.odb
+    write_def $build_dir/$stage.def
+}
+
+# ------------------------------------------------------------------------------
+# Constraints
+# ------------------------------------------------------------------------------
+
+# A name that matches nothing only warns in the timer, and an open endpoint
+# only shows in check_setup, so both stop the flow here.
+proc read_constraints {sdc} {
+    with_output_to_variable messages { read_sdc $sdc }
+    puts -nonewline $messages
+    set faults [regexp -all -line {^\[(WARNING|ERROR) STA-[0-9]+\].*$} $messages]
+    if {$faults} {
+        error "constraints: $faults warnings while reading $sdc"
+    }
+    with_output_to_variable open_items { check_setup -verbose }
+    if {[string trim $open_items] ne ""} {
+        puts $open_items
+        error "constraints: check_setup is not clean"
+    }
+}
+
+# ------------------------------------------------------------------------------
+# Queries
+# ------------------------------------------------------------------------------
+
+proc block {} { ord::get_db_block }
+
+proc um {dbu} { expr {double($dbu) / [[block] getDbUnitsPerMicron]} }
+
+proc dbu {microns} { expr {round($microns * [[block] getDbUnitsPerMicron])} }
+
+proc macros_of {master} {
+    set found {}
+    foreach inst [[block] getInsts] {
+        if {[[$inst getMaster] getName] eq $master} { lappend found $inst }
+    }
+    lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $found
+}
+
+proc all_macros {} {
+    set found {}
+    foreach inst [[block] getInsts] {
+        if {[[$inst getMaster] isBlock]} { lappend found $inst }
+    }
+    return $found
+}
+
+# ------------------------------------------------------------------------------
+# Stage checks
+# ------------------------------------------------------------------------------
+
+proc check_macro_placement {} {
+    set core [[block] getCoreArea]
+    set grid [[[ord::get_db] getTech] getManufacturingGrid]
+    set boxes {}
+    set faults 0
+    foreach inst [all_macros] {
+        set box [$inst getBBox]
+        set name [$inst getName]
+        if {[$inst getPlacementStatus] ni {FIRM LOCKED COVER}} {
+            puts "macro $name is not fixed"
+            incr faults
+        }
+        if {[$box xMin] < [$core xMin] || [$box yMin] < [$core yMin] ||
+            [$box xMax] > [$core xMax] || [$box yMax] > [$core yMax]} {
+            puts "macro $name lies outside the core"
+            incr faults
+        }
+        if {[$box xMin] % $grid || [$box yMin] % $grid} {
+            puts "macro $name is off the manufacturing grid"
+            incr faults
+        }
+        foreach {other other_box} $boxes {
+            if {[$box xMin] < [lindex $other_box 2] && [lindex $other_box 0] < [$box xMax] &&
+                [$box yMin] < [lindex $other_box 3] && [lindex $other_box 1] < [$box yMax]} {
+                puts "macro $name overlaps $other"
+                incr faults
+            }
+        }
+        lappend boxes $name [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+    if {$faults} { error "macro placement: $faults faults" }
+}
+
+proc check_supplies {} {
+    set faults 0
+    foreach inst [[block] getInsts] {
+        foreach term [$inst getITerms] {
+            if {[[$term getMTerm] getSigType] ni {POWER GROUND}} continue
+            set net [$term getNet]
+            if {$net eq "NULL" || ![$net isSpecial]} {
+                puts "supply pin [$inst getName]/[[$term getMTerm] getName] is not on a supply net"
+                incr faults
+            }
+        }
+    }
+    if {$faults} { error "supplies: $faults open supply pins" }
+    foreach net {VDD VSS} {
+        check_power_grid -net $net -error_file $::build_dir/reports/grid_$net.rpt
+    }
+}
+
+# ------------------------------------------------------------------------------
+# Reports
+# ------------------------------------------------------------------------------
+
+proc report_stage {stage} {
+    global build_dir
+    set file $build_dir/reports/$stage.rpt
+    report_worst_slack -max -digits 3 > $file
+    report_tns -digits 3 >> $file
+    report_worst_slack -min -digits 3 >> $file
+    report_design_area >> $file
+    report_checks -path_delay max -group_path_count 5 -format full_clock_expanded -digits 3 >> $file
+    report_checks -path_delay min -group_path_count 5 -digits 3 >> $file
+    report_check_types -max_slew -max_capacitance -max_fanout -violators >> $file
+    puts "$stage: wns [format %.3f [sta::worst_slack -max]] tns [format %.3f [sta::total_negative_slack -max]] whs [format %.3f [sta::worst_slack -min]]"
+}
