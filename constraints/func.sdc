@@ -62,8 +62,8 @@ set_load 0.010 [get_ports {scan_out[*]}]
 # Port budgets
 # ------------------------------------------------------------------------------
 
-# Budgets count from the mean clock arrival at the registers, so the helper
-# turns into a reference pin once the tree is built.
+# Budgets count from the mean clock arrival at the registers, so the sourced
+# procedure turns into a reference pin once the tree is built.
 source /opt/signoff/sdc.tcl
 set core_edge [at_mean_arrival core_clk]
 set ctrl_edge [at_mean_arrival ctrl_clk]
