@@ -7,7 +7,7 @@ source [file join [file dirname [info script]] setup.tcl]
 read_views
 read_verilog $::env(NETLIST)
 link_design $design_top
-read_constraints $::env(SDC)
+read_constraints
 source $platform_dir/setRC.tcl
 set_dont_use $dont_use_layout
 
@@ -147,6 +147,13 @@ foreach row {north south} {
 # Pins
 # ------------------------------------------------------------------------------
 
-source [file join [file dirname [info script]] pins.tcl]
+source $flow_dir/pins.tcl
+
+# ------------------------------------------------------------------------------
+# Scan flops
+# ------------------------------------------------------------------------------
+
+source $flow_dir/scan.tcl
+scan_replace
 
 save_stage 1_floorplan

@@ -14,6 +14,12 @@ set_routing_layers -signal $signal_layer_min-$signal_layer_max
 
 global_placement -timing_driven -density $place_density
 
+# Chains are stitched by location once the flops have places, then the
+# placement is refined for the new wires.
+source $flow_dir/scan.tcl
+scan_stitch
+global_placement -incremental -timing_driven -density $place_density
+
 save_stage 3_gplace
 
 # ------------------------------------------------------------------------------

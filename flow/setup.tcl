@@ -2,7 +2,8 @@
 # setup.tcl : views, constraints and stage checks for layout
 # ------------------------------------------------------------------------------
 
-source [file join [file dirname [info script]] settings.tcl]
+set flow_dir [file dirname [info script]]
+source $flow_dir/settings.tcl
 
 set build_dir $::env(FLOW_BUILD)
 file mkdir $build_dir/reports
@@ -25,7 +26,7 @@ proc load_stage {stage} {
     global build_dir platform_dir
     read_views
     read_db $build_dir/$stage.odb
-    read_constraints $::env(SDC)
+    read_constraints
     source $platform_dir/setRC.tcl
 }
 
@@ -39,14 +40,18 @@ proc save_stage {stage} {
 # Constraints
 # ------------------------------------------------------------------------------
 
-# A name that matches nothing only warns in the timer, and an open endpoint
-# only shows in check_setup, so both stop the flow here.
-proc read_constraints {sdc} {
-    with_output_to_variable messages { read_sdc $sdc }
-    puts -nonewline $messages
-    set faults [regexp -all -line {^\[(WARNING|ERROR) STA-[0-9]+\].*$} $messages]
-    if {$faults} {
-        error "constraints: $faults warnings while reading $sdc"
+# The mode's constraints, then the layout's release of the scan controls. A
+# name that matches nothing only warns in the timer, and an open endpoint only
+# shows in check_setup, so both stop the flow here.
+proc read_constraints {} {
+    global flow_dir
+    foreach sdc [list $::env(SDC) $flow_dir/free_scan.sdc] {
+        with_output_to_variable messages { read_sdc $sdc }
+        puts -nonewline $messages
+        set faults [regexp -all -line {^\[(WARNING|ERROR) STA-[0-9]+\].*$} $messages]
+        if {$faults} {
+            error "constraints: $faults warnings while reading $sdc"
+        }
     }
     with_output_to_variable open_items { check_setup -verbose }
     if {[string trim $open_items] ne ""} {

@@ -446,6 +446,8 @@ def check_chains(design, cells, checks):
 
     def output_net(inst):
         master = cells[components[inst]["master"]]
+        if (inst, "Q") in net_of:
+            return net_of[(inst, "Q")]
         for pin_name, pin in master["pins"].items():
             if pin["direction"] == "OUTPUT" and (inst, pin_name) in net_of:
                 return net_of[(inst, pin_name)]
@@ -457,31 +459,39 @@ def check_chains(design, cells, checks):
     if not ports:
         checks.report("scan chains", False, "no scan_in ports")
         return
+    def reach(net):
+        """Loads of a net and of the buffer trees behind it."""
+        found = []
+        frontier = [net]
+        seen = set()
+        while frontier:
+            current = frontier.pop()
+            if current in seen:
+                continue
+            seen.add(current)
+            for inst, pin in loads.get(current, []):
+                if inst != "PIN" and BUFFER_CELL.match(components[inst]["master"]) and pin == "A":
+                    following = output_net(inst)
+                    if following:
+                        frontier.append(following)
+                else:
+                    found.append((inst, pin))
+        return found
+
     for port in ports:
         index = re.search(r"\d+", port).group()
         net = net_of.get(("PIN", port))
         flops = []
         end = None
-        visited = set()
-        while net is not None and net not in visited:
-            visited.add(net)
-            members = loads.get(net, [])
+        while net is not None and len(flops) <= len(components):
+            members = reach(net)
             if ("PIN", f"scan_out[{index}]") in members:
                 end = f"scan_out[{index}]"
-            following = None
-            for inst, pin in members:
-                if inst == "PIN":
-                    continue
-                master = components[inst]["master"]
-                if pin == "SCD":
-                    flops.append(inst)
-                    following = output_net(inst)
-                    break
-                if BUFFER_CELL.match(master) and pin == "A" and following is None:
-                    following = output_net(inst)
-            if end and following is None:
+            following = [inst for inst, pin in members if pin == "SCD" and inst != "PIN"]
+            if not following or end:
                 break
-            net = following
+            flops.append(following[0])
+            net = output_net(following[0])
         chains.append((port, flops, end))
 
     built = [chain for chain in chains if chain[1]]
