@@ -35,4 +35,231 @@ module pcc_regs
   input  logic        core_ready
 );
 
+  // ---------------------------------------------------------------------------
+  // Register map
+  // ---------------------------------------------------------------------------
+
+  localparam logic [7:0] ADDR_ID           = 8'h00;
+  localparam logic [7:0] ADDR_CTRL         = 8'h04;
+  localparam logic [7:0] ADDR_STATUS       = 8'h08;
+  localparam logic [7:0] ADDR_IND_ADDR     = 8'h0C;
+  localparam logic [7:0] ADDR_IND_WDATA_LO = 8'h10;
+  localparam logic [7:0] ADDR_IND_WDATA_HI = 8'h14;
+  localparam logic [7:0] ADDR_IND_CMD      = 8'h18;
+  localparam logic [7:0] ADDR_IND_RDATA_LO = 8'h1C;
+  localparam logic [7:0] ADDR_IND_RDATA_HI = 8'h20;
+
+  localparam logic [31:0] ID_VALUE = 32'h5043_0000 | 32'(NUM_TAPS);
+
+  // ---------------------------------------------------------------------------
+  // Crossings into ctrl_clk
+  // ---------------------------------------------------------------------------
+
+  logic core_ready_sync;
+  logic cfg_ack_sync;
+  logic ind_ack_sync;
+
+  pcc_sync2 #(
+    .WIDTH       (1),
+    .RESET_VALUE (1'b0)
+  ) u_sync_ready (
+    .clk   (clk),
+    .rst_n (rst_n),
+    .d     (core_ready),
+    .q     (core_ready_sync)
+  );
+
+  // The acknowledges reset to 1, so after a ctrl reset no new request is
+  // raised until the core's acknowledge has been seen low through the
+  // synchronizer. A request cut by the reset may still hold it high.
+  pcc_sync2 #(
+    .WIDTH       (1),
+    .RESET_VALUE (1'b1)
+  ) u_sync_cfg_ack (
+    .clk   (clk),
+    .rst_n (rst_n),
+    .d     (cfg_ack),
+    .q     (cfg_ack_sync)
+  );
+
+  pcc_sync2 #(
+    .WIDTH       (1),
+    .RESET_VALUE (1'b1)
+  ) u_sync_ind_ack (
+    .clk   (clk),
+    .rst_n (rst_n),
+    .d     (ind_ack),
+    .q     (ind_ack_sync)
+  );
+
+  // ---------------------------------------------------------------------------
+  // Request decode
+  // ---------------------------------------------------------------------------
+
+  logic take;
+  logic write_ctrl;
+  logic write_ind_addr;
+  logic write_wdata_lo;
+  logic write_wdata_hi;
+  logic write_ind_cmd;
+
+  assign take           = e_reg_req && !e_reg_ack;
+  assign write_ctrl     = take && e_reg_write && (e_reg_addr == ADDR_CTRL);
+  assign write_ind_addr = take && e_reg_write && (e_reg_addr == ADDR_IND_ADDR);
+  assign write_wdata_lo = take && e_reg_write && (e_reg_addr == ADDR_IND_WDATA_LO);
+  assign write_wdata_hi = take && e_reg_write && (e_reg_addr == ADDR_IND_WDATA_HI);
+  assign write_ind_cmd  = take && e_reg_write && (e_reg_addr == ADDR_IND_CMD);
+
+  // ---------------------------------------------------------------------------
+  // Registers
+  // ---------------------------------------------------------------------------
+
+  logic        cancel_en;
+  logic        adapt_en;
+  logic [8:0]  addr_word;
+  logic [2:0]  addr_mem;
+  logic [63:0] wdata;
+  logic [63:0] rdata;
+  logic        ind_busy;
+  logic        ind_failed;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      cancel_en <= 1'b1;
+      adapt_en  <= 1'b1;
+      addr_word <= '0;
+      addr_mem  <= '0;
+      wdata     <= '0;
+    end else begin
+      if (write_ctrl) begin
+        cancel_en <= e_reg_wdata[0];
+        adapt_en  <= e_reg_wdata[1];
+      end
+      if (write_ind_addr) begin
+        addr_word <= e_reg_wdata[8:0];
+        addr_mem  <= e_reg_wdata[14:12];
+      end
+      if (write_wdata_lo) begin
+        wdata[31:0] <= e_reg_wdata;
+      end
+      if (write_wdata_hi) begin
+        wdata[63:32] <= e_reg_wdata;
+      end
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Configuration handshake
+  // ---------------------------------------------------------------------------
+
+  logic cfg_pending;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      cfg_pending <= 1'b0;
+      cfg_req     <= 1'b0;
+    end else begin
+      if (cfg_req && cfg_ack_sync) begin
+        cfg_req <= 1'b0;
+      end else if (cfg_pending && !cfg_req && !cfg_ack_sync) begin
+        cfg_req <= 1'b1;
+      end
+
+      if (write_ctrl) begin
+        cfg_pending <= 1'b1;
+      end else if (!cfg_req && !cfg_ack_sync) begin
+        cfg_pending <= 1'b0;
+      end
+    end
+  end
+
+  // The bundled data keep no reset: a ctrl reset that cuts a request must
+  // not change them while the core may still be sampling them.
+  always_ff @(posedge clk) begin
+    if (cfg_pending && !cfg_req && !cfg_ack_sync) begin
+      cfg_data <= {adapt_en, cancel_en};
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Indirect access
+  // ---------------------------------------------------------------------------
+
+  logic ind_start;
+  logic ind_finish;
+
+  assign ind_start  = write_ind_cmd && !ind_busy;
+  assign ind_finish = ind_req && ind_ack_sync;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      ind_busy   <= 1'b0;
+      ind_failed <= 1'b0;
+      ind_req    <= 1'b0;
+      rdata      <= '0;
+    end else begin
+      if (ind_start) begin
+        ind_busy   <= core_ready_sync;
+        ind_failed <= !core_ready_sync;
+      end else if (ind_finish) begin
+        ind_busy   <= 1'b0;
+        ind_failed <= ind_error;
+      end
+
+      if (ind_finish) begin
+        ind_req <= 1'b0;
+      end else if (ind_busy && !ind_req && !ind_ack_sync) begin
+        ind_req <= 1'b1;
+      end
+
+      if (ind_finish && !ind_error && !ind_write) begin
+        rdata <= ind_rdata;
+      end
+    end
+  end
+
+  // held from the command until the next one, through a ctrl reset
+  always_ff @(posedge clk) begin
+    if (ind_start) begin
+      ind_write <= e_reg_wdata[0];
+      ind_mem   <= addr_mem;
+      ind_word  <= addr_word;
+      ind_wdata <= wdata;
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Acknowledge and read data
+  // ---------------------------------------------------------------------------
+
+  logic [31:0] read_value;
+
+  always_comb begin
+    case (e_reg_addr)
+      ADDR_ID:           read_value = ID_VALUE;
+      ADDR_CTRL:         read_value = {30'd0, adapt_en, cancel_en};
+      ADDR_STATUS:       read_value = {29'd0, ind_failed, ind_busy, core_ready_sync};
+      ADDR_IND_ADDR:     read_value = {17'd0, addr_mem, 3'd0, addr_word};
+      ADDR_IND_WDATA_LO: read_value = wdata[31:0];
+      ADDR_IND_WDATA_HI: read_value = wdata[63:32];
+      ADDR_IND_RDATA_LO: read_value = rdata[31:0];
+      ADDR_IND_RDATA_HI: read_value = rdata[63:32];
+      default:           read_value = '0;
+    endcase
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      e_reg_ack   <= 1'b0;
+      e_reg_rdata <= '0;
+    end else begin
+      e_reg_ack <= take;
+      if (take && !e_reg_write) begin
+        e_reg_rdata <= read_value;
+      end else begin
+        e_reg_rdata <= '0;
+      end
+    end
+  end
+
 endmodule

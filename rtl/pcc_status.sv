@@ -17,4 +17,42 @@ module pcc_status
   output logic [63:0] e_stat_data
 );
 
+  // A dropped beat is zero from bit 19 up, so only its low fields are kept.
+  // When both beats come in one clock the solver's goes first, since its
+  // descriptor is the older one, and the drop follows in the next clock.
+  localparam int DROP_W = 19;
+
+  logic              held_valid;
+  logic [DROP_W-1:0] held_beat;
+
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [63:DROP_W]  drop_high;
+  /* verilator lint_on UNUSEDSIGNAL */
+
+  assign drop_high = drop_beat[63:DROP_W];
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      held_valid   <= 1'b0;
+      held_beat    <= '0;
+      e_stat_valid <= 1'b0;
+      e_stat_data  <= '0;
+    end else begin
+      held_valid   <= drop_valid && solve_valid;
+      e_stat_valid <= held_valid || drop_valid || solve_valid;
+
+      if (drop_valid && solve_valid) begin
+        held_beat <= drop_beat[DROP_W-1:0];
+      end
+
+      if (held_valid) begin
+        e_stat_data <= {{(64-DROP_W){1'b0}}, held_beat};
+      end else if (solve_valid) begin
+        e_stat_data <= solve_beat;
+      end else if (drop_valid) begin
+        e_stat_data <= {{(64-DROP_W){1'b0}}, drop_beat[DROP_W-1:0]};
+      end
+    end
+  end
+
 endmodule
