@@ -41,26 +41,18 @@ set_max_fanout 8 [current_design]
 # Drivers and loads
 # ------------------------------------------------------------------------------
 
-set north_in   [get_ports {n_comp_i[*] n_comp_q[*] n_comp_valid n_ts[*]}]
-set south_out  [get_ports {s_comp_i[*] s_comp_q[*] s_comp_valid s_ts[*]}]
-set west_in    [get_ports {w_desc_tdata[*] w_desc_tvalid w_ref_tdata[*] w_ref_tvalid w_ref_tlast}]
-set west_out   [get_ports {w_desc_tready w_ref_tready}]
-set status_out [get_ports {e_stat_valid e_stat_data[*]}]
-set reg_in     [get_ports {e_reg_req e_reg_write e_reg_addr[*] e_reg_wdata[*]}]
-set reg_out    [get_ports {e_reg_ack e_reg_rdata[*]}]
-set control_in [get_ports {core_clk ctrl_clk core_rst_n ctrl_rst_n scan_en test_mode}]
-
 # Chains 0 to 7 shift on core_clk, chain 8 on ctrl_clk
 set core_scan_in  [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7]}]
 set core_scan_out [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7]}]
 set ctrl_scan_in  [get_ports {scan_in[8]}]
 set ctrl_scan_out [get_ports {scan_out[8]}]
 
-set_driving_cell -lib_cell sg13g2_buf_4 -pin X [concat $north_in $west_in $reg_in $core_scan_in $ctrl_scan_in]
-set_driving_cell -lib_cell sg13g2_buf_8 -pin X $control_in
-
-set_load 0.010 $south_out
-set_load 0.050 [concat $west_out $status_out $reg_out $core_scan_out $ctrl_scan_out]
+# The tester drives the scan inputs. The other ports take the specification's
+# default driver and load.
+set_driving_cell -lib_cell sg13g2_buf_8 -pin X [all_inputs]
+set_driving_cell -lib_cell sg13g2_buf_4 -pin X [concat $core_scan_in $ctrl_scan_in]
+set_load 0.010 [all_outputs]
+set_load 0.050 [concat $core_scan_out $ctrl_scan_out]
 
 # ------------------------------------------------------------------------------
 # Port budgets
@@ -70,7 +62,6 @@ source /opt/signoff/sdc.tcl
 set core_edge [at_mean_arrival core_clk]
 set ctrl_edge [at_mean_arrival ctrl_clk]
 
-# Scan chains from and to the tester
 set_input_delay  {*}$core_edge -min 0.0  $core_scan_in
 set_input_delay  {*}$core_edge -max 10.0 $core_scan_in
 set_output_delay {*}$core_edge -min 0.0  $core_scan_out
@@ -80,26 +71,25 @@ set_input_delay  {*}$ctrl_edge -max 10.0 $ctrl_scan_in
 set_output_delay {*}$ctrl_edge -min 0.0  $ctrl_scan_out
 set_output_delay {*}$ctrl_edge -max 10.0 $ctrl_scan_out
 
-# Functional ports keep their functional budgets, since the neighbouring
-# instances shift on the same clocks.
-set_input_delay  {*}$core_edge -min -0.2 $north_in
-set_input_delay  {*}$core_edge -max  3.1 $north_in
-set_output_delay {*}$core_edge -min -0.5 $south_out
-set_output_delay {*}$core_edge -max  3.1 $south_out
-set_input_delay  {*}$core_edge -min  0.0 $west_in
-set_input_delay  {*}$core_edge -max  3.9 $west_in
-set_output_delay {*}$core_edge -min  0.0 $west_out
-set_output_delay {*}$core_edge -max  3.9 $west_out
-set_output_delay {*}$core_edge -min  0.0 $status_out
-set_output_delay {*}$core_edge -max  4.3 $status_out
-set_input_delay  {*}$ctrl_edge -min  0.0 $reg_in
-set_input_delay  {*}$ctrl_edge -max  9.0 $reg_in
-set_output_delay {*}$ctrl_edge -min  0.0 $reg_out
-set_output_delay {*}$ctrl_edge -max  9.0 $reg_out
+# Functional ports, on the clock of their interface
+set core_in  [get_ports {n_comp_i[*] n_comp_q[*] n_comp_valid n_ts[*] w_desc_tdata[*] w_desc_tvalid w_ref_tdata[*] w_ref_tvalid w_ref_tlast}]
+set core_out [get_ports {s_comp_i[*] s_comp_q[*] s_comp_valid s_ts[*] w_desc_tready w_ref_tready e_stat_valid e_stat_data[*]}]
+set ctrl_in  [get_ports {e_reg_req e_reg_write e_reg_addr[*] e_reg_wdata[*]}]
+set ctrl_out [get_ports {e_reg_ack e_reg_rdata[*]}]
+
+set_input_delay  {*}$core_edge 0.0 $core_in
+set_output_delay {*}$core_edge 0.0 $core_out
+set_input_delay  {*}$ctrl_edge 0.0 $ctrl_in
+set_output_delay {*}$ctrl_edge 0.0 $ctrl_out
 
 # ------------------------------------------------------------------------------
 # Exceptions
 # ------------------------------------------------------------------------------
+
+# While shifting every flop takes its scan-in pin, so the functional ports
+# carry no data. Their zero delays above only give each port a clock.
+set_false_path -from [concat $core_in $ctrl_in]
+set_false_path -to   [concat $core_out $ctrl_out]
 
 # The chains never cross between the clocks, and the functional crossings keep
 # the bound of one core period that they have in func. Hold has no meaning
