@@ -18,7 +18,7 @@ RTL_FILES  = $(shell sed -e 's|//.*||' -e 's|\#.*||' $(RTL_LIST) 2>/dev/null | \
                while read f; do [ -n "$$f" ] && { [ -f "$$f" ] && echo "$$f" || echo "$(dir $(RTL_LIST))$$f"; }; done)
 FLOW_TCL   = flow/settings.tcl flow/setup.tcl
 
-export FLOW_BUILD
+export FLOW_BUILD THREADS
 export SDC     = $(SDC_FUNC)
 export NETLIST = $(SYNTH_DIR)/$(TOP).v
 

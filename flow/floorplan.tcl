@@ -124,6 +124,10 @@ check_macro_placement
 # Rows, halos and channel blockages
 # ------------------------------------------------------------------------------
 
+foreach inst [all_macros] {
+    odb::dbBox_create $inst [dbu $macro_halo] [dbu $macro_halo] [dbu $macro_halo] [dbu $macro_halo]
+}
+
 # No taps on this kit: cut_rows only clears the rows under the macros and
 # their halos.
 cut_rows -halo_width_x $macro_halo -halo_width_y $macro_halo

@@ -7,6 +7,7 @@ source $flow_dir/settings.tcl
 
 set build_dir $::env(FLOW_BUILD)
 file mkdir $build_dir/reports
+if {[info exists ::env(THREADS)]} { set pnr_threads $::env(THREADS) }
 set_thread_count $pnr_threads
 
 # ------------------------------------------------------------------------------

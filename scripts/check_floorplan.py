@@ -119,13 +119,16 @@ def parse_section(design, section, body):
     if section == "COMPONENTS":
         for words in statements(body):
             name, master = words[0], words[1]
-            status = place = orient = None
+            status = place = orient = halo = None
             for index, word in enumerate(words):
                 if word in ("PLACED", "FIXED", "COVER"):
                     status = word
                     place = (float(words[index + 2]), float(words[index + 3]))
                     orient = words[index + 5]
-            design["components"][name] = {"master": master, "status": status, "place": place, "orient": orient}
+                elif word == "HALO":
+                    halo = [float(value) for value in words[index + 1:index + 5] if re.match(r"^\d", value)]
+            design["components"][name] = {"master": master, "status": status, "place": place, "orient": orient,
+                                          "halo": halo}
     elif section == "PINS":
         for words in statements(body):
             name = words[0]
@@ -249,7 +252,7 @@ def check(design, cells, settings, checks):
                            master["size"], component["orient"])
         if master["class"] in MACRO_CLASSES:
             macros[name] = {"master": component["master"], "box": box, "orient": component["orient"],
-                            "status": component["status"]}
+                            "status": component["status"], "halo": component["halo"]}
         elif not component["master"].startswith(("sg13g2_fill", "sg13g2_decap")):
             cell_area += master["size"][0] * master["size"][1]
     macro_area = sum((m["box"][2] - m["box"][0]) * (m["box"][3] - m["box"][1]) for m in macros.values())
@@ -349,7 +352,10 @@ def check(design, cells, settings, checks):
             if overlaps(box, keepout):
                 intruders.append(name)
                 break
-    checks.report("macro halos", not intruders,
+    short = [name for name, macro in macros.items()
+             if not macro["halo"] or len(macro["halo"]) != 4 or min(macro["halo"]) / units < halo - 1e-3]
+    checks.report("macro halos", not intruders and not short,
+                  f"{len(short)} macros without a halo of {halo:.0f} um; " +
                   f"{len(intruders)} cells within {halo:.0f} um of a macro" +
                   (f" ({', '.join(intruders[:5])})" if intruders else ""))
 
