@@ -27,17 +27,25 @@ set core_area [expr {($cell_area_estimate + $macro_area) / $start_utilization}]
 set a $die_aspect
 set m $core_margin
 set die_height [expr {(2*$m*($a + 1) + sqrt(pow(2*$m*($a + 1), 2) - 4*$a*(4*$m*$m - $core_area))) / (2*$a)}]
+set die_width  [expr {$a * $die_height}]
 
 # Rows and sites count from the die's origin, so the margins are rounded up to
 # whole sites and rows.
-set margin_x    [expr {ceil($m / $site_width - 1e-9) * $site_width}]
-set margin_y    [expr {ceil($m / $row_height - 1e-9) * $row_height}]
-set core_rows   [expr {int(ceil(($die_height - 2*$m) / $row_height))}]
-set core_sites  [expr {int(ceil(($a*$die_height - 2*$m) / $site_width))}]
-set core_height [expr {$core_rows * $row_height}]
+set margin_x [expr {ceil($m / $site_width - 1e-9) * $site_width}]
+set margin_y [expr {ceil($m / $row_height - 1e-9) * $row_height}]
+
+if {[llength $die_size] == 2} {
+    lassign $die_size die_width die_height
+    set core_sites [expr {int(floor(($die_width - 2*$margin_x) / $site_width + 1e-9))}]
+    set core_rows  [expr {int(floor(($die_height - 2*$margin_y) / $row_height + 1e-9))}]
+} else {
+    set core_sites [expr {int(ceil(($die_width - 2*$m) / $site_width))}]
+    set core_rows  [expr {int(ceil(($die_height - 2*$m) / $row_height))}]
+    set die_width  [expr {$core_sites * $site_width + 2*$margin_x}]
+    set die_height [expr {$core_rows * $row_height + 2*$margin_y}]
+}
 set core_width  [expr {$core_sites * $site_width}]
-set die_width   [expr {$core_width + 2*$margin_x}]
-set die_height  [expr {$core_height + 2*$margin_y}]
+set core_height [expr {$core_rows * $row_height}]
 
 puts [format "outline: macros %.0f um2, core %.2f x %.2f um, die %.2f x %.2f um" \
     $macro_area $core_width $core_height $die_width $die_height]

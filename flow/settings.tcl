@@ -58,6 +58,9 @@ set start_utilization  0.53
 set die_aspect         2.0
 set core_margin        10.0
 
+# At RTL freeze the die becomes {width height} in um and replaces the sizing
+set die_size {}
+
 set site_name   CoreSite
 set site_width  0.48
 set row_height  3.78
