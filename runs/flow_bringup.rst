@@ -54,6 +54,8 @@ Macro past the core edge       floorplan                 exit 1, "macro placemen
 No grid over the SRAMs         power grid                exit 1, "Unconnected instance ... VDD!"
 South bank turned N, one       check_floorplan.py        exit 1, orientation and offset fail
 s_ts pin moved 4.8 um
+Last flop of chain 0 renamed   check_floorplan.py        exit 1, "chains ending on a synchronizer's
+as a synchronizer first stage                            first stage: ['scan_in[0]']"
 DEF missing                    check_floorplan.py        exit 2, "check could not run"
 =============================  ========================  ===========================================
 

@@ -7,13 +7,13 @@ target, then FAIL or PASS. Exit status 1 on any failure, and 2 when an input
 cannot be read."""
 
 import argparse
+import fnmatch
 import os
 import re
 import sys
 
 MACRO_CLASSES = ("BLOCK",)
 BUFFER_CELL = re.compile(r"^sg13g2_(buf|inv|dlygate)")
-SYNC_FIRST_STAGE = re.compile(r"(^|\.)stage1(\\?\[\d+\\?\])?(\$|$|_)")
 ROW_TOLERANCE = 1e-3
 
 
@@ -361,7 +361,7 @@ def check(design, cells, settings, checks):
 
     check_pins(design, die, west_x1, east_x0, settings, checks)
     check_layers(design, settings, checks)
-    check_chains(design, cells, checks)
+    check_chains(design, cells, settings, checks)
     return band
 
 
@@ -438,7 +438,7 @@ def check_layers(design, settings, checks):
                   f"{', '.join(sorted(supply_pins)) or 'none'}; TopMetal2 left empty")
 
 
-def check_chains(design, cells, checks):
+def check_chains(design, cells, settings, checks):
     """Traces each scan_in port through scan-in pins and flop outputs to its scan_out port."""
     components = design["components"]
     loads = {}
@@ -507,7 +507,8 @@ def check_chains(design, cells, checks):
     lengths = [len(flops) for _, flops, _ in chains]
     open_chains = [port for port, flops, end in chains if end is None]
     long_chains = [port for port, flops, _ in chains if len(flops) > 720]
-    bad_ends = [port for port, flops, _ in chains if flops and SYNC_FIRST_STAGE.search(flops[-1])]
+    bad_ends = [port for port, flops, _ in chains
+                if flops and fnmatch.fnmatchcase(flops[-1].replace("\\", ""), settings["sync_first_stage"])]
     checks.report("scan chains", len(chains) == 9 and not open_chains and not long_chains,
                   f"{len(chains)} chains of {', '.join(map(str, lengths))} flops; "
                   f"open {open_chains or 'none'}; over 720 {long_chains or 'none'}")
