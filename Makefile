@@ -34,7 +34,7 @@ define logged
 	fi
 endef
 
-.PHONY: all ci synth floorplan pdn place check-floorplan eqcheck early clean-flow
+.PHONY: all ci synth floorplan pdn place check-floorplan eqcheck early picture clean-flow
 
 all: place
 
@@ -85,6 +85,13 @@ eqcheck: $(FLOW_BUILD)/4_dplace.odb
 
 early: $(FLOW_BUILD)/4_dplace.odb
 	$(SIGNOFF) run signoff/$(TOP).toml --early $(FLOW_BUILD)/4_dplace.def
+
+# Picture of the placed layout, drawn by OpenROAD from the DEF
+picture: $(FLOW_BUILD)/4_dplace.odb
+	@mkdir -p $(FLOW_BUILD)/reports
+	PICTURE_DEF=$(FLOW_BUILD)/4_dplace.def PICTURE_PNG=$(FLOW_BUILD)/reports/4_dplace.png \
+	    QT_QPA_PLATFORM=offscreen openroad -no_init -exit flow/picture.tcl > $(LOG_DIR)/picture.log 2>&1
+	@echo "picture: $(FLOW_BUILD)/reports/4_dplace.png"
 
 clean-flow:
 	rm -rf $(FLOW_BUILD)/synth $(FLOW_BUILD)/logs $(FLOW_BUILD)/reports $(FLOW_BUILD)/lec \
