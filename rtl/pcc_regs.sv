@@ -59,37 +59,18 @@ module pcc_regs
   logic cfg_ack_sync;
   logic ind_ack_sync;
 
+  // These synchronizers keep no reset, so they still follow the core through
+  // a ctrl reset. An IND_CMD in the first clock after the reset then sees
+  // the true core_ready, and no request is raised while an acknowledge of
+  // a request cut by the reset is still high.
   pcc_sync2 #(
-    .WIDTH       (1),
+    .WIDTH       (3),
     .RESET_VALUE (1'b0)
-  ) u_sync_ready (
+  ) u_sync (
     .clk   (clk),
-    .rst_n (rst_n),
-    .d     (core_ready),
-    .q     (core_ready_sync)
-  );
-
-  // The acknowledges reset to 1, so after a ctrl reset no new request is
-  // raised until the core's acknowledge has been seen low through the
-  // synchronizer. A request cut by the reset may still hold it high.
-  pcc_sync2 #(
-    .WIDTH       (1),
-    .RESET_VALUE (1'b1)
-  ) u_sync_cfg_ack (
-    .clk   (clk),
-    .rst_n (rst_n),
-    .d     (cfg_ack),
-    .q     (cfg_ack_sync)
-  );
-
-  pcc_sync2 #(
-    .WIDTH       (1),
-    .RESET_VALUE (1'b1)
-  ) u_sync_ind_ack (
-    .clk   (clk),
-    .rst_n (rst_n),
-    .d     (ind_ack),
-    .q     (ind_ack_sync)
+    .rst_n (1'b1),
+    .d     ({core_ready, cfg_ack, ind_ack}),
+    .q     ({core_ready_sync, cfg_ack_sync, ind_ack_sync})
   );
 
   // ---------------------------------------------------------------------------
