@@ -1,0 +1,375 @@
+// -----------------------------------------------------------------------------
+// pcc_solver_core.sv : scaling by the reciprocal and Gauss-Seidel sweeps
+// -----------------------------------------------------------------------------
+
+module pcc_solver_core
+  import pcc_pkg::*;
+(
+  input  logic                          clk,
+  input  logic                          rst_n,
+
+  // copy stage result
+  input  logic                          take,
+  input  logic [NUM_TAPS-1:1][35:0]     copy_rn,
+  input  logic [NUM_TAPS-1:0][39:0]     copy_pn,
+  input  logic [16:0]                   copy_inv,
+  input  tap_t [NUM_TAPS-1:0]           copy_taps,
+  input  logic signed [DELAY_W-1:0]     copy_delay,
+  input  logic [5:0]                    copy_slot,
+  input  logic [7:0]                    copy_t0_low,
+  input  logic [12:0]                   copy_resid_power,
+  input  logic                          copy_underflow,
+  input  logic                          copy_slip,
+  input  logic                          copy_adapt_en,
+  input  logic                          copy_estimated,
+
+  // solved taps, held until the derive stage takes them
+  input  logic                          release_result,
+  output logic                          full,
+  output logic                          running,
+  output tap_t [NUM_TAPS-1:0]           taps,
+  output logic signed [DELAY_W-1:0]     delay,
+  output logic [5:0]                    slot,
+  output logic [7:0]                    t0_low,
+  output logic [12:0]                   resid_power,
+  output logic                          underflow,
+  output logic                          slip,
+  output logic                          adapt_en,
+  output logic                          estimated
+);
+
+  localparam int N           = NUM_TAPS;
+  localparam int LANES       = SOLVER_LANES;
+  localparam int ISSUE       = UPDATE_CLOCKS - 2;
+  localparam int GROUPS      = (N + LANES - 1) / LANES;
+  localparam int SWEEP_START = GROUPS + 3;
+  localparam int KC_W        = $clog2(T_CORE);
+  localparam int GROUP_W     = (GROUPS > 1) ? $clog2(GROUPS) : 1;
+  localparam int UPDATE_W    = $clog2(UPDATE_CLOCKS);
+  localparam int INDEX_W     = $clog2(N);
+
+  // ---------------------------------------------------------------------------
+  // Sequencing
+  // ---------------------------------------------------------------------------
+
+  logic [KC_W-1:0]     kc;
+  logic [UPDATE_W-1:0] step;
+  logic [INDEX_W-1:0]  row;
+
+  logic [KC_W-1:0]     kc_next;
+  logic [UPDATE_W-1:0] step_next;
+  logic [INDEX_W-1:0]  row_next;
+  logic                running_next;
+  logic                sweep_next;
+  logic [GROUP_W-1:0]  group_next;
+
+  always_comb begin
+    running_next = take || (running && kc != KC_W'(T_CORE - 1));
+    kc_next      = take ? KC_W'(1) : kc + KC_W'(1);
+    step_next    = step;
+    row_next     = row;
+    if (take) begin
+      step_next = '0;
+      row_next  = '0;
+    end else if (running && kc >= KC_W'(SWEEP_START)) begin
+      if (step == UPDATE_W'(UPDATE_CLOCKS - 1)) begin
+        step_next = '0;
+        row_next  = (row == INDEX_W'(N - 1)) ? '0 : row + INDEX_W'(1);
+      end else begin
+        step_next = step + UPDATE_W'(1);
+      end
+    end
+    sweep_next = running_next && kc_next >= KC_W'(SWEEP_START);
+    if (kc_next <= KC_W'(GROUPS)) begin
+      group_next = GROUP_W'(kc_next - KC_W'(1));
+    end else begin
+      group_next = GROUP_W'(step_next);
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      running <= 1'b0;
+      full    <= 1'b0;
+      kc      <= '0;
+      step    <= '0;
+      row     <= '0;
+    end else begin
+      running <= running_next;
+      kc      <= running_next ? kc_next : '0;
+      step    <= step_next;
+      row     <= row_next;
+      if (running && kc == KC_W'(T_CORE - 1)) begin
+        full <= 1'b1;
+      end else if (release_result) begin
+        full <= 1'b0;
+      end
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Pipeline control: issue, product, round
+  // ---------------------------------------------------------------------------
+
+  logic                 issue_scale;
+  logic                 issue_sweep;
+  logic [GROUP_W-1:0]   issue_group;
+  logic [LANES-1:0]     issue_wrap;
+  logic                 product_scale;
+  logic                 product_sweep;
+  logic                 product_first;
+  logic [GROUP_W-1:0]   product_group;
+  logic [LANES-1:0]     product_wrap;
+  logic                 round_tap;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      issue_scale   <= 1'b0;
+      issue_sweep   <= 1'b0;
+      issue_group   <= '0;
+      issue_wrap    <= '0;
+      product_scale <= 1'b0;
+      product_sweep <= 1'b0;
+      product_first <= 1'b0;
+      product_group <= '0;
+      product_wrap  <= '0;
+      round_tap     <= 1'b0;
+    end else begin
+      issue_scale   <= running_next && kc_next <= KC_W'(GROUPS);
+      issue_sweep   <= sweep_next && step_next < UPDATE_W'(ISSUE);
+      issue_group   <= group_next;
+      for (int j = 0; j < LANES; j++) begin
+        issue_wrap[j] <= sweep_next && int'(row_next) + int'(group_next) * LANES + j + 1 >= N;
+      end
+      product_scale <= issue_scale;
+      product_sweep <= issue_sweep;
+      product_first <= issue_sweep && issue_group == '0;
+      product_group <= issue_group;
+      product_wrap  <= issue_wrap;
+      round_tap     <= sweep_next && step_next == UPDATE_W'(UPDATE_CLOCKS - 1);
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Working registers
+  // ---------------------------------------------------------------------------
+
+  // rw holds Rn(d) and then Rs(d) as {Q, I}; pw holds pn(l) and then ps(l),
+  // and turns one place per update so that ps(i) is always pw[0]. The taps
+  // turn the same way, so h[i + d] sits at place d during update i.
+  logic [N-1:1][35:0] rw;
+  logic [N-1:0][39:0] pw;
+  logic [16:0]        inv;
+
+  always_ff @(posedge clk) begin
+    if (take) begin
+      inv         <= copy_inv;
+      delay       <= copy_delay;
+      slot        <= copy_slot;
+      t0_low      <= copy_t0_low;
+      resid_power <= copy_resid_power;
+      underflow   <= copy_underflow;
+      slip        <= copy_slip;
+      adapt_en    <= copy_adapt_en;
+      estimated   <= copy_estimated;
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Lanes
+  // ---------------------------------------------------------------------------
+
+  logic [LANES-1:0][34:0] lane_p0;
+  logic [LANES-1:0][34:0] lane_p1;
+  logic [LANES-1:0][36:0] lane_p2;
+  logic [LANES-1:0][36:0] lane_p3;
+
+  for (genvar j = 0; j < LANES; j++) begin : g_lane
+    logic [GROUPS-1:0][35:0] r_direct;
+    logic [GROUPS-1:0][35:0] r_wrapped;
+    logic [GROUPS-1:0][31:0] h_place;
+    logic [GROUPS-1:0][39:0] p_place;
+
+    for (genvar t = 0; t < GROUPS; t++) begin : g_group
+      localparam int D = t * LANES + j + 1;
+      localparam int L = t * LANES + j;
+      if (D < N) begin : g_r
+        assign r_direct[t]  = rw[D];
+        assign r_wrapped[t] = rw[N-D];
+        assign h_place[t]   = taps[D];
+      end else begin : g_r_none
+        assign r_direct[t]  = '0;
+        assign r_wrapped[t] = '0;
+        assign h_place[t]   = '0;
+      end
+      if (L < N) begin : g_p
+        assign p_place[t] = pw[L];
+      end else begin : g_p_none
+        assign p_place[t] = '0;
+      end
+    end
+
+    logic [35:0]        r_sel;
+    logic [31:0]        h_sel;
+    logic [39:0]        p_sel;
+    logic signed [17:0] b_i;
+    logic signed [17:0] b_q;
+    logic signed [17:0] b_inv;
+
+    assign r_sel = issue_wrap[j] ? r_wrapped[issue_group] : r_direct[issue_group];
+    assign h_sel = h_place[issue_group];
+    assign p_sel = p_place[issue_group];
+    assign b_inv = $signed({1'b0, inv});
+    assign b_i   = issue_scale ? b_inv : 18'($signed(h_sel[15:0]));
+    assign b_q   = issue_scale ? b_inv : 18'($signed(h_sel[31:16]));
+
+    logic signed [19:0] a2;
+    logic signed [19:0] a3;
+
+    assign a2 = issue_scale ? $signed(p_sel[19:0]) : 20'($signed(r_sel[17:0]));
+    assign a3 = issue_scale ? $signed(p_sel[39:20]) : 20'($signed(r_sel[35:18]));
+
+    pcc_solver_lane u_lane (
+      .clk    (clk),
+      .enable (issue_scale || issue_sweep),
+      .a0     ($signed(r_sel[17:0])),
+      .b0     (b_i),
+      .a1     ($signed(r_sel[35:18])),
+      .b1     (b_q),
+      .a2     (a2),
+      .b2     (b_q),
+      .a3     (a3),
+      .b3     (b_i),
+      .p0     (lane_p0[j]),
+      .p1     (lane_p1[j]),
+      .p2     (lane_p2[j]),
+      .p3     (lane_p3[j])
+    );
+  end
+
+  // ---------------------------------------------------------------------------
+  // Scaling write-back
+  // ---------------------------------------------------------------------------
+
+  function automatic logic [17:0] scale_r(input logic [34:0] product);
+    logic signed [18:0] rounded;
+    rounded = 19'(($signed(product) + 35'sd32768) >>> 16);
+    if (rounded > 19'sd131071) begin
+      return 18'h1ffff;
+    end
+    if (rounded < -19'sd131072) begin
+      return 18'h20000;
+    end
+    return rounded[17:0];
+  endfunction
+
+  function automatic logic [19:0] scale_p(input logic [36:0] product);
+    logic signed [20:0] rounded;
+    rounded = 21'(($signed(product) + 37'sd32768) >>> 16);
+    if (rounded > 21'sd524287) begin
+      return 20'h7ffff;
+    end
+    if (rounded < -21'sd524288) begin
+      return 20'h80000;
+    end
+    return rounded[19:0];
+  endfunction
+
+  for (genvar d = 1; d < N; d++) begin : g_rw
+    localparam int LANE  = (d - 1) % LANES;
+    localparam int GROUP = (d - 1) / LANES;
+    always_ff @(posedge clk) begin
+      if (take) begin
+        rw[d] <= copy_rn[d];
+      end else if (product_scale && product_group == GROUP_W'(GROUP)) begin
+        rw[d] <= {scale_r(lane_p1[LANE]), scale_r(lane_p0[LANE])};
+      end
+    end
+  end
+
+  for (genvar l = 0; l < N; l++) begin : g_pw
+    localparam int LANE  = l % LANES;
+    localparam int GROUP = l / LANES;
+    always_ff @(posedge clk) begin
+      if (take) begin
+        pw[l] <= copy_pn[l];
+      end else if (product_scale && product_group == GROUP_W'(GROUP)) begin
+        pw[l] <= {scale_p(lane_p3[LANE]), scale_p(lane_p2[LANE])};
+      end else if (round_tap) begin
+        pw[l] <= pw[(l + 1) % N];
+      end
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Accumulate
+  // ---------------------------------------------------------------------------
+
+  // M(i, k) is conj(Rs(d)) for k > i and Rs(N - d) once k wraps below i
+  logic signed [39:0] acc_i;
+  logic signed [39:0] acc_q;
+  logic signed [39:0] sum_i;
+  logic signed [39:0] sum_q;
+
+  always_comb begin
+    sum_i = '0;
+    sum_q = '0;
+    for (int j = 0; j < LANES; j++) begin
+      if (product_wrap[j]) begin
+        sum_i = sum_i + 40'($signed(lane_p0[j])) - 40'($signed(lane_p1[j]));
+        sum_q = sum_q + 40'($signed(lane_p2[j])) + 40'($signed(lane_p3[j]));
+      end else begin
+        sum_i = sum_i + 40'($signed(lane_p0[j])) + 40'($signed(lane_p1[j]));
+        sum_q = sum_q + 40'($signed(lane_p2[j])) - 40'($signed(lane_p3[j]));
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (product_sweep) begin
+      if (product_first) begin
+        acc_i <= 40'($signed({pw[0][19:0], 14'b0})) - sum_i;
+        acc_q <= 40'($signed({pw[0][39:20], 14'b0})) - sum_q;
+      end else begin
+        acc_i <= acc_i - sum_i;
+        acc_q <= acc_q - sum_q;
+      end
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Round and turn
+  // ---------------------------------------------------------------------------
+
+  function automatic logic [15:0] round_tap_value(input logic signed [39:0] value);
+    logic signed [24:0] rounded;
+    rounded = 25'((value + 40'sd16384) >>> 15);
+    if (rounded > 25'sd32767) begin
+      return 16'h7fff;
+    end
+    if (rounded < -25'sd32768) begin
+      return 16'h8000;
+    end
+    return rounded[15:0];
+  endfunction
+
+  tap_t solved;
+
+  assign solved.i = round_tap_value(acc_i);
+  assign solved.q = round_tap_value(acc_q);
+
+  for (genvar k = 0; k < N; k++) begin : g_tap
+    always_ff @(posedge clk) begin
+      if (take) begin
+        taps[k] <= copy_taps[k];
+      end else if (round_tap) begin
+        if (k == N - 1) begin
+          taps[k] <= solved;
+        end else begin
+          taps[k] <= taps[k+1];
+        end
+      end
+    end
+  end
+
+endmodule

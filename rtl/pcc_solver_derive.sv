@@ -1,0 +1,310 @@
+// -----------------------------------------------------------------------------
+// pcc_solver_derive.sv : delay, gain, phase, re-alignment and write-back
+// -----------------------------------------------------------------------------
+
+module pcc_solver_derive
+  import pcc_pkg::*;
+(
+  input  logic                      clk,
+  input  logic                      rst_n,
+
+  // solved taps from the core
+  input  logic                      take,
+  output logic                      occupied,
+  input  tap_t [NUM_TAPS-1:0]       core_taps,
+  input  logic signed [DELAY_W-1:0] core_delay,
+  input  logic [5:0]                core_slot,
+  input  logic [7:0]                core_t0_low,
+  input  logic [12:0]               core_resid_power,
+  input  logic                      core_underflow,
+  input  logic                      core_slip,
+  input  logic                      core_adapt_en,
+  input  logic                      core_estimated,
+
+  // write-back to the stores
+  output logic                      wb_req,
+  output logic [5:0]                wb_slot,
+  output tap_t [NUM_TAPS-1:0]       wb_taps,
+  output slot_record_t              wb_record,
+  input  logic                      wb_done,
+
+  // status beat
+  output logic                      stat_valid,
+  output stat_beat_t                stat_beat
+);
+
+  localparam int N       = NUM_TAPS;
+  localparam int INDEX_W = $clog2(N);
+
+  // stage clocks after the take
+  localparam int SCAN_END     = N + 1;
+  localparam int RATIO        = N + 2;
+  localparam int DIVIDE_END   = N + 7;
+  localparam int NEW_DELAY    = N + 8;
+  localparam int REALIGN      = N + 9;
+  localparam int PHASE        = N + 15;
+
+  // ---------------------------------------------------------------------------
+  // Sequencing
+  // ---------------------------------------------------------------------------
+
+  logic       running;
+  logic [5:0] dc;
+  logic       write_back;
+
+  assign occupied   = running || wb_req;
+  assign write_back = estimated && adapt_en;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      running    <= 1'b0;
+      dc         <= '0;
+      wb_req     <= 1'b0;
+      stat_valid <= 1'b0;
+    end else begin
+      stat_valid <= 1'b0;
+      if (take) begin
+        running <= 1'b1;
+        dc      <= 6'd1;
+      end else if (running) begin
+        dc <= dc + 6'd1;
+        if (dc == 6'(T_DERIVE - 1)) begin
+          running    <= 1'b0;
+          wb_req     <= write_back;
+          stat_valid <= !write_back;
+        end
+      end
+      if (wb_req && wb_done) begin
+        wb_req     <= 1'b0;
+        stat_valid <= 1'b1;
+      end
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Context
+  // ---------------------------------------------------------------------------
+
+  tap_t [N-1:0]              taps;
+  logic signed [DELAY_W-1:0] delay;
+  logic [7:0]                t0_low;
+  logic [12:0]               resid_power;
+  logic                      underflow;
+  logic                      slip;
+  logic                      adapt_en;
+  logic                      estimated;
+  logic                      scan;
+
+  assign scan = running && estimated && dc <= 6'(N);
+
+  always_ff @(posedge clk) begin
+    if (take) begin
+      wb_slot     <= core_slot;
+      delay       <= core_delay;
+      t0_low      <= core_t0_low;
+      resid_power <= core_resid_power;
+      underflow   <= core_underflow;
+      slip        <= core_slip;
+      adapt_en    <= core_adapt_en;
+      estimated   <= core_estimated;
+    end
+  end
+
+  // the scan reads taps[0] and turns the taps once round, back to tap order
+  always_ff @(posedge clk) begin
+    if (take) begin
+      taps <= core_taps;
+    end else if (scan) begin
+      taps <= {taps[0], taps[N-1:1]};
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Magnitude scan: largest, first index, neighbours
+  // ---------------------------------------------------------------------------
+
+  function automatic logic [15:0] magnitude(input tap_t tap);
+    logic [15:0] abs_i;
+    logic [15:0] abs_q;
+    abs_i = tap.i[15] ? 16'(-tap.i) : tap.i;
+    abs_q = tap.q[15] ? 16'(-tap.q) : tap.q;
+    if (abs_i >= abs_q) begin
+      return abs_i + (abs_q >> 1);
+    end
+    return abs_q + (abs_i >> 1);
+  endfunction
+
+  logic               compare;
+  logic [15:0]        mag;
+  logic [15:0]        previous;
+  logic [15:0]        best;
+  logic [15:0]        minus;
+  logic [15:0]        plus;
+  logic               want_plus;
+  logic [INDEX_W-1:0] kp;
+  logic [INDEX_W-1:0] index;
+
+  assign compare = running && estimated && dc >= 6'd2 && dc <= 6'(SCAN_END);
+
+  always_ff @(posedge clk) begin
+    if (scan) begin
+      mag <= magnitude(taps[0]);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (take) begin
+      best      <= '0;
+      kp        <= '0;
+      minus     <= '0;
+      plus      <= '0;
+      want_plus <= 1'b1;
+      previous  <= '0;
+      index     <= '0;
+    end else if (compare) begin
+      previous <= mag;
+      index    <= index + INDEX_W'(1);
+      if (mag > best) begin
+        best      <= mag;
+        kp        <= index;
+        minus     <= previous;
+        plus      <= '0;
+        want_plus <= 1'b1;
+      end else if (want_plus) begin
+        plus      <= mag;
+        want_plus <= 1'b0;
+      end
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Fraction q = floor(32 |m+ - m-| / (m- + m0 + m+))
+  // ---------------------------------------------------------------------------
+
+  logic        negative;
+  logic [20:0] remainder;
+  logic [21:0] divisor;
+  logic [4:0]  q;
+  logic [16:0] difference;
+
+  assign difference = {1'b0, plus} - {1'b0, minus};
+
+  always_ff @(posedge clk) begin
+    if (running && dc == 6'(RATIO)) begin
+      negative  <= difference[16];
+      remainder <= {difference[16] ? 16'(-difference) : difference[15:0], 5'b0};
+      divisor   <= {4'b0, 18'(minus) + 18'(best) + 18'(plus)} << 4;
+      q         <= '0;
+    end else if (running && dc > 6'(RATIO) && dc <= 6'(DIVIDE_END)) begin
+      divisor <= divisor >> 1;
+      if (22'(remainder) >= divisor) begin
+        remainder <= 21'(22'(remainder) - divisor);
+        q         <= {q[3:0], 1'b1};
+      end else begin
+        q <= {q[3:0], 1'b0};
+      end
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // New delay
+  // ---------------------------------------------------------------------------
+
+  logic signed [DELAY_W-1:0] new_delay;
+  logic signed [11:0]        correction;
+  logic signed [11:0]        moved;
+
+  always_comb begin
+    correction = (12'($signed({1'b0, kp})) - 12'(CENTRE_TAP)) <<< 6;
+    if (negative) begin
+      correction = correction - 12'($signed({1'b0, q}));
+    end else begin
+      correction = correction + 12'($signed({1'b0, q}));
+    end
+    if (best == '0) begin
+      correction = '0;
+    end
+    moved = 12'(delay) + correction;
+  end
+
+  always_ff @(posedge clk) begin
+    if (running && dc == 6'(NEW_DELAY)) begin
+      if (moved > 12'sd511) begin
+        new_delay <= 10'sd511;
+      end else if (moved < -12'sd512) begin
+        new_delay <= -10'sd512;
+      end else begin
+        new_delay <= moved[9:0];
+      end
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Re-alignment by D' - D: whole part rounded up, fraction 64 - (ca mod 64)
+  // ---------------------------------------------------------------------------
+
+  logic signed [11:0] advance;
+  logic signed [5:0]  whole;
+
+  assign advance = 12'(new_delay) - 12'(delay);
+  assign whole   = 6'((advance + 12'sd63) >>> 6);
+
+  pcc_solver_realign u_realign (
+    .clk      (clk),
+    .rst_n    (rst_n),
+    .load     (running && write_back && dc == 6'(REALIGN)),
+    .phase    (6'(-advance)),
+    .shift    (whole),
+    .taps_in  (taps),
+    .taps_out (wb_taps)
+  );
+
+  // ---------------------------------------------------------------------------
+  // Phase
+  // ---------------------------------------------------------------------------
+
+  logic [9:0] cordic_phase;
+  logic [9:0] phase;
+
+  pcc_solver_cordic u_cordic (
+    .clk   (clk),
+    .rst_n (rst_n),
+    .load  (running && estimated && dc == 6'(RATIO)),
+    .tap   (taps[kp]),
+    .phase (cordic_phase)
+  );
+
+  always_ff @(posedge clk) begin
+    if (running && dc == 6'(PHASE)) begin
+      phase <= (best == '0) ? '0 : cordic_phase;
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Record and beat
+  // ---------------------------------------------------------------------------
+
+  logic [11:0] gain;
+
+  assign gain = {1'b0, best[15:5]};
+
+  assign wb_record.zero        = '0;
+  assign wb_record.phase       = phase;
+  assign wb_record.gain        = gain;
+  assign wb_record.used        = 1'b1;
+  assign wb_record.resid_power = resid_power;
+  assign wb_record.delay       = new_delay;
+
+  assign stat_beat.resid_power         = resid_power;
+  assign stat_beat.phase               = phase;
+  assign stat_beat.gain                = gain;
+  assign stat_beat.delay               = new_delay;
+  assign stat_beat.flags.slip          = slip;
+  assign stat_beat.flags.not_estimated = !estimated;
+  assign stat_beat.flags.underflow     = underflow;
+  assign stat_beat.flags.guard         = 1'b0;
+  assign stat_beat.flags.late          = 1'b0;
+  assign stat_beat.t0_low              = t0_low;
+  assign stat_beat.slot                = wb_slot;
+
+endmodule

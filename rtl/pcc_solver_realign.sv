@@ -1,0 +1,169 @@
+// -----------------------------------------------------------------------------
+// pcc_solver_realign.sv : tap re-alignment with the interpolator table
+// -----------------------------------------------------------------------------
+
+module pcc_solver_realign
+  import pcc_pkg::*;
+(
+  input  logic                clk,
+  input  logic                rst_n,
+  input  logic                load,
+  input  logic [5:0]          phase,
+  input  logic signed [5:0]   shift,
+  input  tap_t [NUM_TAPS-1:0] taps_in,
+  output tap_t [NUM_TAPS-1:0] taps_out
+);
+
+  localparam int N       = NUM_TAPS;
+  localparam int COUNT_W = $clog2(2 * N);
+
+  // ---------------------------------------------------------------------------
+  // Coefficient table
+  // ---------------------------------------------------------------------------
+
+  // cubic Lagrange weights on nodes -2 .. 1 at -f/64, times 2^14, rounded
+  // half up in exact integer arithmetic
+  function automatic logic [15:0] lagrange(input int f, input int m);
+    int numerator;
+    int denominator;
+    int quotient;
+    numerator   = 1;
+    denominator = 1;
+    for (int j = 0; j < 4; j++) begin
+      if (j != m) begin
+        numerator   = numerator * (-f - 64 * (j - 2));
+        denominator = denominator * (m - j);
+      end
+    end
+    numerator   = numerator + 8 * denominator;
+    denominator = 16 * denominator;
+    if (denominator < 0) begin
+      numerator   = -numerator;
+      denominator = -denominator;
+    end
+    quotient = numerator / denominator;
+    if (numerator % denominator != 0 && numerator < 0) begin
+      quotient = quotient - 1;
+    end
+    return 16'(quotient);
+  endfunction
+
+  function automatic logic [64*64-1:0] build_table();
+    logic [64*64-1:0] rows;
+    for (int f = 0; f < 64; f++) begin
+      for (int m = 0; m < 4; m++) begin
+        rows[(f * 4 + m) * 16 +: 16] = lagrange(f, m);
+      end
+    end
+    return rows;
+  endfunction
+
+  localparam logic [64*64-1:0] COEF_TABLE = build_table();
+
+  // ---------------------------------------------------------------------------
+  // Sequencing
+  // ---------------------------------------------------------------------------
+
+  logic                      running;
+  logic [COUNT_W-1:0]        count;
+  logic                      multiply;
+  logic                      sum;
+  logic [COUNT_W-1:0]        multiply_index;
+  logic [COUNT_W-1:0]        sum_index;
+  logic [3:0][15:0]          coef;
+  logic signed [5:0]         offset;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      running  <= 1'b0;
+      count    <= '0;
+      multiply <= 1'b0;
+      sum      <= 1'b0;
+    end else begin
+      multiply <= running;
+      sum      <= multiply;
+      if (load) begin
+        running <= 1'b1;
+        count   <= '0;
+      end else if (running) begin
+        count <= count + COUNT_W'(1);
+        if (count == COUNT_W'(2 * N - 1)) begin
+          running <= 1'b0;
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (load) begin
+      coef   <= COEF_TABLE[phase * 64 +: 64];
+      offset <= shift;
+    end
+    multiply_index <= count;
+    sum_index      <= multiply_index;
+  end
+
+  // ---------------------------------------------------------------------------
+  // Operands: component (count bit 0) of taps k + offset - 2 .. k + offset + 1
+  // ---------------------------------------------------------------------------
+
+  logic [3:0][15:0] operand;
+
+  always_ff @(posedge clk) begin
+    if (running) begin
+      for (int m = 0; m < 4; m++) begin
+        operand[m] <= '0;
+        for (int p = 0; p < N; p++) begin
+          if (int'(count[COUNT_W-1:1]) + int'(offset) - 2 + m == p) begin
+            operand[m] <= count[0] ? taps_in[p].q : taps_in[p].i;
+          end
+        end
+      end
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Multiply, sum and round
+  // ---------------------------------------------------------------------------
+
+  logic [3:0][30:0] product;
+
+  always_ff @(posedge clk) begin
+    if (multiply) begin
+      for (int m = 0; m < 4; m++) begin
+        product[m] <= 31'($signed(coef[m]) * $signed(operand[m]));
+      end
+    end
+  end
+
+  logic signed [32:0] total;
+  logic signed [18:0] rounded;
+  logic [15:0]        value;
+
+  always_comb begin
+    total = 33'sd8192;
+    for (int m = 0; m < 4; m++) begin
+      total = total + 33'($signed(product[m]));
+    end
+    rounded = 19'(total >>> 14);
+    if (rounded > 19'sd32767) begin
+      value = 16'h7fff;
+    end else if (rounded < -19'sd32768) begin
+      value = 16'h8000;
+    end else begin
+      value = rounded[15:0];
+    end
+  end
+
+  for (genvar k = 0; k < N; k++) begin : g_out
+    always_ff @(posedge clk) begin
+      if (sum && sum_index == COUNT_W'(2 * k)) begin
+        taps_out[k].i <= value;
+      end
+      if (sum && sum_index == COUNT_W'(2 * k + 1)) begin
+        taps_out[k].q <= value;
+      end
+    end
+  end
+
+endmodule
