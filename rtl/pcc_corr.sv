@@ -1,0 +1,208 @@
+// -----------------------------------------------------------------------------
+// pcc_corr.sv : autocorrelation and cross-correlation accumulators
+// -----------------------------------------------------------------------------
+
+module pcc_corr
+  import pcc_pkg::*;
+(
+  input  logic                          clk,
+  input  logic                          rst_n,
+
+  // sample t, started in cycle 5 of its period; lag l lands in cycle l mod 8
+  // of the next period
+  input  logic                          start,
+  input  tap_t [NUM_TAPS+1:0]           hist,
+  input  logic signed [COMP_W-1:0]      r_i,
+  input  logic signed [COMP_W-1:0]      r_q,
+
+  // hand-off registers
+  input  logic                          ho_valid,
+  input  logic                          ho_release,
+  input  logic [$clog2(2*NUM_TAPS)-1:0] ho_sel,
+  output acc_t                          ho_acc,
+
+  output logic                          busy
+);
+
+  localparam int STEPS = 8;
+  localparam int LANES = FIR_LANES;
+
+  logic                     running;
+  logic [2:0]               step;
+  logic                     fetch_valid;
+  logic [2:0]               fetch_step;
+  logic                     mult_valid;
+  logic [2:0]               mult_step;
+  logic                     sum_valid;
+  logic [2:0]               sum_step;
+
+  tap_t                     op_u;
+  logic signed [COMP_W-1:0] op_r_i;
+  logic signed [COMP_W-1:0] op_r_q;
+  tap_t [LANES-1:0]         op_lag;
+
+  logic signed [31:0]       uu_ii [LANES];
+  logic signed [31:0]       uu_qq [LANES];
+  logic signed [31:0]       uu_qi [LANES];
+  logic signed [31:0]       uu_iq [LANES];
+  logic signed [27:0]       ru_ii [LANES];
+  logic signed [27:0]       ru_qq [LANES];
+  logic signed [27:0]       ru_qi [LANES];
+  logic signed [27:0]       ru_iq [LANES];
+
+  logic signed [27:0]       term_r_i [LANES];
+  logic signed [27:0]       term_r_q [LANES];
+  logic signed [27:0]       term_p_i [LANES];
+  logic signed [27:0]       term_p_q [LANES];
+
+  acc_t [NUM_TAPS-1:0]      acc_r;
+  acc_t [NUM_TAPS-1:0]      acc_p;
+
+  // ---------------------------------------------------------------------------
+  // Fetch. Steps 0 to 3 fall before the history shift at the end of cycle 0,
+  // so they read one place lower.
+  // ---------------------------------------------------------------------------
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      running     <= 1'b0;
+      step        <= '0;
+      fetch_valid <= 1'b0;
+      fetch_step  <= '0;
+      op_u        <= '0;
+      op_r_i      <= '0;
+      op_r_q      <= '0;
+      op_lag      <= '0;
+    end else begin
+      fetch_valid <= start || running;
+      fetch_step  <= start ? 3'd0 : step;
+      if (start) begin
+        running <= 1'b1;
+        step    <= 3'd1;
+        op_u    <= hist[1];
+        op_r_i  <= r_i;
+        op_r_q  <= r_q;
+      end else if (running) begin
+        step <= step + 3'd1;
+        if (step == 3'(STEPS - 1)) begin
+          running <= 1'b0;
+        end
+      end
+      for (int lane = 0; lane < LANES; lane++) begin
+        for (int s = 0; s < STEPS; s++) begin
+          if ((start ? 0 : int'(step)) == s) begin
+            if (lane * STEPS + s < NUM_TAPS) begin
+              op_lag[lane] <= hist[lane * STEPS + s + (s >= 4 ? 2 : 1)];
+            end else begin
+              op_lag[lane] <= '0;
+            end
+          end
+        end
+      end
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Multiply
+  // ---------------------------------------------------------------------------
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      mult_valid <= 1'b0;
+      mult_step  <= '0;
+      for (int lane = 0; lane < LANES; lane++) begin
+        uu_ii[lane] <= '0;
+        uu_qq[lane] <= '0;
+        uu_qi[lane] <= '0;
+        uu_iq[lane] <= '0;
+        ru_ii[lane] <= '0;
+        ru_qq[lane] <= '0;
+        ru_qi[lane] <= '0;
+        ru_iq[lane] <= '0;
+      end
+    end else begin
+      mult_valid <= fetch_valid;
+      mult_step  <= fetch_step;
+      if (fetch_valid) begin
+        for (int lane = 0; lane < LANES; lane++) begin
+          uu_ii[lane] <= op_u.i * op_lag[lane].i;
+          uu_qq[lane] <= op_u.q * op_lag[lane].q;
+          uu_qi[lane] <= op_u.q * op_lag[lane].i;
+          uu_iq[lane] <= op_u.i * op_lag[lane].q;
+          ru_ii[lane] <= op_r_i * op_lag[lane].i;
+          ru_qq[lane] <= op_r_q * op_lag[lane].q;
+          ru_qi[lane] <= op_r_q * op_lag[lane].i;
+          ru_iq[lane] <= op_r_i * op_lag[lane].q;
+        end
+      end
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Terms: each bracket summed exactly, then shifted once
+  // ---------------------------------------------------------------------------
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      sum_valid <= 1'b0;
+      sum_step  <= '0;
+      for (int lane = 0; lane < LANES; lane++) begin
+        term_r_i[lane] <= '0;
+        term_r_q[lane] <= '0;
+        term_p_i[lane] <= '0;
+        term_p_q[lane] <= '0;
+      end
+    end else begin
+      sum_valid <= mult_valid;
+      sum_step  <= mult_step;
+      if (mult_valid) begin
+        for (int lane = 0; lane < LANES; lane++) begin
+          term_r_i[lane] <= 28'((33'(uu_ii[lane]) + 33'(uu_qq[lane])) >>> 5);
+          term_r_q[lane] <= 28'((33'(uu_qi[lane]) - 33'(uu_iq[lane])) >>> 5);
+          term_p_i[lane] <= 28'((29'(ru_ii[lane]) + 29'(ru_qq[lane])) >>> 1);
+          term_p_q[lane] <= 28'((29'(ru_qi[lane]) - 29'(ru_iq[lane])) >>> 1);
+        end
+      end
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Accumulators, frozen while handed off and cleared by the release
+  // ---------------------------------------------------------------------------
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      acc_r <= '0;
+      acc_p <= '0;
+    end else if (ho_release) begin
+      acc_r <= '0;
+      acc_p <= '0;
+    end else if (sum_valid) begin
+      for (int lane = 0; lane < LANES; lane++) begin
+        for (int s = 0; s < STEPS; s++) begin
+          if (lane * STEPS + s < NUM_TAPS && int'(sum_step) == s) begin
+            acc_r[lane * STEPS + s].i <= acc_r[lane * STEPS + s].i + ACC_W'(term_r_i[lane]);
+            acc_r[lane * STEPS + s].q <= acc_r[lane * STEPS + s].q + ACC_W'(term_r_q[lane]);
+            acc_p[lane * STEPS + s].i <= acc_p[lane * STEPS + s].i + ACC_W'(term_p_i[lane]);
+            acc_p[lane * STEPS + s].q <= acc_p[lane * STEPS + s].q + ACC_W'(term_p_q[lane]);
+          end
+        end
+      end
+    end
+  end
+
+  always_comb begin
+    if (int'(ho_sel) < NUM_TAPS) begin
+      ho_acc = acc_r[ho_sel];
+    end else begin
+      ho_acc = acc_p[int'(ho_sel) - NUM_TAPS];
+    end
+  end
+
+  assign busy = start || running || fetch_valid || mult_valid || sum_valid || ho_release;
+
+  no_accumulate_while_handed_off : assert property (
+    @(posedge clk) disable iff (!rst_n) !(sum_valid && ho_valid)
+  );
+
+endmodule

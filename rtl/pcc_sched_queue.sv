@@ -1,0 +1,137 @@
+// -----------------------------------------------------------------------------
+// pcc_sched_queue.sv : descriptor queue of the scheduler
+// -----------------------------------------------------------------------------
+
+module pcc_sched_queue
+  import pcc_pkg::*;
+(
+  input  logic        clk,
+  input  logic        rst_n,
+  input  logic        core_ready,
+
+  // west: descriptor feed
+  input  logic [63:0] w_desc_tdata,
+  input  logic        w_desc_tvalid,
+  output logic        w_desc_tready,
+
+  // head: oldest descriptor not loaded
+  output logic        head_valid,
+  output logic [31:0] head_t0,
+  output logic [11:0] head_len_m1,
+  output logic [5:0]  head_slot,
+  output logic [3:0]  head_id,
+  output logic [1:0]  head_packet,
+  input  logic        head_load,
+  input  logic        head_drop,
+
+  // the loaded burst leaves at its hand-off
+  input  logic        burst_free,
+
+  // oldest unloaded descriptor without a packet
+  output logic        target_valid,
+  output logic        target_is_head,
+  output logic [31:0] target_t0,
+  output logic [3:0]  target_id,
+  input  logic        target_mark,
+  input  logic [1:0]  target_packet,
+
+  output logic        busy
+);
+
+  localparam int PTR_W = $clog2(QUEUE_DEPTH);
+
+  logic [31:0]      entry_t0     [QUEUE_DEPTH];
+  logic [11:0]      entry_len_m1 [QUEUE_DEPTH];
+  logic [5:0]       entry_slot   [QUEUE_DEPTH];
+  logic [3:0]       entry_id     [QUEUE_DEPTH];
+  logic [1:0]       entry_packet [QUEUE_DEPTH];
+
+  logic [PTR_W-1:0] read_ptr;
+  logic [PTR_W-1:0] write_ptr;
+  logic [PTR_W:0]   count;
+  logic [PTR_W:0]   paired;
+  logic             loaded;
+  logic [PTR_W:0]   occupancy;
+  logic [PTR_W:0]   occupancy_next;
+  logic [PTR_W-1:0] target_ptr;
+  logic [3:0]       next_id;
+  logic             push;
+  logic             pop;
+  logic             head_paired;
+
+  assign push = w_desc_tvalid && w_desc_tready;
+  assign pop  = head_load || head_drop;
+
+  assign head_valid  = count != 0;
+  assign head_t0     = entry_t0[read_ptr];
+  assign head_len_m1 = entry_len_m1[read_ptr];
+  assign head_slot   = entry_slot[read_ptr];
+  assign head_id     = entry_id[read_ptr];
+  assign head_packet = entry_packet[read_ptr];
+  assign head_paired = head_packet != 2'b00;
+
+  assign target_ptr     = read_ptr + paired[PTR_W-1:0];
+  assign target_valid   = paired < count;
+  assign target_is_head = paired == 0;
+  assign target_t0      = entry_t0[target_ptr];
+  assign target_id      = entry_id[target_ptr];
+
+  // a loaded burst keeps its entry until the hand-off
+  assign occupancy      = count + (PTR_W+1)'(loaded);
+  assign occupancy_next = occupancy + (PTR_W+1)'(push) - (PTR_W+1)'(head_drop)
+                          - (PTR_W+1)'(burst_free);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      read_ptr      <= '0;
+      write_ptr     <= '0;
+      count         <= '0;
+      paired        <= '0;
+      loaded        <= 1'b0;
+      next_id       <= '0;
+      w_desc_tready <= 1'b0;
+    end else begin
+      w_desc_tready <= core_ready && occupancy_next < (PTR_W+1)'(QUEUE_DEPTH);
+      count         <= count + (PTR_W+1)'(push) - (PTR_W+1)'(pop);
+      paired        <= paired + (PTR_W+1)'(target_mark) - (PTR_W+1)'(pop && head_paired);
+      if (head_load) begin
+        loaded <= 1'b1;
+      end else if (burst_free) begin
+        loaded <= 1'b0;
+      end
+      if (push) begin
+        write_ptr <= write_ptr + 1'b1;
+        next_id   <= next_id + 4'd1;
+      end
+      if (pop) begin
+        read_ptr <= read_ptr + 1'b1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      for (int k = 0; k < QUEUE_DEPTH; k++) begin
+        entry_t0[k]     <= '0;
+        entry_len_m1[k] <= '0;
+        entry_slot[k]   <= '0;
+        entry_id[k]     <= '0;
+        entry_packet[k] <= '0;
+      end
+    end else begin
+      if (target_mark) begin
+        entry_packet[target_ptr] <= target_packet;
+      end
+      if (push) begin
+        entry_t0[write_ptr]     <= w_desc_tdata[31:0];
+        entry_len_m1[write_ptr] <= w_desc_tdata[43:32];
+        entry_slot[write_ptr]   <= w_desc_tdata[49:44];
+        entry_id[write_ptr]     <= next_id;
+        entry_packet[write_ptr] <= 2'b00;
+      end
+    end
+  end
+
+  assign busy = occupancy != 0;
+
+endmodule
