@@ -1,0 +1,199 @@
+#!/usr/bin/env python3
+# ------------------------------------------------------------------------------
+# test_model.py : self-checks of the reference model
+# ------------------------------------------------------------------------------
+
+import argparse
+import sys
+from fractions import Fraction
+
+import pcc_model as pm
+import gen_cases as gc
+
+# Rows of the specification's interpolator table (section 5.1)
+TABLE_ROWS = {
+    0: (0, 0, 16384, 0),
+    1: (-43, 258, 16252, -83),
+    16: (-640, 4480, 13440, -896),
+    32: (-1024, 9216, 9216, -1024),
+    48: (-896, 13440, 4480, -640),
+    63: (-83, 16252, 258, -43),
+}
+
+AXES = {(16384, 0): 0, (0, 16384): 256, (-16384, 0): 512, (0, -16384): 768}
+
+BAD = False
+
+
+def test_coef_table():
+    rows = dict(TABLE_ROWS)
+    if BAD:
+        rows[16] = (-640, 4480, 13440, -895)
+    for f, row in rows.items():
+        assert pm.COEF[f] == row, f"coef[{f}] = {pm.COEF[f]}, table says {row}"
+    assert all(sum(row) in (16383, 16384, 16385) for row in pm.COEF), "a row does not sum to one"
+
+
+def test_cordic_axes():
+    axes = dict(AXES)
+    if BAD:
+        axes[(0, -16384)] = 256
+    for tap, phase in axes.items():
+        assert pm.cordic_phase(tap) == phase, f"phase of {tap} is {pm.cordic_phase(tap)}, not {phase}"
+
+
+def test_gauss_seidel_first_sweep():
+    # Rs(1) = 1/4, ps(0) = 1 and a zero seed: one sweep gives 1, -1/4, 1/16 ...
+    # rounded half-up at every tap, worked out by hand.
+    n = 8
+    rs = [None, (8192, 0)] + [(0, 0)] * (n - 2)
+    ps = [(1 << 15, 0)] + [(0, 0)] * (n - 1)
+    h = pm.gauss_seidel(rs, ps, [(0, 0)] * n, sweeps=1)
+    expect = [16384, -4096, 1024, -256, 64, -16, 4, -1]
+    if BAD:
+        expect[3] = -255
+    assert [t[0] for t in h] == expect, f"first sweep {h}"
+    assert all(t[1] == 0 for t in h), "imaginary parts must stay zero"
+
+
+def test_gauss_seidel_matches_exact_sweeps():
+    # The same four sweeps in exact fractions, without rounding, must stay
+    # within a few LSB of the fixed-point taps.
+    n = 8
+    rs = [None, (9830, 3277), (-3277, 1638)] + [(0, 0)] * (n - 3)
+    ps = [(16384, -8192), (4096, 2048), (0, 0), (-2048, 0), (0, 0), (1024, 1024), (0, 0), (0, 0)]
+
+    def m(i, k):
+        re, im = rs[i - k] if k < i else (rs[k - i][0], -rs[k - i][1])
+        return Fraction(re, 32768), Fraction(im, 32768)
+
+    h = [(Fraction(0), Fraction(0))] * n
+    for _ in range(pm.SWEEPS):
+        for i in range(n):
+            acc_i, acc_q = Fraction(ps[i][0], 32768), Fraction(ps[i][1], 32768)
+            for k in range(n):
+                if k != i:
+                    a, b = m(i, k)
+                    acc_i -= a * h[k][0] - b * h[k][1]
+                    acc_q -= a * h[k][1] + b * h[k][0]
+            h[i] = (acc_i, acc_q)
+    exact = [(float(a) * 16384, float(b) * 16384) for a, b in h]
+
+    model_ps = [(v[0] + 400, v[1]) for v in ps] if BAD else ps
+    taps = pm.gauss_seidel(rs, model_ps, [(0, 0)] * n)
+    worst = max(max(abs(taps[i][0] - exact[i][0]), abs(taps[i][1] - exact[i][1])) for i in range(n))
+    assert worst <= 4, f"fixed-point sweeps are {worst:.1f} LSB from the exact sweeps"
+
+
+def test_pure_echo_solves_to_centre_tap():
+    # A clean echo at the loaded delay gives h[C] near g and no correction.
+    sz = pm.Sizes()
+    rng = gc.random.Random(5)
+    length = 400
+    packet = [(gc.rand_int(rng, 6000), gc.rand_int(rng, 6000)) for _ in range(length + 32)]
+    path = pm.BurstPath(packet, 0, 0, [(0, 0)] * sz.n, sz)
+    g = (9000, -6000)
+    lag = sz.centre - 1 if BAD else sz.centre
+    for o in range(length):
+        ui, uq = path.u(o - lag)
+        ei = (g[0] * ui - g[1] * uq) >> 18
+        eq = (g[0] * uq + g[1] * ui) >> 18
+        path.correlate(o, (pm.sat(ei, 12), pm.sat(eq, 12)))
+    sol = pm.solve(path.corr_r, path.corr_p, [(0, 0)] * sz.n, 0, sz)
+    hc = sol.taps[sz.centre]
+    assert abs(hc[0] - g[0]) <= 200 and abs(hc[1] - g[1]) <= 200, f"h[C] = {hc}, echo {g}"
+    assert sol.correction == 0 and sol.new_delay == 0, f"correction {sol.correction}"
+    others = max(pm.magnitude(t) for k, t in enumerate(sol.taps) if k != sz.centre)
+    assert others < 200, f"off-centre taps up to {others}"
+
+
+def test_realign_whole_samples():
+    sz = pm.Sizes()
+    taps = [(100 * (k + 1), -10 * k) for k in range(sz.n)]
+    shift = -64 if BAD else 64
+    moved = pm.realign(taps, 0, shift, sz)
+    assert moved == taps[1:] + [(0, 0)], f"one-sample move gives {moved}"
+
+
+def test_pseudo_float():
+    cases = {0: 0, 1: 1 << 7, 2: 2 << 7, 3: (2 << 7) | 0x40, 255: (8 << 7) | 0x7F, 256: 9 << 7,
+             (1 << 35) + (1 << 34): (36 << 7) | 0x40}
+    if BAD:
+        cases[3] = 3 << 7
+    for value, code in cases.items():
+        assert pm.pseudo_float(value) == code, f"pseudo_float({value}) = {pm.pseudo_float(value):#x}"
+
+
+def test_delay_ramp_converges():
+    builder = gc.case_delay_ramp()
+    if BAD:
+        for plan in builder.bursts:
+            plan.channel = gc.Channel(plan.channel.gain, plan.channel.delay + 7 * 256)
+    result = pm.run_case(builder.build())
+    per_sample = [b.energy / b.length for b in result.bursts]
+    first = per_sample[0]
+    settled = per_sample[4:]
+    assert max(settled) < 0.25 * first, f"residual after settling {max(settled):.0f}, first burst {first:.0f}"
+    assert sum(per_sample[-8:]) / 8 < 0.15 * first, "residual does not stay low at the end of the ramp"
+    true = builder.bursts[-1].channel.delay / 4
+    for b in result.bursts[-4:]:
+        assert abs(b.solution.new_delay - true) <= 48, f"delay {b.solution.new_delay}, echo at {true:.0f}"
+
+
+def test_model_rejects_bad_case():
+    # A packet one sample short must stop the model, not pass silently.
+    builder = gc.Builder("short_packet", 7)
+    builder.run(300)
+    plan = builder.burst(builder.ts(200), 20, 3)
+    builder.channel(3, (10000, 0), 0)
+    case = builder.build()
+    if not BAD:
+        header = next(i for i, (_, _, w) in enumerate(case.ref) if w == plan.t0)
+        offer, _, _ = case.ref[header + 20 + 32]
+        case.ref[header + 20 + 31] = (offer, 1, case.ref[header + 20 + 31][2])
+        del case.ref[header + 20 + 32]
+    try:
+        pm.run_case(case)
+    except pm.CheckError:
+        return
+    raise AssertionError("the model accepted a packet of L + 31 samples")
+
+
+TESTS = [
+    test_coef_table,
+    test_cordic_axes,
+    test_gauss_seidel_first_sweep,
+    test_gauss_seidel_matches_exact_sweeps,
+    test_pure_echo_solves_to_centre_tap,
+    test_realign_whole_samples,
+    test_pseudo_float,
+    test_delay_ramp_converges,
+    test_model_rejects_bad_case,
+]
+
+
+def main(argv=None):
+    global BAD
+    parser = argparse.ArgumentParser(description="reference model self-checks")
+    parser.add_argument("--bad-input", action="store_true",
+                        help="feed every test a wrong expectation or input; all must fail")
+    args = parser.parse_args(argv)
+    BAD = args.bad_input
+
+    passed = failed = 0
+    for test in TESTS:
+        name = test.__name__[5:]
+        try:
+            test()
+        except Exception as exc:
+            failed += 1
+            print(f"FAIL {name}: {exc}")
+        else:
+            passed += 1
+            print(f"ok   {name}")
+    print(f"{passed} passed, {failed} failed")
+    return 1 if failed else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
