@@ -238,7 +238,7 @@ module gorzow_pcc
 
   assign queue_enable  = w_desc_tvalid || queue_busy;
 
-  assign ref_enable    = w_ref_tvalid || refwin_busy || interp_busy || fir_busy
+  assign ref_enable    = w_ref_tvalid || !core_ready || refwin_busy || interp_busy || fir_busy
                          || burst_busy || window_mem_req;
 
   assign corr_enable   = corr_start || corr_busy || ho_release;
@@ -393,6 +393,7 @@ module gorzow_pcc
   pcc_refwin u_refwin (
     .clk           (ref_clk),
     .rst_n         (core_rst_sync_n),
+    .core_ready    (core_ready),
     .w_ref_tdata   (w_ref_tdata),
     .w_ref_tvalid  (w_ref_tvalid),
     .w_ref_tlast   (w_ref_tlast),

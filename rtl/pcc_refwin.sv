@@ -7,6 +7,7 @@ module pcc_refwin
 (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        core_ready,
 
   // west: reference feed
   input  logic [31:0] w_ref_tdata,
@@ -120,7 +121,7 @@ module pcc_refwin
       end
     end else begin
       fifo_count   <= fifo_count + 2'(push) - 2'(pop);
-      w_ref_tready <= (fifo_count + 2'(push) - 2'(pop)) != 2'd2;
+      w_ref_tready <= core_ready && (fifo_count + 2'(push) - 2'(pop)) != 2'd2;
       if (pop) begin
         fifo_data[0] <= fifo_data[1];
         fifo_last[0] <= fifo_last[1];
