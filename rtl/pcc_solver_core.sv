@@ -38,15 +38,31 @@ module pcc_solver_core
   output logic                          estimated
 );
 
-  localparam int N           = NUM_TAPS;
-  localparam int LANES       = SOLVER_LANES;
-  localparam int ISSUE       = UPDATE_CLOCKS - 2;
-  localparam int GROUPS      = (N + LANES - 1) / LANES;
-  localparam int SWEEP_START = GROUPS + 3;
-  localparam int KC_W        = $clog2(T_CORE);
-  localparam int GROUP_W     = (GROUPS > 1) ? $clog2(GROUPS) : 1;
-  localparam int UPDATE_W    = $clog2(UPDATE_CLOCKS);
-  localparam int INDEX_W     = $clog2(N);
+  localparam int N = NUM_TAPS;
+
+  // Each update issues its first products in the clock that rounds the
+  // previous one, which never needs the tap being rounded, so fewer lanes
+  // than SOLVER_LANES give the same clock count. Scaling must still end
+  // before the sweeps start.
+  function automatic int lane_count();
+    int lanes;
+    lanes = (N - 1 + UPDATE_CLOCKS - 2) / (UPDATE_CLOCKS - 1);
+    while ((N + lanes - 1) / lanes > (N + SOLVER_LANES - 1) / SOLVER_LANES + 1) begin
+      lanes++;
+    end
+    return lanes;
+  endfunction
+
+  localparam int LANES        = lane_count();
+  localparam int ISSUE        = (N - 1 + LANES - 1) / LANES;
+  localparam int SCALE        = (N + LANES - 1) / LANES;
+  localparam int GROUPS       = (ISSUE > SCALE) ? ISSUE : SCALE;
+  localparam int SWEEP_START  = T_CORE - 1 - 4 * N * UPDATE_CLOCKS;
+  localparam int LAST_ISSUE   = T_CORE - 3;
+  localparam int KC_W         = $clog2(T_CORE);
+  localparam int GROUP_W      = (GROUPS > 1) ? $clog2(GROUPS) : 1;
+  localparam int UPDATE_W     = $clog2(UPDATE_CLOCKS);
+  localparam int INDEX_W      = $clog2(N);
 
   // ---------------------------------------------------------------------------
   // Sequencing
@@ -80,7 +96,7 @@ module pcc_solver_core
       end
     end
     sweep_next = running_next && kc_next >= KC_W'(SWEEP_START);
-    if (kc_next <= KC_W'(GROUPS)) begin
+    if (kc_next <= KC_W'(SCALE)) begin
       group_next = GROUP_W'(kc_next - KC_W'(1));
     end else begin
       group_next = GROUP_W'(step_next);
@@ -121,6 +137,7 @@ module pcc_solver_core
   logic [GROUP_W-1:0]   product_group;
   logic [LANES-1:0]     product_wrap;
   logic                 round_tap;
+  logic                 turn_only;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -134,9 +151,10 @@ module pcc_solver_core
       product_group <= '0;
       product_wrap  <= '0;
       round_tap     <= 1'b0;
+      turn_only     <= 1'b0;
     end else begin
-      issue_scale   <= running_next && kc_next <= KC_W'(GROUPS);
-      issue_sweep   <= sweep_next && step_next < UPDATE_W'(ISSUE);
+      issue_scale   <= running_next && kc_next <= KC_W'(SCALE);
+      issue_sweep   <= sweep_next && kc_next <= KC_W'(LAST_ISSUE) && step_next < UPDATE_W'(ISSUE);
       issue_group   <= group_next;
       for (int j = 0; j < LANES; j++) begin
         issue_wrap[j] <= sweep_next && int'(row_next) + int'(group_next) * LANES + j + 1 >= N;
@@ -146,7 +164,8 @@ module pcc_solver_core
       product_first <= issue_sweep && issue_group == '0;
       product_group <= issue_group;
       product_wrap  <= issue_wrap;
-      round_tap     <= sweep_next && step_next == UPDATE_W'(UPDATE_CLOCKS - 1);
+      round_tap     <= sweep_next && kc_next >= KC_W'(SWEEP_START + UPDATE_CLOCKS) && step_next == '0;
+      turn_only     <= running_next && kc_next == KC_W'(SWEEP_START);
     end
   end
 
@@ -155,8 +174,11 @@ module pcc_solver_core
   // ---------------------------------------------------------------------------
 
   // rw holds Rn(d) and then Rs(d) as {Q, I}; pw holds pn(l) and then ps(l),
-  // and turns one place per update so that ps(i) is always pw[0]. The taps
-  // turn the same way, so h[i + d] sits at place d during update i.
+  // and turns one place per update so that ps(i) is pw[0] during update i.
+  // The taps turn at every round, so h[i + d] sits at place d during update
+  // i, and at place d + 1 in its first clock, which rounds update i - 1.
+  // They are loaded one place back and turned once before the first update
+  // to match.
   logic [N-1:1][35:0] rw;
   logic [N-1:0][39:0] pw;
   logic [16:0]        inv;
@@ -193,10 +215,11 @@ module pcc_solver_core
     for (genvar t = 0; t < GROUPS; t++) begin : g_group
       localparam int D = t * LANES + j + 1;
       localparam int L = t * LANES + j;
+      localparam int PLACE = (t == 0) ? D + 1 : D;
       if (D < N) begin : g_r
         assign r_direct[t]  = rw[D];
         assign r_wrapped[t] = rw[N-D];
-        assign h_place[t]   = taps[D];
+        assign h_place[t]   = taps[PLACE];
       end else begin : g_r_none
         assign r_direct[t]  = '0;
         assign r_wrapped[t] = '0;
@@ -361,12 +384,14 @@ module pcc_solver_core
   for (genvar k = 0; k < N; k++) begin : g_tap
     always_ff @(posedge clk) begin
       if (take) begin
-        taps[k] <= copy_taps[k];
-      end else if (round_tap) begin
-        if (k == N - 1) begin
+        taps[k] <= copy_taps[(k + N - 1) % N];
+      end else if (round_tap || turn_only) begin
+        if (k < N - 1) begin
+          taps[k] <= taps[k+1];
+        end else if (round_tap) begin
           taps[k] <= solved;
         end else begin
-          taps[k] <= taps[k+1];
+          taps[k] <= taps[0];
         end
       end
     end

@@ -48,6 +48,15 @@ module pcc_solver_derive
   // Sequencing
   // ---------------------------------------------------------------------------
 
+  logic signed [DELAY_W-1:0] delay;
+  logic [7:0]                t0_low;
+  logic [12:0]               resid_power;
+  logic                      underflow;
+  logic                      slip;
+  logic                      adapt_en;
+  logic                      estimated;
+  logic                      scan;
+
   logic       running;
   logic [5:0] dc;
   logic       write_back;
@@ -85,16 +94,6 @@ module pcc_solver_derive
   // Context
   // ---------------------------------------------------------------------------
 
-  tap_t [N-1:0]              taps;
-  logic signed [DELAY_W-1:0] delay;
-  logic [7:0]                t0_low;
-  logic [12:0]               resid_power;
-  logic                      underflow;
-  logic                      slip;
-  logic                      adapt_en;
-  logic                      estimated;
-  logic                      scan;
-
   assign scan = running && estimated && dc <= 6'(N);
 
   always_ff @(posedge clk) begin
@@ -110,12 +109,30 @@ module pcc_solver_derive
     end
   end
 
-  // the scan reads taps[0] and turns the taps once round, back to tap order
-  always_ff @(posedge clk) begin
-    if (take) begin
-      taps <= core_taps;
-    end else if (scan) begin
-      taps <= {taps[0], taps[N-1:1]};
+  // The solved taps are held in the write-back register itself. The scan
+  // reads taps[0] and turns them once round, back to tap order, and the
+  // re-alignment then overwrites them in place.
+  tap_t [N-1:0]       taps;
+  logic               realign_write;
+  logic [INDEX_W-1:0] realign_index;
+  logic               realign_q;
+  logic [15:0]        realign_value;
+
+  assign wb_taps = taps;
+
+  for (genvar k = 0; k < N; k++) begin : g_tap
+    always_ff @(posedge clk) begin
+      if (take) begin
+        taps[k] <= core_taps[k];
+      end else if (scan) begin
+        taps[k] <= taps[(k + 1) % N];
+      end else if (realign_write && realign_index == INDEX_W'(k)) begin
+        if (realign_q) begin
+          taps[k].q <= realign_value;
+        end else begin
+          taps[k].i <= realign_value;
+        end
+      end
     end
   end
 
@@ -250,13 +267,16 @@ module pcc_solver_derive
   assign whole   = 6'((advance + 12'sd63) >>> 6);
 
   pcc_solver_realign u_realign (
-    .clk      (clk),
-    .rst_n    (rst_n),
-    .load     (running && write_back && dc == 6'(REALIGN)),
-    .phase    (6'(-advance)),
-    .shift    (whole),
-    .taps_in  (taps),
-    .taps_out (wb_taps)
+    .clk         (clk),
+    .rst_n       (rst_n),
+    .load        (running && write_back && dc == 6'(REALIGN)),
+    .phase       (6'(-advance)),
+    .shift       (whole),
+    .taps        (taps),
+    .write       (realign_write),
+    .write_index (realign_index),
+    .write_q     (realign_q),
+    .write_value (realign_value)
   );
 
   // ---------------------------------------------------------------------------

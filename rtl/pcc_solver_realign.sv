@@ -10,12 +10,16 @@ module pcc_solver_realign
   input  logic                load,
   input  logic [5:0]          phase,
   input  logic signed [5:0]   shift,
-  input  tap_t [NUM_TAPS-1:0] taps_in,
-  output tap_t [NUM_TAPS-1:0] taps_out
+  input  tap_t [NUM_TAPS-1:0] taps,
+  output logic                write,
+  output logic [$clog2(NUM_TAPS)-1:0] write_index,
+  output logic                write_q,
+  output logic [15:0]         write_value
 );
 
   localparam int N       = NUM_TAPS;
   localparam int COUNT_W = $clog2(2 * N);
+  localparam int INDEX_W = $clog2(N);
 
   // ---------------------------------------------------------------------------
   // Coefficient table
@@ -68,10 +72,10 @@ module pcc_solver_realign
   logic [COUNT_W-1:0]        count;
   logic                      multiply;
   logic                      sum;
-  logic [COUNT_W-1:0]        multiply_index;
-  logic [COUNT_W-1:0]        sum_index;
+  logic                      multiply_q;
   logic [3:0][15:0]          coef;
   logic signed [5:0]         offset;
+  logic                      descending;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -96,30 +100,44 @@ module pcc_solver_realign
 
   always_ff @(posedge clk) begin
     if (load) begin
-      coef   <= COEF_TABLE[phase * 64 +: 64];
-      offset <= shift;
+      coef       <= COEF_TABLE[phase * 64 +: 64];
+      offset     <= shift;
+      descending <= shift <= 6'sd0;
     end
-    multiply_index <= count;
-    sum_index      <= multiply_index;
   end
 
   // ---------------------------------------------------------------------------
   // Operands: component (count bit 0) of taps k + offset - 2 .. k + offset + 1
   // ---------------------------------------------------------------------------
 
-  logic [3:0][15:0] operand;
+  // The taps are re-aligned in place. A tap written two steps back is already
+  // new when read, so the order runs away from the taps still to be read:
+  // upwards when the offset is positive, downwards otherwise.
+  logic [INDEX_W-1:0] tap;
+  logic [3:0][15:0]   operand;
+
+  assign tap = descending ? INDEX_W'(N - 1) - count[COUNT_W-1:1] : count[COUNT_W-1:1];
 
   always_ff @(posedge clk) begin
     if (running) begin
       for (int m = 0; m < 4; m++) begin
         operand[m] <= '0;
         for (int p = 0; p < N; p++) begin
-          if (int'(count[COUNT_W-1:1]) + int'(offset) - 2 + m == p) begin
-            operand[m] <= count[0] ? taps_in[p].q : taps_in[p].i;
+          if (int'(tap) + int'(offset) - 2 + m == p) begin
+            operand[m] <= count[0] ? taps[p].q : taps[p].i;
           end
         end
       end
     end
+  end
+
+  logic [INDEX_W-1:0] multiply_tap;
+
+  always_ff @(posedge clk) begin
+    multiply_tap <= tap;
+    multiply_q   <= count[0];
+    write_index  <= multiply_tap;
+    write_q      <= multiply_q;
   end
 
   // ---------------------------------------------------------------------------
@@ -138,7 +156,6 @@ module pcc_solver_realign
 
   logic signed [32:0] total;
   logic signed [18:0] rounded;
-  logic [15:0]        value;
 
   always_comb begin
     total = 33'sd8192;
@@ -147,23 +164,14 @@ module pcc_solver_realign
     end
     rounded = 19'(total >>> 14);
     if (rounded > 19'sd32767) begin
-      value = 16'h7fff;
+      write_value = 16'h7fff;
     end else if (rounded < -19'sd32768) begin
-      value = 16'h8000;
+      write_value = 16'h8000;
     end else begin
-      value = rounded[15:0];
+      write_value = rounded[15:0];
     end
   end
 
-  for (genvar k = 0; k < N; k++) begin : g_out
-    always_ff @(posedge clk) begin
-      if (sum && sum_index == COUNT_W'(2 * k)) begin
-        taps_out[k].i <= value;
-      end
-      if (sum && sum_index == COUNT_W'(2 * k + 1)) begin
-        taps_out[k].q <= value;
-      end
-    end
-  end
+  assign write = sum;
 
 endmodule
