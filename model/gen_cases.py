@@ -82,7 +82,7 @@ class Builder:
                  sizes=None):
         self.name = name
         self.rng = random.Random(seed)
-        self.sizes = sizes or pm.Sizes()
+        self.sizes = sizes or pm.Sizes(pm.NUM_TAPS)
         self.samples = []
         self.next_ts = start_ts & TS_MASK
         self.next_gap = first_gap
@@ -426,22 +426,33 @@ def case_window_edges():
 
 def case_core_reset():
     b = Builder("core_reset", 107, start_ts=0x6D000000)
-    for slot in (1, 2, 3, 4):
+    sz = b.sizes
+    for slot in (1, 2, 3, 4, 5, 6):
         b.channel(slot, *fresh_channel(b.rng))
     b.run(130)
     t = b.now() + 10
     for slot, length in ((1, 100), (2, 150), (3, 80), (1, 60)):
         b.burst(t, length, slot)
         t = (t + length + 60) & TS_MASK
+
+    # The burst in the solver and the one in its window use fresh slots, so
+    # their windows start at T0 whatever the earlier bursts learned.
     t_y = t
-    b.burst(t_y, 50, 2)
+    b.burst(t_y, 50, 5)
     t_x = (t_y + 50 + pm.GUARD) & TS_MASK
-    b.burst(t_x, 1200, 3)
+    b.burst(t_x, 1200, 6)
+
     # The queued burst's packet follows the cut one, so it arrives whole after
     # the reset. Later bursts start after it, or its header would mark them.
     t_z = (t_x + 1200 + pm.GUARD) & TS_MASK
     queued = b.burst(t_z, 40, 4)
-    b.run(pm.ts_diff(t_x, b.now()) + 2)
+
+    # Reset inside the window, away from the solved burst's status beat.
+    status_after = 2 * pm.PERIOD + sz.t_copy + sz.t_core + sz.t_derive + sz.t_wb
+    periods = pm.GUARD + 3
+    while abs(periods * pm.PERIOD - status_after) < 32:
+        periods += 1
+    b.run(pm.ts_diff((t_y + 49 + periods) & TS_MASK, b.now()))
     queued.offer = b.index_hint(t_x - 16 - 60)
     s, d = b.count, 40
     b.event(s, pm.CORE_RESET, data=d)
@@ -454,7 +465,7 @@ def case_core_reset():
         b.burst(t, length, slot, offer=s + d + 90)
         t = (t + length + 40) & TS_MASK
     b.run(pm.ts_diff(t, b.now()) + 64)
-    b.final_reads(b.count, [1, 2, 3, 4])
+    b.final_reads(b.count, [1, 2, 3, 4, 5, 6])
     b.finish()
     return b
 
@@ -630,6 +641,7 @@ def case_memories():
     for t0, length, slot, transmit in plan:
         b.burst(t0, length, slot, offer=n0, transmit=transmit, reserved=b.rng.randrange(1 << 14))
     b.run(pm.ts_diff(t7, b.now()) + 16 + 64)
+    b.final_reads(b.count, list(range(1, 8)))
 
     at = b.count
     rng = random.Random(11)
@@ -715,7 +727,10 @@ def main(argv=None):
     parser.add_argument("names", nargs="*", help="cases to write (default all)")
     parser.add_argument("--out", type=Path, default=CASES_DIR)
     parser.add_argument("--dry-run", action="store_true", help="run the model, write nothing")
+    parser.add_argument("--taps", type=int, default=pm.NUM_TAPS, choices=range(6, 13), metavar="N",
+                        help="tap count NUM_TAPS (default %(default)s)")
     args = parser.parse_args(argv)
+    pm.NUM_TAPS = args.taps
 
     names = args.names or list(CASES)
     started = time.time()

@@ -75,6 +75,14 @@ class Sizes:
     def store_phase(self):
         return 1 + self.tap_words
 
+    @property
+    def core_wait_bound(self):
+        return self.t_copy + 120 - (200 - self.t_core)
+
+    @property
+    def write_back_bound(self):
+        return self.core_wait_bound + self.t_core + self.t_derive + 64 + self.t_wb
+
 
 # ==============================================================================
 # Integer helpers
@@ -592,8 +600,8 @@ class Model:
         return any(a <= c < r for a, r, _ in self.resets)
 
     def core_ready(self, c):
-        if c < SYNC_CLOCKS + INIT_CLOCKS:
-            return False
+        # The bench finishes its own reset and the initialization pass before the
+        # first sample, so the core is ready from clock 0.
         return not any(a <= c < ready for a, _, ready in self.resets)
 
     def occupancy(self, c):
@@ -1107,14 +1115,18 @@ class Model:
                 self.hazard(f"burst T0 {b.t0:#x}: copy waits {b.copy_start - b.handoff} clocks")
             wait = b.core_start - b.handoff
             figures["max_core_wait"] = max(figures["max_core_wait"], wait)
-            if wait > 106:
-                self.hazard(f"burst T0 {b.t0:#x}: core starts {wait} clocks after the hand-off (bound 106)")
+            if wait > sz.core_wait_bound:
+                self.hazard(f"burst T0 {b.t0:#x}: core starts {wait} clocks after the hand-off "
+                            f"(bound {sz.core_wait_bound})")
             if b.wb_grant is not None:
                 figures["max_store_wait"] = max(figures["max_store_wait"], b.wb_grant - b.wb_request)
                 after = b.wb_grant + sz.tap_words - self.valid_clock[b.end_sample]
                 figures["max_wb_after_last"] = max(figures["max_wb_after_last"], after)
                 if after > 400:
                     self.hazard(f"burst T0 {b.t0:#x}: write-back ends {after} clocks after its last sample")
+                if b.wb_grant + sz.tap_words - b.handoff > sz.write_back_bound:
+                    self.hazard(f"burst T0 {b.t0:#x}: write-back ends past the bound of "
+                                f"{sz.write_back_bound} clocks after the hand-off")
             nxt = done[i + 1] if i + 1 < len(done) else None
             if nxt is not None:
                 if nxt.first_window_sample is not None:
