@@ -7,7 +7,7 @@ import argparse
 import random
 import sys
 import time
-from dataclasses import dataclass, field
+from dataclasses import dataclass
 from fractions import Fraction
 from pathlib import Path
 
@@ -46,10 +46,6 @@ ECHO_TABLE = [_echo_row(p) for p in range(ECHO_PHASES)]
 class Channel:
     gain: tuple
     delay: int
-
-    @property
-    def delay_samples(self):
-        return self.delay / ECHO_PHASES
 
 
 def rand_int(rng, spread):
