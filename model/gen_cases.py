@@ -264,6 +264,9 @@ class Builder:
         desc = []
         ref = []
         planned = {}
+        if self.bursts:
+            # One word with tlast for the discard that follows the power-up reset
+            ref.append((0, 1, 0))
         for b in self.bursts:
             desc.append((b.offer, pm.pack_descriptor(b.t0, b.length, b.slot, b.reserved)))
             if b.stale_before:

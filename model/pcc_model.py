@@ -1034,7 +1034,9 @@ class Model:
         self.core_ctrl = 3
         self.desc_ptr = 0
         self.ref_ptr = 0
-        self.ref_mode = "header"
+        # The power-up reset is a core reset too, so the window starts by
+        # discarding up to the first tlast.
+        self.ref_mode = "discard"
         self.ref_entry = None
         self.header_log = []
         self.reset_clocks = []

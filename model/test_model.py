@@ -148,7 +148,7 @@ def test_model_rejects_bad_case():
     builder.channel(3, (10000, 0), 0)
     case = builder.build()
     if not BAD:
-        header = next(i for i, (_, _, w) in enumerate(case.ref) if w == plan.t0)
+        header = next(i for i, (_, last, w) in enumerate(case.ref) if w == plan.t0 and not last)
         offer, _, _ = case.ref[header + 20 + 32]
         case.ref[header + 20 + 31] = (offer, 1, case.ref[header + 20 + 31][2])
         del case.ref[header + 20 + 32]
