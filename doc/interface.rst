@@ -90,7 +90,8 @@ raises in the first clock after the reset ends is held and taken then.
 
 Table 2 lists the registers. Bits not named read as zero and ignore writes.
 An address not listed reads as zero and ignores writes, and is acknowledged
-like any other.
+like any other. The address is decoded on all 8 bits. IND_CMD reads as zero,
+and writes to read-only registers are ignored.
 
 =======  ============  ====  ============  ================================================
 Address  Name          Type  Reset         Fields

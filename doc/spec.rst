@@ -78,8 +78,9 @@ completes, and its response is dropped.
 3.1 Phases
 ----------
 
-n_comp_valid is high for one clock in every 8. Phase 0 is the clock edge at
-which the north register captures n_comp_valid high; cycle p of a sample
+n_comp_valid is high for one clock in every 8. A sample period starts at
+each captured valid. Phase 0 is the clock edge at which the north register
+captures n_comp_valid high; cycle p of a sample
 period is the clock cycle after edge p (p = 0 to 7). The scheduler keeps a
 cadence counter that restarts at every captured valid. A valid captured 8
 clocks after the previous one is on cadence. A valid captured earlier, or no
@@ -110,7 +111,9 @@ and tags it with the expected timestamp, which is the previous sample's
 timestamp plus one. A sample is cancelled only if its timestamp equals the
 tag and it arrived on cadence. Inside a window, and between a burst's load and
 its window, a tag mismatch, an off-cadence valid or a missing valid is a
-timestamp slip. The sample passes unchanged, cancellation ends for the rest of
+timestamp slip. The span runs from the sample after the load instant's
+sample through the burst's last window sample. A missing valid is charged to
+the next sample that arrives, which comes off cadence. The sample passes unchanged, cancellation ends for the rest of
 that burst, its correlations are discarded, the rest of its reference packet
 is discarded and its status reports slip and not estimated. The scheduler then
 takes the new sample's timestamp as its time and applies the late rule again
@@ -149,8 +152,13 @@ exists.
   marked, and will report underflow at its load, and the header is compared
   with the next descriptor.
 
-After core_rst_n the window discards words up to and including the next word
-with w_ref_tlast, so the tail of a packet cut by the reset is never paired.
+After every core_rst_n, the one at power-up included, the window discards
+words up to and including the next word with w_ref_tlast, so the tail of a
+packet cut by the reset is never paired. A feed therefore opens with one word
+that carries w_ref_tlast. A complete packet of a descriptor flushed by the
+reset is paired by its header like any other: its header is before the new
+descriptors' start times and it is discarded, provided that time has moved
+forward across the reset.
 
 Sample x(j) of a packet with header T0 is written at window index
 k = (T0 + j) mod 2048, in bank k mod 4 at word (k div 4) mod 512. A word is
@@ -164,11 +172,12 @@ in this way.
 --------------
 
 The head is the oldest queued descriptor that has not been loaded. The
-scheduler evaluates it once per sample period, in cycle 1, with t the
+scheduler evaluates it once per captured valid, in cycle 1, with t the
 timestamp of the sample in c0, in this order:
 
-1. Guard: if a previous burst was loaded since the last core reset and T0 is
-   before its T0 + L + 24, the descriptor is dropped with the guard flag.
+1. Guard: if a previous burst was loaded since the last core reset (whether
+   or not it later underflowed or slipped) and T0 is before its
+   T0 + L + 24, the descriptor is dropped with the guard flag.
 2. Late: else if T0 - t < 16 (signed), it is dropped with the late flag.
 3. Load: else if T0 - t = 16, the load starts.
 
@@ -310,7 +319,9 @@ pseudo-float: 0 for zero, else with e the index of its most significant one,
 
 A burst is estimated unless it had an underflow or slip, or R(0) is zero.
 Otherwise it goes through the solver as a token that writes nothing back and
-reports not estimated.
+reports not estimated, with the loaded delay, zero gain and phase, and the
+residual of the window samples before the event. A core reset flushes the
+solver: the bursts in it issue no write-back and no status beat.
 
 With e the index of the most significant one of R(0) and sh = e - 15, each
 component of R(l) and p(l) is shifted right by sh (arithmetic) when sh >= 0,
@@ -372,7 +383,8 @@ separately for I and Q, with h[j] = 0 outside 0 .. N - 1.
 6.5 Solver timing
 -----------------
 
-The solver has three stages, each with a fixed clock count.
+The solver has three stages and the write-back, each with the fixed clock
+count of table 4.
 
 ===============  ====================================  ======  ======  =======
 Stage            Clocks                                N = 6   N = 8   N = 12
@@ -398,6 +410,14 @@ the next window starts, and the last write-back word is written at most
 106 + 166 + 48 + 64 + 5 = 389 clocks after the hand-off. The sustained rate is
 one solve per 200 clocks.
 
+Stage hand-overs can fall in one clock. The core takes a copy T_COPY clocks
+after the copy started, the derive stage takes the core's result T_CORE
+clocks after the core started, and wb_req rises T_DERIVE clocks after the
+derive stage started. With G the write-back's grant clock and W = ceil(N/2),
+the tap words are written in clocks G to G + W - 1, the record in G + W and
+the status beat leaves in G + W + 1. A store phase lasts 1 + W clocks, and a
+load that meets a write-back starts its store phase in G + W + 1.
+
 6.6 Write-back and status
 -------------------------
 
@@ -414,7 +434,8 @@ drop can overtake an earlier burst that is still in the solver.
 
 All six macros are single-port RM_IHPSG13_1P macros on core_clk, with the
 BIST inputs tied off, A_DLY tied high and the bit masks tied high. Every read
-is captured in a register beside the macro with no logic before it.
+is captured in a register beside the macro with no logic before it. Table 5
+lists the macros.
 
 ================  ======================  =====================  ========================================
 Instance          Macro                   Size (um)              Contents
@@ -428,7 +449,7 @@ A tap word holds tap 2w in bits 31:0 and tap 2w + 1 in bits 63:32, each with
 Q in 31:16 and I in 15:0. The tap store reserves 8 words per slot (word
 8s + w). Words past ceil(N/2), and the upper half of the last word for odd N,
 are unused and hold zero from the initialization pass. The slot record is
-given in table 4.
+given in table 6.
 
 =======  ==========================================
 Bits     Field
@@ -445,7 +466,7 @@ Bits     Field
 =============
 
 One e_stat_data beat per descriptor, with e_stat_valid high for one clock
-and no back-pressure.
+and no back-pressure, has the fields of table 7.
 
 =======  ==========================================
 Bits     Field
@@ -469,7 +490,7 @@ field from bit 19 up zero.
 9 Units
 =======
 
-Table 7 lists the units in data-flow order. Each is one module in its own
+Table 8 lists the units in data-flow order. Each is one module in its own
 file under rtl/, and pcc_pkg holds the sizes, formats and hand-off types.
 
 ==============  ==========================================================
@@ -528,7 +549,7 @@ word offered, a hand-off, a load, an indirect access).
 10.1 Outline
 ------------
 
-The six macros take 519,500 um2 (table 8). At 33,000 cells the standard
+The six macros take 519,500 um2 (table 9). At 33,000 cells the standard
 cells take about 620,000 um2: 5,400 scan flops at 63.5 um2 and the rest at
 about 9.5 um2. Utilization counts macros and standard cells over the core
 area, so 53% gives a core of about 2.15 mm2. With a 10 um margin round the
@@ -570,6 +591,8 @@ down the corridor from the north pins to the south pins.
 
 10.4 Pins
 ---------
+
+Table 10 gives the pin edges and layers.
 
 =====  ==========  =======================================================
 Edge   Layer       Pins
