@@ -131,6 +131,10 @@ module pcc_solver_core
   logic                 issue_sweep;
   logic [GROUP_W-1:0]   issue_group;
   logic [LANES-1:0]     issue_wrap;
+  logic [LANES-1:0][GROUPS-1:0] issue_direct;
+  logic [LANES-1:0][GROUPS-1:0] issue_wrapped;
+  logic [GROUPS-1:0]    issue_tap;
+  logic [GROUPS-1:0]    issue_cross;
   logic                 product_scale;
   logic                 product_sweep;
   logic                 product_first;
@@ -145,6 +149,10 @@ module pcc_solver_core
       issue_sweep   <= 1'b0;
       issue_group   <= '0;
       issue_wrap    <= '0;
+      issue_direct  <= '0;
+      issue_wrapped <= '0;
+      issue_tap     <= '0;
+      issue_cross   <= '0;
       product_scale <= 1'b0;
       product_sweep <= 1'b0;
       product_first <= 1'b0;
@@ -158,6 +166,16 @@ module pcc_solver_core
       issue_group   <= group_next;
       for (int j = 0; j < LANES; j++) begin
         issue_wrap[j] <= sweep_next && int'(row_next) + int'(group_next) * LANES + j + 1 >= N;
+        for (int t = 0; t < GROUPS; t++) begin
+          issue_direct[j][t]  <= running_next && group_next == GROUP_W'(t) &&
+                                 !(sweep_next && int'(row_next) + t * LANES + j + 1 >= N);
+          issue_wrapped[j][t] <= sweep_next && group_next == GROUP_W'(t) &&
+                                 int'(row_next) + t * LANES + j + 1 >= N;
+        end
+      end
+      for (int t = 0; t < GROUPS; t++) begin
+        issue_tap[t]   <= sweep_next && group_next == GROUP_W'(t);
+        issue_cross[t] <= running_next && kc_next <= KC_W'(SCALE) && group_next == GROUP_W'(t);
       end
       product_scale <= issue_scale;
       product_sweep <= issue_sweep;
@@ -232,25 +250,30 @@ module pcc_solver_core
       end
     end
 
+    // operands are picked by registered one-hot selects to keep the
+    // multipliers' inputs early
     logic [35:0]        r_sel;
     logic [31:0]        h_sel;
     logic [39:0]        p_sel;
     logic signed [17:0] b_i;
     logic signed [17:0] b_q;
-    logic signed [17:0] b_inv;
-
-    assign r_sel = issue_wrap[j] ? r_wrapped[issue_group] : r_direct[issue_group];
-    assign h_sel = h_place[issue_group];
-    assign p_sel = p_place[issue_group];
-    assign b_inv = $signed({1'b0, inv});
-    assign b_i   = issue_scale ? b_inv : 18'($signed(h_sel[15:0]));
-    assign b_q   = issue_scale ? b_inv : 18'($signed(h_sel[31:16]));
-
     logic signed [19:0] a2;
     logic signed [19:0] a3;
 
-    assign a2 = issue_scale ? $signed(p_sel[19:0]) : 20'($signed(r_sel[17:0]));
-    assign a3 = issue_scale ? $signed(p_sel[39:20]) : 20'($signed(r_sel[35:18]));
+    always_comb begin
+      r_sel = '0;
+      h_sel = '0;
+      p_sel = '0;
+      for (int t = 0; t < GROUPS; t++) begin
+        r_sel = r_sel | ({36{issue_direct[j][t]}} & r_direct[t]) | ({36{issue_wrapped[j][t]}} & r_wrapped[t]);
+        h_sel = h_sel | ({32{issue_tap[t]}} & h_place[t]);
+        p_sel = p_sel | ({40{issue_cross[t]}} & p_place[t]);
+      end
+      b_i = 18'($signed(h_sel[15:0])) | ({18{issue_scale}} & {1'b0, inv});
+      b_q = 18'($signed(h_sel[31:16])) | ({18{issue_scale}} & {1'b0, inv});
+      a2  = $signed(p_sel[19:0]) | ({20{!issue_scale}} & 20'($signed(r_sel[17:0])));
+      a3  = $signed(p_sel[39:20]) | ({20{!issue_scale}} & 20'($signed(r_sel[35:18])));
+    end
 
     pcc_solver_lane u_lane (
       .clk    (clk),

@@ -60,32 +60,36 @@ module pcc_solver_derive
   logic       running;
   logic [5:0] dc;
   logic       write_back;
+  logic       beat_now;
 
-  assign occupied   = running || wb_req;
+  // The beat of a burst that writes back goes out with wb_done, so that the
+  // stage can take the next result in that clock without a second copy of
+  // the beat fields.
+  assign occupied   = running || (wb_req && !wb_done) || beat_now;
   assign write_back = estimated && adapt_en;
+  assign stat_valid = beat_now || (wb_req && wb_done);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      running    <= 1'b0;
-      dc         <= '0;
-      wb_req     <= 1'b0;
-      stat_valid <= 1'b0;
+      running  <= 1'b0;
+      dc       <= '0;
+      wb_req   <= 1'b0;
+      beat_now <= 1'b0;
     end else begin
-      stat_valid <= 1'b0;
+      beat_now <= 1'b0;
       if (take) begin
         running <= 1'b1;
         dc      <= 6'd1;
       end else if (running) begin
         dc <= dc + 6'd1;
         if (dc == 6'(T_DERIVE - 1)) begin
-          running    <= 1'b0;
-          wb_req     <= write_back;
-          stat_valid <= !write_back;
+          running  <= 1'b0;
+          wb_req   <= write_back;
+          beat_now <= !write_back;
         end
       end
       if (wb_req && wb_done) begin
-        wb_req     <= 1'b0;
-        stat_valid <= 1'b1;
+        wb_req <= 1'b0;
       end
     end
   end
