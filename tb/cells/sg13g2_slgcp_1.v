@@ -1,0 +1,20 @@
+// ------------------------------------------------------------------------------
+// sg13g2_slgcp_1.v : behavioural clock gate for local simulation
+// ------------------------------------------------------------------------------
+
+module sg13g2_slgcp_1 (
+  output wire GCLK,
+  input  wire GATE,
+  input  wire CLK,
+  input  wire SCE
+);
+
+  reg enable;
+
+  always @(CLK or GATE or SCE)
+    if (!CLK)
+      enable <= GATE | SCE;
+
+  assign GCLK = CLK & enable;
+
+endmodule
