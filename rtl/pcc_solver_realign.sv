@@ -18,7 +18,6 @@ module pcc_solver_realign
 );
 
   localparam int N       = NUM_TAPS;
-  localparam int COUNT_W = $clog2(2 * N);
   localparam int INDEX_W = $clog2(N);
 
   // ---------------------------------------------------------------------------
@@ -69,30 +68,32 @@ module pcc_solver_realign
   // ---------------------------------------------------------------------------
 
   logic                      running;
-  logic [COUNT_W-1:0]        count;
-  logic                      multiply;
+  logic [INDEX_W-1:0]        count;
+  logic                      component;
   logic                      sum;
-  logic                      multiply_q;
   logic [3:0][15:0]          coef;
   logic signed [5:0]         offset;
   logic                      descending;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      running  <= 1'b0;
-      count    <= '0;
-      multiply <= 1'b0;
-      sum      <= 1'b0;
+      running   <= 1'b0;
+      count     <= '0;
+      component <= 1'b0;
+      sum       <= 1'b0;
     end else begin
-      multiply <= running;
-      sum      <= multiply;
+      sum <= running;
       if (load) begin
-        running <= 1'b1;
-        count   <= '0;
+        running   <= 1'b1;
+        count     <= '0;
+        component <= 1'b0;
       end else if (running) begin
-        count <= count + COUNT_W'(1);
-        if (count == COUNT_W'(2 * N - 1)) begin
-          running <= 1'b0;
+        if (count == INDEX_W'(N - 1)) begin
+          count     <= '0;
+          component <= 1'b1;
+          running   <= !component;
+        end else begin
+          count <= count + INDEX_W'(1);
         end
       end
     end
@@ -107,16 +108,17 @@ module pcc_solver_realign
   end
 
   // ---------------------------------------------------------------------------
-  // Operands: component (count bit 0) of taps k + offset - 2 .. k + offset + 1
+  // Operands: one component of taps k + offset - 2 .. k + offset + 1
   // ---------------------------------------------------------------------------
 
-  // The taps are re-aligned in place. A tap written two steps back is already
-  // new when read, so the order runs away from the taps still to be read:
-  // upwards when the offset is positive, downwards otherwise.
+  // The taps are re-aligned in place, all I parts and then all Q parts. A
+  // part written two steps back is already new when read, so the order runs
+  // away from the parts still to be read: upwards when the offset is
+  // positive, downwards otherwise.
   logic [INDEX_W-1:0] tap;
   logic [3:0][15:0]   operand;
 
-  assign tap = descending ? INDEX_W'(N - 1) - count[COUNT_W-1:1] : count[COUNT_W-1:1];
+  assign tap = descending ? INDEX_W'(N - 1) - count : count;
 
   always_ff @(posedge clk) begin
     if (running) begin
@@ -124,35 +126,21 @@ module pcc_solver_realign
         operand[m] <= '0;
         for (int p = 0; p < N; p++) begin
           if (int'(tap) + int'(offset) - 2 + m == p) begin
-            operand[m] <= count[0] ? taps[p].q : taps[p].i;
+            operand[m] <= component ? taps[p].q : taps[p].i;
           end
         end
       end
     end
   end
 
-  logic [INDEX_W-1:0] multiply_tap;
-
   always_ff @(posedge clk) begin
-    multiply_tap <= tap;
-    multiply_q   <= count[0];
-    write_index  <= multiply_tap;
-    write_q      <= multiply_q;
+    write_index <= tap;
+    write_q     <= component;
   end
 
   // ---------------------------------------------------------------------------
   // Multiply, sum and round
   // ---------------------------------------------------------------------------
-
-  logic [3:0][30:0] product;
-
-  always_ff @(posedge clk) begin
-    if (multiply) begin
-      for (int m = 0; m < 4; m++) begin
-        product[m] <= 31'($signed(coef[m]) * $signed(operand[m]));
-      end
-    end
-  end
 
   logic signed [32:0] total;
   logic signed [18:0] rounded;
@@ -160,7 +148,7 @@ module pcc_solver_realign
   always_comb begin
     total = 33'sd8192;
     for (int m = 0; m < 4; m++) begin
-      total = total + 33'($signed(product[m]));
+      total = total + 33'($signed(coef[m]) * $signed(operand[m]));
     end
     rounded = 19'(total >>> 14);
     if (rounded > 19'sd32767) begin
