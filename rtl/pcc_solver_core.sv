@@ -40,9 +40,9 @@ module pcc_solver_core
 
   localparam int N = NUM_TAPS;
 
-  // Each update issues its first products in the clock that rounds the
+  // Each update issues its first products in the count that rounds the
   // previous one, which never needs the tap being rounded, so fewer lanes
-  // than SOLVER_LANES give the same clock count. Scaling must still end
+  // than SOLVER_LANES give the same count count. Scaling must still end
   // before the sweeps start.
   function automatic int lane_count();
     int lanes;
@@ -59,7 +59,7 @@ module pcc_solver_core
   localparam int GROUPS       = (ISSUE > SCALE) ? ISSUE : SCALE;
   localparam int SWEEP_START  = T_CORE - 1 - 4 * N * UPDATE_CLOCKS;
   localparam int LAST_ISSUE   = T_CORE - 3;
-  localparam int KC_W         = $clog2(T_CORE);
+  localparam int COUNT_W      = $clog2(T_CORE);
   localparam int GROUP_W      = (GROUPS > 1) ? $clog2(GROUPS) : 1;
   localparam int UPDATE_W     = $clog2(UPDATE_CLOCKS);
   localparam int INDEX_W      = $clog2(N);
@@ -68,11 +68,11 @@ module pcc_solver_core
   // Sequencing
   // ---------------------------------------------------------------------------
 
-  logic [KC_W-1:0]     kc;
+  logic [COUNT_W-1:0]  count;
   logic [UPDATE_W-1:0] step;
   logic [INDEX_W-1:0]  row;
 
-  logic [KC_W-1:0]     kc_next;
+  logic [COUNT_W-1:0]  count_next;
   logic [UPDATE_W-1:0] step_next;
   logic [INDEX_W-1:0]  row_next;
   logic                running_next;
@@ -80,14 +80,14 @@ module pcc_solver_core
   logic [GROUP_W-1:0]  group_next;
 
   always_comb begin
-    running_next = take || (running && kc != KC_W'(T_CORE - 1));
-    kc_next      = take ? KC_W'(1) : kc + KC_W'(1);
+    running_next = take || (running && count != COUNT_W'(T_CORE - 1));
+    count_next   = take ? COUNT_W'(1) : count + COUNT_W'(1);
     step_next    = step;
     row_next     = row;
     if (take) begin
       step_next = '0;
       row_next  = '0;
-    end else if (running && kc >= KC_W'(SWEEP_START)) begin
+    end else if (running && count >= COUNT_W'(SWEEP_START)) begin
       if (step == UPDATE_W'(UPDATE_CLOCKS - 1)) begin
         step_next = '0;
         row_next  = (row == INDEX_W'(N - 1)) ? '0 : row + INDEX_W'(1);
@@ -95,9 +95,9 @@ module pcc_solver_core
         step_next = step + UPDATE_W'(1);
       end
     end
-    sweep_next = running_next && kc_next >= KC_W'(SWEEP_START);
-    if (kc_next <= KC_W'(SCALE)) begin
-      group_next = GROUP_W'(kc_next - KC_W'(1));
+    sweep_next = running_next && count_next >= COUNT_W'(SWEEP_START);
+    if (count_next <= COUNT_W'(SCALE)) begin
+      group_next = GROUP_W'(count_next - COUNT_W'(1));
     end else begin
       group_next = GROUP_W'(step_next);
     end
@@ -107,15 +107,15 @@ module pcc_solver_core
     if (!rst_n) begin
       running <= 1'b0;
       full    <= 1'b0;
-      kc      <= '0;
+      count   <= '0;
       step    <= '0;
       row     <= '0;
     end else begin
       running <= running_next;
-      kc      <= running_next ? kc_next : '0;
+      count   <= running_next ? count_next : '0;
       step    <= step_next;
       row     <= row_next;
-      if (running && kc == KC_W'(T_CORE - 1)) begin
+      if (running && count == COUNT_W'(T_CORE - 1)) begin
         full <= 1'b1;
       end else if (release_result) begin
         full <= 1'b0;
@@ -127,21 +127,21 @@ module pcc_solver_core
   // Pipeline control: issue, product, round
   // ---------------------------------------------------------------------------
 
-  logic                 issue_scale;
-  logic                 issue_sweep;
-  logic [GROUP_W-1:0]   issue_group;
-  logic [LANES-1:0]     issue_wrap;
+  logic                         issue_scale;
+  logic                         issue_sweep;
+  logic [GROUP_W-1:0]           issue_group;
+  logic [LANES-1:0]             issue_wrap;
   logic [LANES-1:0][GROUPS-1:0] issue_direct;
   logic [LANES-1:0][GROUPS-1:0] issue_wrapped;
-  logic [GROUPS-1:0]    issue_tap;
-  logic [GROUPS-1:0]    issue_cross;
-  logic                 product_scale;
-  logic                 product_sweep;
-  logic                 product_first;
-  logic [GROUP_W-1:0]   product_group;
-  logic [LANES-1:0]     product_wrap;
-  logic                 round_tap;
-  logic                 turn_only;
+  logic [GROUPS-1:0]            issue_tap;
+  logic [GROUPS-1:0]            issue_p;
+  logic                         product_scale;
+  logic                         product_sweep;
+  logic                         product_first;
+  logic [GROUP_W-1:0]           product_group;
+  logic [LANES-1:0]             product_wrap;
+  logic                         round_tap;
+  logic                         turn_only;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -152,7 +152,7 @@ module pcc_solver_core
       issue_direct  <= '0;
       issue_wrapped <= '0;
       issue_tap     <= '0;
-      issue_cross   <= '0;
+      issue_p       <= '0;
       product_scale <= 1'b0;
       product_sweep <= 1'b0;
       product_first <= 1'b0;
@@ -161,8 +161,8 @@ module pcc_solver_core
       round_tap     <= 1'b0;
       turn_only     <= 1'b0;
     end else begin
-      issue_scale   <= running_next && kc_next <= KC_W'(SCALE);
-      issue_sweep   <= sweep_next && kc_next <= KC_W'(LAST_ISSUE) && step_next < UPDATE_W'(ISSUE);
+      issue_scale   <= running_next && count_next <= COUNT_W'(SCALE);
+      issue_sweep   <= sweep_next && count_next <= COUNT_W'(LAST_ISSUE) && step_next < UPDATE_W'(ISSUE);
       issue_group   <= group_next;
       for (int j = 0; j < LANES; j++) begin
         issue_wrap[j] <= sweep_next && int'(row_next) + int'(group_next) * LANES + j + 1 >= N;
@@ -174,16 +174,16 @@ module pcc_solver_core
         end
       end
       for (int t = 0; t < GROUPS; t++) begin
-        issue_tap[t]   <= sweep_next && group_next == GROUP_W'(t);
-        issue_cross[t] <= running_next && kc_next <= KC_W'(SCALE) && group_next == GROUP_W'(t);
+        issue_tap[t] <= sweep_next && group_next == GROUP_W'(t);
+        issue_p[t]   <= running_next && count_next <= COUNT_W'(SCALE) && group_next == GROUP_W'(t);
       end
       product_scale <= issue_scale;
       product_sweep <= issue_sweep;
       product_first <= issue_sweep && issue_group == '0;
       product_group <= issue_group;
       product_wrap  <= issue_wrap;
-      round_tap     <= sweep_next && kc_next >= KC_W'(SWEEP_START + UPDATE_CLOCKS) && step_next == '0;
-      turn_only     <= running_next && kc_next == KC_W'(SWEEP_START);
+      round_tap     <= sweep_next && count_next >= COUNT_W'(SWEEP_START + UPDATE_CLOCKS) && step_next == '0;
+      turn_only     <= running_next && count_next == COUNT_W'(SWEEP_START);
     end
   end
 
@@ -191,14 +191,14 @@ module pcc_solver_core
   // Working registers
   // ---------------------------------------------------------------------------
 
-  // rw holds Rn(d) and then Rs(d) as {Q, I}; pw holds pn(l) and then ps(l),
-  // and turns one place per update so that ps(i) is pw[0] during update i.
+  // rs holds Rn(d) and then Rs(d) as {Q, I}. ps holds pn(l) and then ps(l),
+  // and turns one place per update so that ps(i) is ps[0] during update i.
   // The taps turn at every round, so h[i + d] sits at place d during update
-  // i, and at place d + 1 in its first clock, which rounds update i - 1.
+  // i, but at place d + 1 in its first clock, which rounds update i - 1.
   // They are loaded one place back and turned once before the first update
   // to match.
-  logic [N-1:1][35:0] rw;
-  logic [N-1:0][39:0] pw;
+  logic [N-1:1][35:0] rs;
+  logic [N-1:0][39:0] ps;
   logic [16:0]        inv;
 
   always_ff @(posedge clk) begin
@@ -235,8 +235,8 @@ module pcc_solver_core
       localparam int L = t * LANES + j;
       localparam int PLACE = (t == 0) ? D + 1 : D;
       if (D < N) begin : g_r
-        assign r_direct[t]  = rw[D];
-        assign r_wrapped[t] = rw[N-D];
+        assign r_direct[t]  = rs[D];
+        assign r_wrapped[t] = rs[N-D];
         assign h_place[t]   = taps[PLACE];
       end else begin : g_r_none
         assign r_direct[t]  = '0;
@@ -244,7 +244,7 @@ module pcc_solver_core
         assign h_place[t]   = '0;
       end
       if (L < N) begin : g_p
-        assign p_place[t] = pw[L];
+        assign p_place[t] = ps[L];
       end else begin : g_p_none
         assign p_place[t] = '0;
       end
@@ -267,7 +267,7 @@ module pcc_solver_core
       for (int t = 0; t < GROUPS; t++) begin
         r_sel = r_sel | ({36{issue_direct[j][t]}} & r_direct[t]) | ({36{issue_wrapped[j][t]}} & r_wrapped[t]);
         h_sel = h_sel | ({32{issue_tap[t]}} & h_place[t]);
-        p_sel = p_sel | ({40{issue_cross[t]}} & p_place[t]);
+        p_sel = p_sel | ({40{issue_p[t]}} & p_place[t]);
       end
       b_i = 18'($signed(h_sel[15:0])) | ({18{issue_scale}} & {1'b0, inv});
       b_q = 18'($signed(h_sel[31:16])) | ({18{issue_scale}} & {1'b0, inv});
@@ -326,9 +326,9 @@ module pcc_solver_core
     localparam int GROUP = (d - 1) / LANES;
     always_ff @(posedge clk) begin
       if (take) begin
-        rw[d] <= copy_rn[d];
+        rs[d] <= copy_rn[d];
       end else if (product_scale && product_group == GROUP_W'(GROUP)) begin
-        rw[d] <= {scale_r(lane_p1[LANE]), scale_r(lane_p0[LANE])};
+        rs[d] <= {scale_r(lane_p1[LANE]), scale_r(lane_p0[LANE])};
       end
     end
   end
@@ -338,11 +338,11 @@ module pcc_solver_core
     localparam int GROUP = l / LANES;
     always_ff @(posedge clk) begin
       if (take) begin
-        pw[l] <= copy_pn[l];
+        ps[l] <= copy_pn[l];
       end else if (product_scale && product_group == GROUP_W'(GROUP)) begin
-        pw[l] <= {scale_p(lane_p3[LANE]), scale_p(lane_p2[LANE])};
+        ps[l] <= {scale_p(lane_p3[LANE]), scale_p(lane_p2[LANE])};
       end else if (round_tap) begin
-        pw[l] <= pw[(l + 1) % N];
+        ps[l] <= ps[(l + 1) % N];
       end
     end
   end
@@ -374,8 +374,8 @@ module pcc_solver_core
   always_ff @(posedge clk) begin
     if (product_sweep) begin
       if (product_first) begin
-        acc_i <= 40'($signed({pw[0][19:0], 14'b0})) - sum_i;
-        acc_q <= 40'($signed({pw[0][39:20], 14'b0})) - sum_q;
+        acc_i <= 40'($signed({ps[0][19:0], 14'b0})) - sum_i;
+        acc_q <= 40'($signed({ps[0][39:20], 14'b0})) - sum_q;
       end else begin
         acc_i <= acc_i - sum_i;
         acc_q <= acc_q - sum_q;

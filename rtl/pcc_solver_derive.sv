@@ -58,7 +58,7 @@ module pcc_solver_derive
   logic                      scan;
 
   logic       running;
-  logic [5:0] dc;
+  logic [5:0] count;
   logic       write_back;
   logic       beat_now;
 
@@ -72,17 +72,17 @@ module pcc_solver_derive
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       running  <= 1'b0;
-      dc       <= '0;
+      count    <= '0;
       wb_req   <= 1'b0;
       beat_now <= 1'b0;
     end else begin
       beat_now <= 1'b0;
       if (take) begin
         running <= 1'b1;
-        dc      <= 6'd1;
+        count   <= 6'd1;
       end else if (running) begin
-        dc <= dc + 6'd1;
-        if (dc == 6'(T_DERIVE - 1)) begin
+        count <= count + 6'd1;
+        if (count == 6'(T_DERIVE - 1)) begin
           running  <= 1'b0;
           wb_req   <= write_back;
           beat_now <= !write_back;
@@ -98,7 +98,7 @@ module pcc_solver_derive
   // Context
   // ---------------------------------------------------------------------------
 
-  assign scan = running && estimated && dc <= 6'(N);
+  assign scan = running && estimated && count <= 6'(N);
 
   always_ff @(posedge clk) begin
     if (take) begin
@@ -165,7 +165,7 @@ module pcc_solver_derive
   logic [INDEX_W-1:0] kp;
   logic [INDEX_W-1:0] index;
 
-  assign compare = running && estimated && dc >= 6'd2 && dc <= 6'(SCAN_END);
+  assign compare = running && estimated && count >= 6'd2 && count <= 6'(SCAN_END);
 
   always_ff @(posedge clk) begin
     if (scan) begin
@@ -211,12 +211,12 @@ module pcc_solver_derive
   assign difference = {1'b0, plus} - {1'b0, minus};
 
   always_ff @(posedge clk) begin
-    if (running && dc == 6'(RATIO)) begin
+    if (running && count == 6'(RATIO)) begin
       negative  <= difference[16];
       remainder <= {difference[16] ? 16'(-difference) : difference[15:0], 5'b0};
       divisor   <= {4'b0, 18'(minus) + 18'(best) + 18'(plus)} << 4;
       q         <= '0;
-    end else if (running && dc > 6'(RATIO) && dc <= 6'(DIVIDE_END)) begin
+    end else if (running && count > 6'(RATIO) && count <= 6'(DIVIDE_END)) begin
       divisor <= divisor >> 1;
       if (22'(remainder) >= divisor) begin
         remainder <= 21'(22'(remainder) - divisor);
@@ -249,7 +249,7 @@ module pcc_solver_derive
   end
 
   always_ff @(posedge clk) begin
-    if (running && dc == 6'(NEW_DELAY)) begin
+    if (running && count == 6'(NEW_DELAY)) begin
       if (moved > 12'sd511) begin
         new_delay <= 10'sd511;
       end else if (moved < -12'sd512) begin
@@ -273,7 +273,7 @@ module pcc_solver_derive
   pcc_solver_realign u_realign (
     .clk         (clk),
     .rst_n       (rst_n),
-    .load        (running && write_back && dc == 6'(REALIGN)),
+    .load        (running && write_back && count == 6'(REALIGN)),
     .phase       (6'(-advance)),
     .shift       (whole),
     .taps        (taps),
@@ -293,13 +293,13 @@ module pcc_solver_derive
   pcc_solver_cordic u_cordic (
     .clk   (clk),
     .rst_n (rst_n),
-    .load  (running && estimated && dc == 6'(RATIO)),
+    .load  (running && estimated && count == 6'(RATIO)),
     .tap   (taps[kp]),
     .phase (cordic_phase)
   );
 
   always_ff @(posedge clk) begin
-    if (running && dc == 6'(PHASE)) begin
+    if (running && count == 6'(PHASE)) begin
       phase <= (best == '0) ? '0 : cordic_phase;
     end
   end
