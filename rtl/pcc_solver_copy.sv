@@ -38,7 +38,7 @@ module pcc_solver_copy
   localparam int WIDE_W  = ACC_W + 15;
 
   // ---------------------------------------------------------------------------
-  // Residual power pseudo-float
+  // Leading one and residual power pseudo-float
   // ---------------------------------------------------------------------------
 
   function automatic logic [5:0] top_one(input logic [ACC_W-1:0] value);
@@ -94,7 +94,7 @@ module pcc_solver_copy
     end
   end
 
-  // R(0) is read twice (clocks 0 and 1) so that the shift is known before R(1)
+  // ho_sel stays at R(0) for clocks 0 and 1, so the shift is known before R(1)
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       ho_sel     <= '0;
