@@ -414,9 +414,15 @@ Stage hand-overs can fall in one clock. The core takes a copy T_COPY clocks
 after the copy started, the derive stage takes the core's result T_CORE
 clocks after the core started, and wb_req rises T_DERIVE clocks after the
 derive stage started. With G the write-back's grant clock and W = ceil(N/2),
-the tap words are written in clocks G to G + W - 1, the record in G + W and
-the status beat leaves in G + W + 1. A store phase lasts 1 + W clocks, and a
-load that meets a write-back starts its store phase in G + W + 1.
+the macro writes the tap words in clocks G + 1 to G + W and the record in
+G + W + 1, and wb_done and the status beat come in G + W + 2. A store phase
+lasts 1 + W clocks, and a load whose ld_start meets a write-back starts its
+store phase in G + W + 2.
+
+LS fixes the clock count only. The core starts issuing each update's
+products in the clock that rounds the previous update, which never needs the
+tap being rounded, so 2 lanes keep T_CORE at N = 8 (2, 2, 2, 3, 4, 5 and 6
+lanes for N = 6 to 12).
 
 6.6 Write-back and status
 -------------------------
@@ -424,9 +430,11 @@ load that meets a write-back starts its store phase in G + W + 1.
 The write-back writes the ceil(N/2) re-aligned tap words and then the slot
 record (delay D', residual power, used, gain and phase), on consecutive
 clocks. A token, or a burst loaded while CTRL.adapt_en was 0, issues no
-write-back. The status beat is issued in the clock after the write-back's
-last word, or T_DERIVE clocks after the derive stage took the result when
-there is no write-back. Status beats leave in the order in which their bursts complete, so a
+write-back. The status beat is issued with wb_done, or T_DERIVE clocks after
+the derive stage took the result when there is no write-back. A burst loaded
+with adapt_en 0 is still estimated and its beat carries D', gain and phase.
+When the solved taps are all zero (m0 = 0), D' = D and the taps are written
+back unchanged with the used bit set. Status beats leave in the order in which their bursts complete, so a
 drop can overtake an earlier burst that is still in the solver.
 
 7 Memories
@@ -530,7 +538,7 @@ stage took its result and stays high, with wb_slot, wb_taps and wb_record
 stable, until wb_done. The store grants it in the first clock in which wb_req
 is high, no store phase runs and ld_start is low, and writes the tap words
 then the record on the following consecutive clocks. wb_done is high for one
-clock after the last word.
+clock after the record's write (section 6.5).
 
 Indirect access (pcc_regs_core to the stores and the window). mem_req is
 high for one clock. Memories 4 and 5 are served by pcc_store and 0 to 3 by
