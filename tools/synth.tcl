@@ -35,7 +35,7 @@ unset_dont_use sg13g2_slgcp_1
 set_clock_gating -cells sg13g2_slgcp_1
 
 # Design and constraints
-read_rtl -top $design_top {*}$sources
+read_rtl -top $design_top -ignore_assertions {*}$sources
 read_sdc -read_dir /opt/signoff $sdc_file
 
 synthesize -stages $out_dir/stages

@@ -8,9 +8,9 @@ SIM     ?= poppy
 LEC     ?= eqcheck
 THREADS ?= 4
 
-# Synthesis: file list, constraints, output folder, threads. --no-guess turns
-# an SDC line that matches nothing (SDC-002) into an error.
-SYNTH_RUN = $(SYNTH) --no-guess tools/synth.tcl
+# Synthesis: file list, constraints, output folder, threads. The wrapper stops
+# on an SDC line that matches nothing or cannot run (SDC-002).
+SYNTH_RUN = tools/synth.sh
 
 # Layout: one Tcl script of flow/, OpenROAD commands only
 PNR_RUN = $(PNR) -exit -no_init -threads $(THREADS)
