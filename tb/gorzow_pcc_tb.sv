@@ -276,7 +276,9 @@ module gorzow_pcc_tb;
   // ----------------------------------------------------------------------------
 
   logic [31:0] north_ts_history [0:7];
+  logic [23:0] north_comp_history [0:7];
   logic        north_valid_history [0:7];
+  bit          descriptor_since_reset;
   longint      core_clean;
   bit          core_checks_on;
   bit          south_since_reset;
@@ -292,12 +294,17 @@ module gorzow_pcc_tb;
     core_edge++;
     north_valid_history[core_edge[2:0]] = n_comp_valid;
     north_ts_history[core_edge[2:0]] = n_ts;
+    north_comp_history[core_edge[2:0]] = {n_comp_q, n_comp_i};
     desc_taken = w_desc_tvalid === 1'b1 && w_desc_tready === 1'b1;
     ref_taken = w_ref_tvalid === 1'b1 && w_ref_tready === 1'b1;
+    if (desc_taken)
+      descriptor_since_reset = 1;
     if (core_rst_n === 1'b1)
       core_clean++;
     else
       core_clean = 0;
+    if (core_rst_n === 1'b0)
+      descriptor_since_reset = 0;
     if (core_rst_n === 1'b0 && core_edge >= 2)
       core_checks_on = 1;
   end
@@ -354,6 +361,11 @@ module gorzow_pcc_tb;
       if (south_since_reset && s_ts !== north_ts_history[north_slot])
         error($sformatf("s_ts %h, north timestamp %0d clocks earlier was %h", s_ts, LATENCY,
                         north_ts_history[north_slot]));
+      // Until a descriptor is taken nothing can be cancelled, so the composite follows
+      // the north pins in every clock.
+      if (south_since_reset && !descriptor_since_reset && {s_comp_q, s_comp_i} !== north_comp_history[north_slot])
+        error($sformatf("south composite q %h i %h, north %0d clocks earlier was q %h i %h", s_comp_q, s_comp_i,
+                        LATENCY, north_comp_history[north_slot][23:12], north_comp_history[north_slot][11:0]));
     end
     if (south_since_reset && $isunknown({s_comp_i, s_comp_q, s_ts}))
       error("unknown value on the south composite or timestamp");
@@ -758,7 +770,9 @@ module gorzow_pcc_tb;
     foreach (north_valid_history[index]) begin
       north_valid_history[index] = 0;
       north_ts_history[index] = 0;
+      north_comp_history[index] = 0;
     end
+    descriptor_since_reset = 0;
     foreach (status_by_key[index])
       status_by_key[index] = 0;
     foreach (status_seen[index])
