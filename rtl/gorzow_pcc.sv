@@ -220,6 +220,8 @@ module gorzow_pcc
   logic                          store_mem_done;
   logic [63:0]                   store_mem_rdata;
   logic                          store_mem_wait;
+  logic                          ready_seen;
+  logic                          ready_rise;
 
   logic                          queue_busy;
   logic                          burst_busy;
@@ -236,9 +238,9 @@ module gorzow_pcc
   // its state, and every one-clock pulse it drives must see the next edge
   // ---------------------------------------------------------------------------
 
-  assign queue_enable  = w_desc_tvalid || queue_busy;
+  assign queue_enable  = w_desc_tvalid || ready_rise || queue_busy;
 
-  assign ref_enable    = w_ref_tvalid || !core_ready || refwin_busy || interp_busy || fir_busy
+  assign ref_enable    = w_ref_tvalid || ready_rise || refwin_busy || interp_busy || fir_busy
                          || burst_busy || window_mem_req;
 
   assign corr_enable   = corr_start || corr_busy || ho_release;
@@ -256,6 +258,17 @@ module gorzow_pcc
   assign store_mem_req  = mem_req && mem_sel[2];
   assign mem_done       = window_mem_done || store_mem_done;
   assign mem_rdata      = window_mem_done ? {32'd0, window_mem_rdata} : store_mem_rdata;
+
+  // both feeds' tready registers take the end of the initialization
+  always_ff @(posedge core_clk or negedge core_rst_sync_n) begin
+    if (!core_rst_sync_n) begin
+      ready_seen <= 1'b0;
+    end else begin
+      ready_seen <= core_ready;
+    end
+  end
+
+  assign ready_rise = core_ready && !ready_seen;
 
   always_ff @(posedge core_clk or negedge core_rst_sync_n) begin
     if (!core_rst_sync_n) begin

@@ -57,6 +57,8 @@ module pcc_corr
 
   acc_t [NUM_TAPS-1:0]      acc_r;
   acc_t [NUM_TAPS-1:0]      acc_p;
+  acc_t [LANES-1:0]         sum_r;
+  acc_t [LANES-1:0]         sum_p;
 
   // ---------------------------------------------------------------------------
   // Fetch. Steps 0 to 3 fall before the history shift at the end of cycle 0,
@@ -170,6 +172,24 @@ module pcc_corr
   // Accumulators, frozen while handed off and cleared by the release
   // ---------------------------------------------------------------------------
 
+  // one adder per component and lane, on the accumulator of this step's lag
+  always_comb begin
+    for (int lane = 0; lane < LANES; lane++) begin
+      sum_r[lane] = '0;
+      sum_p[lane] = '0;
+      for (int s = 0; s < STEPS; s++) begin
+        if (lane * STEPS + s < NUM_TAPS && int'(sum_step) == s) begin
+          sum_r[lane] = acc_r[lane * STEPS + s];
+          sum_p[lane] = acc_p[lane * STEPS + s];
+        end
+      end
+      sum_r[lane].i = sum_r[lane].i + ACC_W'(term_r_i[lane]);
+      sum_r[lane].q = sum_r[lane].q + ACC_W'(term_r_q[lane]);
+      sum_p[lane].i = sum_p[lane].i + ACC_W'(term_p_i[lane]);
+      sum_p[lane].q = sum_p[lane].q + ACC_W'(term_p_q[lane]);
+    end
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       acc_r <= '0;
@@ -181,10 +201,8 @@ module pcc_corr
       for (int lane = 0; lane < LANES; lane++) begin
         for (int s = 0; s < STEPS; s++) begin
           if (lane * STEPS + s < NUM_TAPS && int'(sum_step) == s) begin
-            acc_r[lane * STEPS + s].i <= acc_r[lane * STEPS + s].i + ACC_W'(term_r_i[lane]);
-            acc_r[lane * STEPS + s].q <= acc_r[lane * STEPS + s].q + ACC_W'(term_r_q[lane]);
-            acc_p[lane * STEPS + s].i <= acc_p[lane * STEPS + s].i + ACC_W'(term_p_i[lane]);
-            acc_p[lane * STEPS + s].q <= acc_p[lane * STEPS + s].q + ACC_W'(term_p_q[lane]);
+            acc_r[lane * STEPS + s] <= sum_r[lane];
+            acc_p[lane * STEPS + s] <= sum_p[lane];
           end
         end
       end
@@ -202,7 +220,7 @@ module pcc_corr
   assign busy = start || running || fetch_valid || mult_valid || sum_valid || ho_release;
 
   no_accumulate_while_handed_off : assert property (
-    @(posedge clk) disable iff (!rst_n) !(sum_valid && ho_valid)
+    @(posedge clk) !(sum_valid && ho_valid)
   );
 
 endmodule

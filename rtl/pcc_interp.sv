@@ -64,9 +64,9 @@ module pcc_interp
 
   function automatic logic [64*4*COEF_W-1:0] coef_table();
     logic [64*4*COEF_W-1:0] table_bits;
-    for (longint f = 0; f < 64; f++) begin
-      for (longint m = 0; m < 4; m++) begin
-        table_bits[(4 * f + m) * COEF_W +: COEF_W] = lagrange(f, m);
+    for (int f = 0; f < 64; f++) begin
+      for (int m = 0; m < 4; m++) begin
+        table_bits[(4 * f + m) * COEF_W +: COEF_W] = lagrange(longint'(f), longint'(m));
       end
     end
     return table_bits;

@@ -498,7 +498,7 @@ module pcc_sched
   assign load_busy  = ld_start || loading;
 
   load_with_free_context : assert property (
-    @(posedge clk) disable iff (!rst_n) ld_start |-> !act_valid
+    @(posedge clk) !(ld_start && act_valid)
   );
 
 endmodule
