@@ -204,7 +204,21 @@ module pcc_sched
   logic                      underflow_now;
   logic                      load_underflow;
   logic                      handoff;
+  logic                      act_handoff;
   logic                      stage_due;
+  logic                      period_end;
+
+  // a burst that ended while the next one loaded waits here for its hand-off
+  logic                      pend_valid;
+  logic [31:0]               pend_t0;
+  logic [5:0]                pend_slot;
+  logic signed [DELAY_W-1:0] pend_delay;
+  logic                      pend_underflow;
+  logic                      pend_slip;
+  logic                      pend_adapt_en;
+  logic [1:0]                pend_stage;
+  logic                      pend_due;
+  logic                      pend_handoff;
 
   assign dint   = PT_W'(act_delay >>> 6);
   assign last_x = PT_W'({1'b0, act_len_m1});
@@ -225,9 +239,13 @@ module pcc_sched
 
   // hand-off at the start of the second period after the end, or later if the
   // previous hand-off is still held
-  assign stage_due = act_stage == 2'd2
-                     || (act_stage == 2'd1 && cnt == 3'd7 && !c0_valid);
-  assign handoff   = act_valid && act_ended && stage_due && !loading && !ho_valid;
+  assign period_end   = cnt == 3'd7 && !c0_valid;
+  assign stage_due    = act_stage == 2'd2 || (act_stage == 2'd1 && period_end);
+  assign pend_due     = pend_stage == 2'd2 || (pend_stage == 2'd1 && period_end);
+  assign pend_handoff = pend_valid && pend_due && !ho_valid;
+  assign act_handoff  = act_valid && act_ended && stage_due && !loading && !ho_valid
+                        && !pend_valid;
+  assign handoff      = pend_handoff || act_handoff;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -267,7 +285,7 @@ module pcc_sched
         act_pt        <= -PT_W'(LOAD_LEAD);
         loading       <= 1'b1;
       end else begin
-        if (handoff) begin
+        if (act_handoff) begin
           act_valid <= 1'b0;
         end
         if (ld_done) begin
@@ -303,6 +321,37 @@ module pcc_sched
         end else if (target_sel_active && pair_after) begin
           act_packet <= PACKET_MISSING;
         end
+      end
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      pend_valid     <= 1'b0;
+      pend_t0        <= '0;
+      pend_slot      <= '0;
+      pend_delay     <= '0;
+      pend_underflow <= 1'b0;
+      pend_slip      <= 1'b0;
+      pend_adapt_en  <= 1'b0;
+      pend_stage     <= '0;
+    end else if (ld_start && act_valid) begin
+      pend_valid     <= 1'b1;
+      pend_t0        <= act_t0;
+      pend_slot      <= act_slot;
+      pend_delay     <= act_delay;
+      pend_underflow <= act_underflow;
+      pend_slip      <= act_slip;
+      pend_adapt_en  <= act_adapt_en;
+      pend_stage     <= act_stage;
+    end else begin
+      if (pend_handoff) begin
+        pend_valid <= 1'b0;
+      end
+      if (pend_stage == 2'd0 && cycle0) begin
+        pend_stage <= 2'd1;
+      end else if (pend_stage == 2'd1 && pend_due) begin
+        pend_stage <= 2'd2;
       end
     end
   end
@@ -464,7 +513,7 @@ module pcc_sched
   assign ip_load_t0    = head_t0;
   assign ip_fill_start = ld_rec_valid && live;
   assign ip_frac       = ld_rec.delay[5:0];
-  assign ip_stop       = handoff || (act_valid && act_abort);
+  assign ip_stop       = act_handoff || (act_valid && act_abort);
 
   // ---------------------------------------------------------------------------
   // Hand-off registers
@@ -478,7 +527,17 @@ module pcc_sched
       ho_valid <= 1'b0;
       ho_ctx   <= '0;
     end else begin
-      if (handoff) begin
+      if (pend_handoff) begin
+        ho_valid            <= 1'b1;
+        ho_ctx.taps         <= fir_taps;
+        ho_ctx.resid_energy <= resid_energy;
+        ho_ctx.delay        <= pend_delay;
+        ho_ctx.t0           <= pend_t0;
+        ho_ctx.slot         <= pend_slot;
+        ho_ctx.underflow    <= pend_underflow;
+        ho_ctx.slip         <= pend_slip;
+        ho_ctx.adapt_en     <= pend_adapt_en;
+      end else if (act_handoff) begin
         ho_valid            <= 1'b1;
         ho_ctx.taps         <= fir_taps;
         ho_ctx.resid_energy <= resid_energy;
@@ -494,11 +553,12 @@ module pcc_sched
     end
   end
 
-  assign burst_busy = ld_start || act_valid;
+  assign burst_busy = ld_start || act_valid || pend_valid;
   assign load_busy  = ld_start || loading;
 
+  // a load finds the previous burst ended, and at most one waiting
   load_with_free_context : assert property (
-    @(posedge clk) !(ld_start && act_valid)
+    @(posedge clk) !(ld_start && ((act_valid && !act_ended) || pend_valid))
   );
 
 endmodule

@@ -50,7 +50,7 @@ module pcc_sched_queue
   logic [PTR_W-1:0] write_ptr;
   logic [PTR_W:0]   count;
   logic [PTR_W:0]   paired;
-  logic             loaded;
+  logic [1:0]       loaded;
   logic [PTR_W:0]   occupancy;
   logic [PTR_W:0]   occupancy_next;
   logic [PTR_W-1:0] target_ptr;
@@ -76,7 +76,7 @@ module pcc_sched_queue
   assign target_t0      = entry_t0[target_ptr];
   assign target_id      = entry_id[target_ptr];
 
-  // a loaded burst keeps its entry until the hand-off
+  // loaded bursts keep their entries until their hand-offs
   assign occupancy      = count + (PTR_W+1)'(loaded);
   assign occupancy_next = occupancy + (PTR_W+1)'(push) - (PTR_W+1)'(head_drop)
                           - (PTR_W+1)'(burst_free);
@@ -87,18 +87,14 @@ module pcc_sched_queue
       write_ptr     <= '0;
       count         <= '0;
       paired        <= '0;
-      loaded        <= 1'b0;
+      loaded        <= '0;
       next_id       <= '0;
       w_desc_tready <= 1'b0;
     end else begin
       w_desc_tready <= core_ready && occupancy_next < (PTR_W+1)'(QUEUE_DEPTH);
       count         <= count + (PTR_W+1)'(push) - (PTR_W+1)'(pop);
       paired        <= paired + (PTR_W+1)'(target_mark) - (PTR_W+1)'(pop && head_paired);
-      if (head_load) begin
-        loaded <= 1'b1;
-      end else if (burst_free) begin
-        loaded <= 1'b0;
-      end
+      loaded        <= loaded + 2'(head_load) - 2'(burst_free);
       if (push) begin
         write_ptr <= write_ptr + 1'b1;
         next_id   <= next_id + 4'd1;
