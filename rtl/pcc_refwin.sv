@@ -65,6 +65,8 @@ module pcc_refwin
   logic [3:0]  cur_id;
 
   logic [1:0]  fifo_count;
+  logic        expect_header;
+  logic        expect_header_next;
   logic [31:0] fifo_data [2];
   logic        fifo_last [2];
   logic        push;
@@ -107,21 +109,27 @@ module pcc_refwin
   // ---------------------------------------------------------------------------
 
   assign push       = w_ref_tvalid && w_ref_tready;
+
+  // the word after a tlast is a header, refused while no descriptor waits
+  assign expect_header_next = push ? w_ref_tlast : expect_header;
   assign head_valid = fifo_count != 0;
   assign head_data  = fifo_data[0];
   assign head_last  = fifo_last[0];
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      fifo_count   <= '0;
-      w_ref_tready <= 1'b0;
+      fifo_count    <= '0;
+      expect_header <= 1'b0;
+      w_ref_tready  <= 1'b0;
       for (int k = 0; k < 2; k++) begin
         fifo_data[k] <= '0;
         fifo_last[k] <= 1'b0;
       end
     end else begin
-      fifo_count   <= fifo_count + 2'(push) - 2'(pop);
-      w_ref_tready <= core_ready && (fifo_count + 2'(push) - 2'(pop)) != 2'd2;
+      fifo_count    <= fifo_count + 2'(push) - 2'(pop);
+      expect_header <= expect_header_next;
+      w_ref_tready  <= core_ready && (fifo_count + 2'(push) - 2'(pop)) != 2'd2
+                       && !(expect_header_next && !pair_valid);
       if (pop) begin
         fifo_data[0] <= fifo_data[1];
         fifo_last[0] <= fifo_last[1];
