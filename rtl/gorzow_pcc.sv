@@ -241,7 +241,7 @@ module gorzow_pcc
   assign queue_enable  = w_desc_tvalid || ready_rise || queue_busy;
 
   assign ref_enable    = w_ref_tvalid || ready_rise || refwin_busy || interp_busy || fir_busy
-                         || burst_busy || window_mem_req;
+                         || burst_busy || window_mem_req || abort_valid;
 
   assign corr_enable   = corr_start || corr_busy || ho_release;
 
