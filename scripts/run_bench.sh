@@ -41,7 +41,10 @@ for key in sys.argv[1].split("."):
     value = value.get(key) if isinstance(value, dict) else None
     if value is None:
         break
-if isinstance(value, list):
+if isinstance(value, dict):
+    for name, setting in value.items():
+        print(name if setting in (None, True, "") else f"{name}={setting}")
+elif isinstance(value, list):
     for item in value:
         print(item)
 elif value is not None:
@@ -52,12 +55,14 @@ EOF
 if [[ -n $rtl_list ]]; then
   mapfile -t rtl_files < <(grep -v '^\s*\(#\|$\)' "$rtl_list")
   rtl_inc=()
+  defines=()
   bench_files=(tb/gorzow_pcc_tb.sv)
   period_ns=8.695
   default_runs=()
 elif [[ -f design.json ]]; then
   mapfile -t rtl_files < <(design_field files)
-  mapfile -t rtl_inc < <(design_field inc)
+  mapfile -t rtl_inc < <(design_field inc; design_field bench.inc)
+  mapfile -t defines < <(design_field defines; design_field bench.defines)
   mapfile -t bench_files < <(design_field bench.files)
   mapfile -t default_runs < <(design_field bench.plusargs)
   period_ns=$(python3 -c 'import json; print(json.load(open("design.json"))["clocks"][0]["period_ns"])')
@@ -93,6 +98,7 @@ file_list=$build_dir/files.f
 {
   echo "+define+FUNCTIONAL"
   for dir in "${rtl_inc[@]}"; do echo "+incdir+$dir"; done
+  for define in "${defines[@]}"; do echo "+define+$define"; done
   printf '%s\n' "${model_files[@]}" "${rtl_files[@]}" "${bench_files[@]}"
 } > "$file_list"
 for file in $(grep -v '^+' "$file_list"); do
