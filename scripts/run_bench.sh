@@ -93,7 +93,11 @@ model_files=(
   tb/cells/sg13g2_slgcp_1.v
 )
 
+# Runs from other shells share the build folder, so they take turns.
 mkdir -p "$build_dir"
+exec 9> "$build_dir/.lock"
+flock 9
+
 file_list=$build_dir/files.f
 {
   echo "+define+FUNCTIONAL"
