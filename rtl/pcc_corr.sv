@@ -36,19 +36,25 @@ module pcc_corr
   logic                     sum_valid;
   logic [2:0]               sum_step;
 
-  tap_t                     op_u;
+  // three real products per complex product, from
+  //   Re = b.i (a.i + a.q) - a.q (b.i - b.q),  Im = b.i (a.i + a.q) + a.i (-b.i - b.q)
+  logic signed [REF_W-1:0]  op_u_i;
+  logic signed [REF_W-1:0]  op_u_q;
+  logic signed [REF_W:0]    op_u_sum;
   logic signed [COMP_W-1:0] op_r_i;
   logic signed [COMP_W-1:0] op_r_q;
-  tap_t [LANES-1:0]         op_lag;
+  logic signed [COMP_W:0]   op_r_sum;
+  logic signed [REF_W-1:0]  lag_i [LANES];
+  logic signed [REF_W:0]    lag_neg_sum [LANES];
+  logic signed [REF_W:0]    lag_diff [LANES];
+  tap_t [LANES-1:0]         lag_next;
 
-  logic signed [31:0]       uu_ii [LANES];
-  logic signed [31:0]       uu_qq [LANES];
-  logic signed [31:0]       uu_qi [LANES];
-  logic signed [31:0]       uu_iq [LANES];
-  logic signed [27:0]       ru_ii [LANES];
-  logic signed [27:0]       ru_qq [LANES];
-  logic signed [27:0]       ru_qi [LANES];
-  logic signed [27:0]       ru_iq [LANES];
+  logic signed [32:0]       uu_common [LANES];
+  logic signed [32:0]       uu_imag [LANES];
+  logic signed [32:0]       uu_real [LANES];
+  logic signed [28:0]       ru_common [LANES];
+  logic signed [28:0]       ru_imag [LANES];
+  logic signed [28:0]       ru_real [LANES];
 
   logic signed [27:0]       term_r_i [LANES];
   logic signed [27:0]       term_r_q [LANES];
@@ -65,40 +71,57 @@ module pcc_corr
   // so they read one place lower.
   // ---------------------------------------------------------------------------
 
+  always_comb begin
+    for (int lane = 0; lane < LANES; lane++) begin
+      lag_next[lane] = '0;
+      for (int s = 0; s < STEPS; s++) begin
+        if ((start ? 0 : int'(step)) == s && lane * STEPS + s < NUM_TAPS) begin
+          lag_next[lane] = hist[lane * STEPS + s + (s >= 4 ? 2 : 1)];
+        end
+      end
+    end
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       running     <= 1'b0;
       step        <= '0;
       fetch_valid <= 1'b0;
       fetch_step  <= '0;
-      op_u        <= '0;
+      op_u_i      <= '0;
+      op_u_q      <= '0;
+      op_u_sum    <= '0;
       op_r_i      <= '0;
       op_r_q      <= '0;
-      op_lag      <= '0;
+      op_r_sum    <= '0;
+      for (int lane = 0; lane < LANES; lane++) begin
+        lag_i[lane]       <= '0;
+        lag_neg_sum[lane] <= '0;
+        lag_diff[lane]    <= '0;
+      end
     end else begin
       fetch_valid <= start || running;
       fetch_step  <= start ? 3'd0 : step;
       if (start) begin
-        running <= 1'b1;
-        step    <= 3'd1;
-        op_u    <= hist[1];
-        op_r_i  <= r_i;
-        op_r_q  <= r_q;
+        running  <= 1'b1;
+        step     <= 3'd1;
+        op_u_i   <= hist[1].i;
+        op_u_q   <= hist[1].q;
+        op_u_sum <= (REF_W+1)'(hist[1].i) + (REF_W+1)'(hist[1].q);
+        op_r_i   <= r_i;
+        op_r_q   <= r_q;
+        op_r_sum <= (COMP_W+1)'(r_i) + (COMP_W+1)'(r_q);
       end else if (running) begin
         step <= step + 3'd1;
         if (step == 3'(STEPS - 1)) begin
           running <= 1'b0;
         end
       end
-      for (int lane = 0; lane < LANES; lane++) begin
-        for (int s = 0; s < STEPS; s++) begin
-          if ((start ? 0 : int'(step)) == s) begin
-            if (lane * STEPS + s < NUM_TAPS) begin
-              op_lag[lane] <= hist[lane * STEPS + s + (s >= 4 ? 2 : 1)];
-            end else begin
-              op_lag[lane] <= '0;
-            end
-          end
+      if (start || running) begin
+        for (int lane = 0; lane < LANES; lane++) begin
+          lag_i[lane]       <= lag_next[lane].i;
+          lag_neg_sum[lane] <= -(REF_W+1)'(lag_next[lane].i) - (REF_W+1)'(lag_next[lane].q);
+          lag_diff[lane]    <= (REF_W+1)'(lag_next[lane].i) - (REF_W+1)'(lag_next[lane].q);
         end
       end
     end
@@ -113,28 +136,24 @@ module pcc_corr
       mult_valid <= 1'b0;
       mult_step  <= '0;
       for (int lane = 0; lane < LANES; lane++) begin
-        uu_ii[lane] <= '0;
-        uu_qq[lane] <= '0;
-        uu_qi[lane] <= '0;
-        uu_iq[lane] <= '0;
-        ru_ii[lane] <= '0;
-        ru_qq[lane] <= '0;
-        ru_qi[lane] <= '0;
-        ru_iq[lane] <= '0;
+        uu_common[lane] <= '0;
+        uu_imag[lane]   <= '0;
+        uu_real[lane]   <= '0;
+        ru_common[lane] <= '0;
+        ru_imag[lane]   <= '0;
+        ru_real[lane]   <= '0;
       end
     end else begin
       mult_valid <= fetch_valid;
       mult_step  <= fetch_step;
       if (fetch_valid) begin
         for (int lane = 0; lane < LANES; lane++) begin
-          uu_ii[lane] <= op_u.i * op_lag[lane].i;
-          uu_qq[lane] <= op_u.q * op_lag[lane].q;
-          uu_qi[lane] <= op_u.q * op_lag[lane].i;
-          uu_iq[lane] <= op_u.i * op_lag[lane].q;
-          ru_ii[lane] <= op_r_i * op_lag[lane].i;
-          ru_qq[lane] <= op_r_q * op_lag[lane].q;
-          ru_qi[lane] <= op_r_q * op_lag[lane].i;
-          ru_iq[lane] <= op_r_i * op_lag[lane].q;
+          uu_common[lane] <= lag_i[lane] * op_u_sum;
+          uu_imag[lane]   <= op_u_i * lag_neg_sum[lane];
+          uu_real[lane]   <= op_u_q * lag_diff[lane];
+          ru_common[lane] <= lag_i[lane] * op_r_sum;
+          ru_imag[lane]   <= op_r_i * lag_neg_sum[lane];
+          ru_real[lane]   <= op_r_q * lag_diff[lane];
         end
       end
     end
@@ -159,10 +178,10 @@ module pcc_corr
       sum_step  <= mult_step;
       if (mult_valid) begin
         for (int lane = 0; lane < LANES; lane++) begin
-          term_r_i[lane] <= 28'((33'(uu_ii[lane]) + 33'(uu_qq[lane])) >>> 5);
-          term_r_q[lane] <= 28'((33'(uu_qi[lane]) - 33'(uu_iq[lane])) >>> 5);
-          term_p_i[lane] <= 28'((29'(ru_ii[lane]) + 29'(ru_qq[lane])) >>> 1);
-          term_p_q[lane] <= 28'((29'(ru_qi[lane]) - 29'(ru_iq[lane])) >>> 1);
+          term_r_i[lane] <= 28'((34'(uu_common[lane]) - 34'(uu_real[lane])) >>> 5);
+          term_r_q[lane] <= 28'((34'(uu_common[lane]) + 34'(uu_imag[lane])) >>> 5);
+          term_p_i[lane] <= 28'((30'(ru_common[lane]) - 30'(ru_real[lane])) >>> 1);
+          term_p_q[lane] <= 28'((30'(ru_common[lane]) + 30'(ru_imag[lane])) >>> 1);
         end
       end
     end
