@@ -157,7 +157,7 @@ Load and write-back of different slots         Load first; the write-back waits.
 Host access and load, write-back, init         The host access waits. A host write to a slot that has a burst
                                                queued races its write-back: the later write wins, order free.
 Host read of a word being written back         Returns the old or the new word, order free.
-Reference write and interpolator read          The read goes first; w_ref_tready is low in that clock.
+Reference write and interpolator read          The read goes first; the word waits in the window's input register.
 Reference write and host access to a bank      The reference write goes first.
 Reference write over a sample still in use     Never: the feed waits (specification, section 4.2).
 Packet header and queue                        Paired with the oldest descriptor without a packet (section 4.2).

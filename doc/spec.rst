@@ -112,8 +112,9 @@ timestamp plus one. A sample is cancelled only if its timestamp equals the
 tag and it arrived on cadence. Inside a window, and between a burst's load and
 its window, a tag mismatch, an off-cadence valid or a missing valid is a
 timestamp slip. The span runs from the sample after the load instant's
-sample through the burst's last window sample. A missing valid is charged to
-the next sample that arrives, which comes off cadence. The sample passes unchanged, cancellation ends for the rest of
+sample through the burst's last window sample. A missing valid ends the burst
+in the period in which it was due, and the next sample that arrives comes off
+cadence and passes unchanged. The sample passes unchanged, cancellation ends for the rest of
 that burst, its correlations are discarded, the rest of its reference packet
 is discarded and its status reports slip and not estimated. The scheduler then
 takes the new sample's timestamp as its time and applies the late rule again
@@ -222,7 +223,8 @@ entry is freed.
 -------------
 
 A reference sample that the interpolator needs before it has been written is
-an underflow. So is a burst whose packet is marked missing, or whose header
+an underflow. The interpolator reads for u(t + 2) in the period of sample t,
+so sample t is still cancelled and cancelling stops from t + 1. So is a burst whose packet is marked missing, or whose header
 has not been taken by its load instant; the load then ends in that period. It
 ends
 cancellation for the rest of the burst, discards the rest of its packet, and
