@@ -35,14 +35,20 @@ module pcc_solver_derive
 
   localparam int N       = NUM_TAPS;
   localparam int INDEX_W = $clog2(N);
+  localparam int PAIRS   = (N + 1) / 2;
 
   // stage clocks after the take
-  localparam int SCAN_END     = N + 1;
-  localparam int RATIO        = N + 2;
-  localparam int DIVIDE_END   = N + 7;
-  localparam int NEW_DELAY    = N + 8;
-  localparam int REALIGN      = N + 9;
-  localparam int PHASE        = N + 15;
+  localparam int RATIO      = PAIRS + 2;
+  localparam int DIVIDE_END = RATIO + 5;
+  localparam int NEW_DELAY  = RATIO + 6;
+  localparam int REALIGN    = NEW_DELAY + 1;
+  localparam int PHASE      = RATIO + 14;
+
+  // The re-alignment reads one node a clock from REALIGN + 1 and writes its
+  // last tap in REALIGN + 4N + 2, which must come before wb_req.
+  if (REALIGN + 4 * N + 2 > T_DERIVE - 1) begin : g_too_many_taps
+    $error("re-alignment does not fit in T_DERIVE");
+  end
 
   // ---------------------------------------------------------------------------
   // Sequencing
@@ -55,7 +61,6 @@ module pcc_solver_derive
   logic                      slip;
   logic                      adapt_en;
   logic                      estimated;
-  logic                      scan;
 
   logic       running;
   logic [5:0] count;
@@ -98,8 +103,6 @@ module pcc_solver_derive
   // Context
   // ---------------------------------------------------------------------------
 
-  assign scan = running && estimated && count <= 6'(N);
-
   always_ff @(posedge clk) begin
     if (take) begin
       wb_slot     <= core_slot;
@@ -113,14 +116,21 @@ module pcc_solver_derive
     end
   end
 
-  // The solved taps are held in the write-back register itself. The scan
-  // reads taps[0] and turns them once round, back to tap order, and the
-  // re-alignment then overwrites them in place.
+  // ---------------------------------------------------------------------------
+  // Taps and their read port
+  // ---------------------------------------------------------------------------
+
+  // The solved taps are held in the write-back register itself and the
+  // re-alignment overwrites them in place. One port reads a pair of taps for
+  // the scan, or one tap, zero outside 0 .. N - 1, for the phase and the
+  // re-alignment.
   tap_t [N-1:0]       taps;
+  logic signed [5:0]  read_index;
+  tap_t [1:0]         pair;
+  tap_t               single;
   logic               realign_write;
   logic [INDEX_W-1:0] realign_index;
-  logic               realign_q;
-  logic [15:0]        realign_value;
+  tap_t               realign_value;
 
   assign wb_taps = taps;
 
@@ -128,16 +138,23 @@ module pcc_solver_derive
     always_ff @(posedge clk) begin
       if (take) begin
         taps[k] <= core_taps[k];
-      end else if (scan) begin
-        taps[k] <= taps[(k + 1) % N];
       end else if (realign_write && realign_index == INDEX_W'(k)) begin
-        if (realign_q) begin
-          taps[k].q <= realign_value;
-        end else begin
-          taps[k].i <= realign_value;
+        taps[k] <= realign_value;
+      end
+    end
+  end
+
+  always_comb begin
+    pair = '0;
+    for (int p = 0; p < PAIRS; p++) begin
+      if (read_index[5:1] == 5'(p)) begin
+        pair[0] = taps[2*p];
+        if (2 * p + 1 < N) begin
+          pair[1] = taps[(2*p+1) % N];
         end
       end
     end
+    single = read_index[0] ? pair[1] : pair[0];
   end
 
   // ---------------------------------------------------------------------------
@@ -155,21 +172,52 @@ module pcc_solver_derive
     return abs_q + (abs_i >> 1);
   endfunction
 
-  logic               compare;
-  logic [15:0]        mag;
-  logic [15:0]        previous;
-  logic [15:0]        best;
-  logic [15:0]        minus;
-  logic [15:0]        plus;
-  logic               want_plus;
-  logic [INDEX_W-1:0] kp;
-  logic [INDEX_W-1:0] index;
+  logic                      compare;
+  logic [1:0][15:0]          mag;
+  logic [15:0]               previous;
+  logic [15:0]               best;
+  logic [15:0]               minus;
+  logic [15:0]               plus;
+  logic                      want_plus;
+  logic [INDEX_W-1:0]        kp;
+  logic [INDEX_W-1:0]        index;
 
-  assign compare = running && estimated && count >= 6'd2 && count <= 6'(SCAN_END);
+  assign compare = running && estimated && count >= 6'd2 && count <= 6'(PAIRS + 1);
 
   always_ff @(posedge clk) begin
-    if (scan) begin
-      mag <= magnitude(taps[0]);
+    mag[0] <= magnitude(pair[0]);
+    mag[1] <= magnitude(pair[1]);
+  end
+
+  // two taps a clock, the lower first
+  logic [15:0]        next_best;
+  logic [INDEX_W-1:0] next_kp;
+  logic [15:0]        next_minus;
+  logic [15:0]        next_plus;
+  logic               next_want;
+  logic [15:0]        next_previous;
+
+  always_comb begin
+    next_best     = best;
+    next_kp       = kp;
+    next_minus    = minus;
+    next_plus     = plus;
+    next_want     = want_plus;
+    next_previous = previous;
+    for (int h = 0; h < 2; h++) begin
+      if (int'(index) + h < N) begin
+        if (mag[h] > next_best) begin
+          next_best  = mag[h];
+          next_kp    = index + INDEX_W'(h);
+          next_minus = next_previous;
+          next_plus  = '0;
+          next_want  = 1'b1;
+        end else if (next_want) begin
+          next_plus = mag[h];
+          next_want = 1'b0;
+        end
+        next_previous = mag[h];
+      end
     end
   end
 
@@ -183,18 +231,13 @@ module pcc_solver_derive
       previous  <= '0;
       index     <= '0;
     end else if (compare) begin
-      previous <= mag;
-      index    <= index + INDEX_W'(1);
-      if (mag > best) begin
-        best      <= mag;
-        kp        <= index;
-        minus     <= previous;
-        plus      <= '0;
-        want_plus <= 1'b1;
-      end else if (want_plus) begin
-        plus      <= mag;
-        want_plus <= 1'b0;
-      end
+      best      <= next_best;
+      kp        <= next_kp;
+      minus     <= next_minus;
+      plus      <= next_plus;
+      want_plus <= next_want;
+      previous  <= next_previous;
+      index     <= index + INDEX_W'(2);
     end
   end
 
@@ -264,23 +307,95 @@ module pcc_solver_derive
   // Re-alignment by D' - D: whole part rounded up, fraction 64 - (ca mod 64)
   // ---------------------------------------------------------------------------
 
+  // The correction lies in -287 .. 223, so the whole part is -4 .. 4 and a
+  // read index -6 .. 12. Each new tap takes four clocks, one node a clock,
+  // and is written over the old one in the clock after its last node. Taps
+  // are visited upwards when the whole part is positive and downwards
+  // otherwise, so a tap is never read after it has been written.
   logic signed [11:0] advance;
   logic signed [5:0]  whole;
+  logic               descending;
+  logic [5:0]         fraction;
+  logic               realign_running;
+  logic [1:0]         node_step;
+  logic [INDEX_W-1:0] node_count;
+  logic               accumulate;
+  logic               first;
+  logic               last;
+  logic [1:0]         node;
 
   assign advance = 12'(new_delay) - 12'(delay);
   assign whole   = 6'((advance + 12'sd63) >>> 6);
+  assign node    = descending ? 2'(3 - node_step) : node_step;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      realign_running <= 1'b0;
+      node_step       <= '0;
+      node_count      <= '0;
+      accumulate      <= 1'b0;
+      first           <= 1'b0;
+      last            <= 1'b0;
+      realign_write   <= 1'b0;
+    end else begin
+      accumulate    <= realign_running;
+      first         <= realign_running && node_step == 2'd0;
+      last          <= realign_running && node_step == 2'd3;
+      realign_write <= accumulate && last;
+      if (running && write_back && count == 6'(REALIGN)) begin
+        realign_running <= 1'b1;
+        node_step       <= '0;
+        node_count      <= '0;
+      end else if (realign_running) begin
+        node_step <= node_step + 2'd1;
+        if (node_step == 2'd3) begin
+          node_count <= node_count + INDEX_W'(1);
+          if (node_count == INDEX_W'(N - 1)) begin
+            realign_running <= 1'b0;
+          end
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (running && count == 6'(REALIGN)) begin
+      descending    <= whole <= 6'sd0;
+      fraction      <= 6'(-advance);
+      realign_index <= (whole <= 6'sd0) ? INDEX_W'(N - 1) : '0;
+    end else if (realign_write) begin
+      realign_index <= descending ? realign_index - INDEX_W'(1) : realign_index + INDEX_W'(1);
+    end
+  end
+
+  // read index: pairs for the scan, kp for the phase, then the nodes
+  always_ff @(posedge clk) begin
+    if (take) begin
+      read_index <= '0;
+    end else if (running && count < 6'(PAIRS)) begin
+      read_index <= read_index + 6'sd2;
+    end else if (running && count == 6'(RATIO)) begin
+      read_index <= 6'($signed({1'b0, kp}));
+    end else if (running && count == 6'(REALIGN)) begin
+      read_index <= (whole <= 6'sd0) ? whole + 6'(N) : whole - 6'sd2;
+    end else if (realign_running) begin
+      if (node_step == 2'd3) begin
+        read_index <= descending ? read_index + 6'sd2 : read_index - 6'sd2;
+      end else begin
+        read_index <= descending ? read_index - 6'sd1 : read_index + 6'sd1;
+      end
+    end
+  end
 
   pcc_solver_realign u_realign (
-    .clk         (clk),
-    .rst_n       (rst_n),
-    .load        (running && write_back && count == 6'(REALIGN)),
-    .phase       (6'(-advance)),
-    .shift       (whole),
-    .taps        (taps),
-    .write       (realign_write),
-    .write_index (realign_index),
-    .write_q     (realign_q),
-    .write_value (realign_value)
+    .clk        (clk),
+    .read       (realign_running),
+    .fraction   (fraction),
+    .node       (node),
+    .operand    (single),
+    .accumulate (accumulate),
+    .first      (first),
+    .value      (realign_value)
   );
 
   // ---------------------------------------------------------------------------
@@ -293,8 +408,8 @@ module pcc_solver_derive
   pcc_solver_cordic u_cordic (
     .clk   (clk),
     .rst_n (rst_n),
-    .load  (running && estimated && count == 6'(RATIO)),
-    .tap   (taps[kp]),
+    .load  (running && estimated && count == 6'(RATIO + 1)),
+    .tap   (single),
     .phase (cordic_phase)
   );
 

@@ -1,24 +1,22 @@
 // -----------------------------------------------------------------------------
-// pcc_solver_realign.sv : tap re-alignment with the interpolator table
+// pcc_solver_realign.sv : interpolator table and re-alignment accumulators
 // -----------------------------------------------------------------------------
 
 module pcc_solver_realign
   import pcc_pkg::*;
 (
-  input  logic                clk,
-  input  logic                rst_n,
-  input  logic                load,
-  input  logic [5:0]          phase,
-  input  logic signed [5:0]   shift,
-  input  tap_t [NUM_TAPS-1:0] taps,
-  output logic                write,
-  output logic [$clog2(NUM_TAPS)-1:0] write_index,
-  output logic                write_q,
-  output logic [15:0]         write_value
-);
+  input  logic       clk,
 
-  localparam int N       = NUM_TAPS;
-  localparam int INDEX_W = $clog2(N);
+  // operand and coefficient, one clock ahead of the accumulate
+  input  logic       read,
+  input  logic [5:0] fraction,
+  input  logic [1:0] node,
+  input  tap_t       operand,
+
+  input  logic       accumulate,
+  input  logic       first,
+  output tap_t       value
+);
 
   // ---------------------------------------------------------------------------
   // Coefficient table
@@ -51,9 +49,12 @@ module pcc_solver_realign
     return 16'(quotient);
   endfunction
 
-  function automatic logic [64*64-1:0] build_table();
-    logic [64*64-1:0] rows;
-    for (int f = 0; f < 64; f++) begin
+  // The nodes are symmetric about -1/2, so row 64 - f is row f reversed and
+  // only rows 0 .. 32 are held. Rows above 32 are zero and never read.
+  function automatic logic [256*16-1:0] build_table();
+    logic [256*16-1:0] rows;
+    rows = '0;
+    for (int f = 0; f <= 32; f++) begin
       for (int m = 0; m < 4; m++) begin
         rows[(f * 4 + m) * 16 +: 16] = lagrange(f, m);
       end
@@ -61,105 +62,63 @@ module pcc_solver_realign
     return rows;
   endfunction
 
-  localparam logic [64*64-1:0] COEF_TABLE = build_table();
+  localparam logic [256*16-1:0] COEF_TABLE = build_table();
+
+  logic [5:0] row;
+  logic [1:0] column;
+
+  assign row    = (fraction > 6'd32) ? 6'(7'd64 - 7'(fraction)) : fraction;
+  assign column = (fraction > 6'd32) ? ~node : node;
 
   // ---------------------------------------------------------------------------
-  // Sequencing
+  // Operands
   // ---------------------------------------------------------------------------
 
-  logic                      running;
-  logic [INDEX_W-1:0]        count;
-  logic                      component;
-  logic                      sum;
-  logic [3:0][15:0]          coef;
-  logic signed [5:0]         offset;
-  logic                      descending;
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      running   <= 1'b0;
-      count     <= '0;
-      component <= 1'b0;
-      sum       <= 1'b0;
-    end else begin
-      sum <= running;
-      if (load) begin
-        running   <= 1'b1;
-        count     <= '0;
-        component <= 1'b0;
-      end else if (running) begin
-        if (count == INDEX_W'(N - 1)) begin
-          count     <= '0;
-          component <= 1'b1;
-          running   <= !component;
-        end else begin
-          count <= count + INDEX_W'(1);
-        end
-      end
-    end
-  end
+  logic signed [15:0] coef;
+  logic signed [15:0] operand_i;
+  logic signed [15:0] operand_q;
 
   always_ff @(posedge clk) begin
-    if (load) begin
-      coef       <= COEF_TABLE[phase * 64 +: 64];
-      offset     <= shift;
-      descending <= shift <= 6'sd0;
+    if (read) begin
+      coef      <= COEF_TABLE[{row, column} * 16 +: 16];
+      operand_i <= operand.i;
+      operand_q <= operand.q;
     end
   end
 
   // ---------------------------------------------------------------------------
-  // Operands: one component of taps k + offset - 2 .. k + offset + 1
+  // Multiply-accumulate, I and Q side by side
   // ---------------------------------------------------------------------------
 
-  // The taps are re-aligned in place, all I parts and then all Q parts. A
-  // part written two steps back is already new when read, so the order runs
-  // away from the parts still to be read: upwards when the offset is
-  // positive, downwards otherwise.
-  logic [INDEX_W-1:0] tap;
-  logic [3:0][15:0]   operand;
-
-  assign tap = descending ? INDEX_W'(N - 1) - count : count;
+  // A row's weights sum to at most 20,480 in magnitude, so four products and
+  // the rounding constant stay below 2^30.
+  logic signed [31:0] acc_i;
+  logic signed [31:0] acc_q;
 
   always_ff @(posedge clk) begin
-    if (running) begin
-      for (int m = 0; m < 4; m++) begin
-        operand[m] <= '0;
-        for (int p = 0; p < N; p++) begin
-          if (int'(tap) + int'(offset) - 2 + m == p) begin
-            operand[m] <= component ? taps[p].q : taps[p].i;
-          end
-        end
-      end
+    if (accumulate) begin
+      acc_i <= (first ? 32'sd8192 : acc_i) + 32'(coef * operand_i);
+      acc_q <= (first ? 32'sd8192 : acc_q) + 32'(coef * operand_q);
     end
-  end
-
-  always_ff @(posedge clk) begin
-    write_index <= tap;
-    write_q     <= component;
   end
 
   // ---------------------------------------------------------------------------
-  // Multiply, sum and round
+  // Round
   // ---------------------------------------------------------------------------
 
-  logic signed [32:0] total;
-  logic signed [18:0] rounded;
-
-  always_comb begin
-    total = 33'sd8192;
-    for (int m = 0; m < 4; m++) begin
-      total = total + 33'($signed(coef[m]) * $signed(operand[m]));
+  function automatic logic [15:0] round_part(input logic signed [31:0] total);
+    logic signed [17:0] rounded;
+    rounded = 18'(total >>> 14);
+    if (rounded > 18'sd32767) begin
+      return 16'h7fff;
     end
-    rounded = 19'(total >>> 14);
-    if (rounded > 19'sd32767) begin
-      write_value = 16'h7fff;
-    end else if (rounded < -19'sd32768) begin
-      write_value = 16'h8000;
-    end else begin
-      write_value = rounded[15:0];
+    if (rounded < -18'sd32768) begin
+      return 16'h8000;
     end
-  end
+    return rounded[15:0];
+  endfunction
 
-  assign write = sum;
+  assign value.i = round_part(acc_i);
+  assign value.q = round_part(acc_q);
 
 endmodule
