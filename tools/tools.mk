@@ -15,5 +15,5 @@ SYNTH_RUN = tools/synth.sh
 # Layout: one Tcl script of flow/, OpenROAD commands only
 PNR_RUN = $(PNR) -exit -no_init -threads $(THREADS)
 
-# Equivalence: netlist, file list, work folder, threads
+# Equivalence: synthesis netlist, layout netlist, file list, work folder, threads
 LEC_RUN = tools/lec.sh
