@@ -80,7 +80,7 @@ check-floorplan: $(FLOW_BUILD)/4_dplace.odb
 	    --report $(FLOW_BUILD)/reports/check_floorplan.rpt
 
 eqcheck: $(FLOW_BUILD)/4_dplace.odb
-	$(call logged,eqcheck,env HINTS=$(SYNTH_DIR)/hints $(LEC_RUN) $(FLOW_BUILD)/4_dplace.v $(RTL_LIST) $(FLOW_BUILD)/lec $(THREADS))
+	$(call logged,eqcheck,env HINTS=$(SYNTH_DIR)/hints $(LEC_RUN) $(NETLIST) $(FLOW_BUILD)/4_dplace.v $(RTL_LIST) $(FLOW_BUILD)/lec $(THREADS))
 	@tail -1 $(LOG_DIR)/eqcheck.log
 
 early: $(FLOW_BUILD)/4_dplace.odb
