@@ -12,7 +12,6 @@ rtl/pcc_refwin.sv
 rtl/pcc_interp.sv
 rtl/pcc_fir.sv
 rtl/pcc_corr.sv
-rtl/pcc_solver_lane.sv
 rtl/pcc_solver_cordic.sv
 rtl/pcc_solver_realign.sv
 rtl/pcc_solver_copy.sv

@@ -39,45 +39,113 @@ module pcc_solver_core
 );
 
   localparam int N = NUM_TAPS;
+  localparam int U = UPDATE_CLOCKS;
 
-  // Each update issues its first products in the count that rounds the
-  // previous one, which never needs the tap being rounded, so fewer lanes
-  // than SOLVER_LANES give the same count count. Scaling must still end
-  // before the sweeps start.
-  function automatic int lane_count();
-    int lanes;
-    lanes = (N - 1 + UPDATE_CLOCKS - 2) / (UPDATE_CLOCKS - 1);
-    while ((N + lanes - 1) / lanes > (N + SOLVER_LANES - 1) / SOLVER_LANES + 1) begin
-      lanes++;
-    end
-    return lanes;
+  // ---------------------------------------------------------------------------
+  // Schedule
+  // ---------------------------------------------------------------------------
+
+  // Six multipliers: a full lane of four takes one complex product a clock
+  // and a half lane of two takes one in two clocks, real part of M first.
+  // Update i issues for U clocks. The full lane takes places d = 1 .. U
+  // (tap i + d) and the half lane the places above, ending in the clock
+  // before the last. In the last clock the half lane scales p(i + 1) by the
+  // reciprocal for the next update. The previous update is rounded in the
+  // second clock, which the products of tap i - 1 follow.
+  localparam int HALF_PLACES = N - 1 - U;
+  localparam int HALF_START  = U - 1 - 2 * HALF_PLACES;
+  localparam int UPDATES     = SWEEPS * N;
+  localparam int SWEEP_START = T_CORE - 2 - U * UPDATES;
+  localparam int SWEEP_END   = SWEEP_START + U * UPDATES;
+  localparam int PRE         = SWEEP_START - 1;
+  localparam int COUNT_W     = $clog2(T_CORE);
+  localparam int STEP_W      = $clog2(U);
+  localparam int INDEX_W     = $clog2(N);
+
+  function automatic int full_place(input int step);
+    return (step + 1 < N) ? step + 1 : 0;
   endfunction
 
-  localparam int LANES        = lane_count();
-  localparam int ISSUE        = (N - 1 + LANES - 1) / LANES;
-  localparam int SCALE        = (N + LANES - 1) / LANES;
-  localparam int GROUPS       = (ISSUE > SCALE) ? ISSUE : SCALE;
-  localparam int SWEEP_START  = T_CORE - 1 - 4 * N * UPDATE_CLOCKS;
-  localparam int LAST_ISSUE   = T_CORE - 3;
-  localparam int COUNT_W      = $clog2(T_CORE);
-  localparam int GROUP_W      = (GROUPS > 1) ? $clog2(GROUPS) : 1;
-  localparam int UPDATE_W     = $clog2(UPDATE_CLOCKS);
-  localparam int INDEX_W      = $clog2(N);
+  function automatic int half_place(input int step);
+    if (step >= HALF_START && step < U - 1) begin
+      return U + 1 + (step - HALF_START) / 2;
+    end
+    return 0;
+  endfunction
+
+  // The taps turn at the end of the second clock of every update.
+  function automatic int tap_position(input int step, input int place);
+    return (step < 2) ? place + 1 : place;
+  endfunction
+
+  // Before the sweeps the reciprocal scales Rn(d) into Rs(d) in clocks
+  // 1 .. PRE, three slots a clock: two on the full lane, one on the half
+  // lane, which takes p(0) first. Each Rs(d) is written two clocks after
+  // its slot and must be ready for its first product, while copy_rn[d]
+  // still holds (the copy stage overwrites it in clock d + 3).
+  function automatic int deadline(input int place);
+    int need;
+    if (place <= U) begin
+      need = SWEEP_START + place - 1;
+    end else begin
+      need = SWEEP_START + HALF_START + 2 * (place - U - 1);
+    end
+    return (need - 2 < place + 2) ? need - 2 : place + 2;
+  endfunction
+
+  function automatic int pre_slot(input int item);
+    int found;
+    int next;
+    found = 2;
+    next = 0;
+    for (int limit = 1; limit <= PRE; limit++) begin
+      for (int place = 1; place < N; place++) begin
+        if (((deadline(place) < PRE) ? deadline(place) : PRE) == limit) begin
+          if (next == 2) begin
+            next++;
+          end
+          if (place == item) begin
+            found = next;
+          end
+          next++;
+        end
+      end
+    end
+    return found;
+  endfunction
+
+  function automatic bit schedule_fits();
+    bit fits;
+    fits = HALF_PLACES >= 0 && HALF_START >= 0 && PRE >= 1 && 3 * PRE >= N;
+    for (int place = 1; place < N; place++) begin
+      fits = fits && pre_slot(place) / 3 + 1 <= deadline(place);
+    end
+    if (HALF_PLACES > 0) begin
+      fits = fits && HALF_START + 2 * HALF_PLACES - 2 >= 2;
+    end else begin
+      fits = fits && N - 2 >= 2;
+    end
+    return fits;
+  endfunction
+
+  if (!schedule_fits()) begin : g_no_schedule
+    $error("solver core schedule does not fit NUM_TAPS");
+  end
 
   // ---------------------------------------------------------------------------
   // Sequencing
   // ---------------------------------------------------------------------------
 
-  logic [COUNT_W-1:0]  count;
-  logic [UPDATE_W-1:0] step;
-  logic [INDEX_W-1:0]  row;
+  logic [COUNT_W-1:0] count;
+  logic [STEP_W-1:0]  step;
+  logic [INDEX_W-1:0] row;
 
-  logic [COUNT_W-1:0]  count_next;
-  logic [UPDATE_W-1:0] step_next;
-  logic [INDEX_W-1:0]  row_next;
-  logic                running_next;
-  logic                sweep_next;
-  logic [GROUP_W-1:0]  group_next;
+  logic               running_next;
+  logic [COUNT_W-1:0] count_next;
+  logic [STEP_W-1:0]  step_next;
+  logic [INDEX_W-1:0] row_next;
+  logic               pre_next;
+  logic               sweep_next;
 
   always_comb begin
     running_next = take || (running && count != COUNT_W'(T_CORE - 1));
@@ -88,19 +156,15 @@ module pcc_solver_core
       step_next = '0;
       row_next  = '0;
     end else if (running && count >= COUNT_W'(SWEEP_START)) begin
-      if (step == UPDATE_W'(UPDATE_CLOCKS - 1)) begin
+      if (step == STEP_W'(U - 1)) begin
         step_next = '0;
         row_next  = (row == INDEX_W'(N - 1)) ? '0 : row + INDEX_W'(1);
       end else begin
-        step_next = step + UPDATE_W'(1);
+        step_next = step + STEP_W'(1);
       end
     end
-    sweep_next = running_next && count_next >= COUNT_W'(SWEEP_START);
-    if (count_next <= COUNT_W'(SCALE)) begin
-      group_next = GROUP_W'(count_next - COUNT_W'(1));
-    end else begin
-      group_next = GROUP_W'(step_next);
-    end
+    pre_next   = running_next && count_next <= COUNT_W'(PRE);
+    sweep_next = running_next && count_next >= COUNT_W'(SWEEP_START) && count_next < COUNT_W'(SWEEP_END);
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -124,66 +188,92 @@ module pcc_solver_core
   end
 
   // ---------------------------------------------------------------------------
-  // Pipeline control: issue, product, round
+  // Operand selects, registered one clock ahead of the multipliers
   // ---------------------------------------------------------------------------
 
-  logic                         issue_scale;
-  logic                         issue_sweep;
-  logic [GROUP_W-1:0]           issue_group;
-  logic [LANES-1:0]             issue_wrap;
-  logic [LANES-1:0][GROUPS-1:0] issue_direct;
-  logic [LANES-1:0][GROUPS-1:0] issue_wrapped;
-  logic [GROUPS-1:0]            issue_tap;
-  logic [GROUPS-1:0]            issue_p;
-  logic                         product_scale;
-  logic                         product_sweep;
-  logic                         product_first;
-  logic [GROUP_W-1:0]           product_group;
-  logic [LANES-1:0]             product_wrap;
-  logic                         round_tap;
-  logic                         turn_only;
+  // M(i, k) is conj(Rs(d)) while i + d < N and Rs(N - d) once k wraps below i
+  function automatic int matrix_index(input int index, input int place);
+    return (index + place < N) ? place : N - place;
+  endfunction
+
+  logic              pre;
+  logic              sweep;
+  logic [N-1:1]      pre_full0;
+  logic [N-1:1]      pre_full1;
+  logic [N-1:1]      pre_half;
+  logic [N-1:1]      full_r;
+  logic [N-1:0]      full_h;
+  logic              full_conj;
+  logic [N-1:1]      half_r_i;
+  logic [N-1:1]      half_r_q;
+  logic [N-1:0]      half_h;
+  logic              half_second;
+  logic              half_conj;
+  logic              half_scale;
+  logic [N-1:0]      half_p;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      issue_scale   <= 1'b0;
-      issue_sweep   <= 1'b0;
-      issue_group   <= '0;
-      issue_wrap    <= '0;
-      issue_direct  <= '0;
-      issue_wrapped <= '0;
-      issue_tap     <= '0;
-      issue_p       <= '0;
-      product_scale <= 1'b0;
-      product_sweep <= 1'b0;
-      product_first <= 1'b0;
-      product_group <= '0;
-      product_wrap  <= '0;
-      round_tap     <= 1'b0;
-      turn_only     <= 1'b0;
+      pre         <= 1'b0;
+      sweep       <= 1'b0;
+      pre_full0   <= '0;
+      pre_full1   <= '0;
+      pre_half    <= '0;
+      full_r      <= '0;
+      full_h      <= '0;
+      full_conj   <= 1'b0;
+      half_r_i    <= '0;
+      half_r_q    <= '0;
+      half_h      <= '0;
+      half_second <= 1'b0;
+      half_conj   <= 1'b0;
+      half_scale  <= 1'b0;
+      half_p      <= '0;
     end else begin
-      issue_scale   <= running_next && count_next <= COUNT_W'(SCALE);
-      issue_sweep   <= sweep_next && count_next <= COUNT_W'(LAST_ISSUE) && step_next < UPDATE_W'(ISSUE);
-      issue_group   <= group_next;
-      for (int j = 0; j < LANES; j++) begin
-        issue_wrap[j] <= sweep_next && int'(row_next) + int'(group_next) * LANES + j + 1 >= N;
-        for (int t = 0; t < GROUPS; t++) begin
-          issue_direct[j][t]  <= running_next && group_next == GROUP_W'(t) &&
-                                 !(sweep_next && int'(row_next) + t * LANES + j + 1 >= N);
-          issue_wrapped[j][t] <= sweep_next && group_next == GROUP_W'(t) &&
-                                 int'(row_next) + t * LANES + j + 1 >= N;
+      pre         <= pre_next;
+      sweep       <= sweep_next;
+      full_conj   <= 1'b0;
+      half_second <= 1'b0;
+      half_conj   <= 1'b0;
+      half_scale  <= 1'b0;
+      for (int d = 1; d < N; d++) begin
+        pre_full0[d] <= pre_next && int'(count_next) - 1 == pre_slot(d) / 3 && pre_slot(d) % 3 == 0;
+        pre_full1[d] <= pre_next && int'(count_next) - 1 == pre_slot(d) / 3 && pre_slot(d) % 3 == 1;
+        pre_half[d]  <= pre_next && int'(count_next) - 1 == pre_slot(d) / 3 && pre_slot(d) % 3 == 2;
+        full_r[d]    <= 1'b0;
+        half_r_i[d]  <= 1'b0;
+        half_r_q[d]  <= 1'b0;
+      end
+      full_h <= '0;
+      half_h <= '0;
+      half_p <= '0;
+      if (pre_next && int'(count_next) - 1 == pre_slot(0) / 3) begin
+        half_scale <= 1'b1;
+        half_p[0]  <= 1'b1;
+      end
+      for (int s = 0; s < U; s++) begin
+        if (sweep_next && step_next == STEP_W'(s)) begin
+          if (full_place(s) != 0) begin
+            full_r[matrix_index(int'(row_next), full_place(s))] <= 1'b1;
+            full_h[tap_position(s, full_place(s))]              <= 1'b1;
+            full_conj <= int'(row_next) + full_place(s) < N;
+          end
+          if (half_place(s) != 0) begin
+            if ((s - HALF_START) % 2 == 0) begin
+              half_r_i[matrix_index(int'(row_next), half_place(s))] <= 1'b1;
+            end else begin
+              half_r_q[matrix_index(int'(row_next), half_place(s))] <= 1'b1;
+            end
+            half_h[tap_position(s, half_place(s))] <= 1'b1;
+            half_second <= (s - HALF_START) % 2 == 1;
+            half_conj   <= int'(row_next) + half_place(s) < N;
+          end
+          if (s == U - 1) begin
+            half_scale                          <= 1'b1;
+            half_p[(int'(row_next) + 1) % N]    <= 1'b1;
+          end
         end
       end
-      for (int t = 0; t < GROUPS; t++) begin
-        issue_tap[t] <= sweep_next && group_next == GROUP_W'(t);
-        issue_p[t]   <= running_next && count_next <= COUNT_W'(SCALE) && group_next == GROUP_W'(t);
-      end
-      product_scale <= issue_scale;
-      product_sweep <= issue_sweep;
-      product_first <= issue_sweep && issue_group == '0;
-      product_group <= issue_group;
-      product_wrap  <= issue_wrap;
-      round_tap     <= sweep_next && count_next >= COUNT_W'(SWEEP_START + UPDATE_CLOCKS) && step_next == '0;
-      turn_only     <= running_next && count_next == COUNT_W'(SWEEP_START);
     end
   end
 
@@ -191,18 +281,19 @@ module pcc_solver_core
   // Working registers
   // ---------------------------------------------------------------------------
 
-  // rs holds Rn(d) and then Rs(d) as {Q, I}. ps holds pn(l) and then ps(l),
-  // and turns one place per update so that ps(i) is ps[0] during update i.
-  // The taps turn at every round, so h[i + d] sits at place d during update
-  // i, but at place d + 1 in its first clock, which rounds update i - 1.
-  // They are loaded one place back and turned once before the first update
-  // to match.
+  // rs holds Rs(d) as {Q, I}, scaled straight from the copy stage. ps holds
+  // pn(l) unscaled: ps(i) is scaled once per update into next_p. The taps
+  // turn at every round, so h[i + d] sits at place d from the third clock
+  // of update i and at place d + 1 before. They are loaded one place back
+  // and turned once before the first update to match.
   logic [N-1:1][35:0] rs;
   logic [N-1:0][39:0] ps;
   logic [16:0]        inv;
+  logic [39:0]        next_p;
 
   always_ff @(posedge clk) begin
     if (take) begin
+      ps          <= copy_pn;
       inv         <= copy_inv;
       delay       <= copy_delay;
       slot        <= copy_slot;
@@ -216,81 +307,133 @@ module pcc_solver_core
   end
 
   // ---------------------------------------------------------------------------
-  // Lanes
+  // Multipliers
   // ---------------------------------------------------------------------------
 
-  logic [LANES-1:0][34:0] lane_p0;
-  logic [LANES-1:0][34:0] lane_p1;
-  logic [LANES-1:0][36:0] lane_p2;
-  logic [LANES-1:0][36:0] lane_p3;
+  logic [35:0]        full_m;
+  logic [31:0]        full_tap;
+  logic [35:0]        pre_m0;
+  logic [35:0]        pre_m1;
+  logic [17:0]        half_a_r;
+  logic [31:0]        half_tap;
+  logic [39:0]        half_pn;
+  logic [35:0]        pre_mh;
+  logic signed [17:0] a0;
+  logic signed [17:0] a1;
+  logic signed [17:0] a2;
+  logic signed [17:0] a3;
+  logic signed [19:0] a4;
+  logic signed [19:0] a5;
+  logic signed [17:0] b0;
+  logic signed [17:0] b1;
+  logic signed [17:0] b4;
+  logic signed [17:0] b5;
+  logic signed [17:0] b_inv;
 
-  for (genvar j = 0; j < LANES; j++) begin : g_lane
-    logic [GROUPS-1:0][35:0] r_direct;
-    logic [GROUPS-1:0][35:0] r_wrapped;
-    logic [GROUPS-1:0][31:0] h_place;
-    logic [GROUPS-1:0][39:0] p_place;
-
-    for (genvar t = 0; t < GROUPS; t++) begin : g_group
-      localparam int D = t * LANES + j + 1;
-      localparam int L = t * LANES + j;
-      localparam int PLACE = (t == 0) ? D + 1 : D;
-      if (D < N) begin : g_r
-        assign r_direct[t]  = rs[D];
-        assign r_wrapped[t] = rs[N-D];
-        assign h_place[t]   = taps[PLACE];
-      end else begin : g_r_none
-        assign r_direct[t]  = '0;
-        assign r_wrapped[t] = '0;
-        assign h_place[t]   = '0;
-      end
-      if (L < N) begin : g_p
-        assign p_place[t] = ps[L];
-      end else begin : g_p_none
-        assign p_place[t] = '0;
-      end
+  always_comb begin
+    full_m   = '0;
+    full_tap = '0;
+    pre_m0   = '0;
+    pre_m1   = '0;
+    half_a_r = '0;
+    half_tap = '0;
+    half_pn  = '0;
+    pre_mh   = '0;
+    for (int d = 1; d < N; d++) begin
+      full_m   = full_m | ({36{full_r[d]}} & rs[d]);
+      pre_m0   = pre_m0 | ({36{pre_full0[d]}} & copy_rn[d]);
+      pre_m1   = pre_m1 | ({36{pre_full1[d]}} & copy_rn[d]);
+      pre_mh   = pre_mh | ({36{pre_half[d]}} & copy_rn[d]);
+      half_a_r = half_a_r | ({18{half_r_i[d]}} & rs[d][17:0]) | ({18{half_r_q[d]}} & rs[d][35:18]);
     end
-
-    // operands are picked by registered one-hot selects to keep the
-    // multipliers' inputs early
-    logic [35:0]        r_sel;
-    logic [31:0]        h_sel;
-    logic [39:0]        p_sel;
-    logic signed [17:0] b_i;
-    logic signed [17:0] b_q;
-    logic signed [19:0] a2;
-    logic signed [19:0] a3;
-
-    always_comb begin
-      r_sel = '0;
-      h_sel = '0;
-      p_sel = '0;
-      for (int t = 0; t < GROUPS; t++) begin
-        r_sel = r_sel | ({36{issue_direct[j][t]}} & r_direct[t]) | ({36{issue_wrapped[j][t]}} & r_wrapped[t]);
-        h_sel = h_sel | ({32{issue_tap[t]}} & h_place[t]);
-        p_sel = p_sel | ({40{issue_p[t]}} & p_place[t]);
-      end
-      b_i = 18'($signed(h_sel[15:0])) | ({18{issue_scale}} & {1'b0, inv});
-      b_q = 18'($signed(h_sel[31:16])) | ({18{issue_scale}} & {1'b0, inv});
-      a2  = $signed(p_sel[19:0]) | ({20{!issue_scale}} & 20'($signed(r_sel[17:0])));
-      a3  = $signed(p_sel[39:20]) | ({20{!issue_scale}} & 20'($signed(r_sel[35:18])));
+    for (int k = 0; k < N; k++) begin
+      full_tap = full_tap | ({32{full_h[k]}} & taps[k]);
+      half_tap = half_tap | ({32{half_h[k]}} & taps[k]);
+      half_pn  = half_pn | ({40{half_p[k]}} & ps[k]);
     end
+    b_inv = $signed({1'b0, inv});
+    a0    = $signed(full_m[17:0] | pre_m0[17:0]);
+    a1    = $signed(full_m[35:18] | pre_m0[35:18]);
+    a2    = $signed(full_m[17:0] | pre_m1[17:0]);
+    a3    = $signed(full_m[35:18] | pre_m1[35:18]);
+    a4    = $signed(20'($signed(half_a_r)) | 20'($signed(pre_mh[17:0])) | half_pn[19:0]);
+    a5    = $signed(20'($signed(half_a_r)) | 20'($signed(pre_mh[35:18])) | half_pn[39:20]);
+    b0    = pre ? b_inv : 18'($signed(full_tap[15:0]));
+    b1    = pre ? b_inv : 18'($signed(full_tap[31:16]));
+    // the second half takes the taps crossed, so each product keeps its sum
+    if (pre || half_scale) begin
+      b4 = b_inv;
+      b5 = b_inv;
+    end else if (half_second) begin
+      b4 = 18'($signed(half_tap[31:16]));
+      b5 = 18'($signed(half_tap[15:0]));
+    end else begin
+      b4 = 18'($signed(half_tap[15:0]));
+      b5 = 18'($signed(half_tap[31:16]));
+    end
+  end
 
-    pcc_solver_lane u_lane (
-      .clk    (clk),
-      .enable (issue_scale || issue_sweep),
-      .a0     ($signed(r_sel[17:0])),
-      .b0     (b_i),
-      .a1     ($signed(r_sel[35:18])),
-      .b1     (b_q),
-      .a2     (a2),
-      .b2     (b_q),
-      .a3     (a3),
-      .b3     (b_i),
-      .p0     (lane_p0[j]),
-      .p1     (lane_p1[j]),
-      .p2     (lane_p2[j]),
-      .p3     (lane_p3[j])
-    );
+  // The b operand is a tap (16 bits) or the reciprocal (at most 2^16), so
+  // each product fits one bit less than the full width.
+  logic signed [34:0] p0;
+  logic signed [34:0] p1;
+  logic signed [34:0] p2;
+  logic signed [34:0] p3;
+  logic signed [36:0] p4;
+  logic signed [36:0] p5;
+
+  always_ff @(posedge clk) begin
+    if (pre || sweep) begin
+      p0 <= 35'(a0 * b0);
+      p1 <= 35'(a1 * b1);
+      p2 <= 35'(a2 * b1);
+      p3 <= 35'(a3 * b0);
+      p4 <= 37'(a4 * b4);
+      p5 <= 37'(a5 * b5);
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Product clock controls
+  // ---------------------------------------------------------------------------
+
+  logic               product_sweep;
+  logic               product_first;
+  logic               product_conj;
+  logic               product_half;
+  logic               product_second;
+  logic               product_half_conj;
+  logic               product_scale;
+  logic [PRE:1]       product_pre;
+  logic               round_tap;
+  logic               turn_only;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      product_sweep     <= 1'b0;
+      product_first     <= 1'b0;
+      product_conj      <= 1'b0;
+      product_half      <= 1'b0;
+      product_second    <= 1'b0;
+      product_half_conj <= 1'b0;
+      product_scale     <= 1'b0;
+      product_pre       <= '0;
+      round_tap         <= 1'b0;
+      turn_only         <= 1'b0;
+    end else begin
+      product_sweep     <= sweep;
+      product_first     <= sweep && step == '0;
+      product_conj      <= full_conj;
+      product_half      <= half_h != '0;
+      product_second    <= half_second;
+      product_half_conj <= half_conj;
+      product_scale     <= half_scale;
+      for (int c = 1; c <= PRE; c++) begin
+        product_pre[c] <= pre && int'(count) == c;
+      end
+      round_tap <= running_next && count_next >= COUNT_W'(SWEEP_START + U + 1) && step_next == STEP_W'(1);
+      turn_only <= running_next && count_next == COUNT_W'(SWEEP_START + 1);
+    end
   end
 
   // ---------------------------------------------------------------------------
@@ -321,29 +464,24 @@ module pcc_solver_core
     return rounded[19:0];
   endfunction
 
-  for (genvar d = 1; d < N; d++) begin : g_rw
-    localparam int LANE  = (d - 1) % LANES;
-    localparam int GROUP = (d - 1) / LANES;
+  for (genvar d = 1; d < N; d++) begin : g_rs
+    localparam int SLOT = pre_slot(d);
     always_ff @(posedge clk) begin
-      if (take) begin
-        rs[d] <= copy_rn[d];
-      end else if (product_scale && product_group == GROUP_W'(GROUP)) begin
-        rs[d] <= {scale_r(lane_p1[LANE]), scale_r(lane_p0[LANE])};
+      if (product_pre[SLOT/3+1]) begin
+        if (SLOT % 3 == 0) begin
+          rs[d] <= {scale_r(p1), scale_r(p0)};
+        end else if (SLOT % 3 == 1) begin
+          rs[d] <= {scale_r(p3), scale_r(p2)};
+        end else begin
+          rs[d] <= {scale_r(35'(p5)), scale_r(35'(p4))};
+        end
       end
     end
   end
 
-  for (genvar l = 0; l < N; l++) begin : g_pw
-    localparam int LANE  = l % LANES;
-    localparam int GROUP = l / LANES;
-    always_ff @(posedge clk) begin
-      if (take) begin
-        ps[l] <= copy_pn[l];
-      end else if (product_scale && product_group == GROUP_W'(GROUP)) begin
-        ps[l] <= {scale_p(lane_p3[LANE]), scale_p(lane_p2[LANE])};
-      end else if (round_tap) begin
-        ps[l] <= ps[(l + 1) % N];
-      end
+  always_ff @(posedge clk) begin
+    if (product_scale) begin
+      next_p <= {scale_p(p5), scale_p(p4)};
     end
   end
 
@@ -351,31 +489,44 @@ module pcc_solver_core
   // Accumulate
   // ---------------------------------------------------------------------------
 
-  // M(i, k) is conj(Rs(d)) for k > i and Rs(N - d) once k wraps below i
-  logic signed [39:0] acc_i;
-  logic signed [39:0] acc_q;
-  logic signed [39:0] sum_i;
-  logic signed [39:0] sum_q;
+  // |ps| < 2^19 and each of the N - 1 complex products has parts below
+  // 2^33, so the sums stay within 38 bits.
+  logic signed [37:0] acc_i;
+  logic signed [37:0] acc_q;
+  logic signed [37:0] sum_i;
+  logic signed [37:0] sum_q;
+  logic signed [37:0] half_i;
+  logic signed [37:0] half_q;
 
   always_comb begin
-    sum_i = '0;
-    sum_q = '0;
-    for (int j = 0; j < LANES; j++) begin
-      if (product_wrap[j]) begin
-        sum_i = sum_i + 40'($signed(lane_p0[j])) - 40'($signed(lane_p1[j]));
-        sum_q = sum_q + 40'($signed(lane_p2[j])) + 40'($signed(lane_p3[j]));
+    half_i = '0;
+    half_q = '0;
+    if (product_half) begin
+      if (!product_second || product_half_conj) begin
+        half_i = 38'(p4);
       end else begin
-        sum_i = sum_i + 40'($signed(lane_p0[j])) + 40'($signed(lane_p1[j]));
-        sum_q = sum_q + 40'($signed(lane_p2[j])) - 40'($signed(lane_p3[j]));
+        half_i = -38'(p4);
       end
+      if (product_second && product_half_conj) begin
+        half_q = -38'(p5);
+      end else begin
+        half_q = 38'(p5);
+      end
+    end
+    if (product_conj) begin
+      sum_i = 38'(p0) + 38'(p1) + half_i;
+      sum_q = 38'(p2) - 38'(p3) + half_q;
+    end else begin
+      sum_i = 38'(p0) - 38'(p1) + half_i;
+      sum_q = 38'(p2) + 38'(p3) + half_q;
     end
   end
 
   always_ff @(posedge clk) begin
     if (product_sweep) begin
       if (product_first) begin
-        acc_i <= 40'($signed({ps[0][19:0], 14'b0})) - sum_i;
-        acc_q <= 40'($signed({ps[0][39:20], 14'b0})) - sum_q;
+        acc_i <= 38'($signed({next_p[19:0], 14'b0})) - sum_i;
+        acc_q <= 38'($signed({next_p[39:20], 14'b0})) - sum_q;
       end else begin
         acc_i <= acc_i - sum_i;
         acc_q <= acc_q - sum_q;
@@ -387,13 +538,13 @@ module pcc_solver_core
   // Round and turn
   // ---------------------------------------------------------------------------
 
-  function automatic logic [15:0] round_tap_value(input logic signed [39:0] value);
-    logic signed [24:0] rounded;
-    rounded = 25'((value + 40'sd16384) >>> 15);
-    if (rounded > 25'sd32767) begin
+  function automatic logic [15:0] round_tap_value(input logic signed [37:0] value);
+    logic signed [22:0] rounded;
+    rounded = 23'((value + 38'sd16384) >>> 15);
+    if (rounded > 23'sd32767) begin
       return 16'h7fff;
     end
-    if (rounded < -25'sd32768) begin
+    if (rounded < -23'sd32768) begin
       return 16'h8000;
     end
     return rounded[15:0];
