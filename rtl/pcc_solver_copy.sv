@@ -110,22 +110,22 @@ module pcc_solver_copy
   end
 
   // ---------------------------------------------------------------------------
-  // Accumulator capture and shift
+  // Shift
   // ---------------------------------------------------------------------------
 
-  acc_t       raw;
+  // ho_acc is taken as it comes: R(0) in clocks 0 and 1, then accumulator
+  // l - 1 in clock l, so R(l) is written in clock l + 1 and p(l) in N + l + 1.
   logic [5:0] top_bit;
 
   always_ff @(posedge clk) begin
-    if (start || (running && count >= COUNT_W'(2) && count <= COUNT_W'(2 * NUM_TAPS))) begin
-      raw <= ho_acc;
+    if (start) begin
+      top_bit <= top_one(ho_acc.i);
     end
   end
 
   always_ff @(posedge clk) begin
     if (running && count == COUNT_W'(1)) begin
-      top_bit   <= top_one(raw.i);
-      estimated <= raw.i != '0 && !underflow && !slip;
+      estimated <= ho_acc.i != '0 && !underflow && !slip;
     end
   end
 
@@ -135,8 +135,8 @@ module pcc_solver_copy
   logic [35:0]              norm_r;
   logic [39:0]              norm_p;
 
-  assign shifted_i = $signed({raw.i, 15'b0}) >>> top_bit;
-  assign shifted_q = $signed({raw.q, 15'b0}) >>> top_bit;
+  assign shifted_i = $signed({ho_acc.i, 15'b0}) >>> top_bit;
+  assign shifted_q = $signed({ho_acc.q, 15'b0}) >>> top_bit;
 
   function automatic logic [19:0] saturate(input logic signed [WIDE_W-1:0] value, input int bits);
     logic signed [WIDE_W-1:0] high;
@@ -157,7 +157,7 @@ module pcc_solver_copy
 
   for (genvar l = 1; l < NUM_TAPS; l++) begin : g_rn
     always_ff @(posedge clk) begin
-      if (running && count == COUNT_W'(l + 2)) begin
+      if (running && count == COUNT_W'(l + 1)) begin
         rn[l] <= norm_r;
       end
     end
@@ -165,7 +165,7 @@ module pcc_solver_copy
 
   for (genvar l = 0; l < NUM_TAPS; l++) begin : g_pn
     always_ff @(posedge clk) begin
-      if (running && count == COUNT_W'(NUM_TAPS + l + 2)) begin
+      if (running && count == COUNT_W'(NUM_TAPS + l + 1)) begin
         pn[l] <= norm_p;
       end
     end
@@ -184,10 +184,10 @@ module pcc_solver_copy
   assign doubled = {remainder, 1'b0};
 
   always_ff @(posedge clk) begin
-    if (running && count == COUNT_W'(2)) begin
+    if (running && count == COUNT_W'(1)) begin
       divisor   <= shifted_i[15:0];
       remainder <= 16'h4000;
-    end else if (running && count >= COUNT_W'(3) && count <= COUNT_W'(19)) begin
+    end else if (running && count >= COUNT_W'(2) && count <= COUNT_W'(18)) begin
       if (doubled >= {1'b0, divisor}) begin
         remainder <= 16'(doubled - {1'b0, divisor});
         inv       <= {inv[15:0], 1'b1};

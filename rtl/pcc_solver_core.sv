@@ -82,7 +82,7 @@ module pcc_solver_core
   // 1 .. PRE, three slots a clock: two on the full lane, one on the half
   // lane, which takes p(0) first. Each Rs(d) is written two clocks after
   // its slot and must be ready for its first product, while copy_rn[d]
-  // still holds (the copy stage overwrites it in clock d + 3).
+  // still holds (the copy stage overwrites it at the end of clock d + 1).
   function automatic int deadline(input int place);
     int need;
     if (place <= U) begin
@@ -90,7 +90,7 @@ module pcc_solver_core
     end else begin
       need = SWEEP_START + HALF_START + 2 * (place - U - 1);
     end
-    return (need - 2 < place + 2) ? need - 2 : place + 2;
+    return (need - 2 < place + 1) ? need - 2 : place + 1;
   endfunction
 
   function automatic int pre_slot(input int item);
