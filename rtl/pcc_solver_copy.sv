@@ -35,7 +35,6 @@ module pcc_solver_copy
 
   localparam int SEL_W   = $clog2(2 * NUM_TAPS);
   localparam int COUNT_W = $clog2(T_COPY);
-  localparam int WIDE_W  = ACC_W + 15;
 
   // ---------------------------------------------------------------------------
   // Leading one and residual power pseudo-float
@@ -129,31 +128,45 @@ module pcc_solver_copy
     end
   end
 
-  // value * 2^(15 - top_bit), exact, then saturated
-  logic signed [WIDE_W-1:0] shifted_i;
-  logic signed [WIDE_W-1:0] shifted_q;
-  logic [35:0]              norm_r;
-  logic [39:0]              norm_p;
-
-  assign shifted_i = $signed({ho_acc.i, 15'b0}) >>> top_bit;
-  assign shifted_q = $signed({ho_acc.q, 15'b0}) >>> top_bit;
-
-  function automatic logic [19:0] saturate(input logic signed [WIDE_W-1:0] value, input int bits);
-    logic signed [WIDE_W-1:0] high;
-    logic signed [WIDE_W-1:0] low;
-    high = (WIDE_W'(1) <<< (bits - 1)) - WIDE_W'(1);
-    low  = -(WIDE_W'(1) <<< (bits - 1));
-    if (value > high) begin
-      return 20'(high);
+  // value * 2^(15 - top_bit), exact, then saturated to 18 or 20 bits. The
+  // product fits b bits exactly when the value fits b + top_bit - 15, so
+  // saturation is found from the value's top significant bit and only the
+  // low 20 bits of the shift are built.
+  function automatic logic [37:0] normalize(input logic signed [ACC_W-1:0] value, input logic [5:0] top);
+    logic [19:0]              shifted;
+    logic [ACC_W-2:0]         magnitude;
+    logic [5:0]               width;
+    logic                     over_r;
+    logic                     over_p;
+    logic [17:0]              r;
+    logic [19:0]              p;
+    shifted   = 20'($signed({value, 15'b0}) >>> top);
+    magnitude = value[ACC_W-2:0] ^ {(ACC_W - 1){value[ACC_W-1]}};
+    width     = top_one(ACC_W'(magnitude));
+    over_r    = magnitude != '0 && width >= top + 6'd2;
+    over_p    = magnitude != '0 && width >= top + 6'd4;
+    if (over_r) begin
+      r = value[ACC_W-1] ? 18'h20000 : 18'h1ffff;
+    end else begin
+      r = shifted[17:0];
     end
-    if (value < low) begin
-      return 20'(low);
+    if (over_p) begin
+      p = value[ACC_W-1] ? 20'h80000 : 20'h7ffff;
+    end else begin
+      p = shifted[19:0];
     end
-    return 20'(value);
+    return {p, r};
   endfunction
 
-  assign norm_r = {18'(saturate(shifted_q, 18)), 18'(saturate(shifted_i, 18))};
-  assign norm_p = {saturate(shifted_q, 20), saturate(shifted_i, 20)};
+  logic [37:0] norm_i;
+  logic [37:0] norm_q;
+  logic [35:0] norm_r;
+  logic [39:0] norm_p;
+
+  assign norm_i = normalize(ho_acc.i, top_bit);
+  assign norm_q = normalize(ho_acc.q, top_bit);
+  assign norm_r = {norm_q[17:0], norm_i[17:0]};
+  assign norm_p = {norm_q[37:18], norm_i[37:18]};
 
   for (genvar l = 1; l < NUM_TAPS; l++) begin : g_rn
     always_ff @(posedge clk) begin
@@ -185,7 +198,7 @@ module pcc_solver_copy
 
   always_ff @(posedge clk) begin
     if (running && count == COUNT_W'(1)) begin
-      divisor   <= shifted_i[15:0];
+      divisor   <= norm_i[15:0];
       remainder <= 16'h4000;
     end else if (running && count >= COUNT_W'(2) && count <= COUNT_W'(18)) begin
       if (doubled >= {1'b0, divisor}) begin

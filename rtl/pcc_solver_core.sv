@@ -382,22 +382,20 @@ module pcc_solver_core
   logic signed [36:0] p4;
   logic signed [36:0] p5;
 
+  // Unselected operands are zero, so the products need no enable.
   always_ff @(posedge clk) begin
-    if (pre || sweep) begin
-      p0 <= 35'(a0 * b0);
-      p1 <= 35'(a1 * b1);
-      p2 <= 35'(a2 * b1);
-      p3 <= 35'(a3 * b0);
-      p4 <= 37'(a4 * b4);
-      p5 <= 37'(a5 * b5);
-    end
+    p0 <= 35'(a0 * b0);
+    p1 <= 35'(a1 * b1);
+    p2 <= 35'(a2 * b1);
+    p3 <= 35'(a3 * b0);
+    p4 <= 37'(a4 * b4);
+    p5 <= 37'(a5 * b5);
   end
 
   // ---------------------------------------------------------------------------
   // Product clock controls
   // ---------------------------------------------------------------------------
 
-  logic               product_sweep;
   logic               product_first;
   logic               product_conj;
   logic               product_half;
@@ -410,7 +408,6 @@ module pcc_solver_core
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      product_sweep     <= 1'b0;
       product_first     <= 1'b0;
       product_conj      <= 1'b0;
       product_half      <= 1'b0;
@@ -421,7 +418,6 @@ module pcc_solver_core
       round_tap         <= 1'b0;
       turn_only         <= 1'b0;
     end else begin
-      product_sweep     <= sweep;
       product_first     <= sweep && step == '0;
       product_conj      <= full_conj;
       product_half      <= half_h != '0;
@@ -522,15 +518,15 @@ module pcc_solver_core
     end
   end
 
+  // The accumulators run free: every update starts from p(i), and outside
+  // the sweeps their value is never read.
   always_ff @(posedge clk) begin
-    if (product_sweep) begin
-      if (product_first) begin
-        acc_i <= 38'($signed({next_p[19:0], 14'b0})) - sum_i;
-        acc_q <= 38'($signed({next_p[39:20], 14'b0})) - sum_q;
-      end else begin
-        acc_i <= acc_i - sum_i;
-        acc_q <= acc_q - sum_q;
-      end
+    if (product_first) begin
+      acc_i <= 38'($signed({next_p[19:0], 14'b0})) - sum_i;
+      acc_q <= 38'($signed({next_p[39:20], 14'b0})) - sum_q;
+    end else begin
+      acc_i <= acc_i - sum_i;
+      acc_q <= acc_q - sum_q;
     end
   end
 

@@ -319,7 +319,6 @@ module pcc_solver_derive
   logic               realign_running;
   logic [1:0]         node_step;
   logic [INDEX_W-1:0] node_count;
-  logic               accumulate;
   logic               first;
   logic               last;
   logic [1:0]         node;
@@ -333,15 +332,13 @@ module pcc_solver_derive
       realign_running <= 1'b0;
       node_step       <= '0;
       node_count      <= '0;
-      accumulate      <= 1'b0;
       first           <= 1'b0;
       last            <= 1'b0;
       realign_write   <= 1'b0;
     end else begin
-      accumulate    <= realign_running;
       first         <= realign_running && node_step == 2'd0;
       last          <= realign_running && node_step == 2'd3;
-      realign_write <= accumulate && last;
+      realign_write <= last;
       if (running && write_back && count == 6'(REALIGN)) begin
         realign_running <= 1'b1;
         node_step       <= '0;
@@ -389,11 +386,9 @@ module pcc_solver_derive
 
   pcc_solver_realign u_realign (
     .clk        (clk),
-    .read       (realign_running),
     .fraction   (fraction),
     .node       (node),
     .operand    (single),
-    .accumulate (accumulate),
     .first      (first),
     .value      (realign_value)
   );

@@ -7,13 +7,11 @@ module pcc_solver_realign
 (
   input  logic       clk,
 
-  // operand and coefficient, one clock ahead of the accumulate
-  input  logic       read,
+  // operand and coefficient, one clock ahead of their product
   input  logic [5:0] fraction,
   input  logic [1:0] node,
   input  tap_t       operand,
 
-  input  logic       accumulate,
   input  logic       first,
   output tap_t       value
 );
@@ -79,11 +77,9 @@ module pcc_solver_realign
   logic signed [15:0] operand_q;
 
   always_ff @(posedge clk) begin
-    if (read) begin
-      coef      <= COEF_TABLE[{row, column} * 16 +: 16];
-      operand_i <= operand.i;
-      operand_q <= operand.q;
-    end
+    coef      <= COEF_TABLE[{row, column} * 16 +: 16];
+    operand_i <= operand.i;
+    operand_q <= operand.q;
   end
 
   // ---------------------------------------------------------------------------
@@ -95,11 +91,11 @@ module pcc_solver_realign
   logic signed [31:0] acc_i;
   logic signed [31:0] acc_q;
 
+  // The operands and accumulators run free. A sum is read only in the
+  // clock after its last node, before it is overwritten.
   always_ff @(posedge clk) begin
-    if (accumulate) begin
-      acc_i <= (first ? 32'sd8192 : acc_i) + 32'(coef * operand_i);
-      acc_q <= (first ? 32'sd8192 : acc_q) + 32'(coef * operand_q);
-    end
+    acc_i <= (first ? 32'sd8192 : acc_i) + 32'(coef * operand_i);
+    acc_q <= (first ? 32'sd8192 : acc_q) + 32'(coef * operand_q);
   end
 
   // ---------------------------------------------------------------------------
