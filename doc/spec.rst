@@ -421,10 +421,12 @@ G + W + 1, and wb_done and the status beat come in G + W + 2. A store phase
 lasts 1 + W clocks, and a load whose ld_start meets a write-back starts its
 store phase in G + W + 2.
 
-LS fixes the clock count only. The core starts issuing each update's
-products in the clock that rounds the previous update, which never needs the
-tap being rounded, so 2 lanes keep T_CORE at N = 8 (2, 2, 2, 3, 4, 5 and 6
-lanes for N = 6 to 12).
+LS fixes the clock count only. The core issues products in every clock of
+an update, the one that rounds the previous update included, since that clock
+never needs the tap being rounded. At N = 6 to 8 it has one complex lane of
+four multipliers and a half lane of two, which also scales p(i + 1) in the
+spare clock of each update. The solver is built for N = 6 to 8 only; above 8
+it needs more lanes, and elaboration stops with a message.
 
 6.6 Write-back and status
 -------------------------
