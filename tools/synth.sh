@@ -4,9 +4,28 @@
 # ------------------------------------------------------------------------------
 set -uo pipefail
 
+file_list=$1
+sdc_file=$2
 out_dir=$3
-mkdir -p "$out_dir"
-gatesyn tools/synth.tcl "$@" 2>&1 | tee "$out_dir/gatesyn.log"
+threads=${4:-4}
+
+# Synthesis reads a copy of the sources, which the equivalence check then
+# reads too, so that both see the same text while the RTL is being edited.
+snapshot=$out_dir/rtl
+rm -rf "$snapshot"
+mkdir -p "$snapshot"
+list_dir=$(dirname "$file_list")
+while read -r line; do
+    line=${line%%#*}
+    line=${line%%//*}
+    line=$(echo "$line" | xargs)
+    [ -z "$line" ] && continue
+    [ -f "$line" ] || line=$list_dir/$line
+    cp "$line" "$snapshot/"
+    basename "$line" >> "$snapshot/files.f"
+done < "$file_list"
+
+gatesyn tools/synth.tcl "$snapshot/files.f" "$sdc_file" "$out_dir" "$threads" 2>&1 | tee "$out_dir/gatesyn.log"
 status=${PIPESTATUS[0]}
 [ "$status" -eq 0 ] || exit "$status"
 
