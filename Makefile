@@ -46,7 +46,7 @@ ci: synth place check-floorplan eqcheck early
 
 synth: $(NETLIST)
 
-$(NETLIST): $(RTL_LIST) $(RTL_FILES) $(SDC_FUNC) tools/synth.tcl flow/settings.tcl
+$(NETLIST): $(RTL_LIST) $(RTL_FILES) $(SDC_FUNC) tools/synth.sh tools/synth.tcl flow/settings.tcl
 	@test -f $(RTL_LIST) || { echo "no file list $(RTL_LIST)"; exit 1; }
 	@mkdir -p $(SYNTH_DIR)
 	$(call logged,synth,$(SYNTH_RUN) $(RTL_LIST) $(SDC_FUNC) $(SYNTH_DIR) $(THREADS))
@@ -80,7 +80,7 @@ check-floorplan: $(FLOW_BUILD)/4_dplace.odb
 	    --report $(FLOW_BUILD)/reports/check_floorplan.rpt
 
 eqcheck: $(FLOW_BUILD)/4_dplace.odb
-	$(call logged,eqcheck,env HINTS=$(SYNTH_DIR)/hints $(LEC_RUN) $(NETLIST) $(FLOW_BUILD)/4_dplace.v $(RTL_LIST) $(FLOW_BUILD)/lec $(THREADS))
+	$(call logged,eqcheck,env HINTS=$(SYNTH_DIR)/hints $(LEC_RUN) $(NETLIST) $(FLOW_BUILD)/4_dplace.v $(SYNTH_DIR)/rtl/files.f $(FLOW_BUILD)/lec $(THREADS))
 	@tail -1 $(LOG_DIR)/eqcheck.log
 
 early: $(FLOW_BUILD)/4_dplace.odb
