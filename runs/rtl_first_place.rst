@@ -70,3 +70,25 @@ sdc and exceptions passing in both modes.
 Two variants were started from the same inputs: the reset named and held
 for 4 clocks, and registers paired by name with clock gates read as
 enables.
+
+4 Later build
+=============
+
+The whole CI part (``make -k ci``) was run again on the RTL of
+``e61bb86``, at 4 threads, in 2 min 58 s. The table compares the two builds.
+
+==============================  ==============  ==============
+Figure                          First build     e61bb86
+==============================  ==============  ==============
+Cells after synthesis           82,608          72,128
+Registers                       8,452           8,307
+Setup WNS / TNS (slow)          0.537 / 0.000   0.659 / 0.000 ns
+Hold WNS (ideal clocks)         -0.557          -0.523 ns
+Placed utilization              83.5%           78.3%
+Core chains                     1,017 to 1,024  1,005
+Equivalence                     no answer       equal (29 s)
+Early sign-off                  PARTIAL         PARTIAL
+==============================  ==============  ==============
+
+The floorplan check still fails utilization and chain length, both from the
+design's size. Clock tree, routing and IR drop were not run.
