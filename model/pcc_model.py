@@ -13,7 +13,7 @@ from math import ceil
 # Sizes and constants
 # ==============================================================================
 
-NUM_TAPS = 8
+NUM_TAPS = 6
 
 QUEUE_DEPTH = 8
 NUM_SLOTS = 64

@@ -8,7 +8,7 @@ package pcc_pkg;
   // Sizes
   // ---------------------------------------------------------------------------
 
-  localparam int NUM_TAPS      = 8;
+  localparam int NUM_TAPS      = 6;
   localparam int CENTRE_TAP    = NUM_TAPS / 2;
   localparam int FIR_LANES     = (NUM_TAPS + 7) / 8;
   localparam int TAP_WORDS     = (NUM_TAPS + 1) / 2;
