@@ -46,8 +46,8 @@ East   e_reg_ack                   out  ctrl_clk  0 / 9.0          high for one 
 East   e_reg_rdata[31:0]           out  ctrl_clk  0 / 9.0          read data, valid with e_reg_ack
 East   scan_en                     in             shift only       scan shift enable
 East   test_mode                   in             shift only       reset bypass and scan
-East   scan_in[8:0]                in   both      0 / 10 (shift)   chains 0 to 7 core_clk, 8 ctrl_clk
-East   scan_out[8:0]               out  both      0 / 10 (shift)
+East   scan_in[11:0]               in   both      0 / 10 (shift)   chains 0 to 10 core_clk, 11 ctrl_clk
+East   scan_out[11:0]              out  both      0 / 10 (shift)
 =====  ==========================  ===  ========  ===============  ==========================================
 
 The south ports carry the north ports' signals at the same x offsets and on

@@ -622,10 +622,12 @@ The flow writes the pin placement as a file for the chip integrator.
 10.5 Power grid
 ---------------
 
-Metal1 rails feed the rows. Metal5 horizontal straps cross the rows and the
-SRAMs' Metal4 supply pins (VDD!, VDDARRAY!, VSS!). TopMetal1 vertical straps
-are the macro's VDD and VSS pins, to which the chip's TopMetal2 straps
-connect. Signals route on Metal2 to Metal5, and TopMetal2 stays empty. Static
+Metal1 rails feed the rows. TopMetal1 vertical straps are the macro's VDD
+and VSS pins, to which the chip's TopMetal2 straps connect, and they reach
+the rails through via stacks. Metal5 horizontal straps lie over the SRAMs,
+cross their Metal4 supply pins (VDD!, VDDARRAY!, VSS!) and join the TopMetal1
+straps. They do not run over the rows, since Metal1 and Metal5 are both
+horizontal and could not be joined there. Signals route on Metal2 to Metal5, and TopMetal2 stays empty. Static
 IR drop is at most 3% of 1.08 V (32 mV) on each rail, fed at the TopMetal1
 pins.
 
@@ -657,9 +659,11 @@ gates are sg13g2_slgcp_1 with scan_en on the test enable.
 12 Scan
 =======
 
-Every flop is a scan flop. There are 9 chains of at most about 700 flops:
-chains 0 to 7 on core_clk and chain 8 on ctrl_clk, stitched by location after
-the first global placement. No chain ends on a synchronizer's first stage.
+Every flop is a scan flop. Synthesis at N = 6 gives about 7,300 flops, of
+which about 270 are on ctrl_clk, so 11 core chains keep each at about 640
+flops, under the 700 that bounds the shift time. There are 12 chains:
+chains 0 to 10 on core_clk and chain 11 on ctrl_clk, stitched by location
+after the first global placement. No chain ends on a synchronizer's first stage.
 scan_en and test_mode are left free in the flow and held by case analysis in
 each mode's constraints.
 

@@ -49,8 +49,8 @@ module gorzow_pcc
   // east: test
   input  logic        scan_en,
   input  logic        test_mode,
-  input  logic [8:0]  scan_in,
-  output logic [8:0]  scan_out
+  input  logic [11:0] scan_in,
+  output logic [11:0] scan_out
 );
 
   // ---------------------------------------------------------------------------

@@ -18,7 +18,7 @@ package pcc_pkg;
   localparam int GUARD_SAMPLES = 24;
   localparam int LOAD_LEAD     = 16;
   localparam int SWEEPS        = 4;
-  localparam int SCAN_CHAINS   = 9;
+  localparam int SCAN_CHAINS   = 12;
 
   // smallest lane count with 4N (ceil((N-1)/LS) + 2) <= 160
   function automatic int solver_lanes(input int taps);

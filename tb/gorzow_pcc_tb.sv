@@ -69,8 +69,8 @@ module gorzow_pcc_tb;
   logic [31:0] e_reg_rdata;
   logic        scan_en;
   logic        test_mode;
-  logic [8:0]  scan_in;
-  logic [8:0]  scan_out;
+  logic [11:0] scan_in;
+  logic [11:0] scan_out;
 
   gorzow_pcc dut (
     .core_clk      (core_clk),
