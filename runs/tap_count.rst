@@ -14,7 +14,7 @@ with the project's synthesis script at the slow corner, with clock gating, at
 =========================  ===========  ===========  ===========  ==========
 Build                      All cells    Logic cells  Registers    Area (um2)
 =========================  ===========  ===========  ===========  ==========
-N = 8, first RTL (bb1f)    82,608       78,488       8,452        1,632,659
+N = 8, first RTL           82,608       78,488       8,452        1,632,659
 N = 8, solver reworked     72,128       69,104       8,307        1,520,621
 N = 6, solver reworked     66,955       64,255       7,278        1,433,935
 Plan                       33,000                    5,690        1,139,500
