@@ -1,0 +1,99 @@
+# ------------------------------------------------------------------------------
+# corner.tcl : views and constraints of one timing corner
+# ------------------------------------------------------------------------------
+
+source [file join [file dirname [info script]] .. settings.tcl]
+
+set view_dir $::env(VIEW_DIR)
+file mkdir $view_dir
+
+if {[info exists ::env(THREADS)]} { set pnr_threads $::env(THREADS) }
+set_thread_count $pnr_threads
+
+# The SRAMs are characterized at -55 C where the cells are at -40 C
+set sram_corners {
+    slow_1p08V_125C slow_1p08V_125C
+    typ_1p20V_25C   typ_1p20V_25C
+    fast_1p32V_m40C fast_1p32V_m55C
+}
+
+proc cell_lib_of {corner} {
+    global platform_dir
+    return $platform_dir/lib/sg13g2_stdcell_$corner.lib
+}
+
+proc sram_libs_of {corner} {
+    global kit_dir macro_masters sram_corners
+    if {![dict exists $sram_corners $corner]} { error "no corner $corner: one of [dict keys $sram_corners]" }
+    set sram_corner [dict get $sram_corners $corner]
+    lmap master $macro_masters { string cat $kit_dir/sg13g2_sram/lib/${master}_$sram_corner.lib }
+}
+
+# One corner a session: with several loaded, a model takes the slow
+# clock-to-output at every corner.
+proc read_corner_views {corner} {
+    global tech_lef cell_lef macro_lefs
+    read_lef $tech_lef
+    read_lef $cell_lef
+    foreach lef $macro_lefs { read_lef $lef }
+    read_liberty [cell_lib_of $corner]
+    foreach lib [sram_libs_of $corner] { read_liberty $lib }
+}
+
+# ------------------------------------------------------------------------------
+# Constraints
+# ------------------------------------------------------------------------------
+
+# A copy of the mode's constraints without set_driving_cell, read with the
+# clocks propagated. The timing model would otherwise count the clock port's
+# driver into every arc, and name the driver's library.
+proc read_model_constraints {sdc tag} {
+    global view_dir
+    set source [open $sdc]
+    set lines [split [read $source] "\n"]
+    close $source
+
+    set kept [lsearch -all -inline -not -regexp $lines {^\s*set_driving_cell\s}]
+    file mkdir $view_dir/work
+    set copy $view_dir/work/[file rootname [file tail $sdc]]_$tag.sdc
+    set target [open $copy w]
+    puts $target [join $kept "\n"]
+    close $target
+
+    set ::clock_tree_built 1
+    read_sdc $copy
+    set_propagated_clock [all_clocks]
+}
+
+# ------------------------------------------------------------------------------
+# Parasitics
+# ------------------------------------------------------------------------------
+
+proc is_routed {} {
+    foreach net [[ord::get_db_block] getNets] {
+        if {[$net getSigType] in {POWER GROUND}} continue
+        if {[$net getWire] ne "NULL"} { return 1 }
+    }
+    return 0
+}
+
+# Extraction with the platform's rules once the layout is routed, the
+# placement estimate before. The extraction reaches the timer through the
+# SPEF when one is named.
+proc load_parasitics {{spef ""}} {
+    global platform_dir
+    source $platform_dir/setRC.tcl
+    if {![is_routed]} {
+        estimate_parasitics -placement
+        return estimated
+    }
+    set rules $platform_dir/rcx_patterns.rules
+    if {$spef eq ""} {
+        extract_parasitics -ext_model_file $rules -for_timing
+    } else {
+        extract_parasitics -ext_model_file $rules
+        write_spef $spef
+        read_spef $spef
+    }
+    return extracted
+}

@@ -1,0 +1,87 @@
+# ------------------------------------------------------------------------------
+# views.mk : hand-off views, clock report and two-instance timing
+# ------------------------------------------------------------------------------
+
+TOP        ?= gorzow_pcc
+BUILD      ?= build
+FLOW_BUILD ?= $(BUILD)/flow
+LOG_DIR    ?= $(FLOW_BUILD)/logs
+VIEW_DIR   ?= $(BUILD)/views
+
+VIEW_CORNERS := slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
+
+# First database of the list that the flow has written
+first_stage = $(firstword $(foreach stage,$(1),$(if $(wildcard $(FLOW_BUILD)/$(stage).odb),$(stage))))
+
+ROUTED_STAGE ?= $(call first_stage,6_final 5_route)
+TREE_STAGE   ?= $(call first_stage,4_cts 5_cts)
+
+# The routed database once there is one, the placed one before
+VIEW_STAGE ?= $(or $(ROUTED_STAGE),4_dplace)
+
+export VIEW_DIR
+
+.PHONY: views clock-report two-instance view-stage
+
+# ------------------------------------------------------------------------------
+# Hand-off views
+# ------------------------------------------------------------------------------
+
+VIEW_LIBS  = $(foreach corner,$(VIEW_CORNERS),$(VIEW_DIR)/$(TOP)_$(corner).lib)
+VIEW_TCL   = flow/views/corner.tcl flow/settings.tcl
+VIEW_INPUT = $(FLOW_BUILD)/$(VIEW_STAGE).odb $(VIEW_DIR)/stage.txt $(VIEW_TCL)
+
+views: $(VIEW_DIR)/$(TOP).lef $(VIEW_LIBS)
+	@echo "views of $(VIEW_STAGE) in $(VIEW_DIR):"
+	@find $(VIEW_DIR)/ -maxdepth 1 -name '$(TOP)*' -printf '  %-40f %s bytes\n' | sort
+
+# Rewritten only when the stage changes, so that a change of stage remakes
+# every view.
+$(VIEW_DIR)/stage.txt: view-stage
+	@mkdir -p $(VIEW_DIR)
+	@echo $(VIEW_STAGE) | cmp -s - $@ || echo $(VIEW_STAGE) > $@
+
+$(VIEW_DIR)/$(TOP).lef: $(VIEW_INPUT) flow/views/abstract.tcl constraints/func.sdc constraints/shift.sdc
+	$(call logged,views_abstract,env VIEW_STAGE=$(VIEW_STAGE) $(PNR_RUN) flow/views/abstract.tcl)
+
+# The SPEF of each corner comes out of the same session
+$(VIEW_DIR)/$(TOP)_%.lib: $(VIEW_INPUT) flow/views/timing_model.tcl constraints/func.sdc
+	$(call logged,views_$*,env VIEW_STAGE=$(VIEW_STAGE) VIEW_CORNER=$* $(PNR_RUN) flow/views/timing_model.tcl)
+
+# ------------------------------------------------------------------------------
+# Clock insertion and skew
+# ------------------------------------------------------------------------------
+
+CLOCK_STAGES      ?= $(TREE_STAGE) $(ROUTED_STAGE)
+CLOCK_REPORT_ARGS ?=
+
+clock-report:
+	@test "$(words $(CLOCK_STAGES))" = 2 || { echo "clock-report: needs the tree and routed databases, found '$(CLOCK_STAGES)'"; exit 2; }
+	@mkdir -p $(VIEW_DIR)/clock $(LOG_DIR)
+	@set -e; for stage in $(CLOCK_STAGES); do for corner in $(VIEW_CORNERS); do \
+	    log=$(LOG_DIR)/clock_$${stage}_$$corner.log; \
+	    rm -f $(VIEW_DIR)/clock/$${stage}_$$corner.csv; \
+	    env CLOCK_STAGE=$$stage CLOCK_CORNER=$$corner $(PNR_RUN) scripts/clock_report.tcl > $$log 2>&1 \
+	        || { tail -20 $$log; echo "clock-report: FAILED, see $$log"; exit 2; }; \
+	done; done
+	python3 scripts/clock_report.py $(CLOCK_REPORT_ARGS) --report $(VIEW_DIR)/clock/clock_report.rpt \
+	    $(foreach stage,$(CLOCK_STAGES),$(foreach corner,$(VIEW_CORNERS),$(VIEW_DIR)/clock/$(stage)_$(corner).csv))
+
+# ------------------------------------------------------------------------------
+# Two abutted instances, models against flat timing
+# ------------------------------------------------------------------------------
+
+PAIR_DIR          = $(VIEW_DIR)/two_instance
+TWO_INSTANCE_ARGS ?=
+
+two-instance: views
+	@mkdir -p $(PAIR_DIR) $(LOG_DIR)
+	python3 scripts/two_instance.py top --netlist $(VIEW_DIR)/$(TOP).v --module $(TOP) --out $(PAIR_DIR)/pair.v
+	@set -e; for corner in $(VIEW_CORNERS); do for view in model flat; do \
+	    log=$(LOG_DIR)/two_instance_$${view}_$$corner.log; \
+	    rm -f $(PAIR_DIR)/$${view}_$$corner.csv; \
+	    env PAIR_VIEW=$$view PAIR_CORNER=$$corner $(PNR_RUN) scripts/two_instance.tcl > $$log 2>&1 \
+	        || { tail -20 $$log; echo "two-instance: FAILED, see $$log"; exit 2; }; \
+	done; done
+	python3 scripts/two_instance.py compare $(TWO_INSTANCE_ARGS) --report $(PAIR_DIR)/two_instance.rpt \
+	    $(foreach corner,$(VIEW_CORNERS),$(PAIR_DIR)/model_$(corner).csv $(PAIR_DIR)/flat_$(corner).csv)
