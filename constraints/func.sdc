@@ -113,9 +113,11 @@ set_false_path -hold -from [get_ports {core_rst_n ctrl_rst_n}]
 
 # The scan ports only carry data in shift, which shift.sdc times. Here the
 # scan-in pins are deselected and nothing samples the chain ends.
-set_input_delay  0.0 -clock core_clk [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7]}]
-set_output_delay 0.0 -clock core_clk [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7]}]
-set_input_delay  0.0 -clock ctrl_clk [get_ports {scan_in[8]}]
-set_output_delay 0.0 -clock ctrl_clk [get_ports {scan_out[8]}]
+set core_scan_in  [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7] scan_in[8] scan_in[9] scan_in[10]}]
+set core_scan_out [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7] scan_out[8] scan_out[9] scan_out[10]}]
+set_input_delay  {*}$core_edge 0.0 $core_scan_in
+set_output_delay {*}$core_edge 0.0 $core_scan_out
+set_input_delay  {*}$ctrl_edge 0.0 [get_ports {scan_in[11]}]
+set_output_delay {*}$ctrl_edge 0.0 [get_ports {scan_out[11]}]
 set_false_path -from [get_ports {scan_in[*]}]
 set_false_path -to   [get_ports {scan_out[*]}]

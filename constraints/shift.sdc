@@ -41,11 +41,11 @@ set_max_fanout 8 [current_design]
 # Drivers and loads
 # ------------------------------------------------------------------------------
 
-# Chains 0 to 7 shift on core_clk, chain 8 on ctrl_clk
-set core_scan_in  [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7]}]
-set core_scan_out [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7]}]
-set ctrl_scan_in  [get_ports {scan_in[8]}]
-set ctrl_scan_out [get_ports {scan_out[8]}]
+# Chains 0 to 10 shift on core_clk, chain 11 on ctrl_clk
+set core_scan_in  [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7] scan_in[8] scan_in[9] scan_in[10]}]
+set core_scan_out [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7] scan_out[8] scan_out[9] scan_out[10]}]
+set ctrl_scan_in  [get_ports {scan_in[11]}]
+set ctrl_scan_out [get_ports {scan_out[11]}]
 
 # The tester drives the scan inputs. The other ports take the specification's
 # default driver and load.

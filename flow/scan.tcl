@@ -10,8 +10,8 @@ set scan_twins {
     sg13g2_dfrbp_2  sg13g2_sdfrbp_2
 }
 set scan_flops       [dict values $scan_twins]
-set scan_core_chains 8
-set scan_ctrl_chain  8
+set scan_core_chains 11
+set scan_ctrl_chain  11
 set scan_chain_limit 700
 
 proc port_net {name} {

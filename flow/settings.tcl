@@ -25,6 +25,11 @@ set macro_masters {
 }
 set macro_lefs     [lmap master $macro_masters { string cat $kit_dir/sg13g2_sram/lef/$master.lef }]
 set macro_libs_slow [lmap master $macro_masters { string cat $kit_dir/sg13g2_sram/lib/${master}_slow_1p08V_125C.lib }]
+set macro_libs_fast [lmap master $macro_masters { string cat $kit_dir/sg13g2_sram/lib/${master}_fast_1p32V_m55C.lib }]
+
+# From the clock tree on, setup is repaired at the slow corner and hold at
+# both. The SRAMs have no fast view at -40 C, so their -55 C view stands in.
+set timing_corners {slow fast}
 
 # Clock gates without a test enable, the hold-only delay cells, the scan flops
 # (placed by the scan step) and cells kept for special use.
@@ -51,9 +56,10 @@ set dont_use_layout {
 # Floorplan
 # ------------------------------------------------------------------------------
 
-# The outline is sized from the specification's estimate of standard-cell area
-# and the macros' own area, and becomes fixed at RTL freeze.
-set cell_area_estimate 620000.0
+# The outline is sized from the standard-cell area of the first placement at
+# N = 6 (scan flops and repair buffers included) and the macros' own area, and
+# becomes fixed at RTL freeze.
+set cell_area_estimate 1065000.0
 set start_utilization  0.53
 set die_aspect         2.0
 set core_margin        10.0

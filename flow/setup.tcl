@@ -14,18 +14,26 @@ set_thread_count $pnr_threads
 # Views
 # ------------------------------------------------------------------------------
 
-proc read_views {} {
-    global tech_lef cell_lef macro_lefs cell_lib_slow macro_libs_slow
+proc read_views {{corners slow}} {
+    global tech_lef cell_lef macro_lefs cell_lib_slow macro_libs_slow cell_lib_fast macro_libs_fast
     read_lef $tech_lef
     read_lef $cell_lef
     foreach lef $macro_lefs { read_lef $lef }
-    read_liberty $cell_lib_slow
-    foreach lib $macro_libs_slow { read_liberty $lib }
+    if {[llength $corners] == 1} {
+        read_liberty $cell_lib_slow
+        foreach lib $macro_libs_slow { read_liberty $lib }
+        return
+    }
+    define_corners {*}$corners
+    foreach corner $corners {
+        read_liberty -corner $corner [set cell_lib_$corner]
+        foreach lib [set macro_libs_$corner] { read_liberty -corner $corner $lib }
+    }
 }
 
-proc load_stage {stage} {
+proc load_stage {stage {corners slow}} {
     global build_dir platform_dir
-    read_views
+    read_views $corners
     read_db $build_dir/$stage.odb
     read_constraints
     source $platform_dir/setRC.tcl

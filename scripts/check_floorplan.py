@@ -15,6 +15,8 @@ import sys
 MACRO_CLASSES = ("BLOCK",)
 BUFFER_CELL = re.compile(r"^sg13g2_(buf|inv|dlygate)")
 ROW_TOLERANCE = 1e-3
+CHAIN_COUNT = 12
+CHAIN_LIMIT = 700
 
 
 # ------------------------------------------------------------------------------
@@ -506,12 +508,12 @@ def check_chains(design, cells, settings, checks):
         return
     lengths = [len(flops) for _, flops, _ in chains]
     open_chains = [port for port, flops, end in chains if end is None]
-    long_chains = [port for port, flops, _ in chains if len(flops) > 720]
+    long_chains = [port for port, flops, _ in chains if len(flops) > CHAIN_LIMIT]
     bad_ends = [port for port, flops, _ in chains
                 if flops and fnmatch.fnmatchcase(flops[-1].replace("\\", ""), settings["sync_first_stage"])]
-    checks.report("scan chains", len(chains) == 9 and not open_chains and not long_chains,
+    checks.report("scan chains", len(chains) == CHAIN_COUNT and not open_chains and not long_chains,
                   f"{len(chains)} chains of {', '.join(map(str, lengths))} flops; "
-                  f"open {open_chains or 'none'}; over 720 {long_chains or 'none'}")
+                  f"open {open_chains or 'none'}; over {CHAIN_LIMIT} {long_chains or 'none'}")
     checks.report("scan chain ends", not bad_ends,
                   f"chains ending on a synchronizer's first stage: {bad_ends or 'none'}")
 
