@@ -11,6 +11,10 @@ read_corner_views $corner
 read_db $::env(FLOW_BUILD)/$stage.odb
 read_model_constraints constraints/func.sdc $corner
 
+# The model is nominal, like the kit's own views, so that the chip's OCV
+# derates are not applied on top of the block's.
+unset_timing_derate
+
 # ------------------------------------------------------------------------------
 # Parasitics
 # ------------------------------------------------------------------------------
