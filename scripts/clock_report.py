@@ -109,7 +109,8 @@ def main():
     lines.append(f"Window {args.window[0]:.2f} to {args.window[1]:.2f} ns at every sink at {WINDOW_CORNER}, "
                  f"skew at most {args.skew:.2f} ns at every corner; times in ns, derates off.")
     lines.extend(misses)
-    lines.append(f"clock report: {'FAIL, ' + str(len(misses)) + ' misses' if misses else 'PASS'}")
+    verdict = f"FAIL, {len(misses)} miss{'es' if len(misses) > 1 else ''}" if misses else "PASS"
+    lines.append(f"clock report: {verdict}")
     text = "\n".join(lines)
     print(text)
     if args.report:

@@ -169,7 +169,8 @@ def compare(args):
 
     lines.append(f"Largest difference allowed {args.tolerance:.3f} ns; a positive difference means the model is optimistic.")
     lines.extend(misses)
-    lines.append(f"two instance: {'FAIL, ' + str(len(misses)) + ' misses' if misses else 'PASS'}")
+    verdict = f"FAIL, {len(misses)} miss{'es' if len(misses) > 1 else ''}" if misses else "PASS"
+    lines.append(f"two instance: {verdict}")
     text = "\n".join(lines)
     print(text)
     if args.report:
