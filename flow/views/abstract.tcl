@@ -18,20 +18,24 @@ set block [ord::get_db_block]
 # the macro on TopMetal2 alone and lands on the TopMetal1 supply pins.
 write_abstract_lef -bloat_occupied_layers $view_dir/$design_top.lef
 
-write_verilog -remove_cells {sg13g2_fill_* sg13g2_decap_* sg13g2_filler_*} $view_dir/$design_top.v
+write_verilog -remove_cells {sg13g2_fill_* sg13g2_decap_*} $view_dir/$design_top.v
 
 # ------------------------------------------------------------------------------
 # Constraints of both modes
 # ------------------------------------------------------------------------------
 
 # Written with the tree propagated, so each port budget holds the register
-# that sits at the mean clock arrival as its reference pin.
+# that sits at the mean clock arrival as its reference pin. The first
+# set_mode renames the session's only mode, which clears the functional
+# constraints before the shift ones are read.
 source $platform_dir/setRC.tcl
 set ::clock_tree_built 1
-foreach mode {func shift} {
-    read_sdc -mode $mode constraints/$mode.sdc
-    write_sdc -mode $mode -digits 4 $view_dir/${design_top}_$mode.sdc
-}
+read_clean_sdc constraints/func.sdc
+write_sdc -digits 4 $view_dir/${design_top}_func.sdc
+
+set_mode shift
+read_clean_sdc constraints/shift.sdc
+write_sdc -digits 4 $view_dir/${design_top}_shift.sdc
 
 # ------------------------------------------------------------------------------
 # Pin file

@@ -61,8 +61,17 @@ proc read_model_constraints {sdc tag} {
     close $target
 
     set ::clock_tree_built 1
-    read_sdc $copy
+    read_clean_sdc $copy
     set_propagated_clock [all_clocks]
+}
+
+# A line that matches nothing only warns in the timer, and would leave a view
+# without its constraint, so any warning stops the session.
+proc read_clean_sdc {sdc args} {
+    with_output_to_variable messages { read_sdc {*}$args $sdc }
+    puts -nonewline $messages
+    set faults [regexp -all -line {^\[(WARNING|ERROR) STA-[0-9]+\].*$} $messages]
+    if {$faults} { error "views: $faults warnings while reading $sdc" }
 }
 
 # ------------------------------------------------------------------------------
