@@ -34,7 +34,7 @@ define logged
 	fi
 endef
 
-.PHONY: all ci synth floorplan pdn place check-floorplan eqcheck early picture clean-flow
+.PHONY: all ci synth floorplan pdn place cts route finish gds signoff check-floorplan eqcheck early picture clean-flow
 
 all: place
 
@@ -70,6 +70,16 @@ $(FLOW_BUILD)/2_pdn.odb: $(FLOW_BUILD)/1_floorplan.odb flow/pdn.tcl
 $(FLOW_BUILD)/4_dplace.odb: $(FLOW_BUILD)/2_pdn.odb flow/place.tcl
 	$(call logged,place,$(PNR_RUN) flow/place.tcl)
 	@grep -E '^4_dplace:' $(LOG_DIR)/place.log
+
+# ------------------------------------------------------------------------------
+# Clock tree, routing and GDS
+# ------------------------------------------------------------------------------
+
+cts: $(FLOW_BUILD)/5_cts.odb
+
+$(FLOW_BUILD)/5_cts.odb: $(FLOW_BUILD)/4_dplace.odb flow/cts.tcl flow/free_scan.sdc
+	$(call logged,cts,$(PNR_RUN) flow/cts.tcl)
+	@grep -E '^5_cts' $(LOG_DIR)/cts.log
 
 # ------------------------------------------------------------------------------
 # Checks

@@ -13,4 +13,4 @@ unset_case_analysis [get_ports test_mode]
 unset_path_exceptions -from [get_ports {scan_in[*]}]
 unset_path_exceptions -to   [get_ports {scan_out[*]}]
 
-set_input_delay 0.0 -clock core_clk [get_ports {scan_en test_mode}]
+set_input_delay {*}[at_mean_arrival core_clk] 0.0 [get_ports {scan_en test_mode}]

@@ -105,6 +105,25 @@ set tm1_strap_width 4.0
 set tm1_strap_pitch 100.0
 
 # ------------------------------------------------------------------------------
+# Clock tree
+# ------------------------------------------------------------------------------
+
+# Root gates: the pcc_clock_gate instances, clustered at the die's centre
+set root_gate_cells  {u_gate_*}
+set root_gate_master sg13g2_slgcp_1
+
+# The tree is built as short as it will go and then padded at each clock's
+# root up to the mean insertion below (slow corner).
+set tree_fanout      8
+set tree_max_skew    0.3
+set tree_delay_cell  sg13g2_dlygate4sd1_1
+set insertion_target 2.4
+
+# SRAM inputs get a wider hold margin than the flops
+set hold_margin      0.05
+set sram_hold_margin 0.1
+
+# ------------------------------------------------------------------------------
 # Placement and routing
 # ------------------------------------------------------------------------------
 

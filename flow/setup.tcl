@@ -63,10 +63,36 @@ proc read_constraints {} {
         }
     }
     with_output_to_variable open_items { check_setup -verbose }
+    set open_items [drop_unused_inputs $open_items]
     if {[string trim $open_items] ne ""} {
         puts $open_items
         error "constraints: check_setup is not clean"
     }
+}
+
+# Once the budgets take a reference pin, the timer lists input ports that
+# drive nothing (unused descriptor bits) as unconstrained endpoints. Those
+# items are dropped, and a heading left without items goes with them.
+proc drop_unused_inputs {text} {
+    set sections {}
+    foreach line [split $text \n] {
+        if {[string trim $line] eq ""} continue
+        if {![string match " *" $line]} {
+            lappend sections [list $line {}]
+            continue
+        }
+        set bterm [[block] findBTerm [string trim $line]]
+        if {$bterm ne "NULL" && [$bterm getIoType] eq "INPUT" &&
+            ([$bterm getNet] eq "NULL" || [llength [[$bterm getNet] getITerms]] == 0)} continue
+        lset sections end 1 [concat [lindex $sections end 1] [list $line]]
+    }
+    set kept {}
+    foreach section $sections {
+        if {[llength [lindex $section 1]] || ![string match "*unconstrained endpoints*" [lindex $section 0]]} {
+            lappend kept [lindex $section 0] {*}[lindex $section 1]
+        }
+    }
+    join $kept \n
 }
 
 # ------------------------------------------------------------------------------
@@ -165,4 +191,28 @@ proc report_stage {stage} {
     report_checks -path_delay min -group_path_count 5 -digits 3 >> $file
     report_check_types -max_slew -max_capacitance -max_fanout -violators >> $file
     puts "$stage: wns [format %.3f [sta::worst_slack -max]] tns [format %.3f [sta::total_negative_slack -max]] whs [format %.3f [sta::worst_slack -min]]"
+}
+
+# Insertion and skew of each clock at each corner, and the SRAM clock pins
+proc report_clocks {stage} {
+    global build_dir
+    set file $build_dir/reports/${stage}_clocks.rpt
+    set channel [open $file w]
+    foreach corner [lmap scene [sta::scenes] { $scene name }] {
+        puts $channel "corner $corner"
+        with_output_to_variable text { report_clock_latency -corner $corner -digits 3 }
+        puts $channel $text
+        with_output_to_variable text { report_clock_skew -corner $corner -digits 3 }
+        puts $channel $text
+        foreach pin [get_pins -hierarchical */A_CLK] {
+            with_output_to_variable text { report_arrival -scene $corner -digits 3 $pin }
+            puts $channel "[get_full_name $pin] $text"
+        }
+    }
+    close $channel
+    foreach corner [lmap scene [sta::scenes] { $scene name }] {
+        foreach clock {core_clk ctrl_clk} {
+            puts [format "%s: %s at %s, mean insertion %.3f ns" $stage $clock $corner [mean_clock_arrival $clock $corner]]
+        }
+    }
 }
