@@ -34,7 +34,7 @@ define logged
 	fi
 endef
 
-.PHONY: all ci synth floorplan pdn place cts route finish gds signoff check-floorplan eqcheck early picture clean-flow
+.PHONY: all ci synth floorplan pdn place cts groute route finish gds signoff check-floorplan eqcheck early picture clean-flow
 
 all: place
 
@@ -80,6 +80,18 @@ cts: $(FLOW_BUILD)/5_cts.odb
 $(FLOW_BUILD)/5_cts.odb: $(FLOW_BUILD)/4_dplace.odb flow/cts.tcl flow/free_scan.sdc
 	$(call logged,cts,$(PNR_RUN) flow/cts.tcl)
 	@grep -E '^5_cts' $(LOG_DIR)/cts.log
+
+groute: $(FLOW_BUILD)/6_groute.odb
+
+$(FLOW_BUILD)/6_groute.odb: $(FLOW_BUILD)/5_cts.odb flow/groute.tcl
+	$(call logged,groute,$(PNR_RUN) flow/groute.tcl)
+	@grep -E '^6_groute' $(LOG_DIR)/groute.log
+
+route: $(FLOW_BUILD)/7_route.odb
+
+$(FLOW_BUILD)/7_route.odb: $(FLOW_BUILD)/6_groute.odb flow/route.tcl
+	$(call logged,route,$(PNR_RUN) flow/route.tcl)
+	@grep -E '^7_route' $(LOG_DIR)/route.log
 
 # ------------------------------------------------------------------------------
 # Checks

@@ -16,16 +16,24 @@ proc pin_group {patterns} {
     return $names
 }
 
-# Places names along an edge from a start coordinate, one pitch apart.
+# Places names along an edge from a start coordinate, one pitch apart. The
+# location is the pin's centre, so it stands half a pin length inside the die.
 proc place_edge {names edge start pitch} {
     global die_width die_height pin_layer_ns pin_layer_ew
+    set length 2.0
+    set inner [expr {$length / 2}]
     set position $start
     foreach name $names {
         switch $edge {
-            north { place_pin -pin_name $name -layer $pin_layer_ns -location [list $position $die_height] -pin_size {0.30 2.0} }
-            south { place_pin -pin_name $name -layer $pin_layer_ns -location [list $position 0]           -pin_size {0.30 2.0} }
-            west  { place_pin -pin_name $name -layer $pin_layer_ew -location [list 0 $position]           -pin_size {2.0 0.30} }
-            east  { place_pin -pin_name $name -layer $pin_layer_ew -location [list $die_width $position]  -pin_size {2.0 0.30} }
+            north { set location [list $position [expr {$die_height - $inner}]] }
+            south { set location [list $position $inner] }
+            west  { set location [list $inner $position] }
+            east  { set location [list [expr {$die_width - $inner}] $position] }
+        }
+        if {$edge in {north south}} {
+            place_pin -pin_name $name -layer $pin_layer_ns -location $location -pin_size [list 0.30 $length]
+        } else {
+            place_pin -pin_name $name -layer $pin_layer_ew -location $location -pin_size [list $length 0.30]
         }
         set position [expr {$position + $pitch}]
     }

@@ -131,3 +131,17 @@ set signal_layer_min Metal2
 set signal_layer_max Metal5
 set place_density    0.60
 set pnr_threads      4
+
+# Share of each layer's tracks held back in global routing. Metal2 carries
+# most pin access, so it gives up the most.
+set layer_adjustments {
+    Metal2 0.65
+    Metal3 0.50
+    Metal4 0.15
+    Metal5 0.15
+}
+
+set antenna_cell   sg13g2_antennanp
+set antenna_margin 30
+set fill_cells     {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+set rcx_rules      $platform_dir/rcx_patterns.rules
