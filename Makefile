@@ -13,6 +13,7 @@ FLOW_BUILD ?= $(BUILD)/flow
 SYNTH_DIR  := $(FLOW_BUILD)/synth
 LOG_DIR    := $(FLOW_BUILD)/logs
 SIGNOFF    ?= signoff
+PYTHON_EXE ?= python3
 
 RTL_FILES  = $(shell sed -e 's|//.*||' -e 's|\#.*||' $(RTL_LIST) 2>/dev/null | \
                while read f; do [ -n "$$f" ] && { [ -f "$$f" ] && echo "$$f" || echo "$(dir $(RTL_LIST))$$f"; }; done)
@@ -34,9 +35,9 @@ define logged
 	fi
 endef
 
-.PHONY: all ci synth floorplan pdn place cts groute route finish gds signoff check-floorplan eqcheck early picture clean-flow
+.PHONY: all ci synth floorplan pdn place cts groute route eco gds signoff check-floorplan eqcheck early picture clean-flow
 
-all: place
+all: gds
 
 ci: synth place check-floorplan eqcheck early
 
@@ -93,6 +94,26 @@ $(FLOW_BUILD)/7_route.odb: $(FLOW_BUILD)/6_groute.odb flow/route.tcl
 	$(call logged,route,$(PNR_RUN) flow/route.tcl)
 	@grep -E '^7_route' $(LOG_DIR)/route.log
 
+eco: $(FLOW_BUILD)/final.def
+
+$(FLOW_BUILD)/final.def: $(FLOW_BUILD)/7_route.odb flow/eco.tcl
+	$(call logged,eco,$(PNR_RUN) flow/eco.tcl)
+	@grep -E '^8_eco' $(LOG_DIR)/eco.log
+
+gds: $(FLOW_BUILD)/final.gds
+
+$(FLOW_BUILD)/final.gds: $(FLOW_BUILD)/final.def flow/gds.py
+	$(call logged,gds,$(PYTHON_EXE) flow/gds.py $(FLOW_BUILD)/final.def $(FLOW_BUILD)/final.gds $(TOP))
+	@tail -1 $(LOG_DIR)/gds.log
+
+# ------------------------------------------------------------------------------
+# Sign-off
+# ------------------------------------------------------------------------------
+
+# From a clean checkout: synthesis to GDS, then every sign-off check
+signoff: $(FLOW_BUILD)/final.gds
+	$(SIGNOFF) run signoff/$(TOP).toml
+
 # ------------------------------------------------------------------------------
 # Checks
 # ------------------------------------------------------------------------------
@@ -117,4 +138,5 @@ picture: $(FLOW_BUILD)/4_dplace.odb
 
 clean-flow:
 	rm -rf $(FLOW_BUILD)/synth $(FLOW_BUILD)/logs $(FLOW_BUILD)/reports $(FLOW_BUILD)/lec \
-	    $(FLOW_BUILD)/[0-9]_*.odb $(FLOW_BUILD)/[0-9]_*.def $(FLOW_BUILD)/[0-9]_*.v $(FLOW_BUILD)/$(TOP).pins.tcl
+	    $(FLOW_BUILD)/[0-9]_*.odb $(FLOW_BUILD)/[0-9]_*.def $(FLOW_BUILD)/[0-9]_*.v $(FLOW_BUILD)/$(TOP).pins.tcl \
+	    $(FLOW_BUILD)/final.*
