@@ -6,7 +6,7 @@ include = "signoff/gorzow_pcc.limits.toml"
 design  = "design.json"
 
 [files]
-synth = "build/synth/gorzow_pcc.v"
+synth = "build/flow/synth/gorzow_pcc.v"
 def   = "build/flow/final.def"
 gds   = "build/flow/final.gds"
 
