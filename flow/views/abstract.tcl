@@ -50,8 +50,7 @@ proc pin_edge {box die} {
         south [expr {abs([$box yMin] - [$die yMin])}] \
         east  [expr {abs([$die xMax] - [$box xMax])}] \
         west  [expr {abs([$box xMin] - [$die xMin])}]]
-    set nearest [lindex [lsort -stride 2 -index 1 -integer $gaps] 0]
-    return $nearest
+    lindex [lsort -stride 2 -index 1 -integer $gaps] 0
 }
 
 set rows {}
