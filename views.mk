@@ -13,7 +13,7 @@ VIEW_CORNERS := slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
 # First database of the list that the flow has written
 first_stage = $(firstword $(foreach stage,$(1),$(if $(wildcard $(FLOW_BUILD)/$(stage).odb),$(stage))))
 
-ROUTED_STAGE ?= $(call first_stage,8_final 8_finish 7_route)
+ROUTED_STAGE ?= $(call first_stage,final 7_route)
 TREE_STAGE   ?= $(call first_stage,5_cts)
 
 # The routed database once there is one, the placed one before
