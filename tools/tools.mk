@@ -12,8 +12,10 @@ THREADS ?= 4
 # on an SDC line that matches nothing or cannot run (SDC-002).
 SYNTH_RUN = tools/synth.sh
 
-# Layout: one Tcl script of flow/, OpenROAD commands only
+# Layout: one Tcl script of flow/, OpenROAD commands only. The few steps that
+# use laypnr's own commands are procs in pnr_hooks.tcl.
 PNR_RUN = $(PNR) -exit -no_init -threads $(THREADS)
+export PNR_HOOKS = tools/pnr_hooks.tcl
 
 # Equivalence: synthesis netlist, layout netlist, file list, work folder, threads
 LEC_RUN = tools/lec.sh
