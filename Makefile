@@ -17,7 +17,7 @@ PYTHON_EXE ?= python3
 
 RTL_FILES  = $(shell sed -e 's|//.*||' -e 's|\#.*||' $(RTL_LIST) 2>/dev/null | \
                while read f; do [ -n "$$f" ] && { [ -f "$$f" ] && echo "$$f" || echo "$(dir $(RTL_LIST))$$f"; }; done)
-FLOW_TCL   = flow/settings.tcl flow/setup.tcl
+FLOW_TCL   = flow/settings.tcl flow/setup.tcl tools/pnr_hooks.tcl
 
 export FLOW_BUILD THREADS
 export SDC     = $(SDC_FUNC)
@@ -129,12 +129,15 @@ eqcheck: $(FLOW_BUILD)/4_dplace.odb
 early: $(FLOW_BUILD)/4_dplace.odb
 	$(SIGNOFF) run signoff/$(TOP).toml --early $(FLOW_BUILD)/4_dplace.def
 
-# Picture of the placed layout, drawn by OpenROAD from the DEF
-picture: $(FLOW_BUILD)/4_dplace.odb
-	@mkdir -p $(FLOW_BUILD)/reports
-	PICTURE_DEF=$(FLOW_BUILD)/4_dplace.def PICTURE_PNG=$(FLOW_BUILD)/reports/4_dplace.png \
+# Picture of a stage's layout, drawn by OpenROAD from the DEF (final by default)
+PICTURE_STAGE ?= final
+picture: $(FLOW_BUILD)/$(PICTURE_STAGE).def
+	@mkdir -p $(FLOW_BUILD)/reports $(LOG_DIR)
+	PICTURE_DEF=$(FLOW_BUILD)/$(PICTURE_STAGE).def PICTURE_PNG=$(FLOW_BUILD)/reports/$(PICTURE_STAGE).png \
 	    QT_QPA_PLATFORM=offscreen openroad -no_init -exit flow/picture.tcl > $(LOG_DIR)/picture.log 2>&1
-	@echo "picture: $(FLOW_BUILD)/reports/4_dplace.png"
+	convert $(FLOW_BUILD)/reports/$(PICTURE_STAGE).png -resize 1200x -colors 32 \
+	    PNG8:$(FLOW_BUILD)/reports/$(PICTURE_STAGE)_small.png
+	@echo "picture: $(FLOW_BUILD)/reports/$(PICTURE_STAGE).png and $(PICTURE_STAGE)_small.png"
 
 clean-flow:
 	rm -rf $(FLOW_BUILD)/synth $(FLOW_BUILD)/logs $(FLOW_BUILD)/reports $(FLOW_BUILD)/lec \

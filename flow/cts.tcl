@@ -33,7 +33,7 @@ foreach gate $root_gates { [[block] findInst $gate] setPlacementStatus FIRM }
 # Trees
 # ------------------------------------------------------------------------------
 
-clock_tree_synthesis -sink_clustering_size $tree_fanout -max_skew $tree_max_skew -no_gate_clones
+build_clock_trees $tree_fanout $tree_max_skew
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 

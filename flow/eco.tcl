@@ -19,10 +19,7 @@ extract_parasitics -ext_model_file $rcx_rules -for_timing
 report_stage 8_eco_before
 
 remove_fillers
-repair_routed_timing \
-    -hold_margin  $hold_margin \
-    -extract_args [list -ext_model_file $rcx_rules] \
-    -route_args   [list -bottom_routing_layer $signal_layer_min -top_routing_layer $signal_layer_max]
+repair_routed $hold_margin $rcx_rules $signal_layer_min $signal_layer_max
 filler_placement $fill_cells
 global_connect
 check_placement -verbose
@@ -33,7 +30,7 @@ detailed_route \
     -output_drc           $build_dir/reports/8_eco_drc.rpt \
     -verbose 1
 check_antennas -report_file $build_dir/reports/8_eco_antennas.rpt
-puts "8_eco: wiring faults [check_wiring]"
+puts "8_eco: wiring faults [wiring_faults]"
 
 # ------------------------------------------------------------------------------
 # Reports and hand-off files

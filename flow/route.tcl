@@ -34,7 +34,7 @@ detailed_route \
     -verbose 1
 
 check_antennas -report_file $build_dir/reports/7_route_antennas.rpt
-puts "7_route: wiring faults [check_wiring]"
+puts "7_route: wiring faults [wiring_faults]"
 
 # ------------------------------------------------------------------------------
 # Extraction

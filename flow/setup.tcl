@@ -4,6 +4,7 @@
 
 set flow_dir [file dirname [info script]]
 source $flow_dir/settings.tcl
+source $::env(PNR_HOOKS)
 
 set build_dir $::env(FLOW_BUILD)
 file mkdir $build_dir/reports
