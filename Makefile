@@ -3,6 +3,9 @@
 # ------------------------------------------------------------------------------
 
 include tools/tools.mk
+include views.mk
+include checks.mk
+include tools/sim.mk
 
 TOP        := gorzow_pcc
 RTL_LIST   ?= rtl/files.f
@@ -35,7 +38,7 @@ define logged
 	fi
 endef
 
-.PHONY: all ci synth floorplan pdn place cts groute route eco gds signoff check-floorplan eqcheck early picture clean-flow
+.PHONY: all test model-test function-signoff own-checks ci synth floorplan pdn place cts groute route eco gds signoff check-floorplan eqcheck early picture clean-flow
 
 all: gds
 
@@ -112,7 +115,30 @@ $(FLOW_BUILD)/final.gds: $(FLOW_BUILD)/final.def flow/gds.py
 
 # From a clean checkout: synthesis to GDS, then every sign-off check
 signoff: $(FLOW_BUILD)/final.gds
-	$(SIGNOFF) run signoff/$(TOP).toml
+	@status=0; \
+	$(SIGNOFF) run signoff/$(TOP).toml || status=1; \
+	$(MAKE) --no-print-directory -k own-checks || status=1; \
+	exit $$status
+
+# The project's own checks on the routed layout, for what sign-off does not measure
+own-checks: NETLIST_SCAN  = $(FLOW_BUILD)/final.v
+own-checks: NETLIST_POWER = $(FLOW_BUILD)/final.v
+own-checks: DEF_POWER     = $(FLOW_BUILD)/final.def
+own-checks: check-floorplan scan-sim xcheck power-check clock-report two-instance
+
+# ------------------------------------------------------------------------------
+# Continuous integration
+# ------------------------------------------------------------------------------
+
+# The test command: function checks with mutants, the model's own tests, and
+# the flow through placement with its checks
+test: model-test function-signoff ci
+
+model-test:
+	python3 model/test_model.py
+
+function-signoff:
+	$(SIGNOFF) run signoff/$(TOP).toml --only lock,design,bench,mutants
 
 # ------------------------------------------------------------------------------
 # Checks
