@@ -103,6 +103,7 @@ module pcc_sched
   logic [3:0]  target_id;
   logic        target_mark;
   logic [1:0]  target_packet;
+  logic        queue_held;
 
   pcc_sched_queue u_queue (
     .clk            (queue_clk),
@@ -126,7 +127,7 @@ module pcc_sched
     .target_id      (target_id),
     .target_mark    (target_mark),
     .target_packet  (target_packet),
-    .busy           (queue_busy)
+    .busy           (queue_held)
   );
 
   // ---------------------------------------------------------------------------
@@ -247,7 +248,7 @@ module pcc_sched
                         && !pend_valid;
   assign handoff      = pend_handoff || act_handoff;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge queue_clk or negedge rst_n) begin
     if (!rst_n) begin
       act_valid     <= 1'b0;
       act_t0        <= '0;
@@ -325,7 +326,7 @@ module pcc_sched
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge queue_clk or negedge rst_n) begin
     if (!rst_n) begin
       pend_valid     <= 1'b0;
       pend_t0        <= '0;
@@ -348,9 +349,9 @@ module pcc_sched
       if (pend_handoff) begin
         pend_valid <= 1'b0;
       end
-      if (pend_stage == 2'd0 && cycle0) begin
+      if (pend_valid && pend_stage == 2'd0 && cycle0) begin
         pend_stage <= 2'd1;
-      end else if (pend_stage == 2'd1 && pend_due) begin
+      end else if (pend_valid && pend_stage == 2'd1 && pend_due) begin
         pend_stage <= 2'd2;
       end
     end
@@ -376,7 +377,7 @@ module pcc_sched
   assign rule_late  = $signed(lead) < $signed(32'(LOAD_LEAD));
   assign rule_load  = lead == 32'(LOAD_LEAD);
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge queue_clk or negedge rst_n) begin
     if (!rst_n) begin
       ld_start    <= 1'b0;
       drop_guard  <= 1'b0;
@@ -462,7 +463,7 @@ module pcc_sched
 
   logic correlate;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge queue_clk or negedge rst_n) begin
     if (!rst_n) begin
       cancel    <= 1'b0;
       resid_en  <= 1'b0;
@@ -488,7 +489,7 @@ module pcc_sched
   assign x_ahead       = pt_ahead - dint;
   assign datapath_live = act_valid && act_rec && !act_abort;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge queue_clk or negedge rst_n) begin
     if (!rst_n) begin
       ip_step    <= 1'b0;
       hist_shift <= 1'b0;
@@ -522,7 +523,7 @@ module pcc_sched
   assign resid_clear = handoff;
   assign burst_free  = handoff;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge queue_clk or negedge rst_n) begin
     if (!rst_n) begin
       ho_valid <= 1'b0;
       ho_ctx   <= '0;
@@ -555,6 +556,13 @@ module pcc_sched
 
   assign burst_busy = ld_start || act_valid || pend_valid;
   assign load_busy  = ld_start || loading;
+
+  // Everything but the cadence runs on the queue's clock. The request holds
+  // it while a register here can still change: a loaded or waiting burst, a
+  // held hand-off, a store answer, or a pulse that must fall again.
+  assign queue_busy = queue_held || burst_busy || loading || ld_rec_valid || ld_done || ho_valid
+                      || drop_guard || drop_late || cancel || resid_en || correlate
+                      || ip_step || hist_shift || fir_start || corr_start;
 
   // a load finds the previous burst ended, and at most one waiting
   load_with_free_context : assert property (
