@@ -73,7 +73,8 @@
       "+case=slips",
       "+case=underflow",
       "+case=ctrl_reset",
-      "+case=memories"
+      "+case=memories",
+      "+case=races"
     ]
   },
   "spec": "doc/spec.rst",

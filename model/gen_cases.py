@@ -70,6 +70,7 @@ class BurstPlan:
     reserved: int = 0
     stale_before: bool = False
     index: int = 0
+    level: int = None
 
 
 class Builder:
@@ -162,11 +163,11 @@ class Builder:
 
     def make_reference(self):
         smooth = (1, 2, 2, 1)
-        spread = self.reference_level
         self.owner = {}
         for b in self.bursts:
             if not b.transmit or b.packet == "zero":
                 continue
+            spread = b.level or self.reference_level
             span = b.length + 32
             white = [(rand_int(self.rng, spread), rand_int(self.rng, spread)) for _ in range(span + 3)]
             for k in range(span):
@@ -177,6 +178,10 @@ class Builder:
                 q = sum(smooth[m] * white[k + m][1] for m in range(4)) // 3
                 self.tx[ts] = (pm.sat(i, 16), pm.sat(q, 16))
                 self.owner[ts] = b.index
+                # Refused: the correlators form -x(I) - x(Q) in 17 bits
+                # (pcc_corr.sv, lag_neg_sum), which wraps for this sample.
+                if self.tx[ts] == (-32768, -32768):
+                    raise ValueError(f"{self.name}: reference sample {ts:#x} is -32768 in I and Q")
 
     def echo_at(self, ts):
         total_i = total_q = 0
@@ -662,6 +667,102 @@ def case_memories():
     return b
 
 
+# Host races: burst count, host commands, and reference level and length of
+# the bursts that sweep the normalizing shift
+RACE_BURSTS = 150
+RACE_COMMANDS = 1000
+NORMALIZE_PLAN = ((20, 1), (28, 1), (36, 2), (50, 3), (80, 4), (150, 8), (300, 12), (600, 24),
+                  (1200, 32), (2000, 64), (4000, 100), (6000, 200), (10000, 300), (14000, 500),
+                  (20000, 400), (20000, 700), (20000, 1000), (20000, 1800))
+
+
+def case_races():
+    b = Builder("races", 112, start_ts=0x2468A000)
+    host = random.Random(12)
+    active = tuple(range(2, 10))
+    for slot in active:
+        b.channel(slot, *fresh_channel(b.rng))
+
+    # Host-only words: records and tap words of slots no burst uses, and a
+    # band of window indices that no packet covers. Their values then never
+    # depend on when an access lands against the loads, write-backs, feed
+    # writes and interpolator reads that it races.
+    static = range(56, 64)
+    band_start, band_size = (b.now() + 200) % pm.WINDOW_SIZE, 32
+    band = [((band_start + k) % pm.WINDOW_SIZE) for k in range(band_size)]
+    words = [(pm.MEM_SLOT << 12) | slot for slot in static]
+    words += [(pm.MEM_TAP << 12) | (8 * slot + w) for slot in static for w in range(8)]
+    band_words = [((k % 4) << 12) | ((k // 4) % 512) for k in band]
+
+    def clear_of_band(t0, length):
+        return all((t0 + j - band_start) % pm.WINDOW_SIZE >= band_size for j in range(-16, length + 16))
+
+    def place(t, length):
+        if length + 32 > pm.WINDOW_SIZE - band_size:
+            raise ValueError(f"races: a packet of {length} samples cannot miss the host-only band")
+        while not clear_of_band(t, length):
+            t = (t + 8) & TS_MASK
+        return t
+
+    b.run(72)
+    for addr in words:
+        b.event(70, pm.IND_WRITE, addr, host.getrandbits(64), note="host-only word")
+    for addr in band_words:
+        b.event(70, pm.IND_WRITE, addr, host.getrandbits(32), note="host-only band word")
+    b.run(1000)
+
+    # Short bursts at the sustained solve rate, one write-back every 200
+    # clocks, while back-to-back host commands drift across their loads and
+    # write-backs. A slot is picked so that no two beats share slot and T0
+    # bits 7:0.
+    t = b.now() + 10
+    first = None
+    beats = set()
+    for i in range(RACE_BURSTS):
+        length = b.rng.randrange(1, 17)
+        t = place(t, length)
+        free = [s for s in active if (s, t & 0xFF) not in beats]
+        while not free:
+            t = place((t + 1) & TS_MASK, length)
+            free = [s for s in active if (s, t & 0xFF) not in beats]
+        slot = free[i % len(free)]
+        beats.add((slot, t & 0xFF))
+        plan = b.burst(t, length, slot)
+        first = first or plan
+        t = (t + length + pm.GUARD) & TS_MASK
+    at = b.index_hint(first.t0 - 16 - first.lead)
+    for _ in range(RACE_COMMANDS):
+        pick = host.random()
+        if pick < 0.55:
+            b.event(at, pm.IND_READ, host.choice(words), note="race")
+        elif pick < 0.75:
+            b.event(at, pm.IND_WRITE, host.choice(words), host.getrandbits(64), note="race")
+        elif pick < 0.9:
+            b.event(at, pm.IND_READ, host.choice(band_words), note="race")
+        else:
+            b.event(at, pm.IND_WRITE, host.choice(band_words), host.getrandbits(32), note="race")
+    b.run(pm.ts_diff(t, b.now()) + 64)
+
+    # R(0) from zero to 2^33, so the copy stage shifts left and right by
+    # many sizes
+    scale = list(range(16, 16 + len(NORMALIZE_PLAN)))
+    for slot in scale:
+        b.channel(slot, *fresh_channel(b.rng))
+    t = b.now() + 10
+    for slot, (level, length) in zip(scale, NORMALIZE_PLAN):
+        t = place(t, length)
+        b.burst(t, length, slot, level=level)
+        t = (t + length + 60) & TS_MASK
+    b.run(pm.ts_diff(t, b.now()) + 64)
+
+    at = b.count
+    b.final_reads(at, list(active) + scale)
+    for addr in words + band_words:
+        b.event(at, pm.IND_READ, addr, note="host-only word")
+    b.finish()
+    return b
+
+
 CASES = {
     "workload": case_workload,
     "idle": case_idle,
@@ -674,6 +775,7 @@ CASES = {
     "underflow": case_underflow,
     "ctrl_reset": case_ctrl_reset,
     "memories": case_memories,
+    "races": case_races,
 }
 
 
