@@ -178,10 +178,6 @@ class Builder:
                 q = sum(smooth[m] * white[k + m][1] for m in range(4)) // 3
                 self.tx[ts] = (pm.sat(i, 16), pm.sat(q, 16))
                 self.owner[ts] = b.index
-                # Refused: the correlators form -x(I) - x(Q) in 17 bits
-                # (pcc_corr.sv, lag_neg_sum), which wraps for this sample.
-                if self.tx[ts] == (-32768, -32768):
-                    raise ValueError(f"{self.name}: reference sample {ts:#x} is -32768 in I and Q")
 
     def echo_at(self, ts):
         total_i = total_q = 0
@@ -673,7 +669,7 @@ RACE_BURSTS = 150
 RACE_COMMANDS = 1000
 NORMALIZE_PLAN = ((20, 1), (28, 1), (36, 2), (50, 3), (80, 4), (150, 8), (300, 12), (600, 24),
                   (1200, 32), (2000, 64), (4000, 100), (6000, 200), (10000, 300), (14000, 500),
-                  (20000, 400), (20000, 700), (20000, 1000), (20000, 1800))
+                  (20000, 400), (20000, 700), (20000, 1000), (20000, 1800), (32000, 64))
 
 
 def case_races():
@@ -744,7 +740,8 @@ def case_races():
     b.run(pm.ts_diff(t, b.now()) + 64)
 
     # R(0) from zero to 2^33, so the copy stage shifts left and right by
-    # many sizes
+    # many sizes; the last burst is at full scale, with samples of -32768 in
+    # both I and Q
     scale = list(range(16, 16 + len(NORMALIZE_PLAN)))
     for slot in scale:
         b.channel(slot, *fresh_channel(b.rng))

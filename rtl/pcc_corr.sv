@@ -45,7 +45,7 @@ module pcc_corr
   logic signed [COMP_W-1:0] op_r_q;
   logic signed [COMP_W:0]   op_r_sum;
   logic signed [REF_W-1:0]  lag_i [LANES];
-  logic signed [REF_W:0]    lag_neg_sum [LANES];
+  logic signed [REF_W+1:0]  lag_neg_sum [LANES];
   logic signed [REF_W:0]    lag_diff [LANES];
   tap_t [LANES-1:0]         lag_next;
 
@@ -120,7 +120,8 @@ module pcc_corr
       if (start || running) begin
         for (int lane = 0; lane < LANES; lane++) begin
           lag_i[lane]       <= lag_next[lane].i;
-          lag_neg_sum[lane] <= -(REF_W+1)'(lag_next[lane].i) - (REF_W+1)'(lag_next[lane].q);
+          // one bit wider than the other sums: -(-32768) - (-32768) is +65536
+          lag_neg_sum[lane] <= -(REF_W+2)'(lag_next[lane].i) - (REF_W+2)'(lag_next[lane].q);
           lag_diff[lane]    <= (REF_W+1)'(lag_next[lane].i) - (REF_W+1)'(lag_next[lane].q);
         end
       end
