@@ -1,0 +1,111 @@
+.. ============================================================================
+.. verification.rst : how gorzow_pcc is verified, and what is not
+.. ============================================================================
+
+==========================
+gorzow_pcc verification
+==========================
+
+1 Model and cases
+=================
+
+model/pcc_model.py is the bit-exact reference model, written from the
+specification before the RTL. It computes the signal path, the estimator,
+the stores and the status beats, and runs the queue, the feeds, the
+scheduler, the solver stages and the store arbitration clock by clock where
+values depend on them. model/gen_cases.py drives it to write the bench cases
+in tests/cases/ (``make`` does not rebuild them; run the script). It refuses
+a case whose outcome would depend on a clock that the specification leaves
+open, and asserts the solver's bounds of section 6.5 in every case.
+``python3 model/test_model.py`` runs the model's own tests (coefficient
+table, CORDIC, Gauss-Seidel against exact fractions, a pure echo, the moving
+echo of review finding R4, re-alignment, the pseudo-float, and the rejection
+of a bad case). ``--bad-input`` shows each test failing.
+
+2 Testbench
+===========
+
+tb/gorzow_pcc_tb.sv is the self-checking top-level testbench, written from
+the specification, the interface document and the case format, and not by
+the RTL's authors. It checks every south sample bit for bit, every status
+beat (matched by slot and T0 bits 7:0), every register and indirect access,
+the 4-clock latency of composite, valid and timestamp in every clock, the
+register handshake, tready behaviour and unknown values after reset. Table 1
+lists its twelve runs.
+
+==============  ============================================================
+Run             Content
+==============  ============================================================
+workload        back-to-back bursts at the 24-sample guard on several slots,
+                each estimated; prints FIGURE clocks_per_sample
+idle            composite only, for the idle power figure
+short_bursts    1-sample bursts at the minimum guard, every one estimated (R2)
+same_slot       pairs on one slot, the second load stepped across the first
+                write-back, both outcomes (R3)
+delay_ramp      a moving echo on one slot (R4)
+window_edges    delays of -8, 0 and +8 with 1, 32 and 4,096-sample bursts,
+                the long one streaming through the window (R5)
+core_reset      core reset in mid-packet and mid-burst, indirect access during
+                and right after it (R6, R9)
+slips           timestamp jump and off-cadence sample inside and between
+                bursts, timestamp wrap (R7)
+underflow       late, missing and stale packets, all-zero reference (R8)
+ctrl_reset      ctrl reset alone in mid-traffic, every register, CTRL bits,
+                indirect errors (R9)
+memories        full queue with back-pressure, late and guard drops, every
+                word of the six macros through the register port
+races           host accesses racing loads, write-backs and the feed; R(0)
+                from 0 to 2^33; full-scale reference samples
+==============  ============================================================
+
+The runs take about 5 s together in Verilator (``scripts/run_bench.sh``)
+and pass in the four-state simulator too (``make sim``).
+
+3 Mutants and coverage
+======================
+
+The sign-off command's mutant check catches 27 of 30 mutants over all
+modules and 17 of 20 in control logic (bars 26 and 14), on the RTL of commit
+683fc8e. The survivors were each traced by hand and none can change an
+output: a queue entry's identifier is only read after a push rewrote it
+(pcc_sched_queue), a tlast flag is always rewritten before it is read
+(pcc_refwin), the derive stage is never busy when the core's result is ready
+(pcc_solver_core), a bank read enable in an idle clock and a write-through to
+a read register that is always reloaded (pcc_refwin), and a slot store enable
+during initialization that writes zero to words that are zero already
+(pcc_store). Line and branch coverage passed the 90% bars on an earlier
+commit; it is not yet run in CI.
+
+4 Own checks
+============
+
+The project's scripts cover what the sign-off command does not measure.
+
+==================  =======================================================
+Target              Check
+==================  =======================================================
+check-floorplan     utilization, keep-outs, pin sides, offsets and layers,
+                    macro orientation, chains, routing layers
+scan-sim            a pattern shifted through every chain of a netlist
+xcheck              four-state simulation: no control output unknown after
+                    each reset
+power-check         idle against full-load standard-cell power, gated flops
+clock-report        insertion and skew at every flop and SRAM clock pin, at
+                    three corners
+two-instance        two abutted instances: model slack against flat
+                    extracted slack on the boundary paths
+==================  =======================================================
+
+5 Known weaknesses
+==================
+
+- A missing valid inside a burst ends the burst in the period in which the
+  valid was due in the RTL, and at the next valid in the model. Values agree,
+  but the model's hand-off for such a burst is later by the gap, which could
+  move a write-back against a later load in a case built for it.
+- The model treats an underflow only as a missing packet or a header taken
+  after the load instant. A packet that starts on time but stalls mid-burst
+  is not generated.
+- The two-instance comparison is made without derates. With 5% derates the
+  models are up to 178 ps optimistic at the slow corner (integration notes,
+  section 4).
