@@ -287,6 +287,7 @@ module gorzow_pcc
   pcc_passthru u_passthru (
     .clk          (core_clk),
     .rst_n        (core_rst_sync_n),
+    .scan_en      (scan_en),
     .n_comp_i     (n_comp_i),
     .n_comp_q     (n_comp_q),
     .n_comp_valid (n_comp_valid),
@@ -365,6 +366,7 @@ module gorzow_pcc
   pcc_regs_core u_regs_core (
     .clk        (core_clk),
     .rst_n      (core_rst_sync_n),
+    .scan_en    (scan_en),
     .core_ready (core_ready),
     .cfg_req    (cfg_req),
     .cfg_data   (cfg_data),
@@ -391,6 +393,7 @@ module gorzow_pcc
   pcc_status u_status (
     .clk          (core_clk),
     .rst_n        (core_rst_sync_n),
+    .scan_en      (scan_en),
     .drop_valid   (drop_valid),
     .drop_beat    (drop_beat),
     .solve_valid  (solve_valid),
@@ -547,6 +550,7 @@ module gorzow_pcc
   pcc_regs u_regs (
     .clk         (ctrl_clk),
     .rst_n       (ctrl_rst_sync_n),
+    .scan_en     (scan_en),
     .e_reg_req   (e_reg_req),
     .e_reg_write (e_reg_write),
     .e_reg_addr  (e_reg_addr),

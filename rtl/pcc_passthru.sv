@@ -7,6 +7,7 @@ module pcc_passthru
 (
   input  logic                     clk,
   input  logic                     rst_n,
+  input  logic                     scan_en,
 
   // north pins
   input  logic signed [COMP_W-1:0] n_comp_i,
@@ -74,67 +75,114 @@ module pcc_passthru
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      c0_valid <= 1'b0;
-      c1_valid <= 1'b0;
-      c2_valid <= 1'b0;
-      c3_valid <= 1'b0;
-      c2_resid <= 1'b0;
+      c0_valid     <= 1'b0;
+      c1_valid     <= 1'b0;
+      c2_valid     <= 1'b0;
+      c3_valid     <= 1'b0;
+      c2_resid     <= 1'b0;
+      square_valid <= 1'b0;
     end else begin
-      c0_valid <= n_comp_valid;
-      c1_valid <= c0_valid;
-      c2_valid <= c1_valid;
-      c3_valid <= c2_valid;
-      c2_resid <= c1_valid & resid_en;
+      c0_valid     <= n_comp_valid;
+      c1_valid     <= c0_valid;
+      c2_valid     <= c1_valid;
+      c3_valid     <= c2_valid;
+      c2_resid     <= c1_valid & resid_en;
+      square_valid <= c2_resid;
     end
   end
 
   // ---------------------------------------------------------------------------
-  // Data registers, loaded with their valid
+  // Data registers, each stage clocked only with its valid
   // ---------------------------------------------------------------------------
+
+  // Each stage has its own gate, because synthesis infers none from an
+  // enable that comes from a register on the scan-bypassed reset.
+  logic c0_clk;
+  logic c1_clk;
+  logic c2_clk;
+  logic c3_clk;
+
+  pcc_clock_gate u_c0_gate (
+    .clk     (clk),
+    .enable  (n_comp_valid),
+    .scan_en (scan_en),
+    .gclk    (c0_clk)
+  );
+
+  pcc_clock_gate u_c1_gate (
+    .clk     (clk),
+    .enable  (c0_valid),
+    .scan_en (scan_en),
+    .gclk    (c1_clk)
+  );
+
+  pcc_clock_gate u_c2_gate (
+    .clk     (clk),
+    .enable  (c1_valid),
+    .scan_en (scan_en),
+    .gclk    (c2_clk)
+  );
+
+  pcc_clock_gate u_c3_gate (
+    .clk     (clk),
+    .enable  (c2_valid),
+    .scan_en (scan_en),
+    .gclk    (c3_clk)
+  );
 
   assign diff_i = {c1_i[COMP_W-1], c1_i} - {est_i[COMP_W-1], est_i};
   assign diff_q = {c1_q[COMP_W-1], c1_q} - {est_q[COMP_W-1], est_q};
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge c0_clk or negedge rst_n) begin
     if (!rst_n) begin
       c0_i  <= '0;
       c0_q  <= '0;
       c0_ts <= '0;
+    end else begin
+      c0_i  <= n_comp_i;
+      c0_q  <= n_comp_q;
+      c0_ts <= n_ts;
+    end
+  end
+
+  always_ff @(posedge c1_clk or negedge rst_n) begin
+    if (!rst_n) begin
       c1_i  <= '0;
       c1_q  <= '0;
       c1_ts <= '0;
+    end else begin
+      c1_i  <= c0_i;
+      c1_q  <= c0_q;
+      c1_ts <= c0_ts;
+    end
+  end
+
+  always_ff @(posedge c2_clk or negedge rst_n) begin
+    if (!rst_n) begin
       c2_i  <= '0;
       c2_q  <= '0;
       c2_ts <= '0;
+    end else begin
+      c2_ts <= c1_ts;
+      if (cancel) begin
+        c2_i <= sat12(diff_i);
+        c2_q <= sat12(diff_q);
+      end else begin
+        c2_i <= c1_i;
+        c2_q <= c1_q;
+      end
+    end
+  end
+
+  always_ff @(posedge c3_clk or negedge rst_n) begin
+    if (!rst_n) begin
       c3_i  <= '0;
       c3_q  <= '0;
       c3_ts <= '0;
     end else begin
-      if (n_comp_valid) begin
-        c0_i  <= n_comp_i;
-        c0_q  <= n_comp_q;
-        c0_ts <= n_ts;
-      end
-      if (c0_valid) begin
-        c1_i  <= c0_i;
-        c1_q  <= c0_q;
-        c1_ts <= c0_ts;
-      end
-      if (c1_valid) begin
-        c2_ts <= c1_ts;
-        if (cancel) begin
-          c2_i <= sat12(diff_i);
-          c2_q <= sat12(diff_q);
-        end else begin
-          c2_i <= c1_i;
-          c2_q <= c1_q;
-        end
-      end
-      if (c2_valid) begin
-        c3_i  <= c2_i;
-        c3_q  <= c2_q;
-        c3_ts <= c2_ts;
-      end
+      c3_i  <= c2_i;
+      c3_q  <= c2_q;
+      c3_ts <= c2_ts;
     end
   end
 
@@ -147,21 +195,38 @@ module pcc_passthru
   // Residual energy
   // ---------------------------------------------------------------------------
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  logic square_clk;
+  logic resid_clk;
+
+  pcc_clock_gate u_square_gate (
+    .clk     (clk),
+    .enable  (c2_resid),
+    .scan_en (scan_en),
+    .gclk    (square_clk)
+  );
+
+  pcc_clock_gate u_resid_gate (
+    .clk     (clk),
+    .enable  (square_valid || resid_clear),
+    .scan_en (scan_en),
+    .gclk    (resid_clk)
+  );
+
+  always_ff @(posedge square_clk or negedge rst_n) begin
     if (!rst_n) begin
-      square_sum   <= '0;
-      square_valid <= 1'b0;
+      square_sum <= '0;
+    end else begin
+      square_sum <= (2*COMP_W+1)'(c2_i * c2_i) + (2*COMP_W+1)'(c2_q * c2_q);
+    end
+  end
+
+  always_ff @(posedge resid_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      resid_energy <= '0;
+    end else if (resid_clear) begin
       resid_energy <= '0;
     end else begin
-      square_valid <= c2_resid;
-      if (c2_resid) begin
-        square_sum <= (2*COMP_W+1)'(c2_i * c2_i) + (2*COMP_W+1)'(c2_q * c2_q);
-      end
-      if (resid_clear) begin
-        resid_energy <= '0;
-      end else if (square_valid) begin
-        resid_energy <= resid_energy + RESID_W'(square_sum);
-      end
+      resid_energy <= resid_energy + RESID_W'(square_sum);
     end
   end
 

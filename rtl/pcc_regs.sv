@@ -7,6 +7,7 @@ module pcc_regs
 (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
 
   // register port
   input  logic        e_reg_req,
@@ -177,7 +178,6 @@ module pcc_regs
       ind_busy   <= 1'b0;
       ind_failed <= 1'b0;
       ind_req    <= 1'b0;
-      rdata      <= '0;
     end else begin
       if (ind_start) begin
         ind_busy   <= core_ready_sync;
@@ -192,10 +192,26 @@ module pcc_regs
       end else if (ind_busy && !ind_req && !ind_ack_sync) begin
         ind_req <= 1'b1;
       end
+    end
+  end
 
-      if (ind_finish && !ind_error && !ind_write) begin
-        rdata <= ind_rdata;
-      end
+  // The read word and the answer below are clocked only when they can
+  // change. Their gates are placed by hand, because synthesis infers none
+  // from an enable that comes from a register on the scan-bypassed reset.
+  logic rdata_clk;
+
+  pcc_clock_gate u_rdata_gate (
+    .clk     (clk),
+    .enable  (ind_finish),
+    .scan_en (scan_en),
+    .gclk    (rdata_clk)
+  );
+
+  always_ff @(posedge rdata_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      rdata <= '0;
+    end else if (!ind_error && !ind_write) begin
+      rdata <= ind_rdata;
     end
   end
 
@@ -229,17 +245,31 @@ module pcc_regs
     endcase
   end
 
+  // the read answer is non-zero only in the clock after a take
+  logic answer_clk;
+
+  pcc_clock_gate u_answer_gate (
+    .clk     (clk),
+    .enable  (e_reg_req || e_reg_ack),
+    .scan_en (scan_en),
+    .gclk    (answer_clk)
+  );
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      e_reg_ack   <= 1'b0;
-      e_reg_rdata <= '0;
+      e_reg_ack <= 1'b0;
     end else begin
       e_reg_ack <= take;
-      if (take && !e_reg_write) begin
-        e_reg_rdata <= read_value;
-      end else begin
-        e_reg_rdata <= '0;
-      end
+    end
+  end
+
+  always_ff @(posedge answer_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      e_reg_rdata <= '0;
+    end else if (take && !e_reg_write) begin
+      e_reg_rdata <= read_value;
+    end else begin
+      e_reg_rdata <= '0;
     end
   end
 

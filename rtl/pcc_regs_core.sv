@@ -7,6 +7,7 @@ module pcc_regs_core
 (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
   input  logic        core_ready,
 
   // configuration handshake from ctrl_clk
@@ -132,14 +133,28 @@ module pcc_regs_core
   end
 
   // Bus held from the take until the next one, so a store or bank may
-  // use it until mem_done. The data register returns the read word.
-  always_ff @(posedge clk) begin
+  // use it until mem_done. The data register returns the read word. The
+  // gate is placed by hand, because synthesis infers none from an enable
+  // that comes from a register on the scan-bypassed reset.
+  logic bus_load;
+  logic bus_clk;
+
+  assign bus_load = take || (in_flight && mem_done && !mem_write);
+
+  pcc_clock_gate u_bus_gate (
+    .clk     (clk),
+    .enable  (bus_load),
+    .scan_en (scan_en),
+    .gclk    (bus_clk)
+  );
+
+  always_ff @(posedge bus_clk) begin
     if (take) begin
       mem_write <= ind_write;
       mem_sel   <= ind_mem;
       mem_word  <= ind_word;
       mem_wdata <= ind_wdata;
-    end else if (in_flight && mem_done && !mem_write) begin
+    end else begin
       mem_wdata[31:0] <= mem_rdata[31:0];
       if (mem_sel[2]) begin
         mem_wdata[63:32] <= mem_rdata[63:32];
