@@ -312,6 +312,7 @@ module gorzow_pcc
     .clk           (core_clk),
     .queue_clk     (queue_clk),
     .rst_n         (core_rst_sync_n),
+    .scan_en       (scan_en),
     .core_ready    (core_ready),
     .w_desc_tdata  (w_desc_tdata),
     .w_desc_tvalid (w_desc_tvalid),

@@ -8,6 +8,7 @@ module pcc_sched
   input  logic                          clk,
   input  logic                          queue_clk,
   input  logic                          rst_n,
+  input  logic                          scan_en,
   input  logic                          core_ready,
 
   // west: descriptor feed
@@ -31,7 +32,10 @@ module pcc_sched
   output logic                          ld_start,
   output logic [5:0]                    ld_slot,
   input  logic                          ld_rec_valid,
+  // only the delay of the record is used here
+  /* verilator lint_off UNUSEDSIGNAL */
   input  slot_record_t                  ld_rec,
+  /* verilator lint_on UNUSEDSIGNAL */
   input  logic                          ld_done,
 
   // interpolator
@@ -151,19 +155,37 @@ module pcc_sched
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      cnt         <= '0;
-      seen_valid  <= 1'b0;
-      missed      <= 1'b0;
-      expected_ts <= '0;
+      cnt    <= '0;
+      missed <= 1'b0;
     end else begin
       cnt <= cnt_next;
       if (c0_valid) begin
-        seen_valid  <= 1'b1;
-        missed      <= 1'b0;
-        expected_ts <= c0_ts + 32'd1;
+        missed <= 1'b0;
       end else if (cnt == 3'd0) begin
         missed <= 1'b1;
       end
+    end
+  end
+
+  // The timestamp registers are clocked only with a sample. The gate is
+  // placed by hand, because synthesis infers none from an enable that comes
+  // from a register on the scan-bypassed reset.
+  logic sample_clk;
+
+  pcc_clock_gate u_sample_gate (
+    .clk     (clk),
+    .enable  (c0_valid),
+    .scan_en (scan_en),
+    .gclk    (sample_clk)
+  );
+
+  always_ff @(posedge sample_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      seen_valid  <= 1'b0;
+      expected_ts <= '0;
+    end else begin
+      seen_valid  <= 1'b1;
+      expected_ts <= c0_ts + 32'd1;
     end
   end
 

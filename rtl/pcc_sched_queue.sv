@@ -9,8 +9,10 @@ module pcc_sched_queue
   input  logic        rst_n,
   input  logic        core_ready,
 
-  // west: descriptor feed
+  // west: descriptor feed, bits 63:50 reserved
+  /* verilator lint_off UNUSEDSIGNAL */
   input  logic [63:0] w_desc_tdata,
+  /* verilator lint_on UNUSEDSIGNAL */
   input  logic        w_desc_tvalid,
   output logic        w_desc_tready,
 
