@@ -650,7 +650,13 @@ mid-east with its own tree, padded into the same window.
 At least 85% of the flops are behind clock gates, counting the root gates
 and the fine gates that synthesis infers from register enables. The
 pass-through, the timestamp tracking, pcc_regs_core and pcc_status stay on
-the ungated root, since the pass-through can never be gated off. At idle
+the ungated root, since the pass-through can never be gated off. The
+scheduler's burst state is on the queue domain, and only the cadence counter
+and the valid chain run on every clock. Within the root-domain units the data
+registers (pass-through stages, residual energy, timestamp tracking, status
+beat, indirect bus and read answers) sit behind fine clock gates instantiated
+in the RTL, because synthesis infers no gate for an enable whose register is
+reset through the reset synchronizer's test-mode multiplexer. At idle
 (composite passing, queue empty, no reference traffic) every gated domain
 stops, and the standard-cell power must be at most 15% of full load
 (back-to-back bursts at the 24-sample guard, each one estimated). The clock
