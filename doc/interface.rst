@@ -63,7 +63,8 @@ The descriptor and reference feeds are AXI4-Stream: a word transfers on a
 clock edge with tvalid and tready both high. Neither tready depends
 combinationally on tvalid. The formats and the pairing of packets with
 descriptors are given in the specification, section 4. The status port has
-no back-pressure.
+no back-pressure. e_stat_data holds the last beat between beats, and is zero
+from core_rst_n until the first beat after it.
 
 The composite has no back-pressure either. n_comp_valid is high for one clock
 in every 8, and n_ts increases by one for each sample. Section 3 of the

@@ -335,6 +335,8 @@ module gorzow_pcc_tb;
         error("s_comp_valid not low during core reset");
       if (e_stat_valid !== 1'b0)
         error("e_stat_valid not low during core reset");
+      if (e_stat_data !== 64'd0)
+        error("e_stat_data not zero during core reset");
       south_since_reset = 0;
     end
     if (core_clean <= INIT_CLOCKS) begin
