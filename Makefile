@@ -138,7 +138,7 @@ model-test:
 	python3 model/test_model.py
 
 function-signoff:
-	$(SIGNOFF) run signoff/$(TOP).toml --only lock,design,bench,mutants
+	$(SIGNOFF) run signoff/$(TOP).toml --only lock,design,bench,coverage,mutants
 
 # ------------------------------------------------------------------------------
 # Checks
