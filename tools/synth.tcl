@@ -35,7 +35,9 @@ unset_dont_use sg13g2_slgcp_1
 set_clock_gating -cells sg13g2_slgcp_1
 
 # Design and constraints
-read_rtl -top $design_top -ignore_assertions {*}$sources
+# Bits of unpacked arrays are counted over the whole array (m[31], not
+# m[3][7]), as sign-off's reference synthesis names them.
+read_rtl -top $design_top -ignore_assertions -arrays bits {*}$sources
 read_sdc -read_dir /opt/signoff $sdc_file
 
 synthesize -stages $out_dir/stages
