@@ -61,7 +61,7 @@ run_job() {
 }
 
 # Step 1: the synthesis netlist against the RTL, guided by synthesis's hints
-gatesyn ref --top $top --lib "$cell_lib" "${macro_libs[@]}" --remove-port scan_out \
+gatesyn ref --top $top --names slang --lib "$cell_lib" "${macro_libs[@]}" --remove-port scan_out \
     --findings "$work/rtl/in/findings.txt" -o "$work/rtl/in/ref.v" "${sources[@]}" > "$work/rtl/ref.log" 2>&1
 without_scan_out "$synth_netlist" "$work/rtl/in/net.v"
 if [ -n "$hints" ]; then cp -r "$hints" "$work/rtl/in/hints"; fi
