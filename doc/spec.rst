@@ -567,7 +567,10 @@ about 9.5 um2. Utilization counts macros and standard cells over the core
 area, so 53% gives a core of about 2.15 mm2. With a 10 um margin round the
 core and a die twice as wide as it is tall, (2H - 20)(H - 20) = 2.15 mm2
 gives a die of about 2,104 x 1,052 um. The outline is fixed at RTL freeze
-from the first placed utilization.
+from the first placed utilization. The design came out about twice the
+planned size (66,955 cells at N = 6), and the first placement held 1,065,000
+um2 of standard cells, so the fixed die is 2,475.84 x 1,243.62 um
+(3,079,004 um2), with the core at 52.8%.
 
 =====================  ========  ===========  ==========
 Macro                  Count     Each (um2)   Total (um2)

@@ -1,0 +1,52 @@
+.. ============================================================================
+.. rtl_freeze.rst : RTL freeze and the fixed outline
+.. ============================================================================
+
+==========
+RTL freeze
+==========
+
+The RTL is frozen at commit c563c8a, the last commit that changed rtl/. From
+here an RTL change needs a reason from a report, a review finding or a
+failing test, and is recorded in runs/.
+
+1 Last changes before the freeze
+================================
+
+Table 1 lists the RTL changes that the first layout and its checks called
+for, each with the report or test that gave its reason.
+
+========  ===============================================================  ==========================================
+Commit    Change                                                           Reason
+========  ===============================================================  ==========================================
+5895a36   correlators: -x(I) - x(Q) one bit wider                          bench run races with full-scale samples
+                                                                           failed (wrong imaginary parts of R, p)
+3b7a354   scheduler burst state on the queue domain's clock                 make power-check: idle 24.1% of full load
+1768460   hand-placed fine gates on the root domain's data registers        make power-check, 984 flops on root clocks
+c563c8a   cadence timestamp registers behind their own gate                 make power-check
+========  ===============================================================  ==========================================
+
+With them the power check gave 4.2% idle against full load and 99.4% of the
+flops behind clock gates on a routed build, and every bench run passed bit
+for bit. Line and branch coverage are 95.9% and 95.6% (sign-off coverage
+check at commit 246d12b, bars 90%).
+
+2 Outline
+=========
+
+The outline was fixed from the first placement at N = 6 (runs/
+route_first_signoff.rst): standard cells of 1,065,000 um2 after placement
+and scan, and macros of 519,471 um2, at 53% give the core. Table 2 gives
+the fixed outline.
+
+==================  =====================
+Item                Value
+==================  =====================
+Die                 2,475.84 x 1,243.62 um
+Die area            3,079,004 um2
+Core                2,455.68 x 1,220.94 um
+Aspect (die)        1.991
+Core utilization    52.8% after placement
+==================  =====================
+
+The die is twice as wide as it is tall to within the site and row grid.
