@@ -4,9 +4,11 @@ First routed layout and sign-off
 
 The N = 6 RTL of ``b0fca8b`` (66,971 cells, 7,278 registers) went through
 the whole flow to GDS with ``make gds`` at 8 threads, and the complete
-sign-off ran once on the result. Timing, clocks, the power grid, routing,
-DRC and LVS pass. The run fails on four items that belong to the design
-and its sign-off configuration, and on the missing record row.
+sign-off ran on the result. Timing, clocks, the power grid, routing, DRC
+and LVS passed. The RTL check failed on the names that synthesis gave to
+array bits, so synthesis was changed and the sign-off ran a second time,
+recorded, on a layout from a clean checkout. That run failed on crossings
+alone, whose entries name three registers by their former names.
 
 1 Floorplan and CI part
 =======================
@@ -91,14 +93,54 @@ The failing items are:
                       fail macros: 164 of 1186 macro inputs differ from the RTL
    ERROR record       error run: runs/signoff.csv has no row for gorzow_pcc
 
-The RTL check compares the layout with the working tree, which had moved
-three commits past the synthesized RTL by then (the correlators, the
-scheduler and the hand-placed clock gates), and 1,548 registers on each
-side found no partner. The structure and crossings items need entries in
-the sign-off configuration, and the mutants item needs bench work. Each
-item stands in ``signoff/pending``.
+The RTL had moved three commits past the synthesized one by then, but a
+layout of the newer RTL failed the RTL check in the same way, so the drift
+was not the cause. Synthesis named the bits of unpacked arrays by element
+(``u_refwin.rot_pipe[2][1]``) and the check's reference counts them over the
+whole array (``rot_pipe[5]``), so 1,548 registers on each side found no
+partner. The structure and crossings items needed entries in the sign-off
+configuration, which were added after the run.
 
-4 Not checked
+4 Second run
+============
+
+Synthesis now names array bits over the whole array, and the equivalence
+reference is written with the same names. The layout was built again from
+a clean checkout of ``817d8a0`` at 4 threads in 2 min 37 s, and the whole
+sign-off ran with ``--record``. The table compares the two runs.
+
+======================================  ============  ============
+Figure                                  First run     Second run
+======================================  ============  ============
+Synthesis cells                         66,965        66,703
+Setup slack (func, slow)                1.161 ns      0.749 ns
+Hold slack (all modes and corners)      0.080 ns      0.078 ns
+Clock skew                              0.123 ns      0.140 ns
+Global route overflow                   0             0
+DRC markers                             0             0
+Failed checks                           5             1
+======================================  ============  ============
+
+The second run took 52 minutes and ended with SIGNOFF FAIL on crossings
+alone: 28 checks passed, RTL and equivalence among them. Under the new
+names each synchronizer's second stage takes the name of the module output
+that it drives (``u_core_reset.u_sync.q`` for ``stage2``), and the answer
+data takes ``ind_rdata``, so three entries of the configuration name
+registers that no longer exist and 66 crossings are unlisted. The items
+stand in ``signoff/pending``. Setup slack fell to 0.749 ns on the new
+netlist (shift 1.575 ns), and the clocks came in at 2.37 ns (core_clk) and
+2.50 ns (ctrl_clk), within the window. ``runs/signoff.csv`` holds this
+run's figures, and the picture is of this layout.
+
+::
+
+   FAIL  crossings    3 of 7 items passed, 133 s
+           fail unlisted/func: 66 crossings with no [[crossing]] entry: core_rst_n (asynchronous) to u_core_reset.u_sync.q (core_clk), ...
+           fail reset/core_rst_n: u_core_reset.u_sync.stage2: matches no crossing that an earlier entry has not taken
+           fail reset/ctrl_rst_n: u_ctrl_reset.u_sync.stage2: matches no crossing that an earlier entry has not taken
+           fail qualified/u_regs_core.mem_wdata: u_regs_core.mem_wdata: matches no crossing that an earlier entry has not taken
+
+5 Not checked
 =============
 
 Density was not checked, and the SRAMs are black boxes to DRC and LVS. The
