@@ -68,14 +68,14 @@ reason = "descriptor bits 63:50 are reserved and ignored (interface, section 2; 
 [[crossing]]
 scheme = "reset"
 from   = ["core_rst_n"]
-to     = ["u_core_reset.u_sync.stage1", "u_core_reset.u_sync.stage2"]
+to     = ["u_core_reset.u_sync.*"]
 modes  = ["func"]
 reason = "asynchronous core reset, released through its two-flop synchronizer"
 
 [[crossing]]
 scheme = "reset"
 from   = ["ctrl_rst_n"]
-to     = ["u_ctrl_reset.u_sync.stage1", "u_ctrl_reset.u_sync.stage2"]
+to     = ["u_ctrl_reset.u_sync.*"]
 modes  = ["func"]
 reason = "asynchronous control reset, released through its two-flop synchronizer"
 
@@ -91,5 +91,5 @@ reason = "command data held stable while the request is high, taken by the core 
 
 [[crossing]]
 scheme = "qualified"
-from   = ["u_regs_core.mem_wdata", "u_regs_core.ind_error"]
+from   = ["u_regs_core.ind_rdata", "u_regs_core.ind_error"]
 reason = "answer data held stable until the request falls, taken on ctrl_clk when the synchronized acknowledge rises"
