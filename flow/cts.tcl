@@ -45,15 +45,16 @@ estimate_parasitics -placement
 # that every sink gets the same delay and no skew is added.
 set ::clock_tree_built 1
 
-proc pad_clock {clock count} {
+proc pad_clock {clock count {cell ""}} {
     global tree_delay_cell
+    if {$cell eq ""} { set cell $tree_delay_cell }
     set bterm [[block] findBTerm $clock]
     set box [$bterm getBBox]
     set x [um [expr {([$box xMin] + [$box xMax]) / 2}]]
     set y [um [expr {([$box yMin] + [$box yMax]) / 2}]]
     set x [expr {min(max($x, 20.0), [um [[[block] getDieArea] xMax]] - 20.0)}]
     for {set pad 0} {$pad < $count} {incr pad} {
-        insert_buffer -net [[$bterm getNet] getName] -buffer_cell $tree_delay_cell \
+        insert_buffer -net [[$bterm getNet] getName] -buffer_cell $cell \
             -buffer_name ${clock}_pad -net_name ${clock}_pad -location [list $x $y]
     }
 }
@@ -71,7 +72,19 @@ foreach clock {core_clk ctrl_clk} {
         set mean $last
         incr count
     }
-    puts [format "insertion: %s from %.3f ns by %d cells to %.3f ns" $clock $before $count $mean]
+
+    # A delay cell is about 0.58 ns, so buffers trim the rest
+    set trims 0
+    set step 0.0
+    while {$insertion_target - $mean > $step / 2 && $trims < 4} {
+        pad_clock $clock 1 $tree_trim_cell
+        estimate_parasitics -placement
+        set step [expr {[set last [mean_clock_arrival $clock slow]] - $mean}]
+        set mean $last
+        incr trims
+    }
+    puts [format "insertion: %s from %.3f ns by %d delay cells and %d buffers to %.3f ns" \
+        $clock $before $count $trims $mean]
 }
 detailed_placement
 

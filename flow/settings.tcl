@@ -117,7 +117,12 @@ set root_gate_master sg13g2_slgcp_1
 set tree_fanout      8
 set tree_max_skew    0.3
 set tree_delay_cell  sg13g2_dlygate4sd1_1
-set insertion_target 2.4
+set tree_trim_cell   sg13g2_buf_2
+
+# The routed, extracted insertion came out 0.09 ns under the placement
+# estimate, and the sinks spread 0.27 ns below the mean, so the estimate's
+# target sits 0.09 ns above the window's centre of 2.35 ns.
+set insertion_target 2.44
 
 # SRAM inputs get a wider hold margin than the flops
 set hold_margin      0.05
