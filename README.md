@@ -1,0 +1,91 @@
+# gorzow-pcc
+
+gorzow_pcc is a burst-mode paired-carrier canceller for a four-channel TDMA
+satellite terminal modem, hardened as an arrayable macro on IHP SG13G2 at
+115 MHz. The composite downlink enters on the north edge and leaves on the
+south edge 4 core clocks later, with the echo of this instance's own return
+bursts removed. A 6-tap complex FIR on the terminal's transmitted samples,
+aligned by a 64-phase fractional-delay interpolator, makes the estimate, and a
+least-squares estimator with four Gauss-Seidel sweeps learns each of 64
+slots' taps and delay from burst to burst. The chip stacks four instances in
+a column, abutted south to north.
+
+![Routed layout](runs/route_final.png)
+
+The design is **not signed off**. The sign-off command's last complete run
+on the current flow is recorded in runs/route_final.rst, and the cell count
+is about twice the planned size. Unless a row names another source, the
+figures come from the layout built at commit f5dae6d (RTL frozen at c563c8a),
+with the project's own checks run on that layout.
+
+## Targets and results
+
+| Target | Specification | Result | Source |
+|---|---|---|---|
+| Setup, slow corner, 5% OCV, 0.26 ns uncertainty | 8.695 ns (115 MHz) | met, 0.749 ns slack on 817d8a0's layout | sign-off slack |
+| Hold, slow and fast | met | met, 0.078 ns worst on 817d8a0's layout | sign-off slack |
+| Throughput | at most 8 clocks per sample | 8.000 | bench run workload |
+| North-to-south latency | fixed, at most 5 clocks | 4, asserted in every clock | every bench run |
+| Tap count | 6 to 12 | 6 | runs/tap_count.rst |
+| Cells | about 33,000 | 66,703 after synthesis (64,100 logic); **open** | sign-off size, runs/tap_count.rst |
+| Outline | 2:1, 53% starting utilization | 2,475.84 x 1,243.62 um, 52.8% | make check-floorplan |
+| Clock insertion, slow, every flop and SRAM pin | 2.0 to 2.7 ns | 2.135 to 2.410 ns core_clk, 2.416 to 2.452 ns ctrl_clk | make clock-report |
+| Clock skew, three corners | at most 0.6 ns | 0.275 / 0.175 / 0.119 ns (slow / typical / fast) | make clock-report |
+| Idle power | at most 15% of full load | 4.4% (1.42 of 32.54 mW, typical) | make power-check |
+| Gated flops | at least 85% | 99.4% (7,233 of 7,279) | make power-check |
+| Static IR drop | 3% per rail | 0.07% | sign-off ir |
+| Layers | Metal1 to TopMetal1, TopMetal2 free | as specified | sign-off routing, make check-floorplan |
+| Two-instance model comparison | within 100 ps | 5 ps worst (slow setup), without derates | make two-instance |
+| DRC, LVS, antennas | clean | 0 DRC markers, LVS clean, no antenna violations | sign-off decks |
+| Scan | full scan, chains of about 700 | 12 chains of at most 638, flushed | make scan-sim |
+| Coverage | 90% lines and branches | 95.9% and 95.6% | sign-off coverage, commit 246d12b |
+| Mutants | 26 of 30, 14 of 20 | 27 of 30, 17 of 20 | sign-off mutants, CI |
+| Sign-off command | SIGNOFF PASS | SIGNOFF PASS on the layout of 817d8a0 (29 checks); the run on f5dae6d's layout had not finished | runs/route_final.rst |
+
+## Status
+
+Closed: the specification, interface and review table; the bit-exact model
+and twelve bench runs covering every review finding; the RTL of every unit,
+frozen at c563c8a; constraints for both modes; synthesis, floorplan, power
+grid, scan, placement, clock tree, routing, ECO and GDS as scripted stages;
+the hand-off views (`make views`); the project's own checks.
+
+Open:
+- The whole sign-off of the layout of f5dae6d, which fixed the clock
+  report's 8 ps miss on 817d8a0's layout, had not finished at this commit.
+- The design has 66,703 cells against the planned 33,000, with the tap count
+  already at its minimum of 6. The solver holds up to three bursts to
+  sustain one solve per 200 clocks (runs/tap_count.rst).
+- The two-instance comparison passes without derates; with 5% derates on
+  both sides the models are up to 178 ps optimistic at the slow corner
+  (doc/integration.rst, section 4).
+- The weaknesses listed in doc/verification.rst, section 5.
+
+## Building and testing
+
+The test command, which CI runs, is:
+
+    make test
+
+It runs the model's tests, the sign-off command's lock, design, bench,
+coverage and mutant checks, and the flow through placement with the
+floorplan check, equivalence of the placed netlist to the RTL and the
+sign-off command's early check, in about 6 minutes at 4 threads.
+`make signoff` rebuilds everything from synthesis to GDS, runs the whole
+sign-off (about 52 minutes) and then the project's own checks
+(`make own-checks`). `make views` writes the hand-off views into
+build/views/.
+
+The project needs the sign-off command `signoff`, Verilator, OpenROAD,
+KLayout, Python 3 and the IHP SG13G2 kit, and four programs for synthesis,
+layout, simulation and equivalence that tools/README.rst names with their
+versions and the steps they run.
+
+## Documents
+
+- doc/spec.rst: the specification, with floorplan, clocking and budgets
+- doc/interface.rst: ports, registers and the outcome of meeting requests
+- doc/design_review.rst: the review findings and the run that covers each
+- doc/verification.rst: model, bench runs, mutants, own checks, weaknesses
+- doc/integration.rst: notes for the chip integrator
+- runs/: the runs table and a record of each run that decided something
