@@ -69,7 +69,7 @@
       "+case=same_slot",
       "+case=delay_ramp",
       "+case=window_edges",
-      "+case=core_reset",
+      "+case=core_reset +cut_min=5",
       "+case=slips",
       "+case=underflow",
       "+case=ctrl_reset",

@@ -419,7 +419,9 @@ def case_window_edges():
         b.burst(t, length, slot)
         t = (t + length + pm.GUARD) & TS_MASK
     b.run(pm.ts_diff(t, b.now()) + 64)
-    b.final_reads(b.count, [p[0] for p in plan])
+    # second review, cases 2 and 3
+    close = add_close_ends(b, 20)
+    b.final_reads(b.count, [p[0] for p in plan] + close)
     b.finish()
     return b
 
@@ -466,6 +468,10 @@ def case_core_reset():
         t = (t + length + 40) & TS_MASK
     b.run(pm.ts_diff(t, b.now()) + 64)
     b.final_reads(b.count, [1, 2, 3, 4, 5, 6])
+    # second review, case 4, once the reads above are done at the register
+    # port's slowest timing
+    b.run(800)
+    add_reset_access(b)
     b.finish()
     return b
 
@@ -524,7 +530,9 @@ def case_slips():
     run_to(s8.t0, 340)
     s9 = burst_at(100, 22)
     run_to(s9.t0, 170)
-    b.final_reads(b.count, [20, 21, 22])
+    # second review, case 1
+    idle = add_long_idle(b)
+    b.final_reads(b.count, [20, 21, 22] + idle)
     b.finish()
     return b
 
@@ -760,6 +768,92 @@ def case_races():
     return b
 
 
+def add_long_idle(b):
+    """A carrier unused for longer than half the timestamp range. Returns the
+    slots to read back."""
+    for slot in (24, 25, 26, 27):
+        b.channel(slot, *fresh_channel(b.rng))
+    b.run(60)
+    # Offers go by sample index from here, since a search by timestamp cannot
+    # tell the two sides of the step apart: fix the earlier bursts' now.
+    for plan in b.bursts:
+        if plan.offer is None:
+            plan.offer = b.index_hint(plan.t0 - 16 - plan.lead)
+    a = b.burst(b.now() + 30, 100, 24, offer=b.count - 20)
+    b.run(pm.ts_diff(a.t0, b.now()) + 100 + 40)
+    # The composite keeps passing, but 2^31 + 1000 samples (about 149 s at
+    # 14.375 Msps) cannot be simulated: outside a burst's span a timestamp
+    # step only restarts the cadence, so one step stands for the idle time.
+    b.jump((1 << 31) + 1000)
+    b.run(60)
+    c = b.burst(b.now() + 40, 50, 25, offer=b.count)
+    b.run(pm.ts_diff(c.t0, b.now()) + 2)
+    # Inside the guard span a descriptor before the end plus 24 is dropped
+    # with the guard flag; one that reaches the head only after the span
+    # (T0 + L + 24 counted samples) is late, not guard.
+    b.burst(c.t0 + 50 + 20, 10, 26, offer=b.count - 1)
+    b.run(50 + 30)
+    b.burst(c.t0 + 50 + 12, 10, 27, offer=b.count)
+    b.run(20)
+    d = b.burst(b.now() + 30, 60, 24, offer=b.count)
+    b.run(pm.ts_diff(d.t0, b.now()) + 60 + 64)
+    return [24, 25]
+
+
+def add_close_ends(b, first_slot):
+    """Bursts whose windows end 9 samples apart, and fractional delays, on
+    slots from first_slot up. Returns the slots to read back."""
+    # 1-sample bursts at the minimum guard: delay 7 63/64 then -8 puts the
+    # window ends 9 samples (72 clocks) apart, and 7 63/64, 0, -8 puts three
+    # ends 34 samples (272 clocks) apart.
+    short = [511, -512, 511, 0, -512, 511, -512, 256 + 63, -512, 511, -512, 200, -300, 511, -512,
+             511, 0, -512, 383, -512]
+    # Longer bursts with each kind of fraction, the last sample carrying most
+    # of the burst's final transmitted sample when the fraction is large
+    longer = [(40, 1), (40, 63), (33, 32), (40, 16 - 192), (40, 48 + 64), (17, 63 - 512 + 64),
+              (40, 0), (40, 63 + 320)]
+    plan = [(1, d) for d in short] + longer
+    at = b.count
+    b.run(8)
+    for k, (length, delay) in enumerate(plan):
+        slot = first_slot + k
+        gain, _ = fresh_channel(b.rng)
+        true = max(-8 * 256 + 8, min(8 * 256 - 8, delay * 4 + b.rng.randrange(-12, 13)))
+        b.channel(slot, gain, true)
+        preload(b, at, slot, delay, gain)
+    # room for the preloads at the register port's slowest timing
+    b.run(4000)
+    t = b.now() + 10
+    for k, (length, delay) in enumerate(plan):
+        b.burst(t, length, first_slot + k)
+        t = (t + length + pm.GUARD) & TS_MASK
+    b.run(pm.ts_diff(t, b.now()) + 64)
+    return [first_slot + k for k in range(len(plan))]
+
+
+def add_reset_access(b):
+    """Core resets that cut indirect SRAM commands, on an idle core."""
+    b.run(100)
+    word = (pm.MEM_TAP << 12) | (8 * 9)
+    b.event(b.count, pm.IND_WRITE, word, 0x0102030405060708, note="before the resets")
+    b.event(b.count, pm.IND_READ, word, 0x0102030405060708)
+    b.run(200)
+    # The reset asserts 2 clocks after the valid of sample s. A command whose
+    # first register access starts at sample s - 3 has its request at the
+    # core when the reset comes; from s - 2 it is raised while core_ready
+    # falls through the synchronizer.
+    for k, back in enumerate((3, 2, 3, 2, 3, 3, 2, 3)):
+        s = b.count
+        target = (pm.MEM_TAP << 12) | (8 * (10 + k) + k % 3)
+        b.event(s - back, pm.IND_ERROR, target, 0x1111111111111111 * (k + 1), note="cut by core reset")
+        b.event(s, pm.CORE_RESET, data=20 + k)
+        b.run(20 + k + 100)
+        b.event(b.count, pm.IND_READ, target, 0, note="cut command not executed after the reset")
+        b.event(b.count, pm.IND_WRITE, target, 0xA5A5A5A5A5A5A5A5 ^ k, note="normal after the reset")
+        b.event(b.count, pm.IND_READ, target, 0xA5A5A5A5A5A5A5A5 ^ k)
+        b.run(150 + 7 * k)
+
+
 CASES = {
     "workload": case_workload,
     "idle": case_idle,
@@ -859,6 +953,12 @@ def report_case(name, builder, result):
     f = result.figures
     line = f"{name}: core wait <= {f['max_core_wait']}, write-back end <= {f['max_wb_after_last']} clocks " \
            f"after the last sample"
+    if f["min_handoff_gap"] is not None:
+        line += f", hand-offs >= {f['min_handoff_gap']} clocks apart"
+    if f["loads_before_handoff"]:
+        line += f", {f['loads_before_handoff']} loads before the previous hand-off"
+    if f["cut_commands"]:
+        line += f", {f['cut_commands']} indirect commands cut by a core reset"
     if f["min_release_margin"] is not None:
         line += f", correlators free {f['min_release_margin']} clocks before the next window"
     if f["window_full_clocks"]:

@@ -20,6 +20,9 @@ NUM_SLOTS = 64
 WINDOW_SIZE = 2048
 GUARD = 24
 LOAD_LEAD = 16
+# The guard rule holds for L + 40 counted samples from the load instant's
+# sample, that is up to T0 + L + 23 while timestamps run on.
+GUARD_SPAN = LOAD_LEAD + GUARD
 SWEEPS = 4
 PERIOD = 8
 
@@ -77,7 +80,8 @@ class Sizes:
 
     @property
     def core_wait_bound(self):
-        return self.t_copy + 120 - (200 - self.t_core)
+        # bursts end at least 200 m - 128 clocks apart over m bursts
+        return self.t_copy + 128 - (200 - self.t_core)
 
     @property
     def write_back_bound(self):
@@ -415,6 +419,12 @@ class BurstPath:
         return all(-lim <= v < lim for pair in self.corr_r + self.corr_p for v in pair)
 
 
+def window_length(length, delay):
+    """Window of a burst: one more sample when the delay has a fraction, since
+    the last transmitted sample then returns between two composite samples."""
+    return length + (1 if delay & 63 else 0)
+
+
 # ==============================================================================
 # Bench-level records
 # ==============================================================================
@@ -434,6 +444,9 @@ REG_OP_CLOCKS = 12
 IND_OP_CLOCKS = 70
 REG_OP_MIN, REG_OP_MAX = 3, 24
 IND_OP_MIN, IND_OP_MAX = 20, 260
+# A command's acknowledge reaches the control side at least this many core
+# clocks after the command's first register access starts.
+IND_CUT_CLOCKS = 28
 CTRL_CROSSING = 12
 
 
@@ -528,6 +541,10 @@ class Burst:
         return self.entry.slot
 
     @property
+    def window(self):
+        return window_length(self.length, self.delay)
+
+    @property
     def estimated(self):
         return self.solution is not None and self.solution.estimated
 
@@ -587,6 +604,7 @@ class Model:
 
         self.store_log = []
         self.load_log = []
+        self.cut_commands = 0
         self.ctrl_effects = []
 
     # --------------------------------------------------------------------------
@@ -674,10 +692,21 @@ class Model:
             self.regs[REG_WDATA_LO] = ev.data & 0xFFFFFFFF
             self.regs[REG_WDATA_HI] = (ev.data >> 32) & 0xFFFFFFFF
         mem, word = addr >> 12, addr & 0x1FF
-        if self.core_ready(ev.earliest) != self.core_ready(ev.latest) or \
-                any(ev.earliest <= a <= ev.latest for a, _, _ in self.resets):
+        # A core reset that asserts within IND_CUT_CLOCKS of the command's
+        # start ends it with the error bit, whether the control side has
+        # not yet raised the request, the request waits at the core in reset
+        # or the core has taken it. Later in the command, the outcome
+        # depends on clock phases.
+        cut = any(ev.earliest <= a <= ev.earliest + IND_CUT_CLOCKS for a, _, _ in self.resets)
+        if any(ev.earliest + IND_CUT_CLOCKS < a <= ev.latest for a, _, _ in self.resets):
+            self.hazard(f"indirect command at sample {ev.at} meets a core reset too late to know its outcome")
+        if not cut and self.core_ready(ev.earliest) != self.core_ready(ev.latest):
             self.hazard(f"indirect command at sample {ev.at} straddles a change of core_ready")
-        fail = not self.core_ready(c) or mem >= 6 or (mem == MEM_SLOT and word >= NUM_SLOTS)
+        if cut:
+            self.cut_commands += 1
+            if write and mem < 4:
+                self.hazard(f"indirect write at sample {ev.at} to a reference word is cut by a core reset")
+        fail = cut or not self.core_ready(c) or mem >= 6 or (mem == MEM_SLOT and word >= NUM_SLOTS)
         self.ind_error = int(fail)
         if fail:
             return True
@@ -786,7 +815,7 @@ class Model:
                 self.end_burst(b, n)
             else:
                 offset = ts_diff(ts, (b.t0 + b.path.dint) & TS_MASK)
-                if 0 <= offset < b.length:
+                if 0 <= offset < b.window:
                     if b.first_window_sample is None:
                         b.first_window_sample = n
                     if b.cancel_en:
@@ -795,9 +824,9 @@ class Model:
                         b.cancelled += 1
                     b.path.correlate(offset, (ri, rq))
                     b.energy += yi * yi + yq * yq
-                    if offset == b.length - 1:
+                    if offset == b.window - 1:
                         self.end_burst(b, n)
-                elif offset >= b.length:
+                elif offset >= b.window:
                     raise CheckError(f"burst T0 {b.t0:#x}: sample {n} past its window")
         self.south.append((n, ts, yi, yq))
 
@@ -811,7 +840,8 @@ class Model:
             e.first_eval = lead
             e.head_on_accept = e.accept >= self.valid_clock[n] - PERIOD
         last = self.last_loaded
-        if last is not None and ts_before(e.t0, (last.t0 + last.length + GUARD) & TS_MASK):
+        if last is not None and n - last.load_sample < last.length + GUARD_SPAN and \
+                ts_before(e.t0, (last.t0 + last.length + GUARD) & TS_MASK):
             self.drop(e, c, guard=1)
         elif lead < LOAD_LEAD:
             self.drop(e, c, late=1)
@@ -1087,6 +1117,7 @@ class Model:
     def finish(self):
         sz = self.sizes
         figures = {"max_core_wait": 0, "max_wb_after_last": 0, "min_release_margin": None,
+                   "loads_before_handoff": 0, "min_handoff_gap": None, "cut_commands": self.cut_commands,
                    "max_store_wait": 0, "window_full_clocks": self.window_full_clocks,
                    "reset_feed": self.reset_feed_state}
 
@@ -1097,6 +1128,7 @@ class Model:
 
         done = [b for b in self.bursts if not b.lost]
         for i, b in enumerate(done):
+            nxt = done[i + 1] if i + 1 < len(done) else None
             if b.status_clock is None:
                 raise CheckError(f"burst T0 {b.t0:#x} never completed")
             e = b.entry
@@ -1113,6 +1145,10 @@ class Model:
             else:
                 self.hazard(f"burst T0 {b.t0:#x}: unplanned underflow")
 
+            if nxt is not None and nxt.handoff is not None:
+                gap = nxt.handoff - b.handoff
+                if figures["min_handoff_gap"] is None or gap < figures["min_handoff_gap"]:
+                    figures["min_handoff_gap"] = gap
             if b.copy_start != b.handoff:
                 self.hazard(f"burst T0 {b.t0:#x}: copy waits {b.copy_start - b.handoff} clocks")
             wait = b.core_start - b.handoff
@@ -1129,7 +1165,6 @@ class Model:
                 if b.wb_grant + sz.tap_words - b.handoff > sz.write_back_bound:
                     self.hazard(f"burst T0 {b.t0:#x}: write-back ends past the bound of "
                                 f"{sz.write_back_bound} clocks after the hand-off")
-            nxt = done[i + 1] if i + 1 < len(done) else None
             if nxt is not None:
                 if nxt.first_window_sample is not None:
                     release = b.copy_start + sz.t_copy - 1
@@ -1139,7 +1174,11 @@ class Model:
                     if margin <= 0:
                         self.hazard(f"burst T0 {b.t0:#x}: correlators still busy at the next window")
                 if nxt.load_clock <= b.handoff and not (b.slip or b.underflow):
-                    self.hazard(f"burst T0 {nxt.t0:#x} loads before the previous hand-off")
+                    # The scheduler holds one ended burst while the next
+                    # loads; the next hand-off must not come before it.
+                    figures["loads_before_handoff"] += 1
+                    if nxt.end_sample is not None and nxt.end_sample <= b.end_sample + 2:
+                        self.hazard(f"burst T0 {nxt.t0:#x} ends before the previous hand-off")
             for k in (b.end_sample + 1, b.end_sample + 2):
                 if self.north[k][0] != PERIOD:
                     self.hazard(f"burst T0 {b.t0:#x}: sample {k} after its end is off cadence")

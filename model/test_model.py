@@ -140,6 +140,47 @@ def test_delay_ramp_converges():
         assert abs(b.solution.new_delay - true) <= 48, f"delay {b.solution.new_delay}, echo at {true:.0f}"
 
 
+def test_window_covers_last_sample():
+    # A pure echo of a burst whose only non-zero sample is its last, through
+    # the canceller's own interpolator at every fraction: outside the window
+    # only the cubic's outer weights (coef[f][0] and coef[f][3]) may remain.
+    sz = pm.Sizes(pm.NUM_TAPS)
+    length = 5
+    taps = [(0, 0)] * sz.n
+    taps[sz.centre] = (16384, 0)
+    packet = [(0, 0)] * (length + 32)
+    packet[16 + length - 1] = (16000, 0)
+    for f in range(64):
+        path = pm.BurstPath(packet, 0, f, taps, sz)
+        window = length if BAD else pm.window_length(length, f)
+        for offset in range(-4, length + 5):
+            if 0 <= offset < window:
+                continue
+            e = path.estimate(offset)
+            side = max(abs(pm.COEF[f][0]), abs(pm.COEF[f][3]))
+            assert abs(e[0]) <= 16000 * side // (16384 * 16) + 2 and e[1] == 0, \
+                f"fraction {f}: estimate {e} at offset {offset}, outside a window of {window}"
+
+
+def test_guard_span_after_long_idle():
+    # After a step of 2^31 + 1000 samples the next burst loads, and the guard
+    # rule holds only for L + 40 counted samples after a load instant.
+    span = pm.GUARD_SPAN
+    if BAD:
+        pm.GUARD_SPAN = 1 << 40
+    try:
+        builder = gc.Builder("long_idle", 113, start_ts=0x40000000)
+        builder.run(70)
+        gc.add_long_idle(builder)
+        builder.finish()
+        result = pm.run_case(builder.build())
+    finally:
+        pm.GUARD_SPAN = span
+    flags = [("guard" if beat >> 15 & 1 else "late" if beat >> 14 & 1 else "other") for _, beat, _ in result.drops]
+    estimated = sum(1 for b in result.bursts if b.estimated)
+    assert flags == ["guard", "late"] and estimated == 3, f"drops {flags}, {estimated} bursts estimated"
+
+
 def test_model_rejects_bad_case():
     # A packet one sample short must stop the model, not pass silently.
     builder = gc.Builder("short_packet", 7)
@@ -168,6 +209,8 @@ TESTS = [
     test_realign_whole_samples,
     test_pseudo_float,
     test_delay_ramp_converges,
+    test_window_covers_last_sample,
+    test_guard_span_after_long_idle,
     test_model_rejects_bad_case,
 ]
 

@@ -457,10 +457,18 @@ module gorzow_pcc_tb;
     end
   endtask
 
+  // An indirect command is outstanding from the acknowledge of its IND_CMD
+  // write until STATUS shows ind_busy clear. A core reset that asserts then
+  // cuts a command issued while core_ready was high.
+  bit ind_outstanding;
+  int ind_cut_count;
+
   task automatic drive_core_reset();
     if (core_edge == core_reset_assert_edge) begin
       core_rst_n = 0;
       core_reset_active = 1;
+      if (ind_outstanding)
+        ind_cut_count++;
     end
     if (core_edge == core_reset_release_edge) begin
       core_rst_n = 1;
@@ -671,7 +679,9 @@ module gorzow_pcc_tb;
         register_write(ADDR_IND_WDATA_LO, data[31:0]);
         register_write(ADDR_IND_WDATA_HI, data[63:32]);
         register_write(ADDR_IND_CMD, 32'h1);
+        ind_outstanding = 1;
         wait_indirect(event_index, status);
+        ind_outstanding = 0;
         if (op == OP_IND_WRITE && status[2] !== 1'b0)
           error($sformatf("event %0d: indirect write to %h set ind_error", event_index, address));
         if (op == OP_IND_ERROR && status[2] !== 1'b1)
@@ -812,6 +822,7 @@ module gorzow_pcc_tb;
   endtask
 
   task automatic final_checks();
+    int cut_min;
     if (south_seen < south_count)
       error($sformatf("%0d of %0d south samples seen", south_seen, south_count));
     for (int index = 1; index <= status_count; index++)
@@ -819,6 +830,12 @@ module gorzow_pcc_tb;
         error($sformatf("status beat %h missing", status_file[index]));
     if (!ctrl_events_done)
       error("register events left at END");
+    if (!$value$plusargs("cut_min=%d", cut_min))
+      cut_min = 0;
+    if (ind_cut_count > 0 || cut_min > 0)
+      $display("indirect commands cut by a core reset: %0d", ind_cut_count);
+    if (ind_cut_count < cut_min)
+      error($sformatf("%0d indirect commands cut by a core reset, the run needs %0d", ind_cut_count, cut_min));
     $display("fed %0d of %0d descriptors and %0d of %0d reference words; %0d south samples, %0d status beats",
              desc_next, desc_count, ref_next, ref_count, south_seen, status_seen_count);
     if (south_seen >= 2)
