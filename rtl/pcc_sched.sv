@@ -240,11 +240,14 @@ module pcc_sched
   logic                      pend_slip;
   logic                      pend_adapt_en;
   logic [1:0]                pend_stage;
+  tap_t [NUM_TAPS-1:0]       pend_taps;
   logic                      pend_due;
   logic                      pend_handoff;
 
+  // The window has L samples, and one more when the delay has a fraction,
+  // since the last transmitted sample then returns between two samples.
   assign dint   = PT_W'(act_delay >>> 6);
-  assign last_x = PT_W'({1'b0, act_len_m1});
+  assign last_x = PT_W'({1'b0, act_len_m1}) + PT_W'(act_delay[5:0] != 6'd0);
 
   // period offset t - T0 in cycle 0, where act_pt still holds the last period
   assign pt_now = act_pt + (cycle0 ? PT_W'(1) : PT_W'(0));
@@ -358,6 +361,7 @@ module pcc_sched
       pend_slip      <= 1'b0;
       pend_adapt_en  <= 1'b0;
       pend_stage     <= '0;
+      pend_taps      <= '0;
     end else if (ld_start && act_valid) begin
       pend_valid     <= 1'b1;
       pend_t0        <= act_t0;
@@ -367,6 +371,8 @@ module pcc_sched
       pend_slip      <= act_slip;
       pend_adapt_en  <= act_adapt_en;
       pend_stage     <= act_stage;
+      // the store phase overwrites the FIR's taps from the next clock on
+      pend_taps      <= fir_taps;
     end else begin
       if (pend_handoff) begin
         pend_valid <= 1'b0;
@@ -383,7 +389,7 @@ module pcc_sched
   // Head rules, evaluated on the sample in c0 and applied in cycle 1
   // ---------------------------------------------------------------------------
 
-  logic        prev_loaded;
+  logic [12:0] guard_left;
   logic [31:0] prev_end;
   logic [31:0] lead;
   logic [31:0] guard_diff;
@@ -395,7 +401,9 @@ module pcc_sched
 
   assign lead       = head_t0 - c0_ts;
   assign guard_diff = prev_end - head_t0;
-  assign rule_guard = prev_loaded && guard_diff != 32'd0 && !guard_diff[31];
+  // The guard applies for L + 40 counted samples from the load instant's
+  // sample, so a long idle time cannot turn the modulo comparison round.
+  assign rule_guard = guard_left != 13'd0 && guard_diff != 32'd0 && !guard_diff[31];
   assign rule_late  = $signed(lead) < $signed(32'(LOAD_LEAD));
   assign rule_load  = lead == 32'(LOAD_LEAD);
 
@@ -404,15 +412,17 @@ module pcc_sched
       ld_start    <= 1'b0;
       drop_guard  <= 1'b0;
       drop_late   <= 1'b0;
-      prev_loaded <= 1'b0;
+      guard_left  <= '0;
       prev_end    <= '0;
     end else begin
       ld_start   <= c0_valid && head_valid && !rule_guard && !rule_late && rule_load;
       drop_guard <= c0_valid && head_valid && rule_guard;
       drop_late  <= c0_valid && head_valid && !rule_guard && rule_late;
       if (ld_start) begin
-        prev_loaded <= 1'b1;
+        guard_left  <= 13'(head_len_m1) + 13'(GUARD_SAMPLES + LOAD_LEAD);
         prev_end    <= head_t0 + 32'(head_len_m1) + 32'(GUARD_SAMPLES + 1);
+      end else if (c0_valid && guard_left != 13'd0) begin
+        guard_left  <= guard_left - 13'd1;
       end
     end
   end
@@ -552,7 +562,7 @@ module pcc_sched
     end else begin
       if (pend_handoff) begin
         ho_valid            <= 1'b1;
-        ho_ctx.taps         <= fir_taps;
+        ho_ctx.taps         <= pend_taps;
         ho_ctx.resid_energy <= resid_energy;
         ho_ctx.delay        <= pend_delay;
         ho_ctx.t0           <= pend_t0;
@@ -583,6 +593,7 @@ module pcc_sched
   // it while a register here can still change: a loaded or waiting burst, a
   // held hand-off, a store answer, or a pulse that must fall again.
   assign queue_busy = queue_held || burst_busy || loading || ld_rec_valid || ld_done || ho_valid
+                      || guard_left != 13'd0
                       || drop_guard || drop_late || cancel || resid_en || correlate
                       || ip_step || hist_shift || fir_start || corr_start;
 
