@@ -127,3 +127,79 @@ with the test or run that covers each. A bench run is named by its case
        budgeted.
      - Hold slack into the SRAMs at slow and fast in the placed and routed
        timing reports.
+
+Second review of the plan
+=========================
+
+A second reading of the plan against the requirements gave four more cases,
+with nothing run. Each held for the plan as written. Table 2 lists them with
+what this design does and the test that shows it; section numbers are the
+specification's.
+
+.. list-table:: Second review
+   :header-rows: 1
+   :widths: 5 40 30 25
+
+   * - No.
+     - Case
+     - Outcome here
+     - Covered by
+   * - S1
+     - Timestamps compare modulo 2^32 within 2^31 samples (149.4 s). After
+       a carrier is unused for longer, a new descriptor's start looks
+       earlier than the last burst's end plus the guard, is dropped with
+       the guard flag, and every later one too, since a dropped descriptor
+       does not renew the end.
+     - Fixed. The guard rule holds only for L + 40 counted samples from the
+       last load instant's sample, that is up to T0 + L + 24 (section
+       4.3). After a core reset no burst is on record and the rule is off.
+     - Bench run slips: after the earlier bursts the timestamp steps by
+       2^31 + 1000 between bursts, the next bursts load, a guard break
+       inside the span is dropped as guard and one after it as late. Model
+       test guard_span_after_long_idle. The bench run fails on the design
+       before the fix.
+   * - S2
+     - With a fractional delay the last transmitted sample returns between
+       composite samples T0 + Dint + L - 1 and T0 + Dint + L. A window of
+       L samples from T0 + Dint leaves the second, which carries most of
+       that sample when the fraction is large, uncancelled on every such
+       burst. A model written from the same rule agrees with it.
+     - Fixed. The window is L + 1 samples when the fraction is not zero
+       (section 4.5). It still ends by T0 + L + 7, before the next load
+       instant at the minimum guard.
+     - Model test window_covers_last_sample (every fraction; only the
+       interpolator's outer weights remain outside the window). Bench run
+       window_edges, with fractions 1 to 63 and 1 to 40-sample bursts,
+       bit-exact; it fails on the design before the fix.
+   * - S3
+     - With the delay at one end of its range on one burst and at the other
+       end on the next, at the minimum guard, window ends and so hand-offs
+       come 9 samples (72 clocks) apart while the solver is sized for one
+       solve every 200 clocks.
+     - Fixed. With the delay's range of -8 to +7 63/64 the ends were at
+       least 80 clocks apart before S2; with S2's extra sample they are 72
+       apart, and a load can then come before the previous hand-off. The
+       solver's copy, core and derive stages hold three bursts, so over m
+       bursts ends 200 m - 128 clocks apart are absorbed (section 6.5);
+       the scheduler now keeps an ended burst's own loaded taps until its
+       hand-off, since the next store phase overwrites the FIR's.
+     - Bench run window_edges: 1-sample bursts at the minimum guard with
+       delays 7 63/64, then -8 (ends 72 clocks apart) and 7 63/64, 0, -8
+       (272 clocks over two), every burst estimated and bit-exact; the
+       model asserts the core's wait (74 clocks) and the write-back within
+       400 clocks of the last sample. Without the kept taps the run fails.
+   * - S4
+     - A core reset after the core has taken an indirect command, or while
+       the fall of core_ready is still in the control side's synchronizer,
+       leaves the command without an answer, and the register port hangs.
+     - Already handled. The register port acknowledges every register
+       access at once, and an indirect command ends through
+       STATUS.ind_busy. The request stays raised across the core reset; the
+       core finds it after the reset with core_ready at 0 and answers it
+       with the error bit and no access (specification, section 2;
+       interface, section 3.3).
+     - Bench run core_reset: eight more core resets each cut an indirect
+       write outstanding at the reset or issued as it asserts; each ends
+       with ind_error, a read-back after initialization shows the write
+       not executed after the reset, and the bench counts the commands cut
+       (at least 5 of 8 required).

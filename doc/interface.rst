@@ -129,10 +129,15 @@ skipped.
 A write to IND_CMD starts one SRAM access with the address and data held in
 IND_ADDR and IND_WDATA. STATUS.ind_busy is set until the access completes,
 and then a read updates IND_RDATA. The access fails, with STATUS.ind_error set
-and no effect on any memory, when:
+and, except where said, no effect on any memory, when:
 
 - STATUS.core_ready is 0 when the command is written, or the core is in reset
   or initializing when it takes the command;
+- core_rst_n asserts while the command is outstanding. The command then
+  ends with ind_busy clear and ind_error set, and the core does not execute
+  it after the reset. Whether the access reached its SRAM before the reset
+  is not known; the initialization pass clears tap words and slot records
+  (specification, section 2);
 - the memory number is 6 or 7, or the word is past the end of the slot store.
 
 A write to IND_CMD while ind_busy is set is ignored. Writing IND_CMD clears
@@ -167,6 +172,8 @@ Descriptor and late or guard rule              Dropped with a status beat; its p
 Two status beats                               One per clock, in completion order.
 core_rst_n alone                               Section 2 of the specification. Register bank untouched; STATUS
                                                shows core_ready 0; an indirect command fails with ind_error.
+core_rst_n during an indirect command          The command ends with ind_error; the core does not execute it
+                                               after the reset.
 ctrl_rst_n alone                               Registers to reset values; the core keeps cancelling with its copy
                                                of CTRL; an access the core has taken completes, response dropped.
 First clock after core_rst_n ends              Initialization runs; the feeds' tready stay low until core_ready.

@@ -67,6 +67,15 @@ initialization pass writes every tap word and every slot record to zero (512
 clocks), then core_ready is set and w_desc_tready and w_ref_tready may rise.
 The register bank is not touched.
 
+An indirect SRAM command that is outstanding when core_rst_n asserts (taken
+by the core, waiting at the core's synchronizer, or issued while the fall of
+core_ready is still in the control side's synchronizer) ends with ind_busy
+clear and ind_error set. The core never executes it after the reset: a
+request that the core finds raised after its reset, while core_ready is 0,
+is answered with the error bit and no access. The access may have reached
+its SRAM before the reset; a tap word or slot record is then cleared by the
+initialization pass, and a reference word keeps whichever value it had.
+
 ctrl_rst_n alone returns the register bank to its defaults. e_reg_ack stays
 low until it ends. The core keeps its own copy of the configuration bits and
 keeps cancelling. An indirect SRAM access that the core has already taken
@@ -177,8 +186,15 @@ scheduler evaluates it once per captured valid, in cycle 1, with t the
 timestamp of the sample in c0, in this order:
 
 1. Guard: if a previous burst was loaded since the last core reset (whether
-   or not it later underflowed or slipped) and T0 is before its
-   T0 + L + 24, the descriptor is dropped with the guard flag.
+   or not it later underflowed or slipped), fewer than L + 40 samples have
+   been captured since that burst's load instant's sample, and T0 is before
+   its T0 + L + 24, the descriptor is dropped with the guard flag. The count
+   ends the rule at the sample T0 + L + 24 while timestamps run on, after
+   which no descriptor that passes the late rule can break the guard. So a
+   carrier unused for 2^31 samples (149.4 s) or more, for which the modulo
+   comparison would turn round, is not dropped. A descriptor that breaks the
+   guard but reaches the head only after the count has ended is dropped as
+   late.
 2. Late: else if T0 - t < 16 (signed), it is dropped with the late flag.
 3. Load: else if T0 - t = 16, the load starts.
 
@@ -206,10 +222,18 @@ window (T0 - 8) in the period of sample T0 - 9.
 
 The loaded delay D is a 10-bit two's complement number in units of 1/64
 sample (-8 to +7 63/64). Write Dint = floor(D / 64) and f = D mod 64. The
-burst's window is the L samples t = T0 + Dint .. T0 + Dint + L - 1. Inside
-it, estimates are subtracted and correlations accumulated. With the guard of
-24 samples and |Dint| at most 8, consecutive windows are at least 10 samples
-apart.
+burst's window is the W samples t = T0 + Dint .. T0 + Dint + W - 1, where
+W = L when f = 0 and W = L + 1 otherwise. With a fraction, the last
+transmitted sample x(L - 1) returns between composite samples
+T0 + Dint + L - 1 and T0 + Dint + L, and the second carries the larger part
+of it when f is above 32 (weight coef[f][1] in section 5.1), so the window
+takes that sample too. Inside the window, estimates are subtracted and
+correlations accumulated. Only the interpolator's outer weights (at most
+1024 / 16384) of the burst's first and last samples fall outside it. With
+the guard of 24 samples, Dint from -8 to 7, and Dint at most 7 when f is not
+zero, consecutive windows are at least 9 samples apart, and the last window
+sample is at most T0 + L + 7, before the next burst's load instant at
+T0 + L + 8 or later.
 
 The burst ends after its last window sample, or at an underflow or slip.
 The correlators take each sample one period after it (section 5.4), so the
@@ -217,7 +241,11 @@ hand-off is in cycle 0 of the second period after the burst's last window
 sample, or of the second period after the period of the underflow or slip.
 Then the accumulators, the loaded delay and taps, the slot, T0, the flags and
 the residual energy are handed to the solver (section 6.1), and the queue
-entry is freed.
+entry is freed. The next burst's load can come before that hand-off (when
+the window ended at T0 + L + 7, or the previous hand-off is still held): the
+scheduler then keeps the ended burst's context, its loaded taps included,
+until its hand-off, since the store phase overwrites the FIR's taps. It holds
+at most one such burst.
 
 4.6 Underflow
 -------------
@@ -405,12 +433,18 @@ is idle, the derive stage takes the core's result when it is idle, and the
 write-back starts after T_DERIVE unless a store phase runs (section 4.4). A
 token (not estimated) takes the same clocks and issues no write-back.
 
-Bursts end at least 80 clocks apart and, over m bursts, at least 200 m - 120
-clocks apart. The core starts a burst at most T_COPY + 120 - (200 - T_CORE)
-= 106 clocks after its hand-off, so the correlators are always free before
-the next window starts, and the last write-back word is written at most
-106 + 166 + 48 + 64 + 5 = 389 clocks after the hand-off. The sustained rate is
-one solve per 200 clocks.
+Window ends, and so hand-offs, are at least 72 clocks apart (9 samples,
+section 4.5) and, over m bursts, at least 200 m - 128 clocks apart: the
+first burst's window may end at T0 + L + 7 and the m-th's start at its
+T0 - 8. The core starts a burst at most T_COPY + 128 - (200 - T_CORE) clocks
+after its hand-off, 74 at N = 6 and 114 at N = 8, so the correlators are
+always free before the next window starts. At N = 6, the built size, the
+last write-back word is written at most 74 + 126 + 48 + 64 + 4 = 316 clocks
+after the hand-off, which is 332 clocks after the burst's last sample,
+within the 400 of the requirement. At N = 8 the same sum gives
+114 + 166 + 48 + 64 + 5 = 397 clocks after the hand-off and 413 after the
+last sample, which this bound does not keep within 400; the bench cases at
+N = 8 reach 348. The sustained rate is one solve per 200 clocks.
 
 Stage hand-overs can fall in one clock. The core takes a copy T_COPY clocks
 after the copy started, the derive stage takes the core's result T_CORE

@@ -19,8 +19,10 @@ a case whose outcome would depend on a clock that the specification leaves
 open, and asserts the solver's bounds of section 6.5 in every case.
 ``python3 model/test_model.py`` runs the model's own tests (coefficient
 table, CORDIC, Gauss-Seidel against exact fractions, a pure echo, the moving
-echo of review finding R4, re-alignment, the pseudo-float, and the rejection
-of a bad case). ``--bad-input`` shows each test failing.
+echo of review finding R4, re-alignment, the pseudo-float, the window's
+cover of a fractional-delay burst's last sample and the guard span after a
+long idle time (second review, S2 and S1), and the rejection of a bad
+case). ``--bad-input`` shows each test failing.
 
 2 Testbench
 ===========
@@ -44,11 +46,15 @@ same_slot       pairs on one slot, the second load stepped across the first
                 write-back, both outcomes (R3)
 delay_ramp      a moving echo on one slot (R4)
 window_edges    delays of -8, 0 and +8 with 1, 32 and 4,096-sample bursts,
-                the long one streaming through the window (R5)
+                the long one streaming through the window (R5); then
+                1-sample bursts whose window ends are 72 clocks apart and
+                bursts with every kind of fraction (S2, S3)
 core_reset      core reset in mid-packet and mid-burst, indirect access during
-                and right after it (R6, R9)
+                and right after it (R6, R9); then eight resets that cut an
+                indirect command (S4), with +cut_min=5
 slips           timestamp jump and off-cadence sample inside and between
-                bursts, timestamp wrap (R7)
+                bursts, timestamp wrap (R7); then a step of 2^31 + 1000
+                samples between bursts and the guard span (S1)
 underflow       late, missing and stale packets, all-zero reference (R8)
 ctrl_reset      ctrl reset alone in mid-traffic, every register, CTRL bits,
                 indirect errors (R9)
@@ -58,7 +64,7 @@ races           host accesses racing loads, write-backs and the feed; R(0)
                 from 0 to 2^33; full-scale reference samples
 ==============  ============================================================
 
-The runs take about 5 s together in Verilator (``scripts/run_bench.sh``)
+The runs take about 8 s together in Verilator (``scripts/run_bench.sh``)
 and pass in the four-state simulator too (``make sim``).
 
 3 Mutants and coverage
