@@ -6,9 +6,9 @@
 RTL freeze
 ==========
 
-The RTL is frozen at commit c563c8a, the last commit that changed rtl/. From
-here an RTL change needs a reason from a report, a review finding or a
-failing test, and is recorded in runs/.
+The RTL was frozen at commit c563c8a. From there an RTL change needs a
+reason from a report, a review finding or a failing test, and is recorded in
+runs/ (section 3).
 
 1 Last changes before the freeze
 ================================
@@ -50,3 +50,17 @@ Core utilization    52.8% after placement
 ==================  =====================
 
 The die is twice as wide as it is tall to within the site and row grid.
+
+3 Changes after the freeze
+==========================
+
+Table 3 lists the RTL changes made after the freeze, each with its reason.
+The outline stays as fixed in section 2.
+
+========  ===============================================================  ==========================================
+Commit    Change                                                           Reason
+========  ===============================================================  ==========================================
+07fd9ae   scheduler: guard rule limited to L + 40 counted samples; one     second review S1 to S3; bench runs slips,
+          more window sample with a fractional delay; an ended burst       window_edges and core_reset failed on
+          keeps its loaded taps until its hand-off                         c563c8a (runs/second_review.rst)
+========  ===============================================================  ==========================================
