@@ -55,7 +55,9 @@ core_reset      core reset in mid-packet and mid-burst, indirect access during
 slips           timestamp jump and off-cadence sample inside and between
                 bursts, timestamp wrap (R7); then a step of 2^31 + 1000
                 samples between bursts and the guard span (S1)
-underflow       late, missing and stale packets, all-zero reference (R8)
+underflow       late, missing and stale packets, all-zero reference (R8), and
+                a feed that stalls in mid-packet, so that the window finds
+                x(84) of a 200-sample burst unwritten
 ctrl_reset      ctrl reset alone in mid-traffic, every register, CTRL bits,
                 indirect errors (R9)
 memories        full queue with back-pressure, late and guard drops, every
@@ -114,9 +116,11 @@ two-instance        two abutted instances: model slack against flat
   valid was due in the RTL, and at the next valid in the model. Values agree,
   but the model's hand-off for such a burst is later by the gap, which could
   move a write-back against a later load in a case built for it.
-- The model treats an underflow only as a missing packet or a header taken
-  after the load instant. A packet that starts on time but stalls mid-burst
-  is not generated.
+- The model places an underflow in mid-burst only where the missing word
+  arrives at least 24 clocks after the read that needs it, and refuses a
+  case where a word arrives within 16 clocks before or 24 clocks after that
+  read. The run underflow has one such stall; an underflow at the first
+  samples of a window, during the history fill, is not generated.
 - The two-instance comparison is made without derates. With 5% derates the
   models are up to 178 ps optimistic at the slow corner (integration notes,
   section 4).

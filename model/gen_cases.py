@@ -71,6 +71,8 @@ class BurstPlan:
     stale_before: bool = False
     index: int = 0
     level: int = None
+    stall_after: int = None
+    resume: int = None
 
 
 class Builder:
@@ -265,6 +267,7 @@ class Builder:
         desc = []
         ref = []
         planned = {}
+        stalled = set()
         if self.bursts:
             # One word with tlast for the discard that follows the power-up reset
             ref.append((0, 1, 0))
@@ -280,10 +283,15 @@ class Builder:
             if b.packet == "late":
                 planned[b.index] = len(ref)
             words = self.packet_words(b)
+            if b.stall_after is not None:
+                stalled.add(b.index)
             for k, w in enumerate(words):
-                ref.append((b.packet_offer, int(k == len(words) - 1), w))
+                # a stalled feed holds back every word after the first
+                # stall_after words of the packet, header included
+                offer = b.resume if b.stall_after is not None and k >= b.stall_after else b.packet_offer
+                ref.append((offer, int(k == len(words) - 1), w))
         return pm.Case(self.name, north, desc, ref, list(self.events), self.sizes,
-                       self.exact_store_order, planned)
+                       self.exact_store_order, planned, stalled)
 
 
 def ops_clocks(events):
@@ -555,9 +563,16 @@ def case_underflow():
     b.burst(t, 80, 33, packet="zero")
     t = (t + 80 + 40) & TS_MASK
     b.burst(t, 60, 30)
+    t = (t + 60 + 43) & TS_MASK
+    # The feed stalls in mid-packet: x(-16) to x(83) arrive on time and the
+    # rest 300 samples after the load, long after the window needs x(84).
+    stalled = b.burst(t, 200, 31, stall_after=1 + 16 + 84)
+    t = (t + 200 + 320) & TS_MASK
+    b.burst(t, 60, 33)
     t = (t + 60) & TS_MASK
     b.run(pm.ts_diff(t, b.now()) + 64)
     u1.packet_offer = b.load_sample(u1.t0) + 3
+    stalled.resume = b.load_sample(stalled.t0) + 300
     b.final_reads(b.count, [30, 31, 32, 33])
     b.finish()
     return b

@@ -474,6 +474,7 @@ class Case:
     sizes: Sizes = field(default_factory=Sizes)
     exact_store_order: bool = False
     late_packets: dict = field(default_factory=dict)
+    stalled_packets: set = field(default_factory=set)
 
 
 class CheckError(AssertionError):
@@ -497,6 +498,7 @@ class Entry:
     burst: object = None
     first_eval: int = None
     head_on_accept: bool = False
+    discard_clock: int = None
 
 
 @dataclass
@@ -527,6 +529,8 @@ class Burst:
     status: int = None
     first_window_sample: int = None
     lost: bool = False
+    stall_j: int = None
+    stall_clock: int = None
 
     @property
     def t0(self):
@@ -826,9 +830,29 @@ class Model:
                     b.energy += yi * yi + yq * yq
                     if offset == b.window - 1:
                         self.end_burst(b, n)
+                    elif self.reference_missing(b, offset, c):
+                        b.underflow = True
+                        self.end_burst(b, n)
                 elif offset >= b.window:
                     raise CheckError(f"burst T0 {b.t0:#x}: sample {n} past its window")
         self.south.append((n, ts, yi, yq))
+
+    def reference_missing(self, b, offset, c):
+        """True when the read for u(t + 2) in this period finds its newest
+        word unwritten, which is an underflow (section 4.6)."""
+        if offset + 2 > b.window - 1:
+            return False
+        e = b.entry
+        j = offset + 2 + self.sizes.centre + 1
+        idx = j + 16
+        if idx < len(e.write_clock):
+            written = e.write_clock[idx]
+            if written is not None and c - 16 < written <= c + 24:
+                self.hazard(f"burst T0 {b.t0:#x}: x({j}) written at {written}, read near {c}")
+            return False
+        b.stall_j = j
+        b.stall_clock = c
+        return True
 
     def evaluate_head(self, n, c):
         e = self.head()
@@ -1033,6 +1057,8 @@ class Model:
                 return
             k = ts % WINDOW_SIZE
             self.ref_mem[k % 4][(k // 4) % 512] = word
+        if not alive and e.discard_clock is None:
+            e.discard_clock = c
         e.words.append(unpack_iq16(word))
         e.write_clock.append(c if alive else None)
         self.ref_ptr += 1
@@ -1138,6 +1164,12 @@ class Model:
                 self.check_reference_timing(b)
             elif e.packet == "missing":
                 pass
+            elif e.index in self.case.stalled_packets and b.stall_j is not None:
+                # the next word of the feed must come well after the read
+                if e.discard_clock is not None and e.discard_clock < b.stall_clock + 24:
+                    self.hazard(f"burst T0 {b.t0:#x}: stalled feed resumes at {e.discard_clock}, "
+                                f"read at {b.stall_clock}")
+                self.check_reference_timing(b)
             elif e.index in self.case.late_packets:
                 header = self.case.late_packets[e.index]
                 if header is not None and self.valid_clock[self.case.ref[header][0]] < b.load_clock + 16:
@@ -1224,6 +1256,8 @@ class Model:
         for idx, clock in enumerate(e.write_clock):
             j = idx - 16
             o = j - sz.centre - 1
+            if b.stall_j is not None and j >= b.stall_j:
+                break
             if o - 2 < 0:
                 need = b.load_clock
             else:
