@@ -49,8 +49,8 @@ added to the macros' own spread, stays inside that window.
 
 core_clk (115 MHz) enters at mid-west and ctrl_clk (50 MHz, asynchronous) at
 mid-east. Both are driven by the chip at the macro's pin and have their
-insertion delay inside the macro: about 2.3 ns at the slow corner, 1.5 ns at
-typical and 1.0 ns at fast (figures from ``make clock-report`` on the routed
+insertion delay inside the macro: about 2.5 ns at the slow corner, 1.6 ns at
+typical and 1.1 ns at fast (figures from ``make clock-report`` on the routed
 database). The Liberty models carry these latencies in their arcs.
 
 core_rst_n and ctrl_rst_n are asynchronous, active low, and released through
@@ -86,4 +86,4 @@ chip's grid drop adds to it.
 scan_en and test_mode are held at 0 in functional mode. In shift mode both
 are 1 and both clocks run at 25 MHz. There are 12 scan chains: scan_in[k] to
 scan_out[k], chains 0 to 10 on core_clk and chain 11 on ctrl_clk, each of at
-most 640 flops. With test_mode = 1 each reset port drives its flops directly.
+most 656 flops. With test_mode = 1 each reset port drives its flops directly.

@@ -703,8 +703,8 @@ gates are sg13g2_slgcp_1 with scan_en on the test enable.
 12 Scan
 =======
 
-Every flop is a scan flop. Synthesis at N = 6 gives about 7,300 flops, of
-which about 270 are on ctrl_clk, so 11 core chains keep each at about 640
+Every flop is a scan flop. Synthesis at N = 6 gives about 7,500 flops, of
+which about 270 are on ctrl_clk, so 11 core chains keep each at about 660
 flops, under the 700 that bounds the shift time. There are 12 chains:
 chains 0 to 10 on core_clk and chain 11 on ctrl_clk, stitched by location
 after the first global placement. No chain ends on a synchronizer's first stage.

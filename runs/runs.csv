@@ -6,3 +6,4 @@ route_first_signoff,sign-off (routed GDS),1.161,0.000,0.080,0,0,1614371
 route_second_signoff,sign-off (routed GDS),0.749,0.000,0.078,0,0,1614886
 route_final_817d8a0,sign-off (routed GDS),0.749,0.000,0.078,0,0,1614886
 route_final_f5dae6d,sign-off (routed GDS),0.860,0.000,0.076,0,0,1619268
+second_review_07fd9ae,sign-off (routed GDS),0.668,0.000,0.028,0,0,1639431

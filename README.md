@@ -10,50 +10,52 @@ least-squares estimator with four Gauss-Seidel sweeps learns each of 64
 slots' taps and delay from burst to burst. The chip stacks four instances in
 a column, abutted south to north.
 
-![Routed layout](runs/route_final.png)
+![Routed layout](runs/second_review.png)
 
-The whole sign-off gave **SIGNOFF PASS** on the layout built at commit
-f5dae6d (RTL frozen at c563c8a), and every one of the project's own checks
-passed on that layout. That run was made in a separate work tree, where the
-lock comparison had no reference and was not applicable; the lock check
-passed on the same configuration in the run before it and passes in CI. The
-cell count is about twice the planned size. The figures below come from that
-layout unless a row names another source (runs/route_final.rst).
+The whole sign-off gave **SIGNOFF PASS** (29 checks, lock included) on the
+layout built from the RTL of commit 07fd9ae, which changed the scheduler
+after the freeze at c563c8a for the cases of a second plan review, and every
+one of the project's own checks passed on that layout. The cell count is
+about twice the planned size. The figures below come from that layout and
+that run (runs/second_review.rst) unless a row names another source.
 
 ## Targets and results
 
 | Target | Specification | Result | Source |
 |---|---|---|---|
-| Setup, slow corner, 5% OCV, 0.26 ns uncertainty | 8.695 ns (115 MHz) | met, 0.860 ns slack (shift 1.216 ns) | sign-off slack |
-| Hold, slow and fast | met | met, 0.076 ns worst | sign-off slack |
+| Setup, slow corner, 5% OCV, 0.26 ns uncertainty | 8.695 ns (115 MHz) | met, 0.668 ns slack (shift 1.293 ns) | sign-off slack |
+| Hold, slow and fast | met | met, 0.028 ns worst (fast, n_ts[21]) | sign-off slack |
 | Throughput | at most 8 clocks per sample | 8.000 | bench run workload |
 | North-to-south latency | fixed, at most 5 clocks | 4, asserted in every clock | every bench run |
 | Tap count | 6 to 12 | 6 | runs/tap_count.rst |
-| Cells | about 33,000 | 66,703 after synthesis (64,100 logic); **open** | sign-off size, runs/tap_count.rst |
-| Outline | 2:1, 53% starting utilization | 2,475.84 x 1,243.62 um, 52.8% | make check-floorplan |
-| Clock insertion, slow, every flop and SRAM pin | 2.0 to 2.7 ns | 2.135 to 2.410 ns core_clk, 2.416 to 2.452 ns ctrl_clk | make clock-report |
-| Clock skew, three corners | at most 0.6 ns | 0.275 / 0.175 / 0.119 ns (slow / typical / fast) | make clock-report |
-| Idle power | at most 15% of full load | 4.4% (1.42 of 32.54 mW, typical) | make power-check |
-| Gated flops | at least 85% | 99.4% (7,233 of 7,279) | make power-check |
-| Static IR drop | 3% per rail | 0.07% | sign-off ir |
+| Cells | about 33,000 | 67,509 after synthesis (64,794 without buffers and ties); **open** | sign-off size, runs/tap_count.rst |
+| Outline | 2:1, 53% starting utilization | 2,475.84 x 1,243.62 um, 53.3% after placement | make check-floorplan |
+| Clock insertion, slow, every flop and SRAM pin | 2.0 to 2.7 ns | 2.296 to 2.578 ns core_clk, 2.519 to 2.554 ns ctrl_clk | make clock-report |
+| Clock skew, three corners | at most 0.6 ns | 0.282 / 0.181 / 0.119 ns (slow / typical / fast) | make clock-report |
+| Idle power | at most 15% of full load | 3.9% (1.345 of 34.52 mW, typical) | make power-check |
+| Gated flops | at least 85% | 99.4% (7,437 of 7,483) | make power-check |
+| Static IR drop | 3% per rail | 0.054% VDD, 0.045% VSS | sign-off ir |
 | Layers | Metal1 to TopMetal1, TopMetal2 free | as specified | sign-off routing, make check-floorplan |
-| Two-instance model comparison | within 100 ps | 5 ps worst (slow setup), without derates | make two-instance |
+| Two-instance model comparison | within 100 ps | 9 ps worst (slow setup), without derates | make two-instance |
 | DRC, LVS, antennas | clean | 0 DRC markers, LVS clean, no antenna violations | sign-off decks |
-| Scan | full scan, chains of about 700 | 12 chains of at most 638, flushed | make scan-sim |
-| Coverage | 90% lines and branches | 95.9% and 95.6% | sign-off coverage, commit 246d12b |
-| Mutants | 26 of 30, 14 of 20 | 27 of 30, 17 of 20 | sign-off mutants, CI |
-| Sign-off command | SIGNOFF PASS | SIGNOFF PASS (28 checks; lock not applicable in that work tree) | runs/route_final.rst |
+| Scan | full scan, chains of about 700 | 12 chains of at most 656, flushed | make scan-sim |
+| Coverage | 90% lines and branches | 97.7% and 96.6% | sign-off coverage, commit 3c8e0ff, CI |
+| Mutants | 85% of all, 70% of control | 29 of 30, 17 of 20 | sign-off mutants, commit 3c8e0ff, CI |
+| Sign-off command | SIGNOFF PASS | SIGNOFF PASS (29 checks) | runs/second_review.rst |
 
 ## Status
 
-Closed: sign-off of the layout of f5dae6d; the specification, interface and review table; the bit-exact model
-and twelve bench runs covering every review finding; the RTL of every unit,
-frozen at c563c8a; constraints for both modes; synthesis, floorplan, power
-grid, scan, placement, clock tree, routing, ECO and GDS as scripted stages;
-the hand-off views (`make views`); the project's own checks.
+Closed: sign-off of the layout of 07fd9ae; the specification, interface and
+review tables, with the four cases of the second plan review (doc/design_review.rst,
+table 2), each shown by a bench run that failed before the change; the
+bit-exact model and twelve bench runs covering every review finding; the RTL
+of every unit, frozen at c563c8a and changed once after the freeze in the
+scheduler (runs/rtl_freeze.rst); constraints for both modes; synthesis,
+floorplan, power grid, scan, placement, clock tree, routing, ECO and GDS as
+scripted stages; the hand-off views (`make views`); the project's own checks.
 
 Open:
-- The design has 66,703 cells against the planned 33,000, with the tap count
+- The design has 67,509 cells against the planned 33,000, with the tap count
   already at its minimum of 6. The solver holds up to three bursts to
   sustain one solve per 200 clocks (runs/tap_count.rst).
 - The two-instance comparison passes without derates; with 5% derates on
@@ -72,7 +74,7 @@ coverage and mutant checks, and the flow through placement with the
 floorplan check, equivalence of the placed netlist to the RTL and the
 sign-off command's early check, in about 6 minutes at 4 threads.
 `make signoff` rebuilds everything from synthesis to GDS, runs the whole
-sign-off (about 52 minutes) and then the project's own checks
+sign-off (about 53 minutes) and then the project's own checks
 (`make own-checks`). `make views` writes the hand-off views into
 build/views/.
 
