@@ -56,8 +56,9 @@ slips           timestamp jump and off-cadence sample inside and between
                 bursts, timestamp wrap (R7); then a step of 2^31 + 1000
                 samples between bursts and the guard span (S1)
 underflow       late, missing and stale packets, all-zero reference (R8), and
-                a feed that stalls in mid-packet, so that the window finds
-                x(84) of a 200-sample burst unwritten
+                a feed that stalls in mid-packet, once so that the window
+                finds x(84) of a 200-sample burst unwritten and once so that
+                the history fill's first read finds x(-2) unwritten
 ctrl_reset      ctrl reset alone in mid-traffic, every register, CTRL bits,
                 indirect errors (R9)
 memories        full queue with back-pressure, late and guard drops, every
@@ -119,8 +120,8 @@ two-instance        two abutted instances: model slack against flat
 - The model places an underflow in mid-burst only where the missing word
   arrives at least 24 clocks after the read that needs it, and refuses a
   case where a word arrives within 16 clocks before or 24 clocks after that
-  read. The run underflow has one such stall; an underflow at the first
-  samples of a window, during the history fill, is not generated.
+  read. In the history fill it models a stall only at the fill's first
+  read, in the load period; a stall at a later fill read is not generated.
 - The two-instance comparison is made without derates. With 5% derates the
   models are up to 178 ps optimistic at the slow corner (integration notes,
   section 4).

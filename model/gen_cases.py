@@ -569,10 +569,17 @@ def case_underflow():
     stalled = b.burst(t, 200, 31, stall_after=1 + 16 + 84)
     t = (t + 200 + 320) & TS_MASK
     b.burst(t, 60, 33)
-    t = (t + 60) & TS_MASK
+    t = (t + 60 + 45) & TS_MASK
+    # A stall before x(-2): the history fill's first read in the load period
+    # finds x(-2) unwritten, and no sample of the burst is cancelled.
+    filling = b.burst(t, 50, 32, stall_after=1 + 14)
+    t = (t + 50 + 320) & TS_MASK
+    b.burst(t, 40, 30)
+    t = (t + 40) & TS_MASK
     b.run(pm.ts_diff(t, b.now()) + 64)
     u1.packet_offer = b.load_sample(u1.t0) + 3
     stalled.resume = b.load_sample(stalled.t0) + 300
+    filling.resume = b.load_sample(filling.t0) + 300
     b.final_reads(b.count, [30, 31, 32, 33])
     b.finish()
     return b

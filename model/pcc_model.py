@@ -898,6 +898,20 @@ class Model:
         if e.packet != "paired" or e.header_clock is None or e.header_clock > c:
             b.underflow = True
             self.end_burst(b, n)
+        elif e.index in self.case.stalled_packets and self.fill_missing(b, c):
+            b.underflow = True
+            self.end_burst(b, n)
+
+    def fill_missing(self, b, c):
+        """True when the history fill's first read, for u(-N + 1) in the load
+        period, finds an unwritten word of x(C - N - 1) to x(C - N + 2)."""
+        e = b.entry
+        newest = self.sizes.centre - self.sizes.n + 2
+        if newest + 16 < len(e.write_clock):
+            return False
+        b.stall_j = len(e.write_clock) - 16
+        b.stall_clock = c
+        return True
 
     def store_phase(self, b, c):
         base = 8 * b.slot
