@@ -76,7 +76,7 @@ and pass in the four-state simulator too (``make sim``).
 The sign-off command's mutant check catches 29 of 30 mutants over all
 modules and 17 of 20 in control logic (bars 85% and 70%), and its coverage
 check gives 97.7% of lines and 96.6% of branches (bars 90%), on the RTL and
-bench of commit 3c8e0ff. Both run in CI. The survivors were read against
+bench of commit 9901148. Both run in CI. The survivors were read against
 the RTL and none can change an output:
 
 - pcc_sched_queue: a queue entry's identifier has no reset, and it is only

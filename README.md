@@ -39,8 +39,8 @@ that run (runs/second_review.rst) unless a row names another source.
 | Two-instance model comparison | within 100 ps | 9 ps worst (slow setup), without derates | make two-instance |
 | DRC, LVS, antennas | clean | 0 DRC markers, LVS clean, no antenna violations | sign-off decks |
 | Scan | full scan, chains of about 700 | 12 chains of at most 656, flushed | make scan-sim |
-| Coverage | 90% lines and branches | 97.7% and 96.6% | sign-off coverage, commit 3c8e0ff, CI |
-| Mutants | 85% of all, 70% of control | 29 of 30, 17 of 20 | sign-off mutants, commit 3c8e0ff, CI |
+| Coverage | 90% lines and branches | 97.7% and 96.6% | sign-off coverage, commit 9901148, CI |
+| Mutants | 85% of all, 70% of control | 29 of 30, 17 of 20 | sign-off mutants, commit 9901148, CI |
 | Sign-off command | SIGNOFF PASS | SIGNOFF PASS (29 checks) | runs/second_review.rst |
 
 ## Status
