@@ -46,8 +46,10 @@ that run (runs/second_review.rst) unless a row names another source.
 ## Status
 
 Closed: sign-off of the layout of 07fd9ae; the specification, interface and
-review tables, with the four cases of the second plan review (doc/design_review.rst,
-table 2), each shown by a bench run that failed before the change; the
+review tables, with the four cases of the second plan review
+(doc/design_review.rst, table 2): three fixed and shown by bench runs that
+failed before the change, and one that the design already handled, shown by
+a run that passed on it; the
 bit-exact model and twelve bench runs covering every review finding; the RTL
 of every unit, frozen at c563c8a and changed once after the freeze in the
 scheduler (runs/rtl_freeze.rst); constraints for both modes; synthesis,
@@ -60,7 +62,12 @@ Open:
   sustain one solve per 200 clocks (runs/tap_count.rst).
 - The two-instance comparison passes without derates; with 5% derates on
   both sides the models are up to 178 ps optimistic at the slow corner
-  (doc/integration.rst, section 4).
+  (doc/integration.rst, section 4). Models written with the derates left on
+  were worse, 261 ps (runs/second_review.rst, section 4).
+- The worst hold slack is 0.028 ns, on the north inputs at the fast corner.
+- The solver's latency bound in the specification (section 6.5) keeps
+  within 400 clocks of a burst's last sample at the built N = 6 (332) but
+  not at N = 8 (413), where the bench cases reach 348.
 - The weaknesses listed in doc/verification.rst, section 5.
 
 ## Building and testing
