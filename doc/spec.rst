@@ -230,11 +230,10 @@ of it when f is above 32 (weight coef[f][1] in section 5.1), so the window
 takes that sample too. Inside the window, estimates are subtracted and
 correlations accumulated. Of a pure echo at the slot's delay, only the
 interpolator's outer weights (at most 1024 / 16384) of the burst's first
-and last samples fall outside it. With
-the guard of 24 samples, Dint from -8 to 7, and Dint at most 7 when f is not
-zero, consecutive windows are at least 9 samples apart, and the last window
-sample is at most T0 + L + 7, before the next burst's load instant at
-T0 + L + 8 or later.
+and last samples fall outside it. With the guard of 24 samples and Dint
+from -8 to 7, consecutive windows are at least 9 samples apart, and the
+last window sample is at most T0 + L + 7, before the next burst's load
+instant at T0 + L + 8 or later.
 
 The burst ends after its last window sample, or at an underflow or slip.
 The correlators take each sample one period after it (section 5.4), so the
