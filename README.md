@@ -17,7 +17,9 @@ layout built from the RTL of commit 07fd9ae, which changed the scheduler
 after the freeze at c563c8a for the cases of a second plan review, and every
 one of the project's own checks passed on that layout. The cell count is
 about twice the planned size. The figures below come from that layout and
-that run (runs/second_review.rst) unless a row names another source.
+that run (runs/second_review.rst) unless a row names another source. A
+`make signoff` from a clean checkout of f3af23e rebuilt the same layout and
+passed again, 30 checks with the record comparison, and every own check.
 
 ## Targets and results
 
