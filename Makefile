@@ -38,11 +38,11 @@ define logged
 	fi
 endef
 
-.PHONY: all test model-test function-signoff own-checks ci synth floorplan pdn place cts groute route eco gds signoff check-floorplan eqcheck early picture clean-flow
+.PHONY: all test model-test function-signoff own-checks ci synth floorplan pdn place cts groute route eco gds signoff check-floorplan equivalence early picture clean-flow
 
 all: gds
 
-ci: synth place check-floorplan eqcheck early
+ci: synth place check-floorplan equivalence early
 
 # ------------------------------------------------------------------------------
 # Synthesis
@@ -148,9 +148,9 @@ check-floorplan: $(FLOW_BUILD)/4_dplace.odb
 	python3 scripts/check_floorplan.py --def $(FLOW_BUILD)/4_dplace.def --settings flow/settings.tcl \
 	    --report $(FLOW_BUILD)/reports/check_floorplan.rpt
 
-eqcheck: $(FLOW_BUILD)/4_dplace.odb
-	$(call logged,eqcheck,env HINTS=$(SYNTH_DIR)/hints $(LEC_RUN) $(NETLIST) $(FLOW_BUILD)/4_dplace.v $(SYNTH_DIR)/rtl/files.f $(FLOW_BUILD)/lec $(THREADS))
-	@tail -1 $(LOG_DIR)/eqcheck.log
+equivalence: $(FLOW_BUILD)/4_dplace.odb
+	$(call logged,equivalence,env HINTS=$(SYNTH_DIR)/hints $(LEC_RUN) $(NETLIST) $(FLOW_BUILD)/4_dplace.v $(SYNTH_DIR)/rtl/files.f $(FLOW_BUILD)/lec $(THREADS))
+	@tail -1 $(LOG_DIR)/equivalence.log
 
 early: $(FLOW_BUILD)/4_dplace.odb
 	$(SIGNOFF) run signoff/$(TOP).toml --early $(FLOW_BUILD)/4_dplace.def

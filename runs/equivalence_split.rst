@@ -33,7 +33,7 @@ RTL against placed netlist, one job        941 s       no answer
 Same, resets named                         900 s       no answer
 Same, registers paired                     about 600 s no answer
 Synthesis netlist against placed netlist   1.7 s       equivalent
-Split run, both jobs (``make eqcheck``)    32 s        equivalent
+Split run, both jobs (``make equivalence``)    32 s        equivalent
 =========================================  ==========  ==============
 
 Glitches on clocks and resets and the clock crossings are not judged by

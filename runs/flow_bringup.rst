@@ -62,7 +62,7 @@ DEF missing                    check_floorplan.py        exit 2, "check could no
 3 Figures
 =========
 
-The figures below come from ``make place check-floorplan eqcheck`` with the
+The figures below come from ``make place check-floorplan equivalence`` with the
 stand-in file list, at 4 threads. Hold is before the clock tree, with ideal
 clocks. Every stage took under 3 s, and equivalence of the placed netlist
 with the RTL under ``scan_en`` = 0 took 1 s.

@@ -60,7 +60,7 @@ Runtime                    synthesis 34 s, floorplan 1 s, grid 1 s, placement 23
 ``make early`` gave SIGNOFF PARTIAL in 3 min 10 s, with lock, constrained,
 sdc and exceptions passing in both modes.
 
-``make eqcheck`` ran for 15 min 41 s at 4 threads and ended with no answer:
+``make equivalence`` ran for 15 min 41 s at 4 threads and ended with no answer:
 
 ::
 
