@@ -12,6 +12,9 @@ THREADS ?= 4
 # on an SDC line that matches nothing or cannot run (SDC-002).
 SYNTH_RUN = tools/synth.sh
 
+# Cell counts by unit: file list, constraints, output folder, threads
+UNIT_COUNT_RUN = $(SYNTH) tools/unit_counts.tcl
+
 # Layout: one Tcl script of flow/, OpenROAD commands only. The few steps that
 # use laypnr's own commands are procs in pnr_hooks.tcl.
 PNR_RUN = $(PNR) -exit -no_init -threads $(THREADS)
