@@ -13,7 +13,7 @@ THREADS ?= 4
 SYNTH_RUN = tools/synth.sh
 
 # Cell counts by unit: file list, constraints, output folder, threads
-UNIT_COUNT_RUN = $(SYNTH) tools/unit_counts.tcl
+UNIT_COUNT_RUN = tools/unit_counts.sh
 
 # Layout: one Tcl script of flow/, OpenROAD commands only. The few steps that
 # use laypnr's own commands are procs in pnr_hooks.tcl.
