@@ -38,7 +38,7 @@ define logged
 	fi
 endef
 
-.PHONY: all test model-test function-signoff own-checks ci synth floorplan pdn place cts groute route eco gds signoff check-floorplan equivalence early picture clean-flow
+.PHONY: all test model-test function-signoff own-checks ci synth unit-counts floorplan pdn place cts groute route eco gds signoff check-floorplan equivalence early picture clean-flow
 
 all: gds
 
@@ -56,6 +56,13 @@ $(NETLIST): $(RTL_LIST) $(RTL_FILES) $(SDC_FUNC) tools/synth.sh tools/synth.tcl 
 	$(call logged,synth,$(SYNTH_RUN) $(RTL_LIST) $(SDC_FUNC) $(SYNTH_DIR) $(THREADS))
 	@grep -E '^(cells|registers|area|worst slack|total negative)' $(SYNTH_DIR)/results.rpt
 	@cat $(SYNTH_DIR)/counts.rpt
+
+# Cell counts by unit, from a second synthesis run that keeps the hierarchy;
+# the netlist itself is built flat
+unit-counts: $(RTL_LIST) $(RTL_FILES) $(SDC_FUNC)
+	@mkdir -p $(SYNTH_DIR)/units
+	$(call logged,unit_counts,$(UNIT_COUNT_RUN) $(RTL_LIST) $(SDC_FUNC) $(SYNTH_DIR)/units $(THREADS))
+	@cat $(SYNTH_DIR)/units/units.rpt
 
 # ------------------------------------------------------------------------------
 # Layout through placement
