@@ -589,6 +589,38 @@ with scan_en on its test enable. Its enable is the OR of the busy outputs of
 the units on it and the requests that can wake it (a descriptor or reference
 word offered, a hand-off, a load, an indirect access).
 
+9.2 Cells by unit
+-----------------
+
+The netlist is synthesized flat. The table below gives where its cells go,
+from a second synthesis run of the same RTL and settings that keeps every module
+and optimises across their borders (``make unit-counts``, RTL of 07fd9ae).
+That run gives 67,679 cells against the flat netlist's 67,509.
+
+==============  ========  ===========  ======  ======
+Unit            Cells     No buffers   Flops   Share
+==============  ========  ===========  ======  ======
+pcc_solver      27,519    26,507       2,409   40.7%
+pcc_corr        13,458    12,892       1,411   19.9%
+pcc_fir         7,649     7,313        751     11.3%
+pcc_interp      6,854     6,685        338     10.1%
+pcc_sched       5,216     4,895        1,130   7.7%
+pcc_refwin      1,918     1,897        475     2.8%
+pcc_passthru    1,202     1,186        291     1.8%
+pcc_regs        1,016     921          259     1.5%
+pcc_store       803       736          233     1.2%
+pcc_regs_core   468       415          85      0.7%
+pcc_status      233       217          85      0.3%
+other           1,343                          2.0%
+==============  ========  ===========  ======  ======
+
+Within the solver, the core sweeps take 15,668 cells, the copy stage 4,611,
+derive 3,430, re-alignment 2,894 and the CORDIC 899. The core's
+multipliers and the registers that let the copy, core and derive stages hold
+three bursts at once (section 6.5) are the first candidates for area
+recovery, followed by the correlators' 2N 40-bit accumulators. "Other" holds the top level, clock gates, synchronizers and
+the SRAM wrappers.
+
 10 Floorplan
 ============
 

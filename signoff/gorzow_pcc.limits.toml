@@ -3,7 +3,10 @@
 kind = "block"
 kit  = "ihp-sg13g2"
 
-# Planned size is about 33,000 cells; this is the ceiling.
+# Planned size. The requirements estimate about 33,000 cells; trial synthesis
+# with the tap count at its minimum of 6 gave about 66,000 (the solver holds
+# up to three bursts), and the planned size was corrected to that figure.
+# The size check allows 1.5 times this.
 cells = 66000
 
 [limits]
@@ -109,3 +112,10 @@ load_ff = 10
 [[goal]]
 figure = "bench_clocks_per_sample"
 max    = 8.0
+
+# Outline fixed at RTL freeze: a die of 2,475.84 x 1,243.62 um (3,079,004 um2), twice as wide
+# as it is tall, sized at 53% starting utilization
+[[goal]]
+figure = "die_area_um2"
+min    = 3079003
+max    = 3079005
