@@ -93,7 +93,9 @@ captures n_comp_valid high; cycle p of a sample
 period is the clock cycle after edge p (p = 0 to 7). The scheduler keeps a
 cadence counter that restarts at every captured valid. A valid captured 8
 clocks after the previous one is on cadence. A valid captured earlier, or no
-valid within 8 clocks, is off cadence.
+valid within 8 clocks, is off cadence. When no valid is captured 8 clocks
+after a period started, an empty period starts there, and it counts as a
+period in every rule below.
 
 3.2 Pass-through
 ----------------
@@ -239,6 +241,12 @@ The burst ends after its last window sample, or at an underflow or slip.
 The correlators take each sample one period after it (section 5.4), so the
 hand-off is in cycle 0 of the second period after the burst's last window
 sample, or of the second period after the period of the underflow or slip.
+A slip at a missing valid is in the empty period where the valid was due.
+A missing valid after the last window sample is outside the span and leaves
+the hand-off where it was, 16 clocks after the last sample's period started.
+In general the hand-off comes at the end of the first period of full
+length after the period of the end, so a valid captured early between the
+two moves it to the end of the next full period.
 Then the accumulators, the loaded delay and taps, the slot, T0, the flags and
 the residual energy are handed to the solver (section 6.1), and the queue
 entry is freed. The next burst's load can come before that hand-off (when
@@ -259,6 +267,15 @@ cancellation for the rest of the burst, discards the rest of its packet, and
 the burst reports underflow and not estimated. A packet whose header arrives
 after the load instant therefore gives an underflow in the period of the load
 instant, and no sample of that burst is cancelled.
+
+The history fill reads once every second clock from the fourth clock after
+its store phase starts. With S the clock in which the store phase starts,
+the read for u(-N + 1 + k), which needs x(C - N + 2 + k), comes in clock
+S + 4 + 2k. An underflow at a fill read
+is in the period that holds its clock. With the store phase at the load
+instant and N = 6, reads 0 and 1 fall in the load instant's period and
+reads 2 to 5 in the next. The read for u(1) follows in cycle 0 of the
+period of sample T0 + Dint - 1.
 
 5 Signal path
 =============
