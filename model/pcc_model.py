@@ -5,6 +5,7 @@
 
 import argparse
 import sys
+from bisect import bisect_right
 from dataclasses import dataclass, field
 from fractions import Fraction
 from math import ceil
@@ -516,6 +517,7 @@ class Burst:
     underflow: bool = False
     slip: bool = False
     end_sample: int = None
+    end_clock: int = None
     handoff: int = None
     energy: int = 0
     cancelled: int = 0
@@ -780,6 +782,7 @@ class Model:
         self.store_busy = None
         self.last_loaded = None
         self.prev_sample = None
+        self.period_start = None
         self.core_ctrl = 3
         self.reset_feed_state.append((c, self.ref_mode, len(self.ref_entry.words) if self.ref_entry else 0))
         self.ref_mode = "discard"
@@ -792,19 +795,54 @@ class Model:
     # Scheduler and signal path
     # --------------------------------------------------------------------------
 
-    def end_burst(self, b, n):
+    def next_period(self, c):
+        for k in range(c + 1, c + PERIOD):
+            n = self.clock_to_sample.get(k)
+            if n is not None and n not in self.lost_samples:
+                return k
+        return c + PERIOD
+
+    def handoff_clock(self, end_clock):
+        # The hand-off comes at the end of the first full period after the
+        # end period. A period with no valid counts like any other.
+        start = self.next_period(end_clock)
+        while True:
+            nxt = self.next_period(start)
+            if nxt == start + PERIOD:
+                return nxt
+            start = nxt
+
+    def end_burst(self, b, n, clock=None):
         b.end_sample = n
-        if n + 2 >= len(self.valid_clock):
+        b.end_clock = self.valid_clock[n] if clock is None else clock
+        b.handoff = self.handoff_clock(b.end_clock)
+        if b.handoff > self.valid_clock[-1]:
             raise CheckError(f"burst T0 {b.t0:#x} ends too close to the end of the north stream")
-        b.handoff = self.valid_clock[n + 2]
         self.pipeline.append(b)
         b.entry.free = b.handoff + 1
         if self.active is b:
             self.active = None
 
+    def empty_period(self, c):
+        """No valid 8 clocks after the last period start: an empty period
+        starts, and a loaded burst that has not ended slips in it."""
+        self.period_start = c
+        b = self.active
+        if b is None:
+            return
+        if b.taps is None:
+            raise CheckError(f"burst T0 {b.t0:#x}: a valid is missing before its store phase")
+        expected = (self.prev_sample[0] + 1) & TS_MASK
+        offset = ts_diff(expected, (b.t0 + (b.delay >> 6)) & TS_MASK)
+        if 0 <= offset and b.path is not None and self.reference_missing(b, offset, c, record=False):
+            self.hazard(f"burst T0 {b.t0:#x}: underflow and slip in the empty period at clock {c}")
+        b.slip = True
+        self.end_burst(b, self.period_sample, c)
+
     def arrive(self, n, c):
         gap, ts, ri, rq = self.north[n]
         prev = self.prev_sample
+        self.period_start = c
         on_cadence = prev is not None and c - prev[1] == PERIOD
         tag_ok = prev is not None and ts == ((prev[0] + 1) & TS_MASK)
         self.prev_sample = (ts, c)
@@ -833,11 +871,15 @@ class Model:
                     elif self.reference_missing(b, offset, c):
                         b.underflow = True
                         self.end_burst(b, n)
+                elif offset == -1 and self.reference_missing(b, offset, c):
+                    # the read for u(1), the first after the history fill
+                    b.underflow = True
+                    self.end_burst(b, n)
                 elif offset >= b.window:
                     raise CheckError(f"burst T0 {b.t0:#x}: sample {n} past its window")
         self.south.append((n, ts, yi, yq))
 
-    def reference_missing(self, b, offset, c):
+    def reference_missing(self, b, offset, c, record=True):
         """True when the read for u(t + 2) in this period finds its newest
         word unwritten, which is an underflow (section 4.6)."""
         if offset + 2 > b.window - 1:
@@ -850,6 +892,8 @@ class Model:
             if written is not None and c - 16 < written <= c + 24:
                 self.hazard(f"burst T0 {b.t0:#x}: x({j}) written at {written}, read near {c}")
             return False
+        if not record:
+            return True
         b.stall_j = j
         b.stall_clock = c
         return True
@@ -898,20 +942,30 @@ class Model:
         if e.packet != "paired" or e.header_clock is None or e.header_clock > c:
             b.underflow = True
             self.end_burst(b, n)
-        elif e.index in self.case.stalled_packets and self.fill_missing(b, c):
+        elif e.index in self.case.stalled_packets and self.fill_missing(b):
             b.underflow = True
-            self.end_burst(b, n)
+            self.end_burst(b, *self.period_of(b.stall_clock))
 
-    def fill_missing(self, b, c):
-        """True when the history fill's first read, for u(-N + 1) in the load
-        period, finds an unwritten word of x(C - N - 1) to x(C - N + 2)."""
-        e = b.entry
-        newest = self.sizes.centre - self.sizes.n + 2
-        if newest + 16 < len(e.write_clock):
+    def fill_missing(self, b):
+        """True when a read of the history fill finds its newest word unwritten.
+        Read k, for u(-N + 1 + k), comes 4 + 2k clocks after the store phase
+        starts and needs x(C - N + 2 + k). The feed of a stalled packet does
+        not resume within the fill."""
+        written = len(b.entry.write_clock) - 16
+        if written > self.sizes.centre + 1:
             return False
-        b.stall_j = len(e.write_clock) - 16
-        b.stall_clock = c
+        first = self.sizes.centre - self.sizes.n + 2
+        b.stall_j = written
+        b.stall_clock = b.store_clock + 4 + 2 * max(0, written - first)
         return True
+
+    def period_of(self, clock):
+        """Last sample and start of the period that holds clock."""
+        start = self.period_start
+        while self.next_period(start) <= clock:
+            start = self.next_period(start)
+        n = bisect_right(self.valid_clock, start) - 1
+        return n, start
 
     def store_phase(self, b, c):
         base = 8 * b.slot
@@ -979,7 +1033,8 @@ class Model:
             self.store_phase(b, c)
             self.pending_store.remove(b)
         if self.wb_running is not None and c > self.wb_running[0] + sz.tap_words:
-            self.issue_status(self.wb_running[1], c)
+            # the beat goes out with wb_done, in the clock after the record's write
+            self.issue_status(self.wb_running[1], c + 1)
             self.wb_running = None
         store_running = self.store_busy is not None and self.store_busy[0] <= c <= self.store_busy[1]
         w = self.wb_pending
@@ -1101,6 +1156,7 @@ class Model:
         self.last_loaded = None
         self.prev_sample = None
         self.period_sample = -1
+        self.period_start = None
         self.core_ctrl = 3
         self.desc_ptr = 0
         self.ref_ptr = 0
@@ -1132,6 +1188,8 @@ class Model:
                 if resetting:
                     raise CheckError(f"sample {n} arrives during a core reset but is not listed as lost")
                 self.arrive(n, c)
+            elif not resetting and self.period_start is not None and c == self.period_start + PERIOD:
+                self.empty_period(c)
 
             n1 = self.clock_to_sample.get(c - 1)
             if n1 is not None and not resetting and n1 == self.period_sample:
@@ -1223,11 +1281,10 @@ class Model:
                     # The scheduler holds one ended burst while the next
                     # loads; the next hand-off must not come before it.
                     figures["loads_before_handoff"] += 1
-                    if nxt.end_sample is not None and nxt.end_sample <= b.end_sample + 2:
+                    if nxt.end_clock is not None and nxt.end_clock <= b.handoff:
                         self.hazard(f"burst T0 {nxt.t0:#x} ends before the previous hand-off")
-            for k in (b.end_sample + 1, b.end_sample + 2):
-                if self.north[k][0] != PERIOD:
-                    self.hazard(f"burst T0 {b.t0:#x}: sample {k} after its end is off cadence")
+            if b.handoff != b.end_clock + 2 * PERIOD:
+                self.hazard(f"burst T0 {b.t0:#x}: an early valid moves its hand-off")
 
         self.check_store_order()
         self.check_host_races()

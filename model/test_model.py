@@ -181,6 +181,52 @@ def test_guard_span_after_long_idle():
     assert flags == ["guard", "late"] and estimated == 3, f"drops {flags}, {estimated} bursts estimated"
 
 
+def test_handoff_after_missing_valid():
+    # A valid missing just after a window leaves the hand-off two periods
+    # after the last window sample. One missing inside a window ends the burst
+    # in the empty period, which hands off two periods after it.
+    late = 3 * pm.PERIOD if BAD else 2 * pm.PERIOD
+    builder = gc.Builder("missing_valid", 114, start_ts=0x10000000)
+    builder.channel(3, (10000, 2000), 0)
+    builder.run(200)
+    first = builder.burst(builder.now() + 30, 40, 3)
+    builder.run(pm.ts_diff(first.t0 + 39, builder.now()) + 1)
+    gc.skip_valid(builder)
+    builder.run(100)
+    second = builder.burst(builder.now() + 30, 40, 3)
+    builder.run(pm.ts_diff(second.t0 + 20, builder.now()))
+    gc.skip_valid(builder)
+    builder.run(100)
+    builder.finish()
+    result = pm.run_case(builder.build())
+    a, b = result.bursts
+    last = result.valid_clock[a.end_sample]
+    assert a.estimated and a.handoff == last + late, f"hand-off {a.handoff - last} clocks after the last sample"
+    assert b.slip and b.end_clock not in result.valid_clock, "the slip is not in the empty period"
+    assert b.handoff == b.end_clock + late, f"hand-off {b.handoff - b.end_clock} clocks after the empty period"
+
+
+def test_fill_stall_at_last_read():
+    # The history fill's last read, for u(0), comes 4 + 2 (N - 1) clocks after
+    # the store phase starts, past the load period, and the underflow is in
+    # the period of that read.
+    sz = pm.Sizes(pm.NUM_TAPS)
+    builder = gc.Builder("fill_stall", 115, start_ts=0x20000000)
+    builder.channel(4, (10000, 0), 0)
+    builder.run(200)
+    plan = builder.burst(builder.now() + 100, 30, 4, stall_after=1 + 16 + sz.centre + 1)
+    builder.run(500)
+    plan.resume = builder.load_sample(plan.t0) + 300
+    builder.finish()
+    result = pm.run_case(builder.build())
+    b = result.bursts[0]
+    load = result.valid_clock[b.load_sample]
+    read = b.store_clock + 4 + 2 * (sz.n - 1)
+    period = load if BAD else load + pm.PERIOD * ((read - load) // pm.PERIOD)
+    assert b.underflow and b.cancelled == 0, "the burst does not underflow at its load"
+    assert b.end_clock == period, f"underflow in the period at {b.end_clock}, the read at {read}"
+
+
 def test_model_rejects_bad_case():
     # A packet one sample short must stop the model, not pass silently.
     builder = gc.Builder("short_packet", 7)
@@ -211,6 +257,8 @@ TESTS = [
     test_delay_ramp_converges,
     test_window_covers_last_sample,
     test_guard_span_after_long_idle,
+    test_handoff_after_missing_valid,
+    test_fill_stall_at_last_read,
     test_model_rejects_bad_case,
 ]
 
