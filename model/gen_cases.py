@@ -383,9 +383,62 @@ def case_same_slot():
             b.gap_next(pm.PERIOD + shift)
         b.run(pm.ts_diff(t0b, b.now()) + len_b + 50)
     b.pairs = pairs
-    b.final_reads(b.count, [40 + k for k in range(len(steps))])
+    slots = [40 + k for k in range(len(steps))]
+    slots += add_missing_valid_ends(b, 40 + len(steps), base)
+    b.final_reads(b.count, slots)
     b.finish()
     return b
+
+
+def skip_valid(b):
+    """The next sample's valid never comes: its timestamp is skipped and the
+    sample after it arrives 16 clocks after the last."""
+    b.jump(1)
+    b.gap_next(2 * pm.PERIOD)
+
+
+def add_missing_valid_ends(b, first_slot, base):
+    """Pairs on one slot where a valid is missing at or just after the first
+    burst's end. Returns the slots to read back."""
+    slot = first_slot
+    len_a, len_b = 40, 20
+
+    # The valid after A's last window sample is missing. A is still estimated
+    # and hands off two periods after that sample, and B's load steps across
+    # A's write-back from 8 clocks before its request to 7 after.
+    for d, shift in ((base - 1, 1), (base, 0), (base, 1), (base, 2), (base, 3), (base + 1, 0)):
+        b.channel(slot, *fresh_channel(b.rng))
+        t0a = (b.now() + 24) & TS_MASK
+        t0b = (t0a + len_a + 17 + d) & TS_MASK
+        a = b.burst(t0a, len_a, slot)
+        c = b.burst(t0b, len_b, slot)
+        b.pairs.append((a, c, d, shift))
+        b.run(pm.ts_diff((t0a + len_a - 1) & TS_MASK, b.now()) + 1)
+        skip_valid(b)
+        b.run(4)
+        if shift:
+            b.gap_next(pm.PERIOD + shift)
+        b.run(pm.ts_diff(t0b, b.now()) + len_b + 50)
+        slot += 1
+
+    # A's delay is 7 63/64, so its window ends at T0 + L + 7 and B, at the
+    # minimum guard, loads in the next period. With A's last window sample
+    # missing, A slips and B loads before A's hand-off, seeing the preloaded
+    # taps. A missing valid three samples before A's end slips it too. With the
+    # valid after A's end missing, B is late and A still writes back.
+    for missing in (len_a + 7, len_a + 4, len_a + 8):
+        gain, _ = fresh_channel(b.rng)
+        b.channel(slot, gain, 8 * 256 - 8)
+        preload(b, 70, slot, 511, gain)
+        t0a = (b.now() + 24) & TS_MASK
+        t0b = (t0a + len_a + pm.GUARD) & TS_MASK
+        b.burst(t0a, len_a, slot)
+        b.burst(t0b, len_b, slot)
+        b.run(pm.ts_diff((t0a + missing) & TS_MASK, b.now()))
+        skip_valid(b)
+        b.run(pm.ts_diff(t0b, b.now()) + len_b + 60)
+        slot += 1
+    return list(range(first_slot, slot))
 
 
 def case_delay_ramp(bursts=32, length=120):
@@ -538,6 +591,14 @@ def case_slips():
     run_to(s8.t0, 340)
     s9 = burst_at(100, 22)
     run_to(s9.t0, 170)
+
+    # A timestamp jump inside a burst lands on the next burst's load instant,
+    # so the burst slips in the period in which the next one loads
+    s10 = burst_at(100, 20)
+    run_to(s10.t0, 50)
+    b.jump(100)
+    b.burst((b.now() + 16) & TS_MASK, 60, 21, offer=b.count - 30)
+    run_to(b.now(), 16 + 60 + 80)
     # second review, case 1
     idle = add_long_idle(b)
     b.final_reads(b.count, [20, 21, 22] + idle)
@@ -575,11 +636,20 @@ def case_underflow():
     filling = b.burst(t, 50, 32, stall_after=1 + 14)
     t = (t + 50 + 320) & TS_MASK
     b.burst(t, 40, 30)
+    t = (t + 40 + 67) & TS_MASK
+    # Stalls at later reads: the history fill's second and last reads, and
+    # the read for u(1) in the period before the window
+    sz = b.sizes
+    later = []
+    for slot, missing in ((31, sz.centre - sz.n + 3), (33, sz.centre + 1), (32, sz.centre + 2)):
+        later.append(b.burst(t, 50, slot, stall_after=1 + 16 + missing))
+        t = (t + 50 + 320) & TS_MASK
+    b.burst(t, 40, 30)
     t = (t + 40) & TS_MASK
     b.run(pm.ts_diff(t, b.now()) + 64)
     u1.packet_offer = b.load_sample(u1.t0) + 3
-    stalled.resume = b.load_sample(stalled.t0) + 300
-    filling.resume = b.load_sample(filling.t0) + 300
+    for plan in [stalled, filling] + later:
+        plan.resume = b.load_sample(plan.t0) + 300
     b.final_reads(b.count, [30, 31, 32, 33])
     b.finish()
     return b
@@ -906,6 +976,28 @@ def south_word(ts, i, q):
     return (ts & TS_MASK) << 24 | (q & 0xFFF) << 12 | (i & 0xFFF)
 
 
+# Clocks from the edge at which the bench drives a sample's valid to the edge
+# at which it sees a status beat, less the model's clocks between the two
+BEAT_LATENCY = 2
+
+
+def beat_times(result):
+    """Window of each status beat's clock, counted from its anchor sample: a
+    burst's last sample, or the sample at which a descriptor was dropped."""
+    sample_at = {c: n for n, c in enumerate(result.valid_clock)}
+    records = []
+    for c, beat in sorted(result.status):
+        burst = next((b for b in result.bursts if b.status == beat and b.status_clock == c), None)
+        if burst is not None:
+            anchor, late = burst.end_sample, 0
+        else:
+            # a drop in the clock of a solver beat follows it one clock later
+            anchor, late = sample_at[c - 1], 1
+        early = c - result.valid_clock[anchor] + BEAT_LATENCY
+        records.append((beat & 0x3FFF) << 48 | anchor << 24 | early << 12 | (early + late))
+    return records
+
+
 def write_case(case, result, folder):
     folder.mkdir(parents=True, exist_ok=True)
     write_hex(folder / "north.hex", 16,
@@ -914,6 +1006,7 @@ def write_case(case, result, folder):
     write_hex(folder / "desc.hex", 24, [offer << 64 | word for offer, word in case.desc])
     write_hex(folder / "ref.hex", 17, [offer << 36 | last << 32 | word for offer, last, word in case.ref])
     write_hex(folder / "status.hex", 16, [beat for _, beat in sorted(result.status)])
+    write_hex(folder / "timing.hex", 16, beat_times(result))
     records = []
     for ev in case.events:
         data = 0 if ev.data is None else ev.data
@@ -994,6 +1087,9 @@ def report_case(name, builder, result):
         for a_plan, b_plan, d, shift in builder.pairs:
             a, c = by_index[a_plan.index], by_index[b_plan.index]
             seen = "new" if a.wb_grant is not None and a.wb_grant < c.store_clock else "old"
+            other = a.taps if seen == "new" else a.solution.stored_taps
+            if other == c.taps:
+                raise ValueError(f"same_slot: slot {a.slot}, B's old and new taps are equal")
             print(f"  slot {a.slot}: B load {c.load_clock - a.wb_request:+4d}, store phase "
                   f"{c.store_clock - a.wb_request:+4d}, A write-back {a.wb_grant - a.wb_request:+3d} "
                   f"clocks from A's wb_req: B sees {seen} taps")

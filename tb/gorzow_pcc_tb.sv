@@ -115,6 +115,7 @@ module gorzow_pcc_tb;
   logic [95:0]  desc_file   [0:MAX_DESCS];
   logic [67:0]  ref_file    [0:MAX_REF_WORDS];
   logic [63:0]  status_file [0:MAX_DESCS];
+  logic [63:0]  timing_file [0:MAX_DESCS];
   logic [183:0] event_file  [0:MAX_EVENTS];
 
   string case_name;
@@ -124,6 +125,7 @@ module gorzow_pcc_tb;
   int    desc_count;
   int    ref_count;
   int    status_count;
+  int    timing_count;
   int    event_count;
   int    end_sample;
   bit    case_loaded;
@@ -185,7 +187,7 @@ module gorzow_pcc_tb;
   endtask
 
   task automatic load_case();
-    string names [6] = '{"north.hex", "south.hex", "desc.hex", "ref.hex", "status.hex", "events.hex"};
+    string names [7] = '{"north.hex", "south.hex", "desc.hex", "ref.hex", "status.hex", "timing.hex", "events.hex"};
     string path;
     int    end_index;
 
@@ -205,6 +207,7 @@ module gorzow_pcc_tb;
     $readmemh({case_dir, "/desc.hex"}, desc_file);
     $readmemh({case_dir, "/ref.hex"}, ref_file);
     $readmemh({case_dir, "/status.hex"}, status_file);
+    $readmemh({case_dir, "/timing.hex"}, timing_file);
     $readmemh({case_dir, "/events.hex"}, event_file);
 
     record_count(north_file[0], MAX_SAMPLES, "north.hex", north_count);
@@ -212,6 +215,7 @@ module gorzow_pcc_tb;
     record_count(desc_file[0][63:0], MAX_DESCS, "desc.hex", desc_count);
     record_count(ref_file[0][63:0], MAX_REF_WORDS, "ref.hex", ref_count);
     record_count(status_file[0], MAX_DESCS, "status.hex", status_count);
+    record_count(timing_file[0], MAX_DESCS, "timing.hex", timing_count);
     record_count(event_file[0][63:0], MAX_EVENTS, "events.hex", event_count);
 
     end_index = 0;
@@ -288,6 +292,8 @@ module gorzow_pcc_tb;
   int          status_seen_count;
   int          status_by_key [0:16383];
   bit          status_seen [0:MAX_DESCS];
+  int          timing_by_key [0:16383];
+  longint      valid_edge [0:MAX_SAMPLES];
 
   // Inputs and the feeds' tready are sampled at the rising edge, as the design sees them.
   always @(posedge core_clk) begin
@@ -413,6 +419,27 @@ module gorzow_pcc_tb;
     status_seen_count++;
     if (e_stat_data !== status_file[index])
       error($sformatf("status beat %h, expected %h", e_stat_data, status_file[index]));
+    check_beat_time(e_stat_data[13:0]);
+  endtask
+
+  // The beat's clock counts from the valid of its anchor sample, the burst's
+  // last sample or the sample that dropped it, so it shows when the burst
+  // handed off and when its write-back ended.
+  task automatic check_beat_time(input logic [13:0] key);
+    logic [63:0] record;
+    int          anchor;
+    longint      clocks;
+
+    record = timing_file[timing_by_key[key]];
+    anchor = int'(record[47:24]);
+    if (anchor >= last_valid_sample + 1 || anchor >= north_count) begin
+      error($sformatf("status beat %h before the valid of its anchor sample %0d", e_stat_data, anchor));
+      return;
+    end
+    clocks = core_edge - valid_edge[anchor];
+    if (clocks < longint'(record[23:12]) || clocks > longint'(record[11:0]))
+      error($sformatf("status beat %h %0d clocks after sample %0d, expected %0d to %0d", e_stat_data, clocks,
+                      anchor, record[23:12], record[11:0]));
   endtask
 
   // ----------------------------------------------------------------------------
@@ -435,6 +462,7 @@ module gorzow_pcc_tb;
       return;
     if (north_next < north_count) begin
       record = north_file[north_next + 1];
+      valid_edge[north_next] = core_edge;
       n_comp_valid = 1;
       n_ts = record[55:24];
       n_comp_q = record[23:12];
@@ -789,6 +817,8 @@ module gorzow_pcc_tb;
       status_by_key[index] = 0;
     foreach (status_seen[index])
       status_seen[index] = 0;
+    foreach (timing_by_key[index])
+      timing_by_key[index] = 0;
 
     core_rst_n = 1;
     ctrl_rst_n = 1;
@@ -819,6 +849,15 @@ module gorzow_pcc_tb;
         abort($sformatf("status.hex: beats %0d and %0d share bits 13:0", status_by_key[key], index));
       status_by_key[key] = index;
     end
+    for (int index = 1; index <= timing_count; index++) begin
+      key = timing_file[index][61:48];
+      if (status_by_key[key] == 0 || timing_by_key[key] != 0)
+        abort($sformatf("timing.hex: record %0d has no status beat or repeats one", index));
+      timing_by_key[key] = index;
+    end
+    for (int index = 1; index <= status_count; index++)
+      if (timing_by_key[status_file[index][13:0]] == 0)
+        abort($sformatf("timing.hex: no record for status beat %0d", index));
   endtask
 
   task automatic final_checks();
