@@ -13,16 +13,20 @@ model/pcc_model.py is the bit-exact reference model, written from the
 specification before the RTL. It computes the signal path, the estimator,
 the stores and the status beats, and runs the queue, the feeds, the
 scheduler, the solver stages and the store arbitration clock by clock where
-values depend on them. model/gen_cases.py drives it to write the bench cases
-in tests/cases/ (``make`` does not rebuild them; run the script). It refuses
-a case whose outcome would depend on a clock that the specification leaves
-open, and asserts the solver's bounds of section 6.5 in every case.
-``python3 model/test_model.py`` runs the model's own tests (coefficient
-table, CORDIC, Gauss-Seidel against exact fractions, a pure echo, the moving
-echo of review finding R4, re-alignment, the pseudo-float, the window's
-cover of a fractional-delay burst's last sample and the guard span after a
-long idle time (second review, S2 and S1), and the rejection of a bad
-case). ``--bad-input`` shows each test failing.
+values depend on them. It keeps the sample periods of the specification
+(section 3.1), empty ones included, so a slip at a missing valid falls in
+the empty period and every hand-off comes at the end of the first full
+period after the end period. model/gen_cases.py drives it to write the
+bench cases in tests/cases/ (``make`` does not rebuild them; run the
+script). It refuses a case whose outcome would depend on a clock that the
+specification leaves open, and asserts the solver's bounds of section 6.5
+in every case. ``python3 model/test_model.py`` runs the model's own tests
+(coefficient table, CORDIC, Gauss-Seidel against exact fractions, a pure
+echo, the moving echo of review finding R4, re-alignment, the pseudo-float,
+the window's cover of a fractional-delay burst's last sample and the guard
+span after a long idle time (second review, S2 and S1), the hand-off after
+a missing valid, an underflow at the history fill's last read, and the
+rejection of a bad case). ``--bad-input`` shows each test failing.
 
 2 Testbench
 ===========
@@ -32,8 +36,24 @@ the specification, the interface document and the case format, and not by
 the RTL's authors. It checks every south sample bit for bit, every status
 beat (matched by slot and T0 bits 7:0), every register and indirect access,
 the 4-clock latency of composite, valid and timestamp in every clock, the
-register handshake, tready behaviour and unknown values after reset. Table 1
-lists its twelve runs.
+register handshake, tready behaviour and unknown values after reset.
+
+It also checks the clock of every status beat, counted from the valid of
+the burst's last sample (or of the sample at which a descriptor was
+dropped), against the model's value. The count is exact for a burst and has
+one clock of slack for a drop. A burst's beat follows its hand-off by the
+fixed stage times of the specification (section 6.5) and any wait for a
+stage, which the model computes, so the check shows when each burst handed
+off and when its write-back ended. Which taps a load read is seen in the
+burst's south samples and beat, and the generator refuses a same-slot pair
+whose two possible tap sets are equal. Cases written with the earlier rule,
+under which the model saw a missing valid only at the next valid and
+counted valids rather than periods to the hand-off, fail the same_slot run
+on the RTL. The RTL's beats come 4 to 8 clocks before the times in those
+cases, and the second burst on slot 55 cancels with taps that they did not
+expect.
+
+Table 1 lists the twelve runs.
 
 ==============  ============================================================
 Run             Content
@@ -43,7 +63,13 @@ workload        back-to-back bursts at the 24-sample guard on several slots,
 idle            composite only, for the idle power figure
 short_bursts    1-sample bursts at the minimum guard, every one estimated (R2)
 same_slot       pairs on one slot, the second load stepped across the first
-                write-back, both outcomes (R3)
+                write-back, both outcomes (R3); the same with the valid after
+                the first window missing. Then first bursts whose windows end
+                at T0 + L + 7, with the second at the minimum guard: the last
+                window sample missing (a slip, and the second loads before
+                the first hands off), a sample 3 before the end missing, and
+                the sample after the end missing, which drops the second as
+                late while the first still writes back
 delay_ramp      a moving echo on one slot (R4)
 window_edges    delays of -8, 0 and +8 with 1, 32 and 4,096-sample bursts,
                 the long one streaming through the window (R5); then
@@ -53,12 +79,15 @@ core_reset      core reset in mid-packet and mid-burst, indirect access during
                 and right after it (R6, R9); then eight resets that cut an
                 indirect command (S4), with +cut_min=5
 slips           timestamp jump and off-cadence sample inside and between
-                bursts, timestamp wrap (R7); then a step of 2^31 + 1000
-                samples between bursts and the guard span (S1)
+                bursts, timestamp wrap (R7); a jump onto the next burst's
+                load instant, so that a burst slips in the period in which
+                the next loads; then a step of 2^31 + 1000 samples between
+                bursts and the guard span (S1)
 underflow       late, missing and stale packets, all-zero reference (R8), and
                 a feed that stalls in mid-packet, once so that the window
-                finds x(84) of a 200-sample burst unwritten and once so that
-                the history fill's first read finds x(-2) unwritten
+                finds x(84) of a 200-sample burst unwritten, and once each so
+                that the history fill's first, second and last reads and the
+                read for u(1) find their newest sample unwritten
 ctrl_reset      ctrl reset alone in mid-traffic, every register, CTRL bits,
                 indirect errors (R9)
 memories        full queue with back-pressure, late and guard drops, every
@@ -75,20 +104,49 @@ and pass in the four-state simulator too (``make sim``).
 
 The sign-off command's mutant check catches 29 of 30 mutants over all
 modules and 17 of 20 in control logic (bars 85% and 70%), and its coverage
-check gives 97.7% of lines and 96.6% of branches (bars 90%), on the RTL and
-bench of commit 9901148. Both run in CI. The survivors were read against
-the RTL and none can change an output:
+check gives 97.8% of lines and 96.8% of branches (bars 90%). These figures
+come from the RTL of commit 3a53e77 with the bench, model and cases of the
+work tree on top of it. Both checks run in CI. Table 2 gives the figures
+before and after the cases of sections 1 and 2 were added.
 
-- pcc_sched_queue: a queue entry's identifier has no reset, and it is only
-  read after a push has written it.
-- pcc_refwin, two mutants of the bank enables. One gives every bank a
-  memory enable for an indirect access, with neither its read nor its write
-  enable. The other raises a read enable on the banks that a reference
-  write does not use, without their memory enable. Neither reads or writes
-  a word.
-- pcc_store: the slot store's enable inverted during initialization for
-  words 64 to 511. The slot store decodes 6 address bits, so the pass still
-  writes zero to every record.
+=====================  ==============  ==============
+Figure                 3a53e77         work tree
+=====================  ==============  ==============
+Mutants, all           29 of 30        29 of 30
+Mutants, control       17 of 20        17 of 20
+Lines                  97.7%           97.8%
+Branches               96.6%           96.8%
+=====================  ==============  ==============
+
+The new branch is the scheduler's hold of an ended burst in the period in
+which it ended, reached by the slip onto a load instant in the slips run.
+
+The four survivors change no output in any reachable state, for the
+reasons below. Three change only the enables of an SRAM. The bench sees
+only the ports of gorzow_pcc, and the mutant check simulates a netlist
+without the RTL's assertions, so no check of the SRAMs' enables can catch
+them.
+
+- pcc_sched_queue, survivor 3: a queue entry's identifier has no reset. An
+  identifier is read as head_id (at a load or a drop) or target_id (at
+  pairing) only while its entry is valid, and every valid entry was pushed
+  after the last core reset, which wrote its identifier.
+- pcc_refwin, survivor 104: in the clock of an indirect access every bank
+  gets the memory enable, and only the addressed bank a read or write
+  enable. In the macros' operation table an enabled macro with neither
+  enable does nothing, so no word is read or written. It costs the enabled
+  macro's clock power only.
+- pcc_refwin, survivor 90: in the clock of a feed write the three other
+  banks get a read enable without the memory enable. The operation table
+  makes this a no-operation as well. The stores raise their shared read
+  and write enables on the idle macro in the same way, so it is not a
+  fault of the enable protocol either.
+- pcc_store, survivor 107: the slot store's enable is inverted during
+  initialization, so the pass writes it for words 64 to 511 instead of 0 to
+  63. The slot store decodes 6 address bits, so every record is still
+  written to zero, seven times, before core_ready rises. Nothing reads the
+  slot store before core_ready, since loads and indirect accesses wait
+  for it.
 
 4 Own checks
 ============
@@ -113,15 +171,20 @@ two-instance        two abutted instances: model slack against flat
 5 Known weaknesses
 ==================
 
-- A missing valid inside a burst ends the burst in the period in which the
-  valid was due in the RTL, and at the next valid in the model. Values agree,
-  but the model's hand-off for such a burst is later by the gap, which could
-  move a write-back against a later load in a case built for it.
+- Between a burst's end and its hand-off the model accepts only valids on
+  cadence or missing ones. A valid captured early there cuts a period short
+  and moves the hand-off to the end of the next full period (specification,
+  section 4.5).
+  The model refuses such a case, so that behaviour is unchecked.
 - The model places an underflow in mid-burst only where the missing word
   arrives at least 24 clocks after the read that needs it, and refuses a
   case where a word arrives within 16 clocks before or 24 clocks after that
-  read. In the history fill it models a stall only at the fill's first
-  read, in the load period; a stall at a later fill read is not generated.
+  read. In the history fill it places an underflow at any read, but only
+  for a feed that stays stalled through the whole fill.
+- The bench sees the hand-off only through the status beat, so a burst
+  whose beat waits for a busy solver stage shows its hand-off through the
+  model's wait. In the cases built around a missing valid the solver is
+  idle and the beat follows the hand-off by the stage times alone.
 - The two-instance comparison is made without derates. With 5% derates the
   models are up to 178 ps optimistic at the slow corner (integration notes,
   section 4).
