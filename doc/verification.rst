@@ -104,13 +104,12 @@ and pass in the four-state simulator too (``make sim``).
 
 The sign-off command's mutant check catches 29 of 30 mutants over all
 modules and 17 of 20 in control logic (bars 85% and 70%), and its coverage
-check gives 97.8% of lines and 96.8% of branches (bars 90%). These figures
-come from the RTL of commit 3a53e77 with the bench, model and cases of the
-work tree on top of it. Both checks run in CI. Table 2 gives the figures
-before and after the cases of sections 1 and 2 were added.
+check gives 97.8% of lines and 96.8% of branches (bars 90%), on the RTL,
+bench and cases of commit b328428. Both checks run in CI. Table 2 gives the
+figures before and after the cases of sections 1 and 2 were added.
 
 =====================  ==============  ==============
-Figure                 3a53e77         work tree
+Figure                 3a53e77         b328428
 =====================  ==============  ==============
 Mutants, all           29 of 30        29 of 30
 Mutants, control       17 of 20        17 of 20
