@@ -31,7 +31,15 @@ VIEW_LIBS  = $(foreach corner,$(VIEW_CORNERS),$(VIEW_DIR)/$(TOP)_$(corner).lib)
 VIEW_TCL   = flow/views/corner.tcl flow/settings.tcl
 VIEW_INPUT = $(FLOW_BUILD)/$(VIEW_STAGE).odb $(VIEW_DIR)/stage.txt $(VIEW_TCL)
 
-views: $(VIEW_DIR)/$(TOP).lef $(VIEW_LIBS)
+# Extraction of the routed stage only. The router's own extraction gave about
+# 7% more capacitance than sign-off's with the same rules, so OpenROAD's runs
+# here, on the stage's DEF.
+EXTRACT_RUN = openroad -no_init -exit -threads $(THREADS)
+VIEW_SPEF   = $(if $(filter $(VIEW_STAGE),$(ROUTED_STAGE)),$(VIEW_DIR)/$(TOP)_%.spef)
+VIEW_SPEFS  = $(foreach corner,$(VIEW_CORNERS),$(subst %,$(corner),$(VIEW_SPEF)))
+MODEL_DIR   = $(VIEW_DIR)/work
+
+views: $(VIEW_DIR)/$(TOP).lef $(VIEW_LIBS) $(VIEW_SPEFS)
 	@echo "views of $(VIEW_STAGE) in $(VIEW_DIR):"
 	@find $(VIEW_DIR)/ -maxdepth 1 -name '$(TOP)*' -printf '  %-40f %s bytes\n' | sort
 
@@ -44,9 +52,13 @@ $(VIEW_DIR)/stage.txt: view-stage
 $(VIEW_DIR)/$(TOP).lef: $(VIEW_INPUT) flow/views/abstract.tcl constraints/func.sdc constraints/shift.sdc
 	$(call logged,views_abstract,env VIEW_STAGE=$(VIEW_STAGE) $(PNR_RUN) flow/views/abstract.tcl)
 
-# The SPEF of each corner comes out of the same session
-$(VIEW_DIR)/$(TOP)_%.lib: $(VIEW_INPUT) flow/views/timing_model.tcl constraints/func.sdc
+$(VIEW_DIR)/$(TOP)_%.spef: $(FLOW_BUILD)/$(VIEW_STAGE).def $(VIEW_DIR)/stage.txt $(VIEW_TCL) flow/views/parasitics.tcl
+	$(call logged,views_spef_$*,env VIEW_STAGE=$(VIEW_STAGE) VIEW_CORNER=$* $(EXTRACT_RUN) flow/views/parasitics.tcl)
+
+$(VIEW_DIR)/$(TOP)_%.lib: $(VIEW_INPUT) $(VIEW_SPEF) flow/views/timing_model.tcl flow/views/merge_checks.py constraints/func.sdc
 	$(call logged,views_$*,env VIEW_STAGE=$(VIEW_STAGE) VIEW_CORNER=$* $(PNR_RUN) flow/views/timing_model.tcl)
+	python3 flow/views/merge_checks.py --nominal $(MODEL_DIR)/$(TOP)_$*_nominal.lib \
+	    --derated $(MODEL_DIR)/$(TOP)_$*_derated.lib --out $@
 
 # ------------------------------------------------------------------------------
 # Clock insertion and skew

@@ -27,7 +27,7 @@ switch $view {
         read_verilog $pair_dir/pair.v
         link_design -hier gorzow_pair
         foreach instance {u_a u_b} {
-            read_spef -path $instance $view_dir/${design_top}_$corner.spef
+            read_spef -path $instance [corner_spef $corner]
         }
     }
     default { error "PAIR_VIEW is model or flat, not $view" }
@@ -37,15 +37,31 @@ switch $view {
 # Constraints
 # ------------------------------------------------------------------------------
 
-# Both instances hang on one clock net with no wire of the top, so each
-# register sees exactly its own macro's insertion.
-create_clock -name core_clk -period 8.695 [get_ports core_clk]
-create_clock -name ctrl_clk -period 20.0  [get_ports ctrl_clk]
-set_propagated_clock [all_clocks]
+# The clocks, uncertainties and derates of the functional mode, as sign-off
+# times the macro. Both instances hang on one clock net with no wire of the
+# top, so each register sees exactly its own macro's insertion. The model
+# view is derated as the integration notes tell the chip to derate it.
+set source [open constraints/func.sdc]
+set mode_lines [split [read $source] "\n"]
+close $source
 
-# Nominal delays on both sides, as the models hold them
-set_clock_uncertainty -setup 0.26 [get_clocks core_clk]
-set_clock_uncertainty -hold  0.05 [get_clocks core_clk]
+set kept {}
+foreach line $mode_lines {
+    if {[regexp {^\s*(create_clock|set_clock_uncertainty|set_timing_derate)\s} $line]
+        || [regexp {^\s*set\s+\w+_period\s+[0-9.]+\s*$} $line]} {
+        lappend kept $line
+    }
+}
+foreach command {create_clock set_clock_uncertainty set_timing_derate} {
+    if {[lsearch -regexp $kept "^\\s*$command\\s"] < 0} { error "two instance: no $command in constraints/func.sdc" }
+}
+
+set pair_sdc $pair_dir/pair_${view}_$corner.sdc
+set target [open $pair_sdc w]
+puts $target [join $kept "\n"]
+close $target
+read_clean_sdc $pair_sdc
+set_propagated_clock [all_clocks]
 
 set_case_analysis 0 [get_ports {a_scan_en a_test_mode b_scan_en b_test_mode}]
 

@@ -29,13 +29,17 @@ proc sram_libs_of {corner} {
     lmap master $macro_masters { string cat $kit_dir/sg13g2_sram/lib/${master}_$sram_corner.lib }
 }
 
-# One corner a session: with several loaded, a model takes the slow
-# clock-to-output at every corner.
-proc read_corner_views {corner} {
+proc read_layout_views {} {
     global tech_lef cell_lef macro_lefs
     read_lef $tech_lef
     read_lef $cell_lef
     foreach lef $macro_lefs { read_lef $lef }
+}
+
+# One corner a session: with several loaded, a model takes the slow
+# clock-to-output at every corner.
+proc read_corner_views {corner} {
+    read_layout_views
     read_liberty [cell_lib_of $corner]
     foreach lib [sram_libs_of $corner] { read_liberty $lib }
 }
@@ -86,9 +90,22 @@ proc is_routed {} {
     return 0
 }
 
+# Capacitance of each corner against the nominal extraction, as sign-off
+# scales it. Resistance is not scaled.
+set capacitance_scale {
+    slow_1p08V_125C 1.12
+    typ_1p20V_25C   1.00
+    fast_1p32V_m40C 0.88
+}
+
+proc corner_spef {corner} {
+    global view_dir design_top
+    return $view_dir/${design_top}_$corner.spef
+}
+
 # Extraction with the platform's rules once the layout is routed, the
-# placement estimate before. The extraction reaches the timer through the
-# SPEF when one is named.
+# placement estimate before. A named SPEF, written by parasitics.tcl,
+# stands in for the extraction.
 proc load_parasitics {{spef ""}} {
     global platform_dir
     source $platform_dir/setRC.tcl
@@ -96,12 +113,9 @@ proc load_parasitics {{spef ""}} {
         estimate_parasitics -placement
         return estimated
     }
-    set rules $platform_dir/rcx_patterns.rules
     if {$spef eq ""} {
-        extract_parasitics -ext_model_file $rules -for_timing
+        extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules -for_timing
     } else {
-        extract_parasitics -ext_model_file $rules
-        write_spef $spef
         read_spef $spef
     }
     return extracted

@@ -1,5 +1,5 @@
 # ------------------------------------------------------------------------------
-# timing_model.tcl : Liberty model and SPEF of one corner
+# timing_model.tcl : Liberty models of one corner
 # ------------------------------------------------------------------------------
 
 source [file join [file dirname [info script]] corner.tcl]
@@ -11,27 +11,37 @@ read_corner_views $corner
 read_db $::env(FLOW_BUILD)/$stage.odb
 read_model_constraints constraints/func.sdc $corner
 
-# The model is nominal, like the kit's own views, so that the chip's OCV
-# derates are not applied on top of the block's.
-unset_timing_derate
-
 # ------------------------------------------------------------------------------
 # Parasitics
 # ------------------------------------------------------------------------------
 
-set spef $view_dir/${design_top}_$corner.spef
-file delete $spef
-set parasitics [load_parasitics $spef]
+set parasitics [load_parasitics [corner_spef $corner]]
 if {$parasitics ne "extracted"} {
-    puts "views: $stage is not routed, so the model rests on placement estimates and no SPEF is written"
+    puts "views: $stage is not routed, so the model rests on placement estimates"
 }
 
 # ------------------------------------------------------------------------------
-# Model
+# Models
 # ------------------------------------------------------------------------------
 
-write_timing_model -library_name ${design_top}_$corner -cell_name $design_top \
-    $view_dir/${design_top}_$corner.lib
+# Two models, which merge_checks.py joins. The setup and hold arcs come from
+# the one written with the mode's derates, so each holds the late input path
+# and the early capture insertion (setup) or the reverse (hold), which the
+# chip's derates cannot reach inside a check arc. The delay arcs come from
+# the nominal one, so that the chip derates them like its own cells.
+set model_dir $view_dir/work
+file mkdir $model_dir
 
+proc write_model {file} {
+    global design_top corner
+    write_timing_model -library_name ${design_top}_$corner -cell_name $design_top $file
+}
+
+write_model $model_dir/${design_top}_${corner}_derated.lib
 report_clock_latency -digits 3
-puts "views: $corner model of $stage from $parasitics parasitics"
+
+unset_timing_derate
+write_model $model_dir/${design_top}_${corner}_nominal.lib
+report_clock_latency -digits 3
+
+puts "views: $corner models of $stage from $parasitics parasitics, derated and nominal"
