@@ -24,7 +24,7 @@ gorzow_pcc.v                              routed netlist, without fill cells
 gorzow_pcc_slow_1p08V_125C.lib            timing model, slow corner
 gorzow_pcc_typ_1p20V_25C.lib              timing model, typical corner
 gorzow_pcc_fast_1p32V_m40C.lib            timing model, fast corner
-gorzow_pcc_CORNER.spef                    extracted parasitics, one file per corner
+gorzow_pcc_CORNER.spef                    parasitics with the corner's RC (section 4)
 gorzow_pcc_func.sdc, gorzow_pcc_shift.sdc the macro's constraints by mode
 gorzow_pcc.pins.txt                       pin placement: pin, edge, layer, x, y
 ========================================  ============================================
@@ -61,15 +61,68 @@ STATUS.core_ready.
 4 Timing models
 ===============
 
-The Liberty models are written without on-chip variation, from the macro's
-constraints with the ports' driving cells removed, one corner per session.
-Apply the chip's own derates to them as to any cell. On two abutted
-instances the models' boundary slack is within 9 ps of flat extracted timing
-at every corner without derates (``make two-instance``). With 5% derates on
-both, the models are up to 178 ps optimistic at the slow corner, because a
-model's arcs carry the clock path inside the macro without the early and late
-split that flat timing applies to it. Keep at least that margin on the
-abutment paths, or time the column flat.
+The Liberty models are written from the routed layout with the macro's
+functional constraints, without the ports' driving cells, with clocks
+propagated and one corner per session. Each model is timed on the SPEF of
+its corner. Every SPEF is extracted by OpenROAD from the routed DEF with the
+platform's rules and the via resistances of the technology LEF, which is the
+extraction that sign-off makes. Its capacitance, coupling included, is then
+scaled as sign-off scales it for the corner, as table 2 shows. Resistance is
+the same at every corner.
+
+=================  ====================  ===================
+Corner             RC                    Capacitance scale
+=================  ====================  ===================
+slow_1p08V_125C    maximum               1.12
+typ_1p20V_25C      nominal               1.00
+fast_1p32V_m40C    minimum               0.88
+=================  ====================  ===================
+
+A model holds two kinds of arcs, listed in table 3. The delay arcs are
+nominal, so the chip derates them as it derates its own cells. The check
+arcs at the inputs contain the input path and the capture clock's insertion
+inside the macro, which the chip's derates cannot reach. They are therefore
+written with the macro's own 5% derates. A setup arc holds the late input
+path and the early insertion, and a hold arc the early path and the late
+insertion.
+
+====================================  ==========================================
+Arcs                                  Derates inside the arc
+====================================  ==========================================
+rising_edge (clock to output),        none
+min_clock_tree_path,
+max_clock_tree_path
+setup_rising, hold_rising             early 0.95 and late 1.05 on cells and nets
+====================================  ==========================================
+
+Apply the chip's early and late derates to the instances as to any cell,
+with ``set_timing_derate -early`` and ``-late`` and no type option, which
+derate cell and net delays but not check arcs. The check arcs must not be
+derated again. Where the chip derates cell checks (``-cell_check``), set
+that derate back to 1.0 on the instances::
+
+   set_timing_derate -cell_check -early 1.0 [get_cells INSTANCES]
+   set_timing_derate -cell_check -late  1.0 [get_cells INSTANCES]
+
+A global 5% ``-cell_check`` derate left on the instances changes the
+boundary slack at the slow corner by -51 ps for setup and by +85 ps for
+hold, which is optimistic.
+
+``make two-instance`` times two abutted instances both ways, as sign-off
+times the macro: propagated clocks, the corner's SPEF on the flat side, and
+the functional mode's clocks, uncertainties and derates on both sides. The
+check fails when the model and flat slack of any abutment net differ by more
+than 100 ps. Table 4 gives the largest differences on the layout rebuilt
+from commit 3a53e77, where a positive difference means that the model is
+optimistic.
+
+=================  =============================  =============================
+Corner             Setup, largest difference      Hold, largest difference
+=================  =============================  =============================
+slow_1p08V_125C    -10 ps (abut_comp_q[1])        +1 ps (abut_comp_valid)
+typ_1p20V_25C      -3 ps (abut_ts[22])            +1 ps (abut_comp_valid)
+fast_1p32V_m40C    -2 ps (abut_comp_valid)        +1 ps (abut_comp_valid)
+=================  =============================  =============================
 
 5 Power
 =======
