@@ -120,10 +120,14 @@ $(FLOW_BUILD)/final.gds: $(FLOW_BUILD)/final.def flow/gds.py
 # Sign-off
 # ------------------------------------------------------------------------------
 
-# From a clean checkout: synthesis to GDS, then every sign-off check
+# From a clean checkout: synthesis to GDS and the views, then every sign-off
+# check and the own checks. The views are made by a second make, which finds
+# the routed database that this one has just written.
+SIGNOFF_ARGS ?=
 signoff: $(FLOW_BUILD)/final.gds
+	$(MAKE) --no-print-directory views
 	@status=0; \
-	$(SIGNOFF) run signoff/$(TOP).toml || status=1; \
+	$(SIGNOFF) run signoff/$(TOP).toml $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) --no-print-directory -k own-checks || status=1; \
 	exit $$status
 

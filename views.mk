@@ -21,7 +21,7 @@ VIEW_STAGE ?= $(or $(ROUTED_STAGE),4_dplace)
 
 export VIEW_DIR
 
-.PHONY: views clock-report two-instance view-stage
+.PHONY: views update-views clock-report two-instance view-stage
 
 # ------------------------------------------------------------------------------
 # Hand-off views
@@ -51,6 +51,7 @@ $(VIEW_DIR)/stage.txt: view-stage
 
 $(VIEW_DIR)/$(TOP).lef: $(VIEW_INPUT) flow/views/abstract.tcl constraints/func.sdc constraints/shift.sdc
 	$(call logged,views_abstract,env VIEW_STAGE=$(VIEW_STAGE) $(PNR_RUN) flow/views/abstract.tcl)
+	python3 flow/views/stamp.py $@ $(VIEW_DIR)/$(TOP)_func.sdc $(VIEW_DIR)/$(TOP)_shift.sdc $(VIEW_DIR)/$(TOP).pins.txt
 
 $(VIEW_DIR)/$(TOP)_%.spef: $(FLOW_BUILD)/$(VIEW_STAGE).def $(VIEW_DIR)/stage.txt $(VIEW_TCL) flow/views/parasitics.tcl
 	$(call logged,views_spef_$*,env VIEW_STAGE=$(VIEW_STAGE) VIEW_CORNER=$* $(EXTRACT_RUN) flow/views/parasitics.tcl)
@@ -59,6 +60,15 @@ $(VIEW_DIR)/$(TOP)_%.lib: $(VIEW_INPUT) $(VIEW_SPEF) flow/views/timing_model.tcl
 	$(call logged,views_$*,env VIEW_STAGE=$(VIEW_STAGE) VIEW_CORNER=$* $(PNR_RUN) flow/views/timing_model.tcl)
 	python3 flow/views/merge_checks.py --nominal $(MODEL_DIR)/$(TOP)_$*_nominal.lib \
 	    --derated $(MODEL_DIR)/$(TOP)_$*_derated.lib --out $@
+	python3 flow/views/stamp.py $@
+
+# The committed hand-off views, which sign-off compares with the rebuilt ones
+COMMITTED_VIEWS = $(TOP).lef $(TOP)_func.sdc $(TOP).pins.txt $(notdir $(VIEW_LIBS))
+
+update-views: views
+	@mkdir -p views
+	cp $(addprefix $(VIEW_DIR)/,$(COMMITTED_VIEWS)) views/
+	@echo "views/: $(COMMITTED_VIEWS)"
 
 # ------------------------------------------------------------------------------
 # Clock insertion and skew
