@@ -9,56 +9,96 @@ gorzow_pcc integration notes
 1 Hand-off
 ==========
 
-gorzow_pcc is delivered as a hard macro for a column of four instances, one
-for each concurrent return carrier. ``make views`` writes the files of
-table 1 into build/views/ from the routed database, and ``make gds`` writes
-the layout.
+gorzow_pcc is a hard macro of 2,475.84 x 1,243.62 um on IHP SG13G2 for a
+column of four instances, one for each concurrent return carrier. Table 1
+lists its views. The committed ones lie in views/, each stamped with the make
+target that wrote it, and the sign-off command compares them with the views
+rebuilt from the routed layout. The others are built from committed files
+and never committed.
 
-========================================  ============================================
-File                                      Contents
-========================================  ============================================
-gorzow_pcc.lef                            abstract: pins, TopMetal1 supply pins,
-                                          obstructions from Metal1 to TopMetal1
-final.gds (build/flow/)                   layout, pins on their drawing and pin layers
-gorzow_pcc.v                              routed netlist, without fill cells
-gorzow_pcc_slow_1p08V_125C.lib            timing model, slow corner
-gorzow_pcc_typ_1p20V_25C.lib              timing model, typical corner
-gorzow_pcc_fast_1p32V_m40C.lib            timing model, fast corner
-gorzow_pcc_CORNER.spef                    parasitics with the corner's RC (section 4)
-gorzow_pcc_func.sdc, gorzow_pcc_shift.sdc the macro's constraints by mode
-gorzow_pcc.pins.txt                       pin placement: pin, edge, layer, x, y
-========================================  ============================================
+==================================  ============  ============================================
+File                                Folder        Contents
+==================================  ============  ============================================
+gorzow_pcc.lef                      views/        abstract: pins, TopMetal1 supply pins,
+                                                  obstructions from Metal1 to TopMetal1
+gorzow_pcc_slow_1p08V_125C.lib      views/        timing model, slow corner
+gorzow_pcc_typ_1p20V_25C.lib        views/        timing model, typical corner
+gorzow_pcc_fast_1p32V_m40C.lib      views/        timing model, fast corner (estimate)
+gorzow_pcc_func.sdc                 views/        boundary constraints of func mode
+gorzow_pcc.pins.txt                 views/        pin placement: pin, edge, layer, x, y
+final.gds                           build/flow/   layout (``make gds``)
+gorzow_pcc.v                        build/views/  routed netlist without fill cells
+gorzow_pcc_CORNER.spef              build/views/  parasitics with the corner's RC (section 5)
+gorzow_pcc_shift.sdc                build/views/  constraints of shift mode
+==================================  ============  ============================================
+
+``make views`` writes all but the GDS into build/views/ from the routed
+database, and ``make update-views`` copies the committed kinds into views/.
+The SRAMs have no -40 C view, so every figure at the fast corner rests on
+their -55 C view and is an estimate.
 
 2 Column
 ========
 
-The south pins carry the north pins' signals at the same x offsets and on the
-same layer (Metal4), so one instance's s_* pins abut the next instance's n_*
-pins with no routing. The first instance's n_* pins and the last one's s_*
-pins connect to the chip. Every north input and south output is registered at
-the pin, and the composite takes exactly 4 core clocks through each instance.
+The south pins carry the north pins' signals at the same x offsets and on
+the same layer (Metal4), so one instance's s_* pins abut the next instance's
+n_* pins and need no routing. gorzow_pcc.pins.txt gives every pin's edge,
+layer and centre. The first instance's n_* pins and the last one's s_*
+pins connect to the chip. Every north input and south output is registered
+at the pin, and the composite takes exactly 4 core clocks through each
+instance.
 
-The north input budget of -0.2 / 3.1 ns and the south output budget of -0.5 /
-3.1 ns assume that the register clocks of two neighbours differ by at most
-0.7 ns, the insertion window of the specification, section 11. The chip's
-tree must therefore bring core_clk to the instances' pins with a skew that,
-added to the macros' own spread, stays inside that window.
+Table 2 gives the port budgets of the abutment, against the mean clock
+arrival at the macro's registers.
+
+==========  ===========  =============  =============
+Ports       Direction    Minimum (ns)   Maximum (ns)
+==========  ===========  =============  =============
+n_*         input        -0.2           3.1
+s_*         output       -0.5           3.1
+==========  ===========  =============  =============
+
+The minimum budgets keep hold met across the abutment as long as the register
+clocks of two neighbours differ by at most 0.7 ns, the insertion window of
+the specification, section 11. The chip must deliver core_clk to the
+instances' pins so that its own skew between neighbours, added to the
+macros' spread, stays inside that window.
 
 3 Clocks and resets
 ===================
 
-core_clk (115 MHz) enters at mid-west and ctrl_clk (50 MHz, asynchronous) at
-mid-east. Both are driven by the chip at the macro's pin and have their
-insertion delay inside the macro: about 2.5 ns at the slow corner, 1.6 ns at
-typical and 1.1 ns at fast (figures from ``make clock-report`` on the routed
-database). The Liberty models carry these latencies in their arcs.
+Table 3 gives what the chip must deliver at each clock pin, and the
+insertion inside the macro from ``make clock-report`` on the routed layout.
 
-core_rst_n and ctrl_rst_n are asynchronous, active low, and released through
-synchronizers inside the macro. Either may be asserted alone. After core_rst_n
-ends the macro initializes its stores for 512 core clocks and then sets
-STATUS.core_ready.
+==========  =========  ==============  =========================================
+Clock       Pin        Frequency       Insertion, slow / typical / fast (ns)
+==========  =========  ==============  =========================================
+core_clk    mid-west   115 MHz         2.30 to 2.58 / about 1.6 / about 1.1
+ctrl_clk    mid-east   50 MHz, async   2.52 to 2.55 / about 1.6 / about 1.1
+==========  =========  ==============  =========================================
 
-4 Timing models
+The Liberty models carry these insertions in their arcs. core_rst_n and
+ctrl_rst_n are asynchronous, active low, and released through two-flop
+synchronizers inside the macro. Either may be asserted alone. After
+core_rst_n ends, the macro initializes its stores for 512 core clocks and
+then sets STATUS.core_ready.
+
+4 Test
+======
+
+scan_en and test_mode are held at 0 in functional mode. In shift mode both
+are 1 and both clocks run at 25 MHz, and each reset port then drives its
+flops directly. Table 4 gives the chains. Each runs from scan_in[k] to
+scan_out[k], and chains of several instances can be joined by the chip.
+
+=========  ==========  =========
+Chains     Clock       Flops
+=========  ==========  =========
+0 to 10    core_clk    656 each
+11         ctrl_clk    267
+=========  ==========  =========
+
+5 Timing models
 ===============
 
 The Liberty models are written from the routed layout with the macro's
@@ -67,7 +107,7 @@ propagated and one corner per session. Each model is timed on the SPEF of
 its corner. Every SPEF is extracted by OpenROAD from the routed DEF with the
 platform's rules and the via resistances of the technology LEF, which is the
 extraction that sign-off makes. Its capacitance, coupling included, is then
-scaled as sign-off scales it for the corner, as table 2 shows. Resistance is
+scaled as sign-off scales it for the corner, as table 5 shows. Resistance is
 the same at every corner.
 
 =================  ====================  ===================
@@ -78,7 +118,7 @@ typ_1p20V_25C      nominal               1.00
 fast_1p32V_m40C    minimum               0.88
 =================  ====================  ===================
 
-A model holds two kinds of arcs, listed in table 3. The delay arcs are
+A model holds two kinds of arcs, listed in table 6. The delay arcs are
 nominal, so the chip derates them as it derates its own cells. The check
 arcs at the inputs contain the input path and the capture clock's insertion
 inside the macro, which the chip's derates cannot reach. They are therefore
@@ -112,7 +152,7 @@ hold, which is optimistic.
 times the macro: propagated clocks, the corner's SPEF on the flat side, and
 the functional mode's clocks, uncertainties and derates on both sides. The
 check fails when the model and flat slack of any abutment net differ by more
-than 100 ps. Table 4 gives the largest differences on the layout rebuilt
+than 100 ps. Table 7 gives the largest differences on the layout rebuilt
 from commit 3a53e77, where a positive difference means that the model is
 optimistic.
 
@@ -124,19 +164,31 @@ typ_1p20V_25C      -3 ps (abut_ts[22])            +1 ps (abut_comp_valid)
 fast_1p32V_m40C    -2 ps (abut_comp_valid)        +1 ps (abut_comp_valid)
 =================  =============================  =============================
 
-5 Power
+6 Power
 =======
 
-VDD and VSS are TopMetal1 vertical straps across the whole macro, which are
-its supply pins. The chip's TopMetal2 straps connect to them, and TopMetal2 is
-otherwise free over the macro. Signals use Metal2 to Metal5. The macro's own
-static IR drop is limited to 3% of 1.08 V, fed at the TopMetal1 pins, and the
-chip's grid drop adds to it.
+VDD and VSS are vertical TopMetal1 straps across the whole macro, which are
+its supply pins. The chip connects to them from TopMetal2 straps, and
+TopMetal2 is otherwise free over the macro. Signals use Metal2 to Metal5. The
+macro's own static IR drop is limited to 3% of 1.08 V, fed at the TopMetal1
+pins, and the chip's grid drop adds to it.
 
-6 Test
-======
+7 Left to the chip
+==================
 
-scan_en and test_mode are held at 0 in functional mode. In shift mode both
-are 1 and both clocks run at 25 MHz. There are 12 scan chains: scan_in[k] to
-scan_out[k], chains 0 to 10 on core_clk and chain 11 on ctrl_clk, each of at
-most 656 flops. With test_mode = 1 each reset port drives its flops directly.
+The following were not run inside the macro and are left to the chip:
+
+- metal fill and the density rules, which were not run on the macro's GDS
+- DRC and LVS inside the six SRAMs, which sign-off treats as black boxes
+  (their abstract and Liberty views from the kit)
+- the -40 C view of the SRAMs, for which the -55 C one stands in at the
+  fast corner
+
+8 Known limitations
+===================
+
+- The macro holds about twice the 33,000 cells of the requirements'
+  estimate (specification, section 9.2), at the minimum tap count.
+- The fast-corner figures are estimates (section 1).
+- The model check arcs carry the macro's own 5% derates; a chip that times
+  with other derates must time the column flat or write the models again.
