@@ -78,7 +78,7 @@ def read_log(path):
     patterns = {
         "phase": re.compile(r"XCHECK PHASE (\w+) core_clocks (\d+) ctrl_clocks (\d+) unknown (\d+)"),
         "unknown": re.compile(r"XCHECK UNKNOWN (.*)"),
-        "read": re.compile(r"XCHECK READ phase (\w+) addr 0x([0-9a-f]{2}) data 0x([0-9a-fxz]{8})"),
+        "read": re.compile(r"XCHECK READ phase (\w+) addr 0x([0-9a-f]{2}) data 0x([0-9a-fxzXZ]{8})"),
         "pass": re.compile(r"XCHECK PASS"),
         "fail": re.compile(r"XCHECK FAIL (.*)"),
     }
