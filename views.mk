@@ -39,6 +39,9 @@ VIEW_SPEF   = $(if $(filter $(VIEW_STAGE),$(ROUTED_STAGE)),$(VIEW_DIR)/$(TOP)_%.
 VIEW_SPEFS  = $(foreach corner,$(VIEW_CORNERS),$(subst %,$(corner),$(VIEW_SPEF)))
 MODEL_DIR   = $(VIEW_DIR)/work
 
+# Kept after the models are written, since two-instance reads them again
+.SECONDARY: $(foreach corner,$(VIEW_CORNERS),$(VIEW_DIR)/$(TOP)_$(corner).spef)
+
 views: $(VIEW_DIR)/$(TOP).lef $(VIEW_LIBS) $(VIEW_SPEFS)
 	@echo "views of $(VIEW_STAGE) in $(VIEW_DIR):"
 	@find $(VIEW_DIR)/ -maxdepth 1 -name '$(TOP)*' -printf '  %-40f %s bytes\n' | sort
