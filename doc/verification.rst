@@ -164,8 +164,17 @@ power-check         idle against full-load standard-cell power, gated flops
 clock-report        insertion and skew at every flop and SRAM clock pin, at
                     three corners
 two-instance        two abutted instances: model slack against flat
-                    extracted slack on the boundary paths
+                    extracted slack on the boundary paths, with the func
+                    mode's derates and the corner's RC on both sides
 ==================  =======================================================
+
+Each of these checks is seen to fail on a planted fault, which the sign-off
+configuration lists under [[fault]] and the sign-off command plants in a copy
+of the project: a macro turned in the placed DEF, a scan enable tied low in
+the routed netlist, a control bit without reset in the RTL, the
+correlators' flops taken off their clock gates, one flop's clock 0.6 ns
+late, and an output arc of the slow model moved by 150 ps. The last three
+are planted only in a release run.
 
 5 Known weaknesses
 ==================
@@ -184,6 +193,3 @@ two-instance        two abutted instances: model slack against flat
   whose beat waits for a busy solver stage shows its hand-off through the
   model's wait. In the cases built around a missing valid the solver is
   idle and the beat follows the hand-off by the stage times alone.
-- The two-instance comparison is made without derates. With 5% derates the
-  models are up to 178 ps optimistic at the slow corner (integration notes,
-  section 4).
