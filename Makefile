@@ -5,6 +5,7 @@
 include tools/tools.mk
 include views.mk
 include checks.mk
+include paths.mk
 include tools/sim.mk
 
 TOP        := gorzow_pcc
