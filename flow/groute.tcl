@@ -30,10 +30,12 @@ check_antennas
 # Repair on global routes
 # ------------------------------------------------------------------------------
 
+# Hold is left to the repair on extracted wires. On the north inputs the
+# estimate gave up to 0.11 ns more hold slack at the fast corner than
+# extraction, so hold cells sized here came out short after routing.
 estimate_parasitics -global_routing
 repair_design
 repair_timing -setup
-repair_timing -hold -hold_margin $hold_margin
 
 global_route -start_incremental
 detailed_placement
