@@ -62,20 +62,24 @@ The minimum budgets keep hold met across the abutment as long as the register
 clocks of two neighbours differ by at most 0.7 ns, the insertion window of
 the specification, section 11. The chip must deliver core_clk to the
 instances' pins so that its own skew between neighbours, added to the
-macros' spread, stays inside that window.
+macros' spread, stays inside that window. Two abutted instances on one clock
+net have a boundary hold slack of 1.26 ns at fast and 3.18 ns at slow, with
+the mode's derates (``make two-instance``), which is the room left for the
+chip's skew between neighbours at hold.
 
 3 Clocks and resets
 ===================
 
 Table 3 gives what the chip must deliver at each clock pin, and the
-insertion inside the macro from ``make clock-report`` on the routed layout.
+insertion inside the macro from ``make clock-report`` on the routed layout of
+commit ec2e647 (derates off).
 
-==========  =========  ==============  =========================================
-Clock       Pin        Frequency       Insertion, slow / typical / fast (ns)
-==========  =========  ==============  =========================================
-core_clk    mid-west   115 MHz         2.30 to 2.58 / about 1.6 / about 1.1
-ctrl_clk    mid-east   50 MHz, async   2.52 to 2.55 / about 1.6 / about 1.1
-==========  =========  ==============  =========================================
+==========  =========  ==============  ===============  ===============  ===============
+Clock       Pin        Frequency       Slow (ns)        Typical (ns)     Fast (ns)
+==========  =========  ==============  ===============  ===============  ===============
+core_clk    mid-west   115 MHz         2.288 to 2.565   1.456 to 1.634   0.968 to 1.084
+ctrl_clk    mid-east   50 MHz, async   2.518 to 2.551   1.578 to 1.599   1.046 to 1.063
+==========  =========  ==============  ===============  ===============  ===============
 
 The Liberty models carry these insertions in their arcs. core_rst_n and
 ctrl_rst_n are asynchronous, active low, and released through two-flop
@@ -152,16 +156,16 @@ hold, which is optimistic.
 times the macro: propagated clocks, the corner's SPEF on the flat side, and
 the functional mode's clocks, uncertainties and derates on both sides. The
 check fails when the model and flat slack of any abutment net differ by more
-than 100 ps. Table 7 gives the largest differences on the layout rebuilt
-from commit 3a53e77, where a positive difference means that the model is
+than 100 ps. Table 7 gives the largest differences on the routed layout of
+commit ec2e647, where a positive difference means that the model is
 optimistic.
 
 =================  =============================  =============================
 Corner             Setup, largest difference      Hold, largest difference
 =================  =============================  =============================
-slow_1p08V_125C    -10 ps (abut_comp_q[1])        +1 ps (abut_comp_valid)
-typ_1p20V_25C      -3 ps (abut_ts[22])            +1 ps (abut_comp_valid)
-fast_1p32V_m40C    -2 ps (abut_comp_valid)        +1 ps (abut_comp_valid)
+slow_1p08V_125C    -10 ps (abut_comp_q[1])        +1 ps (abut_comp_q[1])
+typ_1p20V_25C      -4 ps (abut_ts[19])            +1 ps (abut_comp_i[10])
+fast_1p32V_m40C    -2 ps (abut_comp_q[1])         +1 ps (abut_comp_q[4])
 =================  =============================  =============================
 
 6 Power
