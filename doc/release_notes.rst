@@ -79,6 +79,14 @@ rebuilds synthesis, the layout and the views, runs the sign-off command
 with its release bars, under which the planted faults of the slow own
 checks run too and nothing may be open, and then every own check.
 
+That run, in a clean clone of the tagged commit 47cc92d, gave SIGNOFF PASS
+with 32 checks (frozen and levels not applicable), the six planted faults
+caught and the record comparison passed, and every own check passed, in 26
+minutes at 4 threads (run record "Sign-off of release 1.0", section 4). Its
+DRC left out the kit's extra rules, as the command does in a release of
+over 10,000 cells. The whole run with --record on the same layout included
+them, with no marker.
+
 4 Open
 ======
 

@@ -77,3 +77,29 @@ clock-report       core_clk 2.288 to 2.565 ns at slow, ctrl_clk 2.518 to
 two-instance       worst difference -10 ps (slow setup, abut_comp_q[1]),
                    every corner and check within 100 ps, with derates
 =================  =============================================================
+
+4 Release run
+=============
+
+``make signoff SIGNOFF_ARGS=--release THREADS=4`` then ran in a clean clone
+of commit 47cc92d, tagged v1.0, with an empty build folder. It rebuilt
+synthesis, the layout and the views, ran the sign-off command with its
+release bars and then every own check, in 26 minutes. The layout came out
+the same (routed WNS 0.797 ns, hold 0.078 ns in the flow report), and so did
+every sign-off and own-check figure of sections 2 and 3.
+
+::
+
+   PASS  rebuilt      6 of 6 items passed, 2 s
+   PASS  drc          3 of 3 items passed, 848 s
+   PASS  faults       6 of 6 items passed, 202 s
+   PASS  record       16 of 16 items passed, 0 s
+   SIGNOFF PASS gorzow_pcc: 32 passed; not applicable: frozen, levels
+
+The release run planted all six faults, the three slow ones included, and
+each own check failed on its fault. Its record check compared the figures
+with runs/signoff.csv and passed. Its DRC left out the kit's extra rules,
+which the command does not run in a release of over 10,000 cells; the run
+of section 2 included them, on the same layout, with no marker. Every own
+check passed after it (check-floorplan 26 of 26, scan-sim, xcheck,
+power-check, clock-report, two-instance).

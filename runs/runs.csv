@@ -8,3 +8,4 @@ route_final_817d8a0,sign-off (routed GDS),0.749,0.000,0.078,0,0,1614886
 route_final_f5dae6d,sign-off (routed GDS),0.860,0.000,0.076,0,0,1619268
 second_review_07fd9ae,sign-off (routed GDS),0.668,0.000,0.028,0,0,1639431
 release_1_0_ec2e647,sign-off (routed GDS),0.643,0.000,0.074,0,0,1639881
+release_1_0_47cc92d_clean,sign-off (routed GDS),0.643,0.000,0.074,0,0,1639881

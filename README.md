@@ -17,9 +17,11 @@ planted faults, committed views and the die-area goal included) on the
 layout built from commit 6b223a1, with the RTL of 07fd9ae, and every one of
 the project's own checks passed on that layout. The figures below come from
 that run, made from the main work tree at commit ec2e647 with --record
-(runs/release_1_0.rst), unless a row names another source. The release run
-from a clean checkout is recorded in runs/release_1_0.rst and in
-doc/release_notes.rst.
+(runs/release_1_0.rst), unless a row names another source. The release
+run, `make signoff SIGNOFF_ARGS=--release` in a clean checkout of commit
+47cc92d (tagged v1.0), rebuilt the same layout and gave SIGNOFF PASS, 32
+checks with the release bars, all six planted faults and the record
+comparison, and every own check passed (runs/release_1_0.rst, section 4).
 
 ## Targets and results
 
