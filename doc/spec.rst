@@ -635,8 +635,8 @@ Within the solver, the core sweeps take 15,668 cells, the copy stage 4,611,
 derive 3,430, re-alignment 2,894 and the CORDIC 899. The core's
 multipliers and the registers that let the copy, core and derive stages hold
 three bursts at once (section 6.5) are the first candidates for area
-recovery, followed by the correlators' 2N 40-bit accumulators. "Other" holds the top level, clock gates, synchronizers and
-the SRAM wrappers.
+recovery, followed by the correlators' 2N 40-bit accumulators. "Other"
+holds the top level, clock gates, synchronizers and the SRAM wrappers.
 
 10 Floorplan
 ============
