@@ -10,7 +10,10 @@ include tools/sim.mk
 
 TOP        := gorzow_pcc
 RTL_LIST   ?= rtl/files.f
-SDC_FUNC   := constraints/func.sdc
+# The layout is closed at the 125 MHz grade's period and signed off at both
+# grades. Each grade's functional SDC is func.sdc with its own period.
+SDC_FUNC   ?= constraints/func_125.sdc
+SDC_GRADES := constraints/func.sdc constraints/func_125.sdc
 SDC_SHIFT  := constraints/shift.sdc
 BUILD      := build
 FLOW_BUILD ?= $(BUILD)/flow
@@ -51,7 +54,7 @@ ci: synth place check-floorplan equivalence early
 
 synth: $(NETLIST)
 
-$(NETLIST): $(RTL_LIST) $(RTL_FILES) $(SDC_FUNC) tools/synth.sh tools/synth.tcl flow/settings.tcl
+$(NETLIST): $(RTL_LIST) $(RTL_FILES) $(SDC_GRADES) tools/synth.sh tools/synth.tcl flow/settings.tcl
 	@test -f $(RTL_LIST) || { echo "no file list $(RTL_LIST)"; exit 1; }
 	@mkdir -p $(SYNTH_DIR)
 	$(call logged,synth,$(SYNTH_RUN) $(RTL_LIST) $(SDC_FUNC) $(SYNTH_DIR) $(THREADS))
@@ -60,7 +63,7 @@ $(NETLIST): $(RTL_LIST) $(RTL_FILES) $(SDC_FUNC) tools/synth.sh tools/synth.tcl 
 
 # Cell counts by unit, from a second synthesis run that keeps the hierarchy;
 # the netlist itself is built flat
-unit-counts: $(RTL_LIST) $(RTL_FILES) $(SDC_FUNC)
+unit-counts: $(RTL_LIST) $(RTL_FILES) $(SDC_GRADES)
 	@mkdir -p $(SYNTH_DIR)/units
 	$(call logged,unit_counts,$(UNIT_COUNT_RUN) $(RTL_LIST) $(SDC_FUNC) $(SYNTH_DIR)/units $(THREADS))
 	@cat $(SYNTH_DIR)/units/units.rpt
@@ -73,7 +76,7 @@ floorplan: $(FLOW_BUILD)/1_floorplan.odb
 pdn:       $(FLOW_BUILD)/2_pdn.odb
 place:     $(FLOW_BUILD)/4_dplace.odb
 
-$(FLOW_BUILD)/1_floorplan.odb: $(NETLIST) $(SDC_FUNC) $(FLOW_TCL) flow/floorplan.tcl flow/pins.tcl
+$(FLOW_BUILD)/1_floorplan.odb: $(NETLIST) $(SDC_GRADES) $(FLOW_TCL) flow/floorplan.tcl flow/pins.tcl
 	$(call logged,floorplan,$(PNR_RUN) flow/floorplan.tcl)
 
 $(FLOW_BUILD)/2_pdn.odb: $(FLOW_BUILD)/1_floorplan.odb flow/pdn.tcl
@@ -122,13 +125,14 @@ $(FLOW_BUILD)/final.gds: $(FLOW_BUILD)/final.def flow/gds.py
 # ------------------------------------------------------------------------------
 
 # From a clean checkout: synthesis to GDS and the views, then every sign-off
-# check and the own checks. The views are made by a second make, which finds
-# the routed database that this one has just written.
+# check of both grades and the own checks. The views are made by a second
+# make, which finds the routed database that this one has just written.
 SIGNOFF_ARGS ?=
 signoff: $(FLOW_BUILD)/final.gds
 	$(MAKE) --no-print-directory views
 	@status=0; \
 	$(SIGNOFF) run signoff/$(TOP).toml $(SIGNOFF_ARGS) || status=1; \
+	$(SIGNOFF) run signoff/$(TOP)_125.toml $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) --no-print-directory -k own-checks || status=1; \
 	exit $$status
 
@@ -165,7 +169,8 @@ equivalence: $(FLOW_BUILD)/4_dplace.odb
 	@tail -1 $(LOG_DIR)/equivalence.log
 
 early: $(FLOW_BUILD)/4_dplace.odb
-	$(SIGNOFF) run signoff/$(TOP).toml --early $(FLOW_BUILD)/4_dplace.def
+	$(SIGNOFF) run signoff/$(TOP).toml --early $(FLOW_BUILD)/4_dplace.def -D flow=$(FLOW_BUILD)
+	$(SIGNOFF) run signoff/$(TOP)_125.toml --early $(FLOW_BUILD)/4_dplace.def -D flow=$(FLOW_BUILD)
 
 # Picture of a stage's layout, drawn by OpenROAD from the DEF (final by default)
 PICTURE_STAGE ?= final

@@ -88,7 +88,7 @@
   "flow": {
     "config": "flow/settings.tcl",
     "sdc": [
-      "constraints/func.sdc"
+      "constraints/func_125.sdc"
     ]
   },
   "goal": {

@@ -6,7 +6,16 @@
 # Clocks
 # ------------------------------------------------------------------------------
 
-set core_period 8.695
+# The core clock's period is the grade's. This file is the functional SDC of
+# the specification's 115 MHz grade (8.695 ns). The 125 MHz grade's SDC,
+# func_125.sdc, sets grade_core_period and then reads this file, so that the
+# two grades differ in that one figure.
+if {[info exists grade_core_period]} {
+    set core_period $grade_core_period
+    unset grade_core_period
+} else {
+    set core_period 8.695
+}
 set ctrl_period 20.0
 
 create_clock -name core_clk -period $core_period [get_ports core_clk]
