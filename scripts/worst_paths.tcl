@@ -42,7 +42,7 @@ read_def $::env(PATHS_DEF)
 # set_load would not reach it.
 read_spef $spef
 set ::clock_tree_built 1
-source constraints/$mode.sdc
+source $::env(PATHS_SDC)
 set_propagated_clock [all_clocks]
 set_operating_conditions -analysis_type on_chip_variation
 set sta_recovery_removal_checks_enabled 1
@@ -152,6 +152,41 @@ if {$mode eq "func"} {
                 -fields {slew cap} -digits 3 >> $report
         }
     }
+}
+
+# ------------------------------------------------------------------------------
+# Path classes
+# ------------------------------------------------------------------------------
+
+# Worst setup slack and failing endpoints of each class of core_clk path that
+# limited the period, by endpoint (or by startpoint for the fan-out class)
+if {$mode eq "func"} {
+    set classes {
+        "solver accumulate"     -to   {u_solver.u_core.p[0-9]*[[]*}
+        "solver pre_full0 out"  -from {u_solver.u_core.pre_full0*}
+        "FIR products"          -to   {u_fir.prod_*}
+        "scheduler drop_late"   -to   {u_sched.drop_late*}
+        "scheduler ip_load"     -to   {u_sched.ip_load*}
+    }
+    section "$mode $corner: path classes (max)"
+    set table [open $report a]
+    puts $table [format "%-22s %10s %10s %10s" class endpoints failing "worst ns"]
+    foreach {name direction pattern} $classes {
+        set registers [get_cells -quiet $pattern]
+        if {[llength $registers] == 0} { error "worst paths: no register matches $pattern" }
+        set paths [find_timing_paths $direction $registers -path_delay max -group_path_count 100000 -endpoint_path_count 1]
+        set failing 0
+        set worst ""
+        foreach path $paths {
+            set slack [get_property $path slack]
+            if {$slack < 0} { incr failing }
+            if {$worst eq "" || $slack < $worst} { set worst $slack }
+        }
+        puts $table [format "%-22s %10d %10d %10.3f" $name [llength $paths] $failing $worst]
+    }
+    set failing [llength [find_timing_paths -path_delay max -group_path_count 100000 -endpoint_path_count 1 -slack_max 0]]
+    puts $table [format "%-22s %10s %10d %10.3f" "every endpoint" "" $failing [worst_slack -max]]
+    close $table
 }
 
 puts [format "worst paths: %s %s setup %.3f hold %.3f" $mode $corner \
