@@ -42,7 +42,10 @@ estimate_parasitics -placement
 # ------------------------------------------------------------------------------
 
 # Delay cells go between the clock port and the tree, next to the port, so
-# that every sink gets the same delay and no skew is added.
+# that every sink gets the same delay and no skew is added. A clock buffer is
+# inserted first, so that it, and not a delay cell, drives the trunk to the
+# tree at the die's centre. Driven by a delay cell, that wire had a slew of
+# 0.86 ns at the slow corner.
 set ::clock_tree_built 1
 
 proc pad_clock {clock count {cell ""}} {
@@ -61,6 +64,8 @@ proc pad_clock {clock count {cell ""}} {
 
 # A cell is added while the mean stays more than half a cell's delay short
 foreach clock {core_clk ctrl_clk} {
+    pad_clock $clock 1 $tree_trunk_cell
+    estimate_parasitics -placement
     set before [mean_clock_arrival $clock slow]
     set mean $before
     set step 0.0

@@ -118,6 +118,7 @@ set tree_fanout      8
 set tree_max_skew    0.3
 set tree_delay_cell  sg13g2_dlygate4sd1_1
 set tree_trim_cell   sg13g2_buf_2
+set tree_trunk_cell  sg13g2_buf_8
 
 # The routed, extracted insertion came out 0.09 ns under the placement
 # estimate, and the sinks spread 0.27 ns below the mean, so the estimate's
