@@ -162,17 +162,18 @@ if {$mode eq "func"} {
 # limited the period, by endpoint (or by startpoint for the fan-out class)
 if {$mode eq "func"} {
     set classes {
-        "solver accumulate"     -to   {u_solver.u_core.p[0-9]*[[]*}
-        "solver pre_full0 out"  -from {u_solver.u_core.pre_full0*}
-        "FIR products"          -to   {u_fir.prod_*}
-        "scheduler drop_late"   -to   {u_sched.drop_late*}
-        "scheduler ip_load"     -to   {u_sched.ip_load*}
+        "solver accumulate"     -to   {^u_solver\.u_core\.p[0-9]+\[}
+        "solver pre_full0 out"  -from {^u_solver\.u_core\.pre_full0}
+        "FIR products"          -to   {^u_fir\.prod_}
+        "scheduler drop_late"   -to   {^u_sched\.drop_late}
+        "scheduler ip_load"     -to   {^u_sched\.ip_load}
     }
+    set registers_all [all_registers]
     section "$mode $corner: path classes (max)"
     set table [open $report a]
     puts $table [format "%-22s %10s %10s %10s" class endpoints failing "worst ns"]
     foreach {name direction pattern} $classes {
-        set registers [get_cells -quiet $pattern]
+        set registers [lmap cell $registers_all { if {![regexp $pattern [get_full_name $cell]]} continue; set cell }]
         if {[llength $registers] == 0} { error "worst paths: no register matches $pattern" }
         set paths [find_timing_paths $direction $registers -path_delay max -group_path_count 100000 -endpoint_path_count 1]
         set failing 0
