@@ -136,11 +136,13 @@ signoff: $(FLOW_BUILD)/final.gds
 	$(MAKE) --no-print-directory -k own-checks || status=1; \
 	exit $$status
 
-# The project's own checks on the routed layout, for what sign-off does not measure
+# The project's own checks on the routed layout, for what sign-off does not
+# measure. Power and the two-instance comparison depend on the period and run
+# at both grades.
 own-checks: NETLIST_SCAN  = $(FLOW_BUILD)/final.v
 own-checks: NETLIST_POWER = $(FLOW_BUILD)/final.v
 own-checks: DEF_POWER     = $(FLOW_BUILD)/final.def
-own-checks: check-floorplan scan-sim xcheck power-check clock-report two-instance
+own-checks: check-floorplan scan-sim xcheck power-check-grades clock-report two-instance-grades
 
 # ------------------------------------------------------------------------------
 # Continuous integration

@@ -2,15 +2,14 @@
 # checks.mk : scan shift, reset X and power checks
 # ------------------------------------------------------------------------------
 
-CHECKS_DIR     ?= build/checks
+CHECKS_DIR     ?= $(BUILD)/checks
 CHECKS_THREADS ?= 4
 CHECKS_TIMEOUT ?= 300
 
 # The placed layout until the routed one exists
-NETLIST_SCAN   ?= build/flow/4_dplace.v
-NETLIST_POWER  ?= build/flow/4_dplace.v
-DEF_POWER      ?= build/flow/4_dplace.def
-SPEF_POWER     ?=
+NETLIST_SCAN   ?= $(FLOW_BUILD)/4_dplace.v
+NETLIST_POWER  ?= $(FLOW_BUILD)/4_dplace.v
+DEF_POWER      ?= $(FLOW_BUILD)/4_dplace.def
 
 # RTL file list in place of design.json's files
 XCHECK_FILES   ?=
@@ -21,7 +20,17 @@ POWER_CORNER      ?= typ
 POWER_FULL_WINDOW ?= 60000,50000
 POWER_IDLE_WINDOW ?= 20000,50000
 
-.PHONY: scan-sim xcheck power-check
+# A routed layout is timed on the views' SPEF of the power corner, a placed
+# one on the placement estimate. The check itself refuses a routed layout
+# without a SPEF.
+POWER_SPEF_typ  = $(VIEW_DIR)/$(TOP)_typ_1p20V_25C.spef
+POWER_SPEF_slow = $(VIEW_DIR)/$(TOP)_slow_1p08V_125C.spef
+ROUTED_DEFS    := 7_route.def 8_eco.def final.def
+SPEF_POWER     ?= $(if $(filter $(ROUTED_DEFS),$(notdir $(DEF_POWER))),$(POWER_SPEF_$(POWER_CORNER)))
+
+POWER_CHECKS := $(addprefix power-check-,$(GRADES))
+
+.PHONY: scan-sim xcheck power-check power-check-grades $(POWER_CHECKS)
 
 scan-sim:
 	python3 scripts/scan_sim.py --netlist $(NETLIST_SCAN) --build $(CHECKS_DIR)/scan \
@@ -31,8 +40,16 @@ xcheck:
 	python3 scripts/xcheck.py $(if $(XCHECK_FILES),--files $(XCHECK_FILES)) --build $(CHECKS_DIR)/xcheck \
 	    --threads $(CHECKS_THREADS) --timeout $(CHECKS_TIMEOUT)
 
-power-check:
-	python3 scripts/power_check.py --netlist $(NETLIST_POWER) --def $(DEF_POWER) \
+power-check: power-check-$(GRADE)
+
+power-check-grades: $(POWER_CHECKS)
+
+# One folder and report for each grade, the bench run at the grade's period.
+# The views' SPEF must be of the layout's stage.
+$(POWER_CHECKS): power-check-%:
+	@$(if $(filter $(VIEW_DIR)/%,$(SPEF_POWER)),test "$$(cat $(VIEW_DIR)/stage.txt 2>/dev/null)" = "$(basename $(notdir $(DEF_POWER)))" \
+	    || { echo "power-check: the views in $(VIEW_DIR) are not of $(DEF_POWER); run make views"; exit 2; })
+	python3 scripts/power_check.py --netlist $(NETLIST_POWER) --def $(DEF_POWER) --sdc $(GRADE_SDC_$*) \
 	    $(if $(SPEF_POWER),--spef $(SPEF_POWER)) --corner $(POWER_CORNER) \
 	    --full-window $(POWER_FULL_WINDOW) --idle-window $(POWER_IDLE_WINDOW) \
-	    --build $(CHECKS_DIR)/power --threads $(CHECKS_THREADS) --timeout $(CHECKS_TIMEOUT)
+	    --build $(CHECKS_DIR)/power_$* --threads $(CHECKS_THREADS) --timeout $(CHECKS_TIMEOUT)

@@ -3,11 +3,13 @@
 # clock_report.py : insertion delay and skew against the clock targets
 # ------------------------------------------------------------------------------
 """Reads the arrival tables of clock_report.tcl, one per stage and corner,
-and prints insertion delay and skew of each clock. Exit status 1 on a miss,
-2 when a table is missing, empty or cannot be read."""
+and prints insertion delay and skew of each clock, with the parasitics that
+each table was timed on. Exit status 1 on a miss, 2 when a table is missing,
+empty or cannot be read."""
 
 import argparse
 import csv
+import os
 import sys
 
 CLOCKS = ("core_clk", "ctrl_clk")
@@ -40,6 +42,12 @@ def read_table(path):
         sinks.append(record)
     if not sinks:
         raise InputError(f"{path}: no sinks")
+    parasitics = {(sink["stage"], sink["corner"], sink["parasitics"]) for sink in sinks}
+    if len(parasitics) != 1:
+        raise InputError(f"{path}: more than one stage, corner or source of parasitics")
+    _, corner, source = parasitics.pop()
+    if source != "estimate" and not (source.endswith(".spef") and corner in os.path.basename(source)):
+        raise InputError(f"{path}: parasitics {source} are neither the estimate nor a SPEF of {corner}")
     return sinks
 
 
@@ -78,12 +86,16 @@ def main():
 
     lines = []
     misses = []
+    sources = []
     header = (f"{'stage':<10} {'corner':<16} {'parasitics':<10} {'clock':<9} {'sinks':>6} {'srams':>5} "
               f"{'min':>6} {'mean':>6} {'max':>6} {'skew':>6} {'sram':>6}  result")
     lines.append(header)
     lines.append("-" * len(header))
     for path, sinks in zip(args.tables, tables):
-        stage, corner, parasitics = (sinks[0][key] for key in ("stage", "corner", "parasitics"))
+        stage, corner, source = (sinks[0][key] for key in ("stage", "corner", "parasitics"))
+        parasitics = "estimate" if source == "estimate" else "spef"
+        sources.append(f"  {stage:<10} {corner:<16} "
+                       f"{'placement estimate' if source == 'estimate' else source}")
         for clock in CLOCKS:
             found = [sink for sink in sinks if sink["clock"] == clock]
             if not found:
@@ -108,6 +120,8 @@ def main():
     lines.append("")
     lines.append(f"Window {args.window[0]:.2f} to {args.window[1]:.2f} ns at every sink at {WINDOW_CORNER}, "
                  f"skew at most {args.skew:.2f} ns at every corner; times in ns, derates off.")
+    lines.append("Parasitics of each stage and corner:")
+    lines.extend(sources)
     lines.extend(misses)
     verdict = f"FAIL, {len(misses)} miss{'es' if len(misses) > 1 else ''}" if misses else "PASS"
     lines.append(f"clock report: {verdict}")

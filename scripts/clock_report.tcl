@@ -14,7 +14,11 @@ read_model_constraints constraints/func.sdc ${stage}_$corner
 # Insertion is a property of the tree, so the OCV derates of the mode are
 # taken off before the arrivals are read.
 unset_timing_derate
-set parasitics [load_parasitics]
+
+# The tree stage keeps its placement estimate. The routed one is timed on the
+# corner's SPEF of the views, which make passes in CLOCK_SPEF.
+set spef [expr {[info exists ::env(CLOCK_SPEF)] ? $::env(CLOCK_SPEF) : ""}]
+set parasitics [load_parasitics $spef]
 
 # ------------------------------------------------------------------------------
 # Arrivals

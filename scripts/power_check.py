@@ -3,10 +3,11 @@
 # power_check.py : idle against full-load power and gated-flop share
 # ------------------------------------------------------------------------------
 """Runs the top-level testbench's full-load and idle cases on a netlist with a
-dump window each, takes the switching activity into the timer with the layout's
-parasitics, and holds the standard-cell power at idle to at most 15% of full
-load and the share of flops behind clock gates to at least 85%. Exit status 1
-when the check fails, 2 when it cannot run."""
+dump window each, at the core clock period of the grade's functional SDC,
+takes the switching activity into the timer with the layout's parasitics, and
+holds the standard-cell power at idle to at most 15% of full load and the
+share of flops behind clock gates to at least 85%. A routed layout needs its
+SPEF. Exit status 1 when the check fails, 2 when it cannot run."""
 
 import argparse
 import json
@@ -28,7 +29,7 @@ WRAPPER_TOP = "power_tb"
 SCOPE = "power_tb/bench/dut"
 SIMULATE = "tools/check_sim.sh"
 POWER_TCL = "scripts/power_check.tcl"
-SDC = "constraints/func.sdc"
+SDC_READER = "flow/views/sdc_text.tcl"
 CASE_DIR = "tests/cases"
 SRAM_MACROS = (
     "RM_IHPSG13_1P_512x32_c2_bm_bist",
@@ -59,6 +60,36 @@ def window(text):
     if start < 0 or length <= 0:
         raise argparse.ArgumentTypeError(f"bad window {text}")
     return start, length
+
+
+# ------------------------------------------------------------------------------
+# Inputs
+# ------------------------------------------------------------------------------
+
+def core_period(sdc, timeout):
+    """core_clk's period in the SDC, as the timer will read it."""
+    done = subprocess.run(["tclsh", SDC_READER, sdc], capture_output=True, text=True, timeout=timeout)
+    if done.returncode != 0:
+        raise CheckError(f"cannot read the clocks of {sdc}: {done.stderr.strip() or done.stdout.strip()}")
+    periods = {}
+    for line in done.stdout.splitlines():
+        words = line.split()
+        if words[:1] == ["create_clock"] and "-name" in words and "-period" in words:
+            periods[words[words.index("-name") + 1]] = float(words[words.index("-period") + 1])
+    if "core_clk" not in periods:
+        raise CheckError(f"{sdc} creates no core_clk")
+    return periods["core_clk"]
+
+
+def is_routed(path):
+    """Whether any net of the DEF's NETS section carries wires."""
+    with open(path, errors="replace") as handle:
+        text = handle.read()
+    start = text.find("\nNETS ")
+    if start < 0:
+        raise CheckError(f"{path}: no NETS section")
+    end = text.find("\nEND NETS", start)
+    return re.search(r"\+ (ROUTED|FIXED|COVER) ", text[start:end]) is not None
 
 
 # ------------------------------------------------------------------------------
@@ -131,7 +162,7 @@ def simulate(name, window_ns, args, file_list, period_ns):
     if not os.path.isfile(vcd) or os.path.getsize(vcd) == 0:
         faults.append(f"{name}: no activity dump")
     print(f"power-check: {name} simulated in {time.time() - start:.0f} s, "
-          f"window {window_ns[0] / 1000:.0f} to {(window_ns[0] + window_ns[1]) / 1000:.0f} us")
+          f"window {window_ns[0] / 1000:.1f} to {(window_ns[0] + window_ns[1]) / 1000:.1f} us")
     return vcd, faults
 
 
@@ -148,6 +179,12 @@ def read_results(path):
             continue
         if words[0] in ("flops", "signal_pins") and len(words) == 2:
             results[words[0]] = int(words[1])
+        elif words[0] == "period" and len(words) == 3 and words[1] == "core_clk":
+            results["period"] = float(words[2])
+        elif words[:2] == ["parasitics", "estimate"] and len(words) == 2:
+            results["parasitics"] = {"source": "estimate"}
+        elif words[:2] == ["parasitics", "spef"] and len(words) == 6 and words[2::2] == ["unannotated", "partial"]:
+            results["parasitics"] = {"source": "spef", "unannotated": int(words[3]), "partial": int(words[5])}
         elif words[0] == "clock_source" and len(words) == 3:
             results["sources"][words[1]] = int(words[2])
         elif words[0] == "root_unit" and len(words) == 3:
@@ -157,7 +194,7 @@ def read_results(path):
             results["cases"][words[1]] = {key: float(value) for key, value in fields.items()}
         else:
             raise CheckError(f"{path}: unparsed line: {line.strip()}")
-    for key in ("flops", "signal_pins"):
+    for key in ("flops", "signal_pins", "period", "parasitics"):
         if key not in results:
             raise CheckError(f"{path}: no {key} line")
     return results
@@ -167,7 +204,8 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--netlist", required=True, help="netlist to simulate")
     parser.add_argument("--def", dest="def_file", required=True, help="layout of the same netlist")
-    parser.add_argument("--spef", default="", help="parasitics in place of the placement estimate")
+    parser.add_argument("--spef", default="", help="parasitics of a routed layout")
+    parser.add_argument("--sdc", default="constraints/func.sdc", help="functional SDC of the grade")
     parser.add_argument("--corner", choices=sorted(CORNERS), default="typ")
     parser.add_argument("--full", default="workload", help="full-load case")
     parser.add_argument("--idle", default="idle", help="idle case")
@@ -180,28 +218,45 @@ def main():
 
     os.chdir(os.path.join(os.path.dirname(os.path.abspath(__file__)), ".."))
     start = time.time()
-    for path in (args.netlist, args.def_file, BENCH, WRAPPER, SIMULATE, POWER_TCL, SDC, "design.json") + \
-            ((args.spef,) if args.spef else ()):
+    for path in (args.netlist, args.def_file, BENCH, WRAPPER, SIMULATE, POWER_TCL, SDC_READER, args.sdc,
+                 "design.json") + ((args.spef,) if args.spef else ()):
         if not os.path.isfile(path):
             raise CheckError(f"missing input {path}")
     for variable in ("FLOW_HOME", "PDK_ROOT"):
         if not os.environ.get(variable):
             raise CheckError(f"{variable} is not set")
+    routed = is_routed(args.def_file)
+    if routed and not args.spef:
+        raise CheckError(f"{args.def_file} is routed, so it is timed on its SPEF (--spef), not on an estimate")
+    if args.spef and not routed:
+        raise CheckError(f"{args.def_file} is not routed, so the SPEF {args.spef} cannot be its parasitics")
     os.makedirs(args.build, exist_ok=True)
-    period_ns = json.load(open("design.json"))["clocks"][0]["period_ns"]
+
+    # The bench runs at the grade's core period. The timer takes each pin's
+    # toggle rate from the dump, so the SDC's period alone would not change
+    # the power. The windows are given at the bench's own period and scaled,
+    # so that they hold the same core clocks at every grade.
+    bench_period_ns = json.load(open("design.json"))["clocks"][0]["period_ns"]
+    period_ns = core_period(args.sdc, args.timeout)
+    scale = period_ns / bench_period_ns
+    windows = {args.full: (args.full_window[0] * scale, args.full_window[1] * scale),
+               args.idle: (args.idle_window[0] * scale, args.idle_window[1] * scale)}
 
     # The layout may be rebuilt while the check runs, so it works on copies.
     netlist = os.path.join(args.build, "netlist.v")
     layout = os.path.join(args.build, "layout.def")
+    parasitics = os.path.join(args.build, "layout.spef") if args.spef else ""
     shutil.copyfile(args.netlist, netlist)
     shutil.copyfile(args.def_file, layout)
+    if parasitics:
+        shutil.copyfile(args.spef, parasitics)
 
     # Activity
     file_list = os.path.join(args.build, "power.f")
     write_file_list(file_list, netlist)
     faults = []
     vcds = {}
-    for name, window_ns in ((args.full, args.full_window), (args.idle, args.idle_window)):
+    for name, window_ns in windows.items():
         vcds[name], case_faults = simulate(name, window_ns, args, file_list, period_ns)
         faults += case_faults
     if faults:
@@ -215,8 +270,8 @@ def main():
     timer_log = os.path.join(args.build, "power.log")
     if os.path.exists(results_path):
         os.remove(results_path)
-    env = dict(os.environ, POWER_CORNER=CORNERS[args.corner], POWER_DEF=layout, POWER_SDC=SDC,
-               POWER_SPEF=args.spef, POWER_SCOPE=SCOPE, POWER_RESULTS=results_path,
+    env = dict(os.environ, POWER_CORNER=CORNERS[args.corner], POWER_DEF=layout, POWER_SDC=args.sdc,
+               POWER_SPEF=parasitics, POWER_SCOPE=SCOPE, POWER_RESULTS=results_path,
                POWER_CASES=" ".join(f"{name} {vcd}" for name, vcd in vcds.items()))
     timer_start = time.time()
     status = run(["openroad", "-no_init", "-exit", "-threads", str(args.threads), POWER_TCL], timer_log,
@@ -228,6 +283,15 @@ def main():
     faults += [f"timer: {line}" for line in messages[:10]]
     results = read_results(results_path)
     print(f"power-check: timer in {time.time() - timer_start:.0f} s")
+    if abs(results["period"] - period_ns) > 1e-6:
+        raise CheckError(f"the timer read core_clk at {results['period']} ns from {args.sdc}, "
+                         f"the bench ran at {period_ns} ns")
+    annotation = results["parasitics"]
+    if annotation["source"] != ("spef" if parasitics else "estimate"):
+        raise CheckError(f"the timer used the {annotation['source']} parasitics, not those asked for")
+    if parasitics and (annotation["unannotated"] or annotation["partial"]):
+        faults.append(f"parasitics: {args.spef} leaves {annotation['unannotated']} drivers with loads "
+                      f"unannotated and {annotation['partial']} in part, see {timer_log}")
 
     # Judgement
     cases = results["cases"]
@@ -256,14 +320,18 @@ def main():
     # Report
     report_path = os.path.join(args.build, "power_check.rpt")
     with open(report_path, "w") as report:
-        report.write(f"netlist {args.netlist}\nlayout  {args.def_file}\n")
-        report.write(f"corner  {CORNERS[args.corner]}, parasitics "
-                     f"{args.spef if args.spef else 'placement estimate'}\n\n")
+        report.write(f"netlist     {args.netlist}\n")
+        report.write(f"layout      {args.def_file}\n")
+        report.write(f"parasitics  {args.spef if args.spef else 'placement estimate'}\n")
+        report.write(f"corner      {CORNERS[args.corner]}\n")
+        report.write(f"constraints {args.sdc}, core_clk {period_ns:.3f} ns ({1000 / period_ns:.1f} MHz)\n")
+        report.write(f"bench       core_clk at {period_ns:.3f} ns, windows scaled from the bench's "
+                     f"{bench_period_ns:.3f} ns by {scale:.4f}\n\n")
         report.write(f"{'case':<10} {'window (us)':<12} {'sequential':>10} {'combin.':>10} {'clock':>10} "
                      f"{'cells':>10} {'macros':>10}  (mW)\n")
-        for name, window_ns in ((args.full, args.full_window), (args.idle, args.idle_window)):
+        for name, window_ns in windows.items():
             case = cases[name]
-            span = f"{window_ns[0] / 1000:.0f}-{(window_ns[0] + window_ns[1]) / 1000:.0f}"
+            span = f"{window_ns[0] / 1000:.1f}-{(window_ns[0] + window_ns[1]) / 1000:.1f}"
             report.write(f"{name:<10} {span:<12} {case['sequential'] * 1e3:>10.3f} "
                          f"{case['combinational'] * 1e3:>10.3f} {case['clock'] * 1e3:>10.3f} "
                          f"{cells[name] * 1e3:>10.3f} {case['macro'] * 1e3:>10.3f}\n")
@@ -288,6 +356,6 @@ def main():
 if __name__ == "__main__":
     try:
         sys.exit(main())
-    except (CheckError, OSError, ValueError, KeyError) as error:
+    except (CheckError, OSError, ValueError, KeyError, subprocess.SubprocessError) as error:
         print(f"power-check: FAIL, {error}", file=sys.stderr)
         sys.exit(2)

@@ -8,6 +8,8 @@ set kit_dir      $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
 set results      [open $::env(POWER_RESULTS) w]
 set gate_cell    sg13g2_slgcp_1
 
+source [file join [file dirname [info script]] .. flow views annotation.tcl]
+
 # ------------------------------------------------------------------------------
 # Design
 # ------------------------------------------------------------------------------
@@ -21,12 +23,20 @@ foreach master {RM_IHPSG13_1P_512x32_c2_bm_bist RM_IHPSG13_1P_512x64_c2_bm_bist 
 read_liberty $platform_dir/lib/sg13g2_stdcell_$corner.lib
 read_def $::env(POWER_DEF)
 read_sdc $::env(POWER_SDC)
+puts $results "period core_clk [get_property [get_clocks core_clk] period]"
 
-if {[info exists ::env(POWER_SPEF)] && $::env(POWER_SPEF) ne ""} {
+# A routed layout comes with its SPEF, a placed one takes the estimate. The
+# drivers with loads that a SPEF misses go to the runner, which fails them.
+if {$::env(POWER_SPEF) ne ""} {
     read_spef $::env(POWER_SPEF)
+    set missing [unannotated_drivers]
+    foreach driver [lrange $missing 0 9] { puts "parasitics: [join $driver { }]" }
+    puts $results [format "parasitics spef unannotated %d partial %d" \
+        [llength [lsearch -all -index 0 $missing unannotated]] [llength [lsearch -all -index 0 $missing partial]]]
 } else {
     source $platform_dir/setRC.tcl
     estimate_parasitics -placement
+    puts $results "parasitics estimate"
 }
 
 # ------------------------------------------------------------------------------

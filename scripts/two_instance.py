@@ -4,8 +4,9 @@
 # ------------------------------------------------------------------------------
 """'top' writes a netlist of two instances of the macro, the first one's south
 outputs driving the second one's north inputs. 'compare' reads the boundary
-slack tables of two_instance.tcl and holds the Liberty models to flat timing.
-Exit status 1 on a miss, 2 when an input is missing or cannot be read."""
+slack tables of two_instance.tcl and holds the Liberty models to flat timing
+at one grade's functional SDC. Exit status 1 on a miss, 2 when an input is
+missing or cannot be read."""
 
 import argparse
 import csv
@@ -15,7 +16,7 @@ import sys
 PAIR_MODULE = "gorzow_pair"
 INSTANCES = ("u_a", "u_b")
 SHARED_PORTS = ("core_clk", "ctrl_clk")
-FIELDS = ["corner", "view", "check", "net", "slack_ns", "startpoint", "endpoint"]
+FIELDS = ["corner", "view", "sdc", "core_period_ns", "check", "net", "slack_ns", "startpoint", "endpoint"]
 CHECKS = ("setup", "hold")
 
 
@@ -120,6 +121,10 @@ def read_table(path):
         if record["check"] not in CHECKS:
             raise InputError(f"{path}:{number}: unknown check {record['check']}")
         try:
+            record["core_period_ns"] = float(record["core_period_ns"])
+        except ValueError:
+            raise InputError(f"{path}:{number}: core_clk period is not a number")
+        try:
             record["slack_ns"] = float(record["slack_ns"])
         except ValueError:
             raise InputError(f"{path}:{number}: {record['net']} has no {record['check']} path")
@@ -134,10 +139,16 @@ def compare(args):
         raise InputError("tables come in pairs, model then flat")
     lines = []
     misses = []
+    periods = set()
     for model_path, flat_path in zip(args.tables[0::2], args.tables[1::2]):
         model = read_table(model_path)
         flat = read_table(flat_path)
-        corners = {record["corner"] for record in list(model.values()) + list(flat.values())}
+        records = list(model.values()) + list(flat.values())
+        sdcs = {record["sdc"] for record in records}
+        if sdcs != {args.sdc}:
+            raise InputError(f"{model_path} and {flat_path} were timed with {', '.join(sorted(sdcs))}, not {args.sdc}")
+        periods |= {record["core_period_ns"] for record in records}
+        corners = {record["corner"] for record in records}
         views = ({record["view"] for record in model.values()}, {record["view"] for record in flat.values()})
         if len(corners) != 1 or views != ({"model"}, {"flat"}):
             raise InputError(f"{model_path} and {flat_path} are not the model and flat tables of one corner")
@@ -167,6 +178,11 @@ def compare(args):
                               f"({flat[widest]['startpoint']} to {flat[widest]['endpoint']})")
         lines.append("")
 
+    if len(periods) != 1:
+        raise InputError(f"the tables differ in the core_clk period: {', '.join(f'{period:g}' for period in sorted(periods))} ns")
+    period = periods.pop()
+    lines.insert(0, f"Constraints {args.sdc}, core_clk period {period:.3f} ns ({1000 / period:.1f} MHz)")
+    lines.insert(1, "")
     lines.append(f"Largest difference allowed {args.tolerance:.3f} ns; a positive difference means the model is optimistic.")
     lines.extend(misses)
     verdict = f"FAIL, {len(misses)} miss{'es' if len(misses) > 1 else ''}" if misses else "PASS"
@@ -188,6 +204,7 @@ def main():
     top.add_argument("--out", required=True)
     check = commands.add_parser("compare", help="model against flat boundary slack")
     check.add_argument("tables", nargs="+", help="model and flat CSV files, corner by corner")
+    check.add_argument("--sdc", required=True, help="functional SDC that the tables were timed with")
     check.add_argument("--tolerance", type=float, default=0.1, help="largest slack difference, ns")
     check.add_argument("--report", help="file for a copy of the tables")
     args = parser.parse_args()

@@ -4,9 +4,10 @@
 
 source [file join [file dirname [info script]] .. flow views corner.tcl]
 
-set view   $::env(PAIR_VIEW)
-set corner $::env(PAIR_CORNER)
-set pair_dir $view_dir/two_instance
+set view     $::env(PAIR_VIEW)
+set corner   $::env(PAIR_CORNER)
+set sdc      $::env(PAIR_SDC)
+set pair_dir $::env(PAIR_DIR)
 
 # ------------------------------------------------------------------------------
 # Design
@@ -37,23 +38,13 @@ switch $view {
 # Constraints
 # ------------------------------------------------------------------------------
 
-# The clocks, uncertainties and derates of the functional mode, as sign-off
-# times the macro. Both instances hang on one clock net with no wire of the
-# top, so each register sees exactly its own macro's insertion. The model
-# view is derated as the integration notes tell the chip to derate it.
-set source [open constraints/func.sdc]
-set mode_lines [split [read $source] "\n"]
-close $source
-
-set kept {}
-foreach line $mode_lines {
-    if {[regexp {^\s*(create_clock|set_clock_uncertainty|set_timing_derate)\s} $line]
-        || [regexp {^\s*set\s+\w+_period\s+[0-9.]+\s*$} $line]} {
-        lappend kept $line
-    }
-}
+# The clocks, uncertainties and derates of the grade's functional mode, as
+# sign-off times the macro. Both instances hang on one clock net with no wire
+# of the top, so each register sees exactly its own macro's insertion. The
+# model view is derated as the integration notes tell the chip to derate it.
+set kept [sdc_clock_lines $sdc]
 foreach command {create_clock set_clock_uncertainty set_timing_derate} {
-    if {[lsearch -regexp $kept "^\\s*$command\\s"] < 0} { error "two instance: no $command in constraints/func.sdc" }
+    if {[lsearch -regexp $kept "^$command "] < 0} { error "two instance: no $command in $sdc" }
 }
 
 set pair_sdc $pair_dir/pair_${view}_$corner.sdc
@@ -62,6 +53,9 @@ puts $target [join $kept "\n"]
 close $target
 read_clean_sdc $pair_sdc
 set_propagated_clock [all_clocks]
+
+set core_period [get_property [get_clocks core_clk] period]
+puts "two instance: core_clk period $core_period ns from $sdc"
 
 set_case_analysis 0 [get_ports {a_scan_en a_test_mode b_scan_en b_test_mode}]
 
@@ -73,16 +67,16 @@ set nets [lsort -dictionary [lmap net [get_nets abut_*] { get_full_name $net }]]
 if {![llength $nets]} { error "two instance: no abutment nets in the pair" }
 
 set csv_file [open $pair_dir/${view}_$corner.csv w]
-puts $csv_file "corner,view,check,net,slack_ns,startpoint,endpoint"
+puts $csv_file "corner,view,sdc,core_period_ns,check,net,slack_ns,startpoint,endpoint"
 foreach net $nets {
     foreach check {setup hold} delay {max min} {
         set paths [find_timing_paths -through [get_nets $net] -path_delay $delay -group_path_count 1]
         if {![llength $paths]} {
-            puts $csv_file "$corner,$view,$check,$net,none,,"
+            puts $csv_file "$corner,$view,$sdc,$core_period,$check,$net,none,,"
             continue
         }
         set path [lindex $paths 0]
-        puts $csv_file [format "%s,%s,%s,%s,%.4f,%s,%s" $corner $view $check $net \
+        puts $csv_file [format "%s,%s,%s,%s,%s,%s,%.4f,%s,%s" $corner $view $sdc $core_period $check $net \
             [get_property $path slack] \
             [get_full_name [get_property $path startpoint]] \
             [get_full_name [get_property $path endpoint]]]
@@ -92,4 +86,4 @@ close $csv_file
 
 report_checks -through [get_nets $nets] -path_delay max -format full_clock_expanded -digits 3
 report_checks -through [get_nets $nets] -path_delay min -format full_clock_expanded -digits 3
-puts "two instance: [llength $nets] boundary nets timed in the $view view at $corner"
+puts "two instance: [llength $nets] boundary nets timed in the $view view at $corner, core_clk at $core_period ns"

@@ -107,6 +107,10 @@ committed = "views/gorzow_pcc_func.sdc"
 built     = "build/views/gorzow_pcc_func.sdc"
 
 [[rebuilt]]
+committed = "views/gorzow_pcc_func_125.sdc"
+built     = "build/views/gorzow_pcc_func_125.sdc"
+
+[[rebuilt]]
 committed = "views/gorzow_pcc.pins.txt"
 built     = "build/views/gorzow_pcc.pins.txt"
 
@@ -142,7 +146,7 @@ build   = "python3 tests/faults/ungate_flops.py build/flow/final.def u_corr. cor
 command = "make power-check NETLIST_POWER=build/flow/final.v DEF_POWER=build/flow/final.def"
 says    = "under 85%"
 release = true
-needs   = ["build/flow/final.v", "build/flow/final.def"]
+needs   = ["build/flow/final.v", "build/flow/final.def", "build/views/stage.txt", "build/views/gorzow_pcc_typ_1p20V_25C.spef"]
 
 [[fault]]
 name    = "late_clock_pin"
@@ -150,7 +154,7 @@ build   = "python3 tests/faults/late_clock_pin.py constraints/func.sdc 'ready_se
 command = "make clock-report"
 says    = "final slow_1p08V_125C core_clk: max"
 release = true
-needs   = ["build/flow/5_cts.odb", "build/flow/5_cts.def", "build/flow/final.odb", "build/flow/final.def"]
+needs   = ["build/flow/5_cts.odb", "build/flow/5_cts.def", "build/flow/final.odb", "build/flow/final.def", "build/views/stage.txt", "build/views/gorzow_pcc_*.spef"]
 
 [[fault]]
 name    = "model_arc_shifted"

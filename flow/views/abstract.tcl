@@ -21,13 +21,16 @@ write_abstract_lef -bloat_occupied_layers $view_dir/$design_top.lef
 write_verilog -remove_cells {sg13g2_fill_* sg13g2_decap_*} $view_dir/$design_top.v
 
 # ------------------------------------------------------------------------------
-# Constraints of both modes
+# Constraints of each mode and grade
 # ------------------------------------------------------------------------------
 
 # Written with the tree propagated, so each port budget holds the register
 # that sits at the mean clock arrival as its reference pin. The first
 # set_mode renames the session's only mode, which clears the functional
-# constraints before the shift ones are read.
+# constraints before the shift ones are read. The 125 MHz grade's SDC then
+# goes into a new mode of its own, which starts without constraints. That
+# mode takes the session's only scene, and the timer warns that shift has
+# none left (STA-3373); shift is written by then, so that warning is passed.
 source $platform_dir/setRC.tcl
 set ::clock_tree_built 1
 read_clean_sdc constraints/func.sdc
@@ -36,6 +39,10 @@ write_sdc -digits 4 $view_dir/${design_top}_func.sdc
 set_mode shift
 read_clean_sdc constraints/shift.sdc
 write_sdc -digits 4 $view_dir/${design_top}_shift.sdc
+
+set_mode func_125
+read_clean_sdc constraints/func_125.sdc STA-3373
+write_sdc -digits 4 $view_dir/${design_top}_func_125.sdc
 
 # ------------------------------------------------------------------------------
 # Pin file

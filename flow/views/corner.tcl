@@ -3,6 +3,8 @@
 # ------------------------------------------------------------------------------
 
 source [file join [file dirname [info script]] .. settings.tcl]
+source [file join [file dirname [info script]] sdc_text.tcl]
+source [file join [file dirname [info script]] annotation.tcl]
 
 set view_dir $::env(VIEW_DIR)
 file mkdir $view_dir
@@ -50,14 +52,11 @@ proc read_corner_views {corner} {
 
 # A copy of the mode's constraints without set_driving_cell, read with the
 # clocks propagated. The timing model would otherwise count the clock port's
-# driver into every arc, and name the driver's library.
+# driver into every arc, and name the driver's library. A grade's SDC sources
+# func.sdc, so the sourced file is copied in and filtered with it.
 proc read_model_constraints {sdc tag} {
     global view_dir
-    set source [open $sdc]
-    set lines [split [read $source] "\n"]
-    close $source
-
-    set kept [lsearch -all -inline -not -regexp $lines {^\s*set_driving_cell\s}]
+    set kept [lsearch -all -inline -not -regexp [sdc_lines $sdc] {^\s*set_driving_cell\s}]
     file mkdir $view_dir/work
     set copy $view_dir/work/[file rootname [file tail $sdc]]_$tag.sdc
     set target [open $copy w]
@@ -70,11 +69,15 @@ proc read_model_constraints {sdc tag} {
 }
 
 # A line that matches nothing only warns in the timer, and would leave a view
-# without its constraint, so any warning stops the session.
-proc read_clean_sdc {sdc args} {
-    with_output_to_variable messages { read_sdc {*}$args $sdc }
+# without its constraint, so any warning stops the session but those whose
+# numbers are passed in.
+proc read_clean_sdc {sdc {passed {}}} {
+    with_output_to_variable messages { read_sdc $sdc }
     puts -nonewline $messages
-    set faults [regexp -all -line {^\[(WARNING|ERROR) STA-[0-9]+\].*$} $messages]
+    set faults 0
+    foreach {line kind number} [regexp -all -inline -line {^\[(WARNING|ERROR) (STA-[0-9]+)\].*$} $messages] {
+        if {$kind eq "ERROR" || $number ni $passed} { incr faults }
+    }
     if {$faults} { error "views: $faults warnings while reading $sdc" }
 }
 
@@ -103,20 +106,25 @@ proc corner_spef {corner} {
     return $view_dir/${design_top}_$corner.spef
 }
 
-# Extraction with the platform's rules once the layout is routed, the
-# placement estimate before. A named SPEF, written by parasitics.tcl,
-# stands in for the extraction.
-proc load_parasitics {{spef ""}} {
+# The placement estimate before routing. A routed layout is timed on the SPEF
+# that parasitics.tcl writes for the corner, as sign-off extracts it, and a
+# missing or partial one stops the session rather than fall back on another
+# extraction.
+proc load_parasitics {spef} {
     global platform_dir
-    source $platform_dir/setRC.tcl
     if {![is_routed]} {
+        source $platform_dir/setRC.tcl
         estimate_parasitics -placement
-        return estimated
+        return estimate
     }
-    if {$spef eq ""} {
-        extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules -for_timing
-    } else {
-        read_spef $spef
+
+    if {$spef eq ""} { error "parasitics: the layout is routed, and no SPEF was given" }
+    if {![file isfile $spef]} { error "parasitics: no SPEF $spef, which make views writes" }
+    read_spef $spef
+
+    set missing [unannotated_drivers]
+    if {[llength $missing]} {
+        error "parasitics: $spef leaves [llength $missing] drivers with loads unannotated, such as [lindex $missing 0 1]"
     }
-    return extracted
+    return $spef
 }

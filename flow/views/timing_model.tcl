@@ -9,14 +9,14 @@ set corner $::env(VIEW_CORNER)
 
 read_corner_views $corner
 read_db $::env(FLOW_BUILD)/$stage.odb
-read_model_constraints constraints/func.sdc $corner
+read_model_constraints $::env(VIEW_SDC) $corner
 
 # ------------------------------------------------------------------------------
 # Parasitics
 # ------------------------------------------------------------------------------
 
 set parasitics [load_parasitics [corner_spef $corner]]
-if {$parasitics ne "extracted"} {
+if {$parasitics eq "estimate"} {
     puts "views: $stage is not routed, so the model rests on placement estimates"
 }
 
@@ -44,4 +44,4 @@ unset_timing_derate
 write_model $model_dir/${design_top}_${corner}_nominal.lib
 report_clock_latency -digits 3
 
-puts "views: $corner models of $stage from $parasitics parasitics, derated and nominal"
+puts "views: $corner models of $stage from $::env(VIEW_SDC) and $parasitics, derated and nominal"
