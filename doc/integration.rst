@@ -24,11 +24,12 @@ gorzow_pcc.lef                      views/        abstract: pins, TopMetal1 supp
 gorzow_pcc_slow_1p08V_125C.lib      views/        timing model, slow corner
 gorzow_pcc_typ_1p20V_25C.lib        views/        timing model, typical corner
 gorzow_pcc_fast_1p32V_m40C.lib      views/        timing model, fast corner (estimate)
-gorzow_pcc_func.sdc                 views/        boundary constraints of func mode
+gorzow_pcc_func.sdc                 views/        boundary constraints of func mode, 115 MHz
+gorzow_pcc_func_125.sdc             views/        boundary constraints of func mode, 125 MHz
 gorzow_pcc.pins.txt                 views/        pin placement: pin, edge, layer, x, y
 final.gds                           build/flow/   layout (``make gds``)
 gorzow_pcc.v                        build/views/  routed netlist without fill cells
-gorzow_pcc_CORNER.spef              build/views/  parasitics with the corner's RC (section 5)
+gorzow_pcc_CORNER.spef              build/views/  parasitics with the corner's RC (section 6)
 gorzow_pcc_shift.sdc                build/views/  constraints of shift mode
 ==================================  ============  ============================================
 
@@ -37,7 +38,32 @@ database, and ``make update-views`` copies the committed kinds into views/.
 The SRAMs have no -40 C view, so every figure at the fast corner rests on
 their -55 C view and is an estimate.
 
-2 Column
+2 Grades
+========
+
+The macro comes in two speed grades, which are one layout and one set of
+views signed off under two functional constraints. Table 2 lists them. The
+chip uses the boundary SDC of the grade that it runs, and the same LEF,
+Liberty models and pin file serve both, since the models hold no period.
+The sample rate is the core clock over 8 clocks per sample, and every
+output keeps its clock-by-clock behaviour at either grade.
+
+=======  ==========  ============  =======================  ==========================
+Grade    core_clk    Sample rate   Boundary SDC             Sign-off configuration
+=======  ==========  ============  =======================  ==========================
+115 MHz  8.695 ns    14.375 Msps   gorzow_pcc_func.sdc      signoff/gorzow_pcc.toml
+125 MHz  8.0 ns      15.625 Msps   gorzow_pcc_func_125.sdc  signoff/gorzow_pcc_125.toml
+=======  ==========  ============  =======================  ==========================
+
+The two boundary SDCs differ only in the period of core_clk and in the
+bound on the crossings between core_clk and ctrl_clk, which is one core
+period. The port budgets, insertion, hold, shift mode and ctrl_clk are the
+same. The figures that follow the period are the setup slack, the boundary
+setup slack of two abutted instances (section 6, table 8) and the power,
+which at full load is 36.4 mW at 115 MHz and 39.5 mW at 125 MHz (typical
+corner, workload case), with idle power at 4.4% and 4.3% of it.
+
+3 Column
 ========
 
 The south pins carry the north pins' signals at the same x offsets and on
@@ -48,7 +74,7 @@ pins connect to the chip. Every north input and south output is registered
 at the pin, and the composite takes exactly 4 core clocks through each
 instance.
 
-Table 2 gives the port budgets of the abutment, against the mean clock
+Table 3 gives the port budgets of the abutment, against the mean clock
 arrival at the macro's registers.
 
 ==========  ===========  =============  =============
@@ -63,23 +89,23 @@ clocks of two neighbours differ by at most 0.7 ns, the insertion window of
 the specification, section 11. The chip must deliver core_clk to the
 instances' pins so that its own skew between neighbours, added to the
 macros' spread, stays inside that window. Two abutted instances on one clock
-net have a boundary hold slack of 1.26 ns at fast and 3.18 ns at slow, with
+net have a boundary hold slack of 1.19 ns at fast and 3.04 ns at slow, with
 the mode's derates (``make two-instance``), which is the room left for the
-chip's skew between neighbours at hold.
+chip's skew between neighbours at hold. Hold does not depend on the grade.
 
-3 Clocks and resets
+4 Clocks and resets
 ===================
 
-Table 3 gives what the chip must deliver at each clock pin, and the
+Table 4 gives what the chip must deliver at each clock pin, and the
 insertion inside the macro from ``make clock-report`` on the routed layout of
-commit ec2e647 (derates off).
+commit 0fcb436, timed on the views' SPEFs (derates off).
 
-==========  =========  ==============  ===============  ===============  ===============
-Clock       Pin        Frequency       Slow (ns)        Typical (ns)     Fast (ns)
-==========  =========  ==============  ===============  ===============  ===============
-core_clk    mid-west   115 MHz         2.288 to 2.565   1.456 to 1.634   0.968 to 1.084
-ctrl_clk    mid-east   50 MHz, async   2.518 to 2.551   1.578 to 1.599   1.046 to 1.063
-==========  =========  ==============  ===============  ===============  ===============
+==========  =========  ==================  ===============  ===============  ===============
+Clock       Pin        Frequency           Slow (ns)        Typical (ns)     Fast (ns)
+==========  =========  ==================  ===============  ===============  ===============
+core_clk    mid-west   115 or 125 MHz      2.228 to 2.545   1.422 to 1.598   0.960 to 1.077
+ctrl_clk    mid-east   50 MHz, async       2.524 to 2.566   1.566 to 1.598   1.044 to 1.068
+==========  =========  ==================  ===============  ===============  ===============
 
 The Liberty models carry these insertions in their arcs. core_rst_n and
 ctrl_rst_n are asynchronous, active low, and released through two-flop
@@ -87,12 +113,12 @@ synchronizers inside the macro. Either may be asserted alone. After
 core_rst_n ends, the macro initializes its stores for 512 core clocks and
 then sets STATUS.core_ready.
 
-4 Test
+5 Test
 ======
 
 scan_en and test_mode are held at 0 in functional mode. In shift mode both
 are 1 and both clocks run at 25 MHz, and each reset port then drives its
-flops directly. Table 4 gives the chains. Each runs from scan_in[k] to
+flops directly. Table 5 gives the chains. Each runs from scan_in[k] to
 scan_out[k], and chains of several instances can be joined by the chip.
 
 =========  ==========  =========
@@ -102,7 +128,7 @@ Chains     Clock       Flops
 11         ctrl_clk    267
 =========  ==========  =========
 
-5 Timing models
+6 Timing models
 ===============
 
 The Liberty models are written from the routed layout with the macro's
@@ -111,7 +137,7 @@ propagated and one corner per session. Each model is timed on the SPEF of
 its corner. Every SPEF is extracted by OpenROAD from the routed DEF with the
 platform's rules and the via resistances of the technology LEF, which is the
 extraction that sign-off makes. Its capacitance, coupling included, is then
-scaled as sign-off scales it for the corner, as table 5 shows. Resistance is
+scaled as sign-off scales it for the corner, as table 6 shows. Resistance is
 the same at every corner.
 
 =================  ====================  ===================
@@ -122,7 +148,7 @@ typ_1p20V_25C      nominal               1.00
 fast_1p32V_m40C    minimum               0.88
 =================  ====================  ===================
 
-A model holds two kinds of arcs, listed in table 6. The delay arcs are
+A model holds two kinds of arcs, listed in table 7. The delay arcs are
 nominal, so the chip derates them as it derates its own cells. The check
 arcs at the inputs contain the input path and the capture clock's insertion
 inside the macro, which the chip's derates cannot reach. They are therefore
@@ -154,21 +180,23 @@ hold, which is optimistic.
 
 ``make two-instance`` times two abutted instances both ways, as sign-off
 times the macro: propagated clocks, the corner's SPEF on the flat side, and
-the functional mode's clocks, uncertainties and derates on both sides. The
-check fails when the model and flat slack of any abutment net differ by more
-than 100 ps. Table 7 gives the largest differences on the routed layout of
-commit ec2e647, where a positive difference means that the model is
-optimistic.
+the functional mode's clocks, uncertainties and derates on both sides, once
+for each grade. The check fails when the model and flat slack of any
+abutment net differ by more than 100 ps. Table 8 gives the worst boundary
+slack and the largest differences on the routed layout of commit 0fcb436,
+where a positive difference means that the model is optimistic. The
+differences are the same at both grades, and only the setup slack moves
+with the period.
 
-=================  =============================  =============================
-Corner             Setup, largest difference      Hold, largest difference
-=================  =============================  =============================
-slow_1p08V_125C    -10 ps (abut_comp_q[1])        +1 ps (abut_comp_q[1])
-typ_1p20V_25C      -4 ps (abut_ts[19])            +1 ps (abut_comp_i[10])
-fast_1p32V_m40C    -2 ps (abut_comp_q[1])         +1 ps (abut_comp_q[4])
-=================  =============================  =============================
+=================  ====================  ====================  ======================  ======================
+Corner             Setup slack, 115 MHz  Setup slack, 125 MHz  Setup, largest diff.    Hold, largest diff.
+=================  ====================  ====================  ======================  ======================
+slow_1p08V_125C    3.805 ns              3.110 ns              -6 ps (abut_comp_q[2])  +1 ps (abut_comp_i[11])
+typ_1p20V_25C      5.617 ns              4.922 ns              -3 ps (abut_ts[13])     +1 ps (abut_comp_q[2])
+fast_1p32V_m40C    6.599 ns              5.904 ns              -2 ps (abut_ts[24])     +1 ps (abut_ts[15])
+=================  ====================  ====================  ======================  ======================
 
-6 Power
+7 Power
 =======
 
 VDD and VSS are vertical TopMetal1 straps across the whole macro, which are
@@ -177,7 +205,7 @@ TopMetal2 is otherwise free over the macro. Signals use Metal2 to Metal5. The
 macro's own static IR drop is limited to 3% of 1.08 V, fed at the TopMetal1
 pins, and the chip's grid drop adds to it.
 
-7 Left to the chip
+8 Left to the chip
 ==================
 
 The following were not run inside the macro and are left to the chip:
@@ -188,7 +216,7 @@ The following were not run inside the macro and are left to the chip:
 - the -40 C view of the SRAMs, for which the -55 C one stands in at the
   fast corner
 
-8 Known limitations
+9 Known limitations
 ===================
 
 - The macro holds about twice the 33,000 cells of the requirements'

@@ -160,13 +160,22 @@ check-floorplan     utilization, keep-outs, pin sides, offsets and layers,
 scan-sim            a pattern shifted through every chain of a netlist
 xcheck              four-state simulation: no control output unknown after
                     each reset
-power-check         idle against full-load standard-cell power, gated flops
+power-check         idle against full-load standard-cell power, gated flops,
+                    at each grade's period
 clock-report        insertion and skew at every flop and SRAM clock pin, at
                     three corners
 two-instance        two abutted instances: model slack against flat
                     extracted slack on the boundary paths, with the func
-                    mode's derates and the corner's RC on both sides
+                    mode's derates and the corner's RC on both sides, at
+                    each grade's period
 ==================  =======================================================
+
+On the routed layout, clock-report and power-check read the views' SPEF of
+each corner, which is extracted with sign-off's rules and scaled to the
+corner's RC, and each fails when that SPEF is missing, belongs to another
+stage or leaves a loaded net unannotated. The tree stage is timed on the
+placement estimate, and its lines say so. The bench and its cases are the
+same for both grades, and the 125 MHz grade is held to them unchanged.
 
 Each of these checks is seen to fail on a planted fault, which the sign-off
 configuration lists under [[fault]] and the sign-off command plants in a copy

@@ -64,3 +64,8 @@ Commit    Change                                                           Reaso
           more window sample with a fractional delay; an ended burst       window_edges and core_reset failed on
           keeps its loaded taps until its hand-off                         c563c8a (runs/second_review.rst)
 ========  ===============================================================  ==========================================
+
+Release 1.1 closed the same RTL at 8.0 ns without a change. Driving
+synthesis and repair at that period met it, and the worst path of every
+class that had limited the 1.0 layout kept at least 0.63 ns
+(runs/release_1_1.rst, section 2), so no path called for an RTL change.
