@@ -16,3 +16,10 @@ sdc  = ["constraints/func.sdc"]
 [[mode]]
 name = "shift"
 sdc  = ["constraints/shift.sdc"]
+
+# ------------------------------------------------------------------------------
+# Power
+# ------------------------------------------------------------------------------
+
+[power]
+workload = "case=workload"

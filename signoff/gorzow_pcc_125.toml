@@ -17,3 +17,12 @@ sdc  = ["constraints/func_125.sdc"]
 [[mode]]
 name = "shift"
 sdc  = ["constraints/shift.sdc"]
+
+# ------------------------------------------------------------------------------
+# Power
+# ------------------------------------------------------------------------------
+
+# The workload runs at the grade's period, as sign-off times power at the
+# func mode's clock
+[power]
+workload = "case=workload +period_ns=8.0"

@@ -42,13 +42,6 @@ stage  = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched after global placement"
 
 # ------------------------------------------------------------------------------
-# Power
-# ------------------------------------------------------------------------------
-
-[power]
-workload = "case=workload"
-
-# ------------------------------------------------------------------------------
 # Structure
 # ------------------------------------------------------------------------------
 
