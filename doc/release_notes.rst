@@ -1,23 +1,147 @@
 .. ============================================================================
-.. release_notes.rst : gorzow_pcc release 1.0
+.. release_notes.rst : gorzow_pcc releases
 .. ============================================================================
 
 ==========================
-gorzow_pcc release 1.0
+gorzow_pcc release notes
 ==========================
 
-1 Contents
-==========
+1 Release 1.1
+=============
+
+1.1 Contents
+------------
+
+Release 1.1 is the hard macro gorzow_pcc of release 1.0 closed at 8.0 ns,
+and signed off in two speed grades: the specification's 115 MHz grade
+(14.375 Msps) and a 125 MHz grade (15.625 Msps at 8 clocks per sample). Both
+grades are one layout, one GDS and one set of views. The release commit is
+named in section 1.3 once its release run has passed. The RTL is still that of commit 07fd9ae, and the outline,
+pins, SRAMs and cycle behaviour are those of release 1.0, which the locked
+bench and cases confirm clock for clock at both grades.
+
+Table 1 lists what changed from release 1.0.
+
+====================================  ==============================================
+Change                                Effect
+====================================  ==============================================
+flow driven at 8.0 ns from synthesis  setup at 8.0 ns from -0.052 to 0.632 ns
+clock buffer driving each clock       trunk slew at slow from 0.78 to 0.12 ns
+trunk (padding stays in delay cells)  (core_clk)
+125 MHz sign-off configuration and    signoff/gorzow_pcc_125.toml,
+functional SDC                        constraints/func_125.sdc
+125 MHz boundary SDC                  views/gorzow_pcc_func_125.sdc
+clock-report and power-check on the   figures from the wires that sign-off times
+views' corner SPEFs
+power-check and two-instance at       both grades in make own-checks
+both grades
+====================================  ==============================================
+
+Table 2 lists the views, which serve both grades but for the functional
+boundary SDC. Every built file is made from committed files by make.
+
+==================================  ===================  ========================
+View                                Make target          Committed
+==================================  ===================  ========================
+layout (final.gds)                  ``gds``              no
+LEF abstract                        ``views``            views/
+Liberty models, three corners       ``views``            views/
+func boundary SDC, 115 MHz          ``views``            views/
+func boundary SDC, 125 MHz          ``views``            views/
+pin placement file                  ``views``            views/
+routed netlist                      ``views``            no
+SPEF, three corners                 ``views``            no
+shift constraints (SDC)             ``views``            no
+==================================  ===================  ========================
+
+The Liberty models are the same bytes whether written with the 115 MHz or
+the 125 MHz constraints, since they hold no period (integration notes,
+section 2).
+
+1.2 Figures
+-----------
+
+Table 3 gives the main figures of release 1.1 at both grades. The sign-off
+figures come from the whole sign-off runs with --record on the release
+layout (commits c46cf35 and e607b02), and the own-check figures from
+``make -k own-checks`` on the same layout (run record "Closure at 8.0 ns
+and sign-off of release 1.1").
+
+==========================================  ====================  ====================
+Figure                                      115 MHz               125 MHz
+==========================================  ====================  ====================
+Sign-off command                            SIGNOFF PASS, 31      SIGNOFF PASS, 31
+Setup slack, func / shift, slow             1.327 / 2.705 ns      0.632 / 2.705 ns
+Hold slack, worst (func, fast)              0.078 ns              0.078 ns
+Static IR drop, worst rail                  0.081%                0.088%
+Power, workload, typical (sign-off)         32.65 mW              35.47 mW
+Power, full load / idle (power-check)       36.40 mW / 4.4%       39.54 mW / 4.3%
+Gated flops                                 99.4%                 99.4%
+Two-instance, models against flat           -6 ps worst           -6 ps worst
+Boundary setup slack, two instances, slow   3.805 ns              3.110 ns
+==========================================  ====================  ====================
+
+Table 4 gives the figures that do not depend on the grade.
+
+==========================================  ==================================
+Figure                                      Release 1.1
+==========================================  ==================================
+Cells after synthesis (no buffers, ties)    67,961 (65,216)
+Flops / scan chains                         7,483 / 12, at most 656 flops
+Die                                         2,475.84 x 1,243.62 um
+DRC markers / LVS                           0 / clean
+Clock insertion, core_clk, slow             2.228 to 2.545 ns
+Clock skew, slow / typical / fast           0.317 / 0.176 / 0.117 ns
+North-to-south latency                      4 core clocks
+Coverage, lines / branches                  97.8% / 96.8%
+Mutants, all / control                      29 of 30 / 17 of 20
+==========================================  ==================================
+
+The fast-corner figures rest on the SRAMs' -55 C view and are estimates.
+
+1.3 Release run
+---------------
+
+The release is signed off by ``make signoff SIGNOFF_ARGS=--release`` from a
+clean checkout of the release commit, with an empty build folder. It
+rebuilds synthesis, the layout and the views, runs the sign-off command
+with its release bars for both grades, and then every own check at both
+grades. The run and its result are recorded after it.
+
+1.4 Open
+--------
+
+The following stay open in release 1.1:
+
+- The solver's latency bound in the specification (section 6.5) is 413
+  clocks after a burst's last sample at N = 8, over 400. The built N = 6
+  gives 332.
+- The south outputs carry about twice the hold padding that their budget
+  needs. At 8.0 ns it costs no slack that binds (1.979 ns of setup at the
+  south outputs against 0.632 ns in the core), so it was left.
+- The weaknesses of the verification document, section 5, and the four
+  surviving mutants argued there (section 3).
+- Metal fill and density rules were not run, and the SRAMs are black boxes
+  to DRC and LVS. Both are left to the chip.
+- Sign-off's rtl check proves 22,594 of 23,794 compare points and passes the
+  other 1,200 on 20,000 random cycles.
+
+2 Release 1.0
+=============
+
+2.1 Contents
+------------
 
 Release 1.0 is the hard macro gorzow_pcc, a burst-mode paired-carrier
 canceller on IHP SG13G2 at 115 MHz, for a column of four abutted instances.
-It is tagged v1.0. The RTL is that of commit 07fd9ae
+It is commit 47cc92d, from which it can still be built. The RTL is that of
+commit 07fd9ae
 (NUM_TAPS = 6), unchanged since. The layout differs from the one signed off
 for the second plan review only in the flow's hold repair, which now pads
 hold on extracted wires and no longer on global-route estimates (run record
 "Worst paths and hold at the abutment ports").
 
-Table 1 lists the views and how each is built. Every built file is made from
+Table 5 lists the views and how each is built. Every built file is made from
 committed files by make, and none of them is committed.
 
 ==================================  ===================  ========================
@@ -37,12 +161,12 @@ shift constraints (SDC)             ``views``            no
 views/, and the sign-off command compares them with the rebuilt ones. The
 SPEFs are extracted with the sign-off's rules and scaled to each corner's RC,
 and the Liberty models carry the macro's own 5% derates in their check arcs
-only (integration notes, section 5).
+only (integration notes of that commit, section 5).
 
-2 Figures
-=========
+2.2 Figures
+-----------
 
-Table 2 gives the main figures of release 1.0. The sign-off figures come
+Table 6 gives the main figures of release 1.0. The sign-off figures come
 from the whole sign-off run with --record on the layout of ec2e647, and the
 own-check figures from ``make -k own-checks`` on the same layout (run record
 "Sign-off of release 1.0").
@@ -70,16 +194,16 @@ Mutants, all / control                      29 of 30 / 17 of 20 (b328428)
 
 The fast-corner figures rest on the SRAMs' -55 C view and are estimates.
 
-3 Release run
-=============
+2.3 Release run
+---------------
 
 The release is signed off by ``make signoff SIGNOFF_ARGS=--release`` from a
-clean checkout of the commit tagged v1.0, with an empty build folder. It
+clean checkout of commit 47cc92d, with an empty build folder. It
 rebuilds synthesis, the layout and the views, runs the sign-off command
 with its release bars, under which the planted faults of the slow own
 checks run too and nothing may be open, and then every own check.
 
-That run, in a clean clone of the tagged commit 47cc92d, gave SIGNOFF PASS
+That run, in a clean clone of commit 47cc92d, gave SIGNOFF PASS
 with 32 checks (frozen and levels not applicable), the six planted faults
 caught and the record comparison passed, and every own check passed, in 26
 minutes at 4 threads (run record "Sign-off of release 1.0", section 4). Its
@@ -87,8 +211,8 @@ DRC left out the kit's extra rules, as the command does in a release of
 over 10,000 cells. The whole run with --record on the same layout included
 them, with no marker.
 
-4 Open
-======
+2.4 Open
+--------
 
 The following stay open in release 1.0:
 

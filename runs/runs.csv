@@ -9,3 +9,7 @@ route_final_f5dae6d,sign-off (routed GDS),0.860,0.000,0.076,0,0,1619268
 second_review_07fd9ae,sign-off (routed GDS),0.668,0.000,0.028,0,0,1639431
 release_1_0_ec2e647,sign-off (routed GDS),0.643,0.000,0.074,0,0,1639881
 release_1_0_47cc92d_clean,sign-off (routed GDS),0.643,0.000,0.074,0,0,1639881
+release_1_0_at_8ns,sign-off timing at 8.0 ns (1.0 layout),-0.052,-0.093,0.074,,,1639881
+flow_8ns_1751795,sign-off timing at 8.0 ns,0.654,0.000,0.087,,,
+release_1_1_115_c46cf35,sign-off (routed GDS),1.327,0.000,0.078,0,0,1639631
+release_1_1_125_e607b02,sign-off (routed GDS),0.632,0.000,0.078,0,0,1639631
