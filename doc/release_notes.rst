@@ -15,8 +15,8 @@ gorzow_pcc release notes
 Release 1.1 is the hard macro gorzow_pcc of release 1.0 closed at 8.0 ns,
 and signed off in two speed grades: the specification's 115 MHz grade
 (14.375 Msps) and a 125 MHz grade (15.625 Msps at 8 clocks per sample). Both
-grades are one layout, one GDS and one set of views. The release commit is
-named in section 1.3 once its release run has passed. The RTL is still that of commit 07fd9ae, and the outline,
+grades are one layout, one GDS and one set of views. The release is commit
+44b203d. The RTL is still that of commit 07fd9ae, and the outline,
 pins, SRAMs and cycle behaviour are those of release 1.0, which the locked
 bench and cases confirm clock for clock at both grades.
 
@@ -106,7 +106,16 @@ The release is signed off by ``make signoff SIGNOFF_ARGS=--release`` from a
 clean checkout of the release commit, with an empty build folder. It
 rebuilds synthesis, the layout and the views, runs the sign-off command
 with its release bars for both grades, and then every own check at both
-grades. The run and its result are recorded after it.
+grades.
+
+That run, in a clean clone of commit 44b203d, gave SIGNOFF PASS in both
+configurations, 32 checks each (frozen and levels not applicable), with the
+six planted faults caught and the record comparison passed in each, and
+every own check passed at both grades, in 51 minutes at 4 threads (run
+record "Closure at 8.0 ns and sign-off of release 1.1", section 8). Its DRC
+left out the kit's extra rules, as the command does in a release of over
+10,000 cells. The whole runs with --record on the same layout included
+them, with no marker.
 
 1.4 Open
 --------

@@ -318,3 +318,37 @@ Idle against full load                   3.9%                  4.1%
 Power is a figure of the own check's workload window and the views' SPEF,
 and sign-off's figure is a figure of its own run (32.65 mW), so the two
 differ by the window and by the glitches that neither counts.
+
+8 Release run
+=============
+
+``make signoff SIGNOFF_ARGS=--release THREADS=4`` then ran in a clean clone
+of commit 44b203d, the release commit, with an empty build folder. It
+rebuilt synthesis, the layout and the views, ran the sign-off command with
+its release bars for both grades and then every own check at both grades,
+in 51 minutes. The layout came out the same (routed WNS 0.719 ns, hold
+0.080 ns in the flow report), and so did every sign-off and own-check
+figure of sections 6 and 7.
+
+::
+
+   signoff/gorzow_pcc.toml --release
+   PASS  drc          3 of 3 items passed, 892 s
+   PASS  faults       6 of 6 items passed, 249 s
+   PASS  record       16 of 16 items passed, 0 s
+   SIGNOFF PASS gorzow_pcc: 32 passed; not applicable: frozen, levels
+
+   signoff/gorzow_pcc_125.toml --release
+   PASS  drc          3 of 3 items passed, 917 s
+   PASS  faults       6 of 6 items passed, 297 s
+   PASS  record       16 of 16 items passed, 0 s
+   SIGNOFF PASS gorzow_pcc_125: 32 passed; not applicable: frozen, levels
+
+Each configuration planted all six faults, the three slow ones included,
+and each own check failed on its fault. Each record check compared the
+figures with the configuration's own rows in runs/signoff.csv and passed.
+The DRC of both left out the kit's extra rules, which the command does not
+run in a release of over 10,000 cells; the runs of section 6 included them,
+on the same layout, with no marker. Every own check passed after them
+(check-floorplan 26 of 26, scan-sim, xcheck, power-check and two-instance
+at both grades, clock-report).

@@ -13,3 +13,4 @@ release_1_0_at_8ns,sign-off timing at 8.0 ns (1.0 layout),-0.052,-0.093,0.074,,,
 flow_8ns_1751795,sign-off timing at 8.0 ns,0.654,0.000,0.087,,,
 release_1_1_115_c46cf35,sign-off (routed GDS),1.327,0.000,0.078,0,0,1639631
 release_1_1_125_e607b02,sign-off (routed GDS),0.632,0.000,0.078,0,0,1639631
+release_1_1_44b203d_clean,sign-off (routed GDS),0.632,0.000,0.078,0,0,1639631

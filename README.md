@@ -12,20 +12,23 @@ a column, abutted south to north.
 
 ![Routed layout](runs/release_1_1.png)
 
-Release 1.1 is the macro of release 1.0 closed at 8.0 ns and signed off in
-two speed grades on one layout: the specification's 115 MHz grade
-(signoff/gorzow_pcc.toml) and a 125 MHz grade (signoff/gorzow_pcc_125.toml,
-15.625 Msps). The whole sign-off gave **SIGNOFF PASS** in both
-configurations (31 checks each, lock, planted faults, committed views and
-the die-area goal included) on the layout built from commit 0fcb436, with
-the RTL of 07fd9ae, and every one of the project's own checks passed on that
-layout at both grades. The figures below come from those runs, made from the
-main work tree with --record at commits c46cf35 (115 MHz) and e607b02 (125
-MHz), recorded in runs/release_1_1.rst, unless a row names another source.
-The release commit is named here once `make signoff SIGNOFF_ARGS=--release`
-from a clean checkout of it, with an empty build folder, has passed. Release
-1.0 is commit 47cc92d and can still be built from it
-(doc/release_notes.rst).
+Release 1.1, commit 44b203d, is the macro of release 1.0 closed at 8.0 ns
+and signed off in two speed grades on one layout: the specification's 115
+MHz grade (signoff/gorzow_pcc.toml) and a 125 MHz grade
+(signoff/gorzow_pcc_125.toml, 15.625 Msps). The whole sign-off gave
+**SIGNOFF PASS** in both configurations (31 checks each, lock, planted
+faults, committed views and the die-area goal included) on the layout built
+from commit 0fcb436, with the RTL of 07fd9ae, and every one of the project's
+own checks passed on that layout at both grades. The figures below come from
+those runs, made from the main work tree with --record at commits c46cf35
+(115 MHz) and e607b02 (125 MHz), recorded in runs/release_1_1.rst, unless a
+row names another source. The release run, `make signoff
+SIGNOFF_ARGS=--release` in a clean checkout of 44b203d with an empty build
+folder, rebuilt the same layout and gave SIGNOFF PASS in both
+configurations, 32 checks each with the release bars, all six planted faults
+and the record comparison, and every own check passed at both grades
+(runs/release_1_1.rst, section 8). Release 1.0 is commit 47cc92d and can
+still be built from it (doc/release_notes.rst).
 
 ## Targets and results
 
