@@ -143,7 +143,9 @@ The following stay open in release 1.1:
 
 Release 1.0 is the hard macro gorzow_pcc, a burst-mode paired-carrier
 canceller on IHP SG13G2 at 115 MHz, for a column of four abutted instances.
-It is commit 47cc92d, from which it can still be built. The RTL is that of
+It is commit 47cc92d, from which it can still be built: ``make gds`` in a
+clean clone of that commit, run during release 1.1, gave the same layout
+(routed WNS 0.797 ns, hold 0.078 ns in the flow report). The RTL is that of
 commit 07fd9ae
 (NUM_TAPS = 6), unchanged since. The layout differs from the one signed off
 for the second plan review only in the flow's hold repair, which now pads

@@ -82,7 +82,7 @@ two-instance       worst difference -10 ps (slow setup, abut_comp_q[1]),
 =============
 
 ``make signoff SIGNOFF_ARGS=--release THREADS=4`` then ran in a clean clone
-of commit 47cc92d, tagged v1.0, with an empty build folder. It rebuilt
+of commit 47cc92d, the release commit, with an empty build folder. It rebuilt
 synthesis, the layout and the views, ran the sign-off command with its
 release bars and then every own check, in 26 minutes. The layout came out
 the same (routed WNS 0.797 ns, hold 0.078 ns in the flow report), and so did
