@@ -202,3 +202,15 @@ are planted only in a release run.
   whose beat waits for a busy solver stage shows its hand-off through the
   model's wait. In the cases built around a missing valid the solver is
   idle and the beat follows the hand-off by the stage times alone.
+- clock-report and power-check refuse views of another stage and a SPEF
+  that leaves a loaded net unannotated, but not a SPEF written from an
+  older layout of the same stage. A change that moves only wires needs
+  ``make views`` before either check.
+- At 125 MHz power-check runs the bench at 8.0 ns and scales its windows
+  by the period ratio. Initialization also waits on ctrl_clk, which does
+  not scale, so the windows cover nearly but not exactly the same clocks
+  as at 115 MHz.
+- The bench runs core_clk at 8.695 ns unless told otherwise, so the
+  sign-off bench check shows the 125 MHz grade's clock-by-clock behaviour
+  at the 115 MHz period. The RTL has no timing of its own, and only the
+  power workload runs the bench at 8.0 ns.
