@@ -53,3 +53,9 @@ $(POWER_CHECKS): power-check-%:
 	    $(if $(SPEF_POWER),--spef $(SPEF_POWER)) --corner $(POWER_CORNER) \
 	    --full-window $(POWER_FULL_WINDOW) --idle-window $(POWER_IDLE_WINDOW) \
 	    --build $(CHECKS_DIR)/power_$* --threads $(CHECKS_THREADS) --timeout $(CHECKS_TIMEOUT)
+
+# The spare targets of check-floorplan, on the routed layout
+.PHONY: check-spares
+check-spares: $(FLOW_BUILD)/final.def
+	python3 scripts/check_floorplan.py --only spares --def $(FLOW_BUILD)/final.def --settings flow/settings.tcl \
+	    --report $(FLOW_BUILD)/reports/check_spares.rpt

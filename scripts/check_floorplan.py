@@ -8,15 +8,21 @@ cannot be read."""
 
 import argparse
 import fnmatch
+import math
 import os
 import re
 import sys
 
 MACRO_CLASSES = ("BLOCK",)
 BUFFER_CELL = re.compile(r"^sg13g2_(buf|inv|dlygate)")
+REGISTER_CELL = re.compile(r"^sg13g2_s?df")
+CLOCK_GATE_CELL = re.compile(r"^sg13g2_s?lgcp")
+FILLER_CELL = re.compile(r"^sg13g2_(fill|decap|antenna)")
+FILLER_CLASSES = ("SPACER", "ANTENNACELL")
 ROW_TOLERANCE = 1e-3
 CHAIN_COUNT = 12
 CHAIN_LIMIT = 700
+SPARE_SHARE = (0.005, 0.02)
 
 
 # ------------------------------------------------------------------------------
@@ -50,12 +56,13 @@ def read_lef(paths):
             if not words:
                 continue
             if words[0] == "MACRO":
-                cell = {"class": "", "size": (0.0, 0.0), "pins": {}}
+                cell = {"class": "", "subclass": "", "size": (0.0, 0.0), "pins": {}}
                 cells[words[1]] = cell
             elif cell is None:
                 continue
             elif words[0] == "CLASS" and pin is None:
                 cell["class"] = words[1]
+                cell["subclass"] = words[2] if len(words) > 3 else ""
             elif words[0] == "SIZE":
                 cell["size"] = (float(words[1]), float(words[3]))
             elif words[0] == "PIN":
@@ -90,7 +97,7 @@ def statements(section):
 def read_def(path):
     lines = open(path).read().splitlines()
     design = {"units": 1000.0, "die": None, "rows": [], "components": {}, "pins": {},
-              "nets": {}, "blockages": [], "special_layers": set(), "wire_layers": set()}
+              "nets": {}, "net_of": {}, "blockages": [], "special_layers": set(), "wire_layers": set()}
     section = None
     body = []
     for line in lines:
@@ -149,7 +156,12 @@ def parse_section(design, section, body):
         for words in statements(body):
             name = words[0]
             members = re.findall(r"\(\s*(\S+)\s+(\S+)\s*\)", " ".join(words[1:]))
-            design["nets"][name] = [(inst, pin) for inst, pin in members if not re.match(r"^-?\d", inst)]
+
+            # Routed points such as ( * 657300 ) match the pin pattern too
+            members = [(inst, pin) for inst, pin in members if not re.match(r"^(-?\d|\*$)", inst)]
+            design["nets"][name] = members
+            for member in members:
+                design["net_of"][member] = name
             for index, word in enumerate(words):
                 if word in ("ROUTED", "NEW", "FIXED") and index + 1 < len(words):
                     design["wire_layers"].add(words[index + 1])
@@ -215,7 +227,7 @@ class Checks:
             self.failed += 1
 
 
-def check(design, cells, settings, checks):
+def check(design, cells, settings, chains, checks):
     units = design["units"]
     die = [value / units for value in design["die"]]
     die_width, die_height = die[2] - die[0], die[3] - die[1]
@@ -363,7 +375,7 @@ def check(design, cells, settings, checks):
 
     check_pins(design, die, west_x1, east_x0, settings, checks)
     check_layers(design, settings, checks)
-    check_chains(design, cells, settings, checks)
+    check_chains(chains, settings, checks)
     return band
 
 
@@ -440,82 +452,351 @@ def check_layers(design, settings, checks):
                   f"{', '.join(sorted(supply_pins)) or 'none'}; TopMetal2 left empty")
 
 
-def check_chains(design, cells, settings, checks):
-    """Traces each scan_in port through scan-in pins and flop outputs to its scan_out port."""
+def output_net(design, cells, inst):
+    """Net on a cell's Q, else on its first connected output."""
+    net_of = design["net_of"]
+    if (inst, "Q") in net_of:
+        return net_of[(inst, "Q")]
+    master = cells[design["components"][inst]["master"]]
+    for pin_name, pin in master["pins"].items():
+        if pin["direction"] == "OUTPUT" and (inst, pin_name) in net_of:
+            return net_of[(inst, pin_name)]
+    return None
+
+
+def tree_loads(design, cells, net):
+    """Pins of a net and of the buffer trees behind it."""
     components = design["components"]
-    loads = {}
-    for net, members in design["nets"].items():
-        for inst, pin in members:
-            loads.setdefault(net, []).append((inst, pin))
-    net_of = {}
-    for net, members in design["nets"].items():
-        for inst, pin in members:
-            net_of[(inst, pin)] = net
+    found = []
+    frontier = [net]
+    seen = set()
+    while frontier:
+        current = frontier.pop()
+        if current in seen:
+            continue
+        seen.add(current)
+        for inst, pin in design["nets"].get(current, []):
+            if inst != "PIN" and BUFFER_CELL.match(components[inst]["master"]) and pin == "A":
+                following = output_net(design, cells, inst)
+                if following:
+                    frontier.append(following)
+            else:
+                found.append((inst, pin))
+    return found
 
-    def output_net(inst):
-        master = cells[components[inst]["master"]]
-        if (inst, "Q") in net_of:
-            return net_of[(inst, "Q")]
-        for pin_name, pin in master["pins"].items():
-            if pin["direction"] == "OUTPUT" and (inst, pin_name) in net_of:
-                return net_of[(inst, pin_name)]
-        return None
 
-    chains = []
+def trace_chains(design, cells, is_spare):
+    """Each scan_in port through scan-in pins and flop outputs to its scan_out port."""
     ports = sorted((name for name in design["pins"] if re.match(r"scan_in\[\d+\]$", name)),
                    key=lambda name: int(re.search(r"\d+", name).group()))
-    if not ports:
-        checks.report("scan chains", False, "no scan_in ports")
-        return
-    def reach(net):
-        """Loads of a net and of the buffer trees behind it."""
-        found = []
-        frontier = [net]
-        seen = set()
-        while frontier:
-            current = frontier.pop()
-            if current in seen:
-                continue
-            seen.add(current)
-            for inst, pin in loads.get(current, []):
-                if inst != "PIN" and BUFFER_CELL.match(components[inst]["master"]) and pin == "A":
-                    following = output_net(inst)
-                    if following:
-                        frontier.append(following)
-                else:
-                    found.append((inst, pin))
-        return found
-
+    chains = []
     for port in ports:
         index = re.search(r"\d+", port).group()
-        net = net_of.get(("PIN", port))
+        net = design["net_of"].get(("PIN", port))
         flops = []
+        spares = []
         end = None
-        while net is not None and len(flops) <= len(components):
-            members = reach(net)
+        while net is not None and len(flops) <= len(design["components"]):
+            members = tree_loads(design, cells, net)
             if ("PIN", f"scan_out[{index}]") in members:
                 end = f"scan_out[{index}]"
-            following = [inst for inst, pin in members if pin == "SCD" and inst != "PIN"]
+            scan_loads = [inst for inst, pin in members if pin == "SCD" and inst != "PIN"]
+
+            # Spare flops are left out of the chains on purpose. One met on a
+            # chain is not followed, and is kept for the spare check.
+            spares += [inst for inst in scan_loads if is_spare(inst)]
+            following = [inst for inst in scan_loads if not is_spare(inst)]
             if not following or end:
                 break
             flops.append(following[0])
-            net = output_net(following[0])
-        chains.append((port, flops, end))
+            net = output_net(design, cells, following[0])
+        chains.append((port, flops, end, spares))
+    return chains
 
+
+def check_chains(chains, settings, checks):
+    if not chains:
+        checks.report("scan chains", False, "no scan_in ports")
+        return
     built = [chain for chain in chains if chain[1]]
     if not built:
         checks.report("scan chains", False, "no flop is on a chain: scan is not inserted")
         return
-    lengths = [len(flops) for _, flops, _ in chains]
-    open_chains = [port for port, flops, end in chains if end is None]
-    long_chains = [port for port, flops, _ in chains if len(flops) > CHAIN_LIMIT]
-    bad_ends = [port for port, flops, _ in chains
+    lengths = [len(flops) for _, flops, _, _ in chains]
+    open_chains = [port for port, flops, end, _ in chains if end is None]
+    long_chains = [port for port, flops, _, _ in chains if len(flops) > CHAIN_LIMIT]
+    bad_ends = [port for port, flops, _, _ in chains
                 if flops and fnmatch.fnmatchcase(flops[-1].replace("\\", ""), settings["sync_first_stage"])]
     checks.report("scan chains", len(chains) == CHAIN_COUNT and not open_chains and not long_chains,
                   f"{len(chains)} chains of {', '.join(map(str, lengths))} flops; "
                   f"open {open_chains or 'none'}; over {CHAIN_LIMIT} {long_chains or 'none'}")
     checks.report("scan chain ends", not bad_ends,
                   f"chains ending on a synchronizer's first stage: {bad_ends or 'none'}")
+
+
+# ------------------------------------------------------------------------------
+# Spare cells
+# ------------------------------------------------------------------------------
+
+SPARE_SETTINGS = ("spare_prefix", "spare_mix", "spare_tie_low", "spare_tie_high", "spare_tie_fanout",
+                  "spare_reach", "spare_dense_units")
+SPARE_TARGETS = ("spare count", "spare ties", "spare scan and clock", "spare reach")
+
+
+def spare_settings(settings, cells):
+    missing = [name for name in SPARE_SETTINGS if name not in settings]
+    if missing:
+        raise ValueError(f"the settings lack {', '.join(missing)}")
+    words = settings["spare_mix"]
+    if (not isinstance(words, list) or not words or len(words) % 2
+            or not all(re.fullmatch(r"\d+", count) for count in words[1::2])):
+        raise ValueError(f"spare_mix is not a list of masters and counts: {words}")
+    mix = {master: int(count) for master, count in zip(words[::2], words[1::2])}
+    if len(mix) != len(words) // 2:
+        raise ValueError(f"spare_mix names a master twice: {words}")
+    fanout = settings["spare_tie_fanout"]
+    if not isinstance(fanout, float) or fanout < 1 or fanout != int(fanout):
+        raise ValueError(f"spare_tie_fanout is not a whole number: {fanout}")
+    if not isinstance(settings["spare_reach"], float):
+        raise ValueError(f"spare_reach is not a number: {settings['spare_reach']}")
+    for master in [*mix, settings["spare_tie_low"], settings["spare_tie_high"]]:
+        if master not in cells:
+            raise ValueError(f"no LEF for the spare master {master}")
+    units = settings["spare_dense_units"]
+    prefix = settings["spare_prefix"]
+    return {"prefix": prefix, "pattern": re.compile(rf"^{re.escape(prefix)}_i(\d+)_(\S+)$"), "mix": mix,
+            "tie_low": settings["spare_tie_low"], "tie_high": settings["spare_tie_high"], "fanout": int(fanout),
+            "reach": settings["spare_reach"], "dense_units": units if isinstance(units, list) else [units]}
+
+
+def signal_pins(cell, direction):
+    return [name for name, pin in cell["pins"].items()
+            if pin["direction"] == direction and pin["use"] not in ("POWER", "GROUND")]
+
+
+def sample(items, count=3):
+    if not items:
+        return ""
+    return " (" + ", ".join(items[:count]) + (", ..." if len(items) > count else "") + ")"
+
+
+def short_name(master):
+    return master[len("sg13g2_"):] if master.startswith("sg13g2_") else master
+
+
+def check_spares(design, cells, spare, chains, checks):
+    components = design["components"]
+    nets = design["nets"]
+    net_of = design["net_of"]
+
+    def master_of(inst):
+        return components[inst]["master"]
+
+    def is_filler(inst):
+        cell = cells[master_of(inst)]
+        return cell["subclass"] in FILLER_CLASSES or bool(FILLER_CELL.match(master_of(inst)))
+
+    def is_spare(inst):
+        return inst != "PIN" and bool(spare["pattern"].match(inst))
+
+    # Islands
+    islands = {}
+    for name in components:
+        match = spare["pattern"].match(name)
+        if match:
+            islands.setdefault(f"{spare['prefix']}_i{match.group(1)}", []).append(name)
+    if not islands:
+        for target in SPARE_TARGETS:
+            checks.report(target, False, f"no spare cells: no instance is named {spare['prefix']}_iNN_*")
+        return
+    island_of = {name: island for island, names in islands.items() for name in names}
+    ties = {name for name in island_of if master_of(name) in (spare["tie_low"], spare["tie_high"])}
+    gates = sorted(name for name in island_of if name not in ties)
+    flops = [name for name in gates if REGISTER_CELL.match(master_of(name))]
+    standard = [name for name, component in components.items()
+                if not is_spare(name) and cells[component["master"]]["class"] not in MACRO_CLASSES
+                and not is_filler(name)]
+
+    check_spare_count(islands, standard, spare, cells, master_of, checks)
+
+    # Tie nets, by the cell that drives them or by their name
+    tie_nets = {}
+    for tie in ties:
+        for pin in signal_pins(cells[master_of(tie)], "OUTPUT"):
+            if (tie, pin) in net_of:
+                tie_nets[net_of[(tie, pin)]] = tie
+    named = re.compile(rf"^{re.escape(spare['prefix'])}_i\d+_(lo|hi)_\d+$")
+    spare_nets = set(tie_nets) | {net for net in nets if named.match(net)}
+
+    def is_driver(inst, pin):
+        if inst == "PIN":
+            return design["pins"].get(pin, {}).get("direction") == "INPUT"
+        return cells[master_of(inst)]["pins"].get(pin, {}).get("direction") == "OUTPUT"
+
+    # Gate and flop pins
+    inputs = 0
+    open_inputs = []
+    untied = []
+    loaded = []
+    for gate in gates:
+        cell = cells[master_of(gate)]
+        for pin in signal_pins(cell, "INPUT"):
+            inputs += 1
+            net = net_of.get((gate, pin))
+            if net is None:
+                open_inputs.append(f"{gate} {pin}")
+                continue
+            drivers = [inst for inst, name in nets[net] if is_driver(inst, name)]
+            want = spare["tie_high"] if pin == "RESET_B" else spare["tie_low"]
+            if (len(drivers) != 1 or drivers[0] not in ties or island_of[drivers[0]] != island_of[gate]
+                    or master_of(drivers[0]) != want):
+                untied.append(f"{gate} {pin} on {net}")
+        for pin in signal_pins(cell, "OUTPUT"):
+            net = net_of.get((gate, pin))
+            if net is not None and len(nets[net]) > 1:
+                loaded.append(f"{gate} {pin} on {net}")
+
+    # Antenna diodes that the router adds to a tie net are let pass, because
+    # they load no logic and go with the net when a spare is taken into use.
+    crowded = []
+    foreign = []
+    for net in sorted(spare_nets):
+        loads = [(inst, pin) for inst, pin in nets[net] if not is_driver(inst, pin)]
+        if len(loads) > spare["fanout"]:
+            crowded.append(f"{net} {len(loads)}")
+        strangers = [f"{inst} {pin}" for inst, pin in nets[net]
+                     if not is_spare(inst) and (inst == "PIN" or cells[master_of(inst)]["subclass"] != "ANTENNACELL")]
+        if strangers:
+            foreign.append(f"{net}: {', '.join(strangers[:2])}")
+    checks.report("spare ties", not (open_inputs or untied or loaded or crowded or foreign),
+                  f"{inputs} inputs, {len(open_inputs)} open{sample(open_inputs)}, "
+                  f"{len(untied)} not on a tie of their own island{sample(untied)}; "
+                  f"{len(spare_nets)} tie nets, {len(crowded)} over {spare['fanout']} loads{sample(crowded)}, "
+                  f"{len(foreign)} with other pins{sample(foreign)}; {len(loaded)} outputs loaded{sample(loaded)}")
+
+    # Scan and clock
+    def clock_sink(inst, pin):
+        if inst == "PIN" or is_spare(inst):
+            return False
+        master = master_of(inst)
+        return bool(REGISTER_CELL.match(master) and pin == "CLK" or CLOCK_GATE_CELL.match(master))
+
+    chained = sorted({inst for _, _, _, met in chains for inst in met})
+    clocked = []
+    open_clocks = []
+    off_tie = []
+    shared = []
+    for flop in flops:
+        for pin in ("SCD", "SCE", "D", "Q"):
+            net = net_of.get((flop, pin))
+            if net is not None and any(not is_spare(inst) for inst, _ in nets[net]):
+                shared.append(f"{flop} {pin} on {net}")
+        net = net_of.get((flop, "CLK"))
+        if net is None:
+            open_clocks.append(flop)
+        elif any(clock_sink(inst, pin) for inst, pin in tree_loads(design, cells, net)):
+            clocked.append(f"{flop} on {net}")
+        elif net not in tie_nets or island_of[tie_nets[net]] != island_of[flop]:
+            off_tie.append(f"{flop} on {net}")
+    checks.report("spare scan and clock",
+                  flops and chains and not (clocked or open_clocks or off_tie or chained or shared),
+                  f"{len(clocked)} on a clock net{sample(clocked)}, {len(open_clocks)} with an open clock"
+                  f"{sample(open_clocks)}, {len(off_tie)} clocked off their own tie{sample(off_tie)}; "
+                  f"{len(chained)} met on a scan chain{sample(chained)}, {len(shared)} scan or data pins "
+                  f"shared with logic{sample(shared)}; {len(flops)} spare flops, {len(chains)} chains traced")
+
+    check_spare_reach(design, cells, islands, flops, standard, spare, checks)
+
+
+def check_spare_count(islands, standard, spare, cells, master_of, checks):
+    low_inputs = sum(count * sum(1 for pin in signal_pins(cells[master], "INPUT") if pin != "RESET_B")
+                     for master, count in spare["mix"].items())
+    want = dict(spare["mix"])
+    want[spare["tie_low"]] = want.get(spare["tie_low"], 0) + math.ceil(low_inputs / spare["fanout"])
+    want[spare["tie_high"]] = want.get(spare["tie_high"], 0) + 1
+
+    totals = {master: 0 for master in want}
+    off_mix = []
+    misnamed = []
+    for island, names in sorted(islands.items()):
+        held = {}
+        for name in names:
+            master = master_of(name)
+            held[master] = held.get(master, 0) + 1
+            totals[master] = totals.get(master, 0) + 1
+            if not re.fullmatch(rf"{re.escape(island)}_{re.escape(short_name(master))}_\d+", name):
+                misnamed.append(f"{name} {master}")
+        if held != want:
+            wrong = sorted(master for master in set(held) | set(want) if held.get(master, 0) != want.get(master, 0))
+            off_mix.append(f"{island} {short_name(wrong[0])} {held.get(wrong[0], 0)} not {want.get(wrong[0], 0)}")
+
+    total = sum(totals.values())
+    share = total / len(standard) if standard else 1.0
+    low, high = SPARE_SHARE
+    checks.report("spare count", not off_mix and not misnamed and low <= share <= high,
+                  f"{len(islands)} islands of {sum(want.values())} cells, {total} spares, "
+                  f"{100 * share:.2f}% of {len(standard)} standard cells ({100 * low:.1f} to {100 * high:.0f}%); "
+                  + ", ".join(f"{short_name(master)} {count}" for master, count in totals.items())
+                  + f"; {len(off_mix)} off the mix{sample(off_mix)}, {len(misnamed)} misnamed{sample(misnamed)}")
+
+
+def check_spare_reach(design, cells, islands, flops, standard, spare, checks):
+    units = design["units"]
+    components = design["components"]
+
+    def centre(name):
+        component = components[name]
+        box = oriented_box((component["place"][0] / units, component["place"][1] / units),
+                           cells[component["master"]]["size"], component["orient"])
+        return ((box[0] + box[2]) / 2, (box[1] + box[3]) / 2)
+
+    def farthest(names, targets):
+        """Largest Manhattan distance from a cell to its nearest target, and that cell."""
+        worst, where = 0.0, "none"
+        for name in names:
+            x, y = centre(name)
+            distance = min(abs(x - tx) + abs(y - ty) for tx, ty in targets)
+            if distance > worst:
+                worst, where = distance, name
+        return worst, where
+
+    unplaced = [name for names in islands.values() for name in names if components[name]["place"] is None]
+    unplaced += [name for name in standard if components[name]["place"] is None]
+    if unplaced or not flops:
+        checks.report("spare reach", False,
+                      f"{len(flops)} spare flops; unplaced cells {len(unplaced)}{sample(unplaced)}")
+        return
+
+    centroids = []
+    for names in islands.values():
+        points = [centre(name) for name in names]
+        centroids.append((sum(x for x, _ in points) / len(points), sum(y for _, y in points) / len(points)))
+    spacings = [min(math.dist(point, other) for other in centroids if other is not point) for point in centroids]
+    spacing = f"{min(spacings):.1f} to {max(spacings):.1f} um" if len(centroids) > 1 else "none, one island"
+    flop_centres = [centre(name) for name in flops]
+
+    to_island, island_cell = farthest(standard, centroids)
+    to_flop, flop_cell = farthest(standard, flop_centres)
+
+    # Dense units, reported without a limit
+    dense = []
+    empty = []
+    for unit in spare["dense_units"]:
+        registers = [name for name in standard if REGISTER_CELL.match(components[name]["master"])
+                     and name.replace("\\", "").startswith(unit + ".")]
+        if not registers:
+            empty.append(unit)
+        dense += registers
+    dense_island, _ = farthest(dense, centroids)
+    dense_flop, _ = farthest(dense, flop_centres)
+
+    limit = spare["reach"]
+    checks.report("spare reach", to_island <= limit and to_flop <= limit and not empty,
+                  f"{len(centroids)} islands, nearest neighbours {spacing} apart; farthest standard cell "
+                  f"{to_island:.1f} um from an island ({island_cell}), {to_flop:.1f} um from a spare flop "
+                  f"({flop_cell}), limit {limit:.0f} um; {len(dense)} registers of {', '.join(spare['dense_units'])} "
+                  f"within {dense_island:.1f} um of an island and {dense_flop:.1f} um of a spare flop"
+                  + (f"; no registers in {', '.join(empty)}" if empty else ""))
 
 
 # ------------------------------------------------------------------------------
@@ -527,6 +808,7 @@ def main():
     parser.add_argument("--def", dest="def_file", required=True)
     parser.add_argument("--settings", required=True)
     parser.add_argument("--lef", action="append", default=[])
+    parser.add_argument("--only", choices=("spares",), help="run only these targets, as on a routed DEF")
     parser.add_argument("--report")
     args = parser.parse_args()
 
@@ -537,11 +819,18 @@ def main():
         lefs = args.lef or [os.path.join(platform, "lef", "sg13g2_stdcell.lef")] + [
             os.path.join(kit, "sg13g2_sram", "lef", master + ".lef") for master in settings["macro_masters"]]
         cells = read_lef(lefs)
+        spare = spare_settings(settings, cells)
         design = read_def(args.def_file)
         if design["die"] is None:
             raise ValueError("the DEF has no DIEAREA")
+        for component in design["components"].values():
+            if component["master"] not in cells:
+                raise ValueError(f"no LEF for {component['master']}")
+        chains = trace_chains(design, cells, lambda name: bool(spare["pattern"].match(name)))
         checks = Checks()
-        check(design, cells, settings, checks)
+        if args.only != "spares":
+            check(design, cells, settings, chains, checks)
+        check_spares(design, cells, spare, chains, checks)
     except (OSError, KeyError, ValueError, IndexError) as error:
         print(f"FAIL  check could not run: {error!r}")
         return 2

@@ -121,6 +121,13 @@ says    = "FAIL  macro orientation"
 needs   = ["build/flow/4_dplace.def"]
 
 [[fault]]
+name    = "spare_on_clock"
+build   = "python3 tests/faults/spare_on_clock.py build/flow/4_dplace.def spare_i00_sdfrbpq_1_0"
+command = "make check-floorplan -o build/flow/4_dplace.odb"
+says    = "FAIL  spare scan and clock   1 on a clock net"
+needs   = ["build/flow/4_dplace.def"]
+
+[[fault]]
 name    = "scan_enable_tied"
 build   = "python3 tests/faults/tie_scan_enable.py build/flow/final.v u_status."
 command = "make scan-sim NETLIST_SCAN=build/flow/final.v"
