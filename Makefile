@@ -42,7 +42,7 @@ define logged
 	fi
 endef
 
-.PHONY: all test model-test function-signoff own-checks ci synth unit-counts floorplan pdn place cts groute route eco gds signoff check-floorplan equivalence early picture clean-flow
+.PHONY: all test model-test function-signoff own-checks ci synth unit-counts floorplan pdn spares place cts groute route eco gds signoff check-floorplan decap-cap equivalence early picture clean-flow
 
 all: gds
 
@@ -74,6 +74,7 @@ unit-counts: $(RTL_LIST) $(RTL_FILES) $(SDC_GRADES)
 
 floorplan: $(FLOW_BUILD)/1_floorplan.odb
 pdn:       $(FLOW_BUILD)/2_pdn.odb
+spares:    $(FLOW_BUILD)/3_spares.odb
 place:     $(FLOW_BUILD)/4_dplace.odb
 
 $(FLOW_BUILD)/1_floorplan.odb: $(NETLIST) $(SDC_GRADES) $(FLOW_TCL) flow/floorplan.tcl flow/pins.tcl
@@ -82,9 +83,16 @@ $(FLOW_BUILD)/1_floorplan.odb: $(NETLIST) $(SDC_GRADES) $(FLOW_TCL) flow/floorpl
 $(FLOW_BUILD)/2_pdn.odb: $(FLOW_BUILD)/1_floorplan.odb flow/pdn.tcl
 	$(call logged,pdn,$(PNR_RUN) flow/pdn.tcl)
 
-$(FLOW_BUILD)/4_dplace.odb: $(FLOW_BUILD)/2_pdn.odb flow/place.tcl
+$(FLOW_BUILD)/3_gplace.odb: $(FLOW_BUILD)/2_pdn.odb flow/place.tcl flow/scan.tcl
 	$(call logged,place,$(PNR_RUN) flow/place.tcl)
-	@grep -E '^4_dplace:' $(LOG_DIR)/place.log
+
+$(FLOW_BUILD)/3_spares.odb: $(FLOW_BUILD)/3_gplace.odb flow/spares.tcl
+	$(call logged,spares,$(PNR_RUN) flow/spares.tcl)
+	@grep -E '^spares:' $(LOG_DIR)/spares.log
+
+$(FLOW_BUILD)/4_dplace.odb: $(FLOW_BUILD)/3_spares.odb flow/dplace.tcl
+	$(call logged,dplace,$(PNR_RUN) flow/dplace.tcl)
+	@grep -E '^4_dplace:' $(LOG_DIR)/dplace.log
 
 # ------------------------------------------------------------------------------
 # Clock tree, routing and GDS
@@ -142,7 +150,7 @@ signoff: $(FLOW_BUILD)/final.gds
 own-checks: NETLIST_SCAN  = $(FLOW_BUILD)/final.v
 own-checks: NETLIST_POWER = $(FLOW_BUILD)/final.v
 own-checks: DEF_POWER     = $(FLOW_BUILD)/final.def
-own-checks: check-floorplan scan-sim xcheck power-check-grades clock-report two-instance-grades
+own-checks: check-floorplan check-spares scan-sim xcheck power-check-grades clock-report two-instance-grades decap-cap
 
 # ------------------------------------------------------------------------------
 # Continuous integration
@@ -165,6 +173,12 @@ function-signoff:
 check-floorplan: $(FLOW_BUILD)/4_dplace.odb
 	python3 scripts/check_floorplan.py --def $(FLOW_BUILD)/4_dplace.def --settings flow/settings.tcl \
 	    --report $(FLOW_BUILD)/reports/check_floorplan.rpt
+
+# Capacitance of the decoupling cells and of the layout's own cells, from the
+# kit's device models
+decap-cap: $(FLOW_BUILD)/final.def
+	python3 scripts/decap_cap.py --build $(BUILD)/checks/decap --netlist $(FLOW_BUILD)/final.v \
+	    --report $(FLOW_BUILD)/reports/decap_cap.rpt
 
 equivalence: $(FLOW_BUILD)/4_dplace.odb
 	$(call logged,equivalence,env HINTS=$(SYNTH_DIR)/hints $(LEC_RUN) $(NETLIST) $(FLOW_BUILD)/4_dplace.v $(SYNTH_DIR)/rtl/files.f $(FLOW_BUILD)/lec $(THREADS))

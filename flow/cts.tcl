@@ -35,6 +35,11 @@ foreach gate $root_gates { [[block] findInst $gate] setPlacementStatus FIRM }
 
 build_clock_trees $tree_fanout $tree_max_skew
 set_propagated_clock [all_clocks]
+
+# Spare flops join the other spares under dont_touch once the tree is built
+set spare_flops [get_cells -quiet ${spare_prefix}_*_sdf*]
+if {[llength $spare_flops] == 0} { error "cts: no spare flops found" }
+set_dont_touch $spare_flops
 estimate_parasitics -placement
 
 # ------------------------------------------------------------------------------

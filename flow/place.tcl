@@ -1,5 +1,5 @@
 # ------------------------------------------------------------------------------
-# place.tcl : global and detailed placement at the slow corner
+# place.tcl : global placement and scan stitching
 # ------------------------------------------------------------------------------
 
 source [file join [file dirname [info script]] setup.tcl]
@@ -21,25 +21,3 @@ scan_stitch
 global_placement -incremental -timing_driven -density $place_density
 
 save_stage 3_gplace
-
-# ------------------------------------------------------------------------------
-# Port buffers and design repair
-# ------------------------------------------------------------------------------
-
-estimate_parasitics -placement
-buffer_ports -inputs -outputs
-repair_design
-
-# ------------------------------------------------------------------------------
-# Detailed placement
-# ------------------------------------------------------------------------------
-
-detailed_placement
-optimize_mirroring
-check_placement -verbose
-
-estimate_parasitics -placement
-report_stage 4_dplace
-
-save_stage 4_dplace
-write_verilog $build_dir/4_dplace.v

@@ -10,10 +10,88 @@ set_clock_uncertainty -hold [expr {0.05 + $sram_hold_margin}] [get_pins -hierarc
 set_routing_layers -signal $signal_layer_min-$signal_layer_max -clock $signal_layer_min-$signal_layer_max
 
 # ------------------------------------------------------------------------------
+# Decoupling cells
+# ------------------------------------------------------------------------------
+
+# Decoupling cells go in ahead of the fill and of detailed routing. As fill,
+# after routing, they broke rule M1.b beside some cells. They fill the free
+# row space bin by bin, the bins that draw the most power first. The grid's
+# IR drop would lead them into bands between the straps instead, whatever
+# the logic below.
+estimate_parasitics -global_routing
+set bin [dbu $decap_bin]
+set corner [sta::cmd_corner]
+set power [dict create]
+foreach cell [get_cells *] {
+    set box [[sta::sta_to_db_inst $cell] getBBox]
+    set key [list [expr {([$box xMin] + [$box xMax]) / 2 / $bin}] [expr {([$box yMin] + [$box yMax]) / 2 / $bin}]]
+    if {![dict exists $power $key]} { dict set power $key 0.0 }
+    dict set power $key [expr {[dict get $power $key] + [lindex [sta::instance_power $cell $corner] 3]}]
+}
+
+# Cells already placed, by row
+set taken [dict create]
+foreach inst [[block] getInsts] {
+    if {[[$inst getMaster] isBlock]} continue
+    set box [$inst getBBox]
+    dict lappend taken [$box yMin] [list [$box xMin] [$box xMax]]
+}
+
+# Free spans of each row, cut at the bins' edges
+set site [dbu $site_width]
+set spans [dict create]
+foreach row [[block] getRows] {
+    lassign [$row getOrigin] row_x row_y
+    set row_end [expr {$row_x + [$row getSiteCount] * $site}]
+    set cursor $row_x
+    set cells {}
+    if {[dict exists $taken $row_y]} { set cells [lsort -integer -index 0 [dict get $taken $row_y]] }
+    lappend cells [list $row_end $row_end]
+    foreach cell $cells {
+        lassign $cell cell_x0 cell_x1
+        set gap_end [expr {min($cell_x0, $row_end)}]
+        while {$cursor < $gap_end} {
+            set piece_end [expr {min($gap_end, ($cursor / $bin + 1) * $bin)}]
+            set piece_end [expr {$row_x + ($piece_end - $row_x) / $site * $site}]
+            if {$piece_end <= $cursor} { set piece_end [expr {min($gap_end, $cursor + $site)}] }
+            set key [list [expr {$cursor / $bin}] [expr {($row_y + [dbu $row_height] / 2) / $bin}]]
+            dict lappend spans $key [list $cursor $piece_end $row_y [$row getOrient]]
+            set cursor $piece_end
+        }
+        set cursor [expr {max($cursor, $cell_x1)}]
+    }
+}
+
+# Largest cell first in each span, down the bins by power
+set decap_masters [lsort -stride 2 -index 1 -real -decreasing $decap_cells]
+set placed 0
+set capacitance 0.0
+foreach {key value} [lsort -stride 2 -index 1 -real -decreasing $power] {
+    if {$capacitance >= $decap_target} break
+    if {![dict exists $spans $key]} continue
+    foreach span [dict get $spans $key] {
+        lassign $span x end y orient
+        foreach {name value} $decap_masters {
+            set master [[ord::get_db] findMaster $name]
+            while {$x + [$master getWidth] <= $end && $capacitance < $decap_target} {
+                set inst [odb::dbInst_create [block] $master DECAP_$placed]
+                $inst setOrient $orient
+                $inst setLocation $x $y
+                $inst setPlacementStatus PLACED
+                set x [expr {$x + [$master getWidth]}]
+                set capacitance [expr {$capacitance + $value}]
+                incr placed
+            }
+        }
+    }
+}
+global_connect
+puts [format "7_route: %d decoupling cells, %.1f pF" $placed $capacitance]
+
+# ------------------------------------------------------------------------------
 # Fill cells
 # ------------------------------------------------------------------------------
 
-# Fill cells alone: the kit's decap cells break rule M1.b beside some cells
 filler_placement $fill_cells
 global_connect
 check_placement -verbose

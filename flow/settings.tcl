@@ -105,6 +105,40 @@ set tm1_strap_width 4.0
 set tm1_strap_pitch 100.0
 
 # ------------------------------------------------------------------------------
+# Spare cells
+# ------------------------------------------------------------------------------
+
+# Cells of one island, by master, and how many of each. The island's own tie
+# cells hold every input: tielo cells at most spare_tie_fanout loads each, and
+# one tiehi for the flops' resets.
+set spare_prefix spare
+set spare_mix {
+    sg13g2_inv_1      2
+    sg13g2_buf_2      1
+    sg13g2_nand2_1    2
+    sg13g2_nor2_1     2
+    sg13g2_a22oi_1    1
+    sg13g2_a21oi_1    1
+    sg13g2_o21ai_1    1
+    sg13g2_xor2_1     1
+    sg13g2_xnor2_1    1
+    sg13g2_mux2_1     1
+    sg13g2_sdfrbpq_1  1
+}
+set spare_tie_low    sg13g2_tielo
+set spare_tie_high   sg13g2_tiehi
+set spare_tie_fanout 7
+
+# Islands sit at the centres of a square grid over the standard-cell area, and
+# also at the grid's corners where most registers nearby belong to the dense
+# units. The reach is the largest Manhattan distance from a standard cell to
+# the nearest island.
+set spare_pitch        320.0
+set spare_dense_units  {u_solver u_corr u_fir}
+set spare_dense_share  0.6
+set spare_reach        340.0
+
+# ------------------------------------------------------------------------------
 # Clock tree
 # ------------------------------------------------------------------------------
 
@@ -129,6 +163,10 @@ set insertion_target 2.44
 set hold_margin      0.05
 set sram_hold_margin 0.1
 
+# On extracted wires the flow's hold slack at the register port's inputs came
+# out 0.015 ns over sign-off's, so the last repair keeps a wider margin.
+set eco_hold_margin  0.08
+
 # ------------------------------------------------------------------------------
 # Placement and routing
 # ------------------------------------------------------------------------------
@@ -151,3 +189,11 @@ set antenna_cell   sg13g2_antennanp
 set antenna_margin 30
 set fill_cells     {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 set rcx_rules      $platform_dir/rcx_patterns.rules
+
+# Decoupling cells with their capacitance in pF at the typical corner, from
+# the kit's device models, and the total to insert. The layout needs
+# 1,780 pF, and the repair on extracted wires displaces about 1% of the
+# cells, so 1% more goes in.
+set decap_cells  {sg13g2_decap_8 0.03548 sg13g2_decap_4 0.01792}
+set decap_target 1800.0
+set decap_bin    50.0

@@ -72,25 +72,30 @@ proc read_constraints {} {
 }
 
 # Once the budgets take a reference pin, the timer lists input ports that
-# drive nothing (unused descriptor bits) as unconstrained endpoints. Those
-# items are dropped, and a heading left without items goes with them.
+# drive nothing (unused descriptor bits) as unconstrained endpoints, and the
+# spare flops, whose clock pins are tied, as unclocked. Those items are
+# dropped, and a heading left without items goes with them.
 proc drop_unused_inputs {text} {
     set sections {}
     foreach line [split $text \n] {
         if {[string trim $line] eq ""} continue
         if {![string match " *" $line]} {
-            lappend sections [list $line {}]
+            lappend sections [list $line {} 0]
             continue
         }
-        set bterm [[block] findBTerm [string trim $line]]
+        lset sections end 2 1
+        set item [string trim $line]
+        if {[string match ${::spare_prefix}_*/CLK $item]} continue
+        set bterm [[block] findBTerm $item]
         if {$bterm ne "NULL" && [$bterm getIoType] eq "INPUT" &&
             ([$bterm getNet] eq "NULL" || [llength [[$bterm getNet] getITerms]] == 0)} continue
         lset sections end 1 [concat [lindex $sections end 1] [list $line]]
     }
     set kept {}
     foreach section $sections {
-        if {[llength [lindex $section 1]] || ![string match "*unconstrained endpoints*" [lindex $section 0]]} {
-            lappend kept [lindex $section 0] {*}[lindex $section 1]
+        lassign $section heading items had_items
+        if {[llength $items] || !$had_items} {
+            lappend kept $heading {*}$items
         }
     }
     join $kept \n
