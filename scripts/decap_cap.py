@@ -417,15 +417,16 @@ def main():
     args = parser.parse_args()
     started = time.time()
 
-    # The repository's build link points into the shared cache, so the path is
-    # checked both as given and resolved.
+    # Decks and the kit's run-time files may go to the build folder, never
+    # among the sources.
     repository = Path(__file__).resolve().parent.parent
     build = args.build.resolve()
     report_path = (args.report or build / "decap_cap.rpt").resolve()
     for option, given in (("--build", args.build), ("--report", args.report or build)):
         for path in (Path(os.path.abspath(given)), given.resolve()):
-            if path == repository or repository in path.parents:
-                raise CheckError(f"{option} {given} is inside the repository, use a folder outside it")
+            in_build = repository / "build" in path.parents or path == repository / "build"
+            if (path == repository or repository in path.parents) and not in_build:
+                raise CheckError(f"{option} {given} is inside the repository, use build/ or a folder outside it")
     report_path.unlink(missing_ok=True)
     workers = max(1, min(args.jobs, MAX_JOBS))
     if shutil.which("ngspice") is None:

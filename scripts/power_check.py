@@ -177,7 +177,7 @@ def read_results(path):
         words = line.split()
         if not words:
             continue
-        if words[0] in ("flops", "signal_pins") and len(words) == 2:
+        if words[0] in ("flops", "spare_flops", "signal_pins") and len(words) == 2:
             results[words[0]] = int(words[1])
         elif words[0] == "period" and len(words) == 3 and words[1] == "core_clk":
             results["period"] = float(words[2])
@@ -194,7 +194,7 @@ def read_results(path):
             results["cases"][words[1]] = {key: float(value) for key, value in fields.items()}
         else:
             raise CheckError(f"{path}: unparsed line: {line.strip()}")
-    for key in ("flops", "signal_pins", "period", "parasitics"):
+    for key in ("flops", "spare_flops", "signal_pins", "period", "parasitics"):
         if key not in results:
             raise CheckError(f"{path}: no {key} line")
     return results
@@ -339,6 +339,7 @@ def main():
         report.write(f"idle / full load   {ratio:7.1%}   limit {IDLE_LIMIT:.0%}\n")
         report.write(f"gated flops        {gated:7.1%}   limit {GATED_LIMIT:.0%} "
                      f"({sources.get('gate', 0)} of {results['flops']}, {sources.get('port', 0)} on a root clock)\n")
+        report.write(f"spare flops        {results['spare_flops']:7d}   clock tied, not counted\n")
         units = {}
         for unit, count in results["root_units"].items():
             unit = unit if unit.startswith("u_") else "top level"

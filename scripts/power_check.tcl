@@ -62,11 +62,17 @@ proc clock_source {inst gate_cell} {
     return undriven
 }
 
+# Spare flops have their clock tied and are counted apart
 set flops 0
+set spare_flops 0
 set sources [dict create gate 0 port 0]
 set root_units [dict create]
 foreach inst [[ord::get_db_block] getInsts] {
     if {![regexp {^sg13g2_s?df} [[$inst getMaster] getName]]} continue
+    if {[string match spare_* [$inst getName]]} {
+        incr spare_flops
+        continue
+    }
     incr flops
     set source [clock_source $inst $gate_cell]
     dict incr sources $source
@@ -75,6 +81,7 @@ foreach inst [[ord::get_db_block] getInsts] {
     }
 }
 puts $results "flops $flops"
+puts $results "spare_flops $spare_flops"
 dict for {source count} $sources {
     puts $results "clock_source $source $count"
 }

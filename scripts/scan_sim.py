@@ -26,6 +26,7 @@ SRAM_MACROS = (
 )
 
 FLOP = re.compile(r"^sg13g2_s?df")
+SPARE_PREFIX = "spare_"
 SCAN_FLOP = re.compile(r"^sg13g2_sdf")
 BUFFER = re.compile(r"^sg13g2_(buf|dlygate)")
 INVERTER = re.compile(r"^sg13g2_inv_")
@@ -173,8 +174,10 @@ def trace_chains(netlist):
         if not flops:
             raise CheckError(f"chain {chain} holds no flop")
         chains.append((len(flops), inversions % 2, netlist.clock_port(flops[0])))
+    # Spare flops stay off the chains, and one found on a chain is a fault
     flops = {name for name, (cell, _) in netlist.cells.items() if FLOP.match(cell)}
-    return chains, sorted(flops - on_chain)
+    spares = {name for name in flops if name.startswith(SPARE_PREFIX)}
+    return chains, sorted(flops - on_chain - spares), sorted(spares - on_chain), sorted(spares & on_chain)
 
 
 # ------------------------------------------------------------------------------
@@ -273,7 +276,7 @@ def main():
 
     # Chains
     netlist = Netlist(args.netlist)
-    chains, off_chain = trace_chains(netlist)
+    chains, off_chain, spares, spares_on_chain = trace_chains(netlist)
     print(f"scan-sim: {args.netlist}, {len(netlist.cells)} cells, chains of "
           + ", ".join(str(length) for length, _, _ in chains) + " flops")
 
@@ -291,6 +294,8 @@ def main():
         faults.append(f"simulator exit status {status}")
     if off_chain:
         faults.append(f"{len(off_chain)} flops on no chain, first {off_chain[0]}")
+    if spares_on_chain:
+        faults.append(f"{len(spares_on_chain)} spare flops on a chain, first {spares_on_chain[0]}")
 
     # Report
     passed = not faults and not errors and verdicts == ["SCAN PASS"]
@@ -303,6 +308,7 @@ def main():
             window = f"{length}-{length + checked[2] - 1}" if checked else "none"
             report.write(f"{chain:>5}  {clock:<8} {length:>6}  {inverted:>8}  {window:<15}\n")
         report.write(f"\nflops on no chain: {len(off_chain)}\n")
+        report.write(f"spare flops off the chains: {len(spares)}\n")
         for line in faults + [f"mismatch: {error}" for error in errors[:20]]:
             report.write(line + "\n")
         report.write(f"\nscan-sim: {'PASS' if passed else 'FAIL'}\n")
