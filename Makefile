@@ -193,7 +193,7 @@ PICTURE_STAGE ?= final
 picture: $(FLOW_BUILD)/$(PICTURE_STAGE).def
 	@mkdir -p $(FLOW_BUILD)/reports $(LOG_DIR)
 	PICTURE_DEF=$(FLOW_BUILD)/$(PICTURE_STAGE).def PICTURE_PNG=$(FLOW_BUILD)/reports/$(PICTURE_STAGE).png \
-	    QT_QPA_PLATFORM=offscreen openroad -no_init -exit flow/picture.tcl > $(LOG_DIR)/picture.log 2>&1
+	    QT_QPA_PLATFORM=offscreen openroad -no_init -gui flow/picture.tcl > $(LOG_DIR)/picture.log 2>&1
 	convert $(FLOW_BUILD)/reports/$(PICTURE_STAGE).png -resize 1200x -colors 32 \
 	    PNG8:$(FLOW_BUILD)/reports/$(PICTURE_STAGE)_small.png
 	@echo "picture: $(FLOW_BUILD)/reports/$(PICTURE_STAGE).png and $(PICTURE_STAGE)_small.png"
