@@ -26,8 +26,11 @@ slot's taps, derives delay, gain and phase, stores taps and delay for the next
 burst on that slot and reports them on the status port.
 
 The macro is hardened on IHP SG13G2 at 115 MHz with six single-port SRAMs.
-The tap count N (package parameter ``NUM_TAPS``) is 8. Every rule below is
-written for any N from 6 to 12; sizes quoted as numbers are for N = 8.
+The tap count N (package parameter ``NUM_TAPS``) is 6, the smallest of the
+6 to 12 that the requirements accept. Every rule below is written for any N
+from 6 to 12, and sizes quoted as numbers are for N = 8, the planned count.
+The solver is built for N = 6 to 8, and its latency bound of 400 clocks from
+a burst's last sample (section 6.5) holds for N = 6 and 7 only.
 
 Table 1 gives the derived constants.
 
@@ -458,10 +461,12 @@ after its hand-off, 74 at N = 6 and 114 at N = 8, so the correlators are
 always free before the next window starts. At N = 6, the built size, the
 last write-back word is written at most 74 + 126 + 48 + 64 + 4 = 316 clocks
 after the hand-off, which is 332 clocks after the burst's last sample,
-within the 400 of the requirement. At N = 8 the same sum gives
-114 + 166 + 48 + 64 + 5 = 397 clocks after the hand-off and 413 after the
-last sample, which this bound does not keep within 400; the bench cases at
-N = 8 reach 348. The sustained rate is one solve per 200 clocks.
+within the 400 of the requirement. At N = 7 the sum is
+95 + 147 + 48 + 64 + 5 = 359 clocks after the hand-off and 375 after the
+last sample. At N = 8 it gives 114 + 166 + 48 + 64 + 5 = 397 clocks after
+the hand-off and 413 after the last sample, so the bound holds for N = 6 and
+7 only, as section 1 states. The bench cases at N = 8 reach 348. The
+sustained rate is one solve per 200 clocks.
 
 Stage hand-overs can fall in one clock. The core takes a copy T_COPY clocks
 after the copy started, the derive stage takes the core's result T_CORE
@@ -717,6 +722,96 @@ horizontal and could not be joined there. Signals route on Metal2 to Metal5, and
 IR drop is at most 3% of 1.08 V (32 mV) on each rail, fed at the TopMetal1
 pins.
 
+10.6 Spare cells
+----------------
+
+Spare cells let a late functional change be made in the metal layers alone.
+They stand in islands of one fixed mix, placed after global placement. The
+mix follows the design's own netlist, in which a22oi_1, inv_1, o21ai_1,
+nand2_1, nor2_1, a21oi_1 and the xor and xnor cells make up most of the
+logic, and covers what a change of a few gates in the register port, the
+scheduler, the solver's control or a datapath needs: inversion and
+buffering, a 2-input function of either polarity, an and-or, a sum bit, a
+select and one register. Table 11 gives one island.
+
+=================  =====  ===================================================
+Cell               Count  Use in a change
+=================  =====  ===================================================
+sg13g2_inv_1       2      inversion, the most used cell
+sg13g2_buf_2       1      a longer new wire
+sg13g2_nand2_1     2      2-input function
+sg13g2_nor2_1      2      2-input function
+sg13g2_a22oi_1     1      and-or select, the design's most used cell
+sg13g2_a21oi_1     1      and-or gating of an enable
+sg13g2_o21ai_1     1      or-and gating of an enable
+sg13g2_xor2_1      1      sum bit, parity
+sg13g2_xnor2_1     1      compare bit
+sg13g2_mux2_1      1      2-input select
+sg13g2_sdfrbpq_1   1      register, the design's scan flop with reset
+sg13g2_tielo       5      ties the inputs, at most 7 each
+sg13g2_tiehi       1      ties the register's RESET_B
+=================  =====  ===================================================
+
+Every input is tied through the island's own tie cells, and every output is
+left open. The register's clock, data, scan data and scan enable are tied
+low and its reset is tied inactive, so it is off the clock tree and out of
+the scan chains. Spare cells are named spare_iNN_ followed by the cell and a
+count (spare_i07_nand2_1_0), and their tie nets spare_iNN_lo_K and
+spare_iNN_hi_0. Repair never uses, resizes or removes a spare.
+
+A metal-only change takes a spare's output to its loads and its inputs from
+the nets nearby, so its new wire runs about as far as the island lies from
+the change. At the slow corner an inv_1 or nand2_1 drives 65 fF in 0.35 to
+0.52 ns with transitions of 0.41 to 0.60 ns, a few percent of the clock. With
+0.173 fF/um of wire and two loads of about 3 fF, 65 fF is 340 um of wire, so
+no standard cell may lie more than 340 um (Manhattan) from an island. The
+islands sit at the centres of a grid of 8 x 4 tiles of 307.0 x 305.2 um over
+the core, which leaves at most 306 um from a tile's corner to its centre. A
+centre that falls on a macro's halo moves just below or above it. Where at
+least 60% of the registers within half a tile of an inner grid corner belong
+to the correlators, the solver or the FIR, an island also goes on that
+corner, which halves the spacing there. This gives 45 islands (32 centres and
+13 corners) and 900 spare cells, 1.2% of the standard cells.
+
+10.7 Decoupling capacitance
+---------------------------
+
+At full load at 125 MHz the core draws 39.54 mW, which at 1.2 V is 0.264 nC
+in each 8.0 ns clock (0.264 nC in each 8.695 ns clock at 115 MHz). If the
+grid gave no charge within the clock, one clock's charge would have to come
+from the capacitance between the rails, and the droop would be Q / C. The
+droop is held within 10% of 1.2 V (120 mV), the step from the typical supply
+to the 1.08 V at which timing is signed off, so the core needs 2.20 nF.
+
+The cells' own capacitance between the rails is 640 pF. It comes from an AC
+analysis in ngspice of each cell in the routed netlist of release 1.1, with
+the kit's typical device models at 1.2 V and 25 C, its inputs held at 0 and
+then at 1 and the two averaged. The switched capacitance, 0.264 nC / 1.2 V =
+220 pF, gives no support in its own clock and is taken off, which leaves
+420 pF. The grid's own capacitance is not counted. Both choices err towards
+more decoupling. The decoupling cells make up the other 1.78 nF.
+
+Table 12 gives the kit's decoupling cells. Their capacitance comes from the
+same AC analysis of the cell's transistors from the kit's netlist, flat from
+10 to 100 MHz. Gate area times the oxide capacitance of the models (2.24 nm
+and 1.97 nm for the n and p devices) gives 48.0 and 24.0 fF. The simulated
+values are 0.74 of that, as the models' shorter effective length, poly
+depletion and inversion-layer thickness lower it.
+
+=================  ============  ==========  ==========  ==========  =========
+Cell               Area (um2)    Slow (fF)   Typ (fF)    Fast (fF)   Leakage
+=================  ============  ==========  ==========  ==========  =========
+sg13g2_decap_8     12.70         33.8        35.5        36.9        0.79 nW
+sg13g2_decap_4     7.26          17.1        17.9        18.6        0.40 nW
+=================  ============  ==========  ==========  ==========  =========
+
+The decoupling cells are placed after global routing and before detailed
+routing, where the grid's IR drop under the flow's power estimate is
+largest first, which is over the correlators, the solver and the FIR. The
+repair on extracted wires takes them out with the fill cells and puts each
+back where it stood unless a new cell now covers it. Leakage is given at the
+typical corner.
+
 11 Clock tree and gating
 ========================
 
@@ -751,7 +846,8 @@ gates are sg13g2_slgcp_1 with scan_en on the test enable.
 12 Scan
 =======
 
-Every flop is a scan flop. Synthesis at N = 6 gives about 7,500 flops, of
+Every flop of the function is a scan flop, and the spare flops (section
+10.6) stay out of the chains. Synthesis at N = 6 gives about 7,500 flops, of
 which about 270 are on ctrl_clk, so 11 core chains keep each at about 660
 flops, under the 700 that bounds the shift time. There are 12 chains:
 chains 0 to 10 on core_clk and chain 11 on ctrl_clk, stitched by location
