@@ -156,8 +156,13 @@ The project's scripts cover what the sign-off command does not measure.
 Target              Check
 ==================  =======================================================
 check-floorplan     utilization, keep-outs, pin sides, offsets and layers,
-                    macro orientation, chains, routing layers
-scan-sim            a pattern shifted through every chain of a netlist
+                    macro orientation, chains, routing layers, and the
+                    spare islands: count by type, ties, open outputs, no
+                    spare flop on a chain or a clock, reach
+check-spares        the spare targets of check-floorplan on the routed
+                    layout
+scan-sim            a pattern shifted through every chain of a netlist,
+                    every flop but the spares on a chain
 xcheck              four-state simulation: no control output unknown after
                     each reset
 power-check         idle against full-load standard-cell power, gated flops,
@@ -176,10 +181,13 @@ corner's RC, and each fails when that SPEF is missing, belongs to another
 stage or leaves a loaded net unannotated. The tree stage is timed on the
 placement estimate, and its lines say so. The bench and its cases are the
 same for both grades, and the 125 MHz grade is held to them unchanged.
+scan-sim and power-check count the spare flops apart, since their clocks
+are tied, and scan-sim fails if one is found on a chain.
 
 Each of these checks is seen to fail on a planted fault, which the sign-off
 configuration lists under [[fault]] and the sign-off command plants in a copy
-of the project: a macro turned in the placed DEF, a scan enable tied low in
+of the project: a macro turned in the placed DEF, a spare flop's clock
+moved onto a clock net in the placed DEF, a scan enable tied low in
 the routed netlist, a control bit without reset in the RTL, the
 correlators' flops taken off their clock gates, one flop's clock 0.6 ns
 late, and an output arc of the slow model moved by 150 ps. The last three
@@ -214,3 +222,17 @@ are planted only in a release run.
   sign-off bench check shows the 125 MHz grade's clock-by-clock behaviour
   at the 115 MHz period. The RTL has no timing of its own, and only the
   power workload runs the bench at 8.0 ns.
+- The spare checks read the DEF, which carries no dont_touch. That the
+  layout database holds every spare cell and tie net under dont_touch was
+  read once on the routed database of release 1.2 (900 cells and 270
+  nets), not by a check that runs each time.
+- The spare reach is measured from cell centres to the mean of each
+  island's cell centres, in a straight Manhattan line, and not along the
+  routes that a metal-only change would take.
+- The decoupling target rests on a droop model that takes one clock's whole
+  charge from the capacitance between the rails, and on the cells' own
+  capacitance with inputs held at 0 and at 1 and averaged, at the typical
+  corner. No transient simulation of the grid was run.
+- The decoupling cells go first into the bins with the most power under the
+  timer's default activity, not the workload's, so a bin whose logic is
+  idle in operation can rank above a busy one.
