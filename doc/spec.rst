@@ -806,11 +806,13 @@ sg13g2_decap_4     7.26          17.1        17.9        18.6        0.40 nW
 =================  ============  ==========  ==========  ==========  =========
 
 The decoupling cells are placed after global routing and before detailed
-routing, where the grid's IR drop under the flow's power estimate is
-largest first, which is over the correlators, the solver and the FIR. The
-repair on extracted wires takes them out with the fill cells and puts each
-back where it stood unless a new cell now covers it. Leakage is given at the
-typical corner.
+routing, in the free row space of 50 um bins. The bins where the
+correlators, the solver and the FIR hold at least 60% of the registers
+within one bin come first, since those units switch in every clock of a
+burst, and then the rest. Within each group a bin with more power under the
+flow's estimate comes first. The repair on extracted wires takes the cells
+out with the fill cells and puts each back where it stood unless a new cell
+now covers it. Leakage is given at the typical corner.
 
 11 Clock tree and gating
 ========================

@@ -15,19 +15,54 @@ set_routing_layers -signal $signal_layer_min-$signal_layer_max -clock $signal_la
 
 # Decoupling cells go in ahead of the fill and of detailed routing. As fill,
 # after routing, they broke rule M1.b beside some cells. They fill the free
-# row space bin by bin, the bins that draw the most power first. The grid's
-# IR drop would lead them into bands between the straps instead, whatever
-# the logic below.
+# row space bin by bin: first the bins where the correlators, the solver and
+# the FIR hold most registers nearby, then the rest, each group in order of
+# the bins' power. The grid's IR drop would lead them into bands between the
+# straps instead, whatever the logic below.
 estimate_parasitics -global_routing
 set bin [dbu $decap_bin]
 set corner [sta::cmd_corner]
 set power [dict create]
+set registers [dict create]
 foreach cell [get_cells *] {
-    set box [[sta::sta_to_db_inst $cell] getBBox]
+    set inst [sta::sta_to_db_inst $cell]
+    set box [$inst getBBox]
     set key [list [expr {([$box xMin] + [$box xMax]) / 2 / $bin}] [expr {([$box yMin] + [$box yMax]) / 2 / $bin}]]
     if {![dict exists $power $key]} { dict set power $key 0.0 }
     dict set power $key [expr {[dict get $power $key] + [lindex [sta::instance_power $cell $corner] 3]}]
+    set name [string map {\\ ""} [$inst getName]]
+    if {[string match ${spare_prefix}_* $name] || ![string match sg13g2_*df* [[$inst getMaster] getName]]} continue
+    set dense 0
+    foreach unit $spare_dense_units {
+        if {[string match $unit.* $name]} { set dense 1 }
+    }
+    if {![dict exists $registers $key]} { dict set registers $key {0 0} }
+    lassign [dict get $registers $key] all dense_count
+    dict set registers $key [list [incr all] [expr {$dense_count + $dense}]]
 }
+
+# A bin's rank: dense or not over it and its eight neighbours, then power.
+# Tcl's sort is stable, so the second sort keeps the order of the first.
+set ranks {}
+dict for {key value} $power {
+    lassign $key column row
+    set all 0
+    set dense_count 0
+    foreach dx {-1 0 1} {
+        foreach dy {-1 0 1} {
+            set near [list [expr {$column + $dx}] [expr {$row + $dy}]]
+            if {[dict exists $registers $near]} {
+                lassign [dict get $registers $near] near_all near_dense
+                incr all $near_all
+                incr dense_count $near_dense
+            }
+        }
+    }
+    set dense [expr {$all > 0 && $dense_count >= $spare_dense_share * $all}]
+    lappend ranks [list $key $dense $value]
+}
+set ranks [lsort -real -decreasing -index 2 $ranks]
+set ranks [lsort -integer -decreasing -index 1 $ranks]
 
 # Cells already placed, by row
 set taken [dict create]
@@ -66,7 +101,9 @@ foreach row [[block] getRows] {
 set decap_masters [lsort -stride 2 -index 1 -real -decreasing $decap_cells]
 set placed 0
 set capacitance 0.0
-foreach {key value} [lsort -stride 2 -index 1 -real -decreasing $power] {
+set dense_capacitance 0.0
+foreach rank $ranks {
+    lassign $rank key dense
     if {$capacitance >= $decap_target} break
     if {![dict exists $spans $key]} continue
     foreach span [dict get $spans $key] {
@@ -80,13 +117,15 @@ foreach {key value} [lsort -stride 2 -index 1 -real -decreasing $power] {
                 $inst setPlacementStatus PLACED
                 set x [expr {$x + [$master getWidth]}]
                 set capacitance [expr {$capacitance + $value}]
+                if {$dense} { set dense_capacitance [expr {$dense_capacitance + $value}] }
                 incr placed
             }
         }
     }
 }
 global_connect
-puts [format "7_route: %d decoupling cells, %.1f pF" $placed $capacitance]
+puts [format "7_route: %d decoupling cells, %.1f pF, %.1f pF of it over the dense units" \
+    $placed $capacitance $dense_capacitance]
 
 # ------------------------------------------------------------------------------
 # Fill cells
