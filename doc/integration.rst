@@ -209,15 +209,16 @@ pins, and the chip's grid drop adds to it.
 ============================
 
 The macro holds 45 islands of spare cells for a metal-only change, named
-spare_iNN_ and listed in the specification (section 10.6). Each island holds
-two inv_1, a buf_2, two nand2_1, two nor2_1, an a22oi_1, an a21oi_1, an
+``spare_iNN_`` and listed in the specification (section 10.6). Each island
+holds two inv_1, a buf_2, two nand2_1, two nor2_1, an a22oi_1, an a21oi_1, an
 o21ai_1, an xor2_1, an xnor2_1, a mux2_1 and one sdfrbpq_1 scan flop, with
 five tielo and one tiehi that tie every input. Outputs are open. The flop's
 clock, data, scan data and scan enable are tied low and its reset high, so
 it is in no scan chain and on no clock tree. The islands lie on a grid of
 about 307 x 305 um over the core, with more on the grid's inner corners over
 the correlators, the solver and the FIR. No standard cell lies more than
-340 um (Manhattan) from an island. build/flow/reports/spares.rpt lists each
+308 um (Manhattan) from an island, within the 340 um that the specification
+allows. build/flow/reports/spares.rpt lists each
 island's place.
 
 A metal-only change disconnects a spare's inputs from its tie net, connects
@@ -226,11 +227,11 @@ every other wire and every cell in place. The spares are under dont_touch in
 the layout database, so that the flow's repair neither uses nor removes them,
 and a later change can list them by their prefix.
 
-About 56,000 decoupling cells (sg13g2_decap_8 and sg13g2_decap_4) give
-1.78 nF between VDD and VSS, over the logic that draws the most power. With
-the cells' own 0.42 nF, one clock's charge at full load droops the supply by
-at most 10% of 1.2 V if no charge came from the chip's grid within that
-clock (specification, section 10.7). They are in the netlist as cells with
+About 57,000 decoupling cells (sg13g2_decap_8 and sg13g2_decap_4) give
+1.79 nF between VDD and VSS, over the correlators, the solver and the FIR
+first. With the cells' own 0.42 nF, one clock's charge at full load droops
+the supply by at most 10% of 1.2 V if no charge came from the chip's grid
+within that clock (specification, section 10.7). They are in the netlist as cells with
 supply pins only, and LVS expects them.
 
 9 Left to the chip

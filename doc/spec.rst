@@ -755,9 +755,10 @@ sg13g2_tiehi       1      ties the register's RESET_B
 Every input is tied through the island's own tie cells, and every output is
 left open. The register's clock, data, scan data and scan enable are tied
 low and its reset is tied inactive, so it is off the clock tree and out of
-the scan chains. Spare cells are named spare_iNN_ followed by the cell and a
-count (spare_i07_nand2_1_0), and their tie nets spare_iNN_lo_K and
-spare_iNN_hi_0. Repair never uses, resizes or removes a spare.
+the scan chains. A spare cell's name is ``spare_iNN_`` followed by the cell
+and a count (``spare_i07_nand2_1_0``), and its island's tie nets are
+``spare_iNN_lo_K`` and ``spare_iNN_hi_0``. Repair never uses, resizes or
+removes a spare.
 
 A metal-only change takes a spare's output to its loads and its inputs from
 the nets nearby, so its new wire runs about as far as the island lies from
