@@ -6,10 +6,117 @@
 gorzow_pcc release notes
 ==========================
 
-1 Release 1.1
+1 Release 1.2
 =============
 
 1.1 Contents
+------------
+
+Release 1.2 is the macro of release 1.1 with spare cells for a later
+metal-only change and decoupling cells between the rails, signed off at
+115 and 125 MHz. The release commit is named in section 1.3 once its
+release run has passed. The RTL is still that of
+commit 07fd9ae, and the outline, pins, SRAM placement, power grid and cycle
+behaviour are those of release 1.1, which the locked bench and cases
+confirm clock for clock at both grades. Release 1.1 is commit 44b203d and
+can still be built from it.
+
+Table 1 lists what changed from release 1.1.
+
+====================================  ==============================================
+Change                                Effect
+====================================  ==============================================
+45 spare islands after global         900 spare cells (1.2%), every standard cell
+placement (specification, 10.6)       within 308 um of an island
+decoupling cells before detailed      56,945 cells, 1.79 nF, over the correlators,
+routing (specification, 10.7)         solver and FIR first
+ECO repair with a 0.08 ns hold        setup 0.632 to 0.678 ns at 125 MHz, hold
+margin and levelled worst paths       0.078 to 0.096 ns
+spare checks and their fault          check-floorplan, check-spares, spare_on_clock
+spare flops apart in scan-sim and     both checks pass with the spares in
+power-check
+views rebuilt                         views/, compared by sign-off
+====================================  ==============================================
+
+The views are those of release 1.1 in kind and make target (section 2.1),
+rebuilt from the 1.2 layout.
+
+1.2 Figures
+-----------
+
+Table 2 gives the main figures of release 1.2 at both grades. The sign-off
+figures come from the whole sign-off runs with --record on the release
+layout (commit f2549c8), and the own-check figures from ``make -k
+own-checks`` on the same layout (run record "Spare cells, decoupling and
+sign-off of release 1.2").
+
+==========================================  ====================  ====================
+Figure                                      115 MHz               125 MHz
+==========================================  ====================  ====================
+Sign-off command                            SIGNOFF PASS, 31      SIGNOFF PASS, 31
+Setup slack, func / shift, slow             1.373 / 2.507 ns      0.678 / 2.507 ns
+Hold slack, worst (func, fast)              0.096 ns              0.096 ns
+Static IR drop, worst rail                  0.066%                0.072%
+Power, workload, typical (sign-off)         32.27 mW              35.05 mW
+Power, full load / idle (power-check)       35.98 mW / 4.5%       39.08 mW / 4.5%
+Gated flops                                 99.4%                 99.4%
+Two-instance, models against flat           -6 ps worst           -6 ps worst
+Boundary setup slack, two instances, slow   3.792 ns              3.097 ns
+==========================================  ====================  ====================
+
+Table 3 gives the figures that do not depend on the grade.
+
+==========================================  ==================================
+Figure                                      Release 1.2
+==========================================  ==================================
+Cells after synthesis (no buffers, ties)    67,961 (65,216)
+Spare cells / islands                       900 / 45
+Decoupling cells, capacitance, area         56,945, 1.79 nF, 652,039 um2
+Flops / scan chains                         7,483 / 12, at most 656 flops
+Utilization, placed / routed with spares    53.4% / 55.1%, 76.8% with the
+                                            decoupling cells
+Die                                         2,475.84 x 1,243.62 um
+DRC markers / LVS                           0 / clean
+Clock insertion, core_clk, slow             2.183 to 2.542 ns
+Clock skew, slow / typical / fast           0.359 / 0.211 / 0.134 ns
+North-to-south latency                      4 core clocks
+Coverage, lines / branches                  97.8% / 96.8%
+Mutants, all / control                      29 of 30 / 17 of 20
+==========================================  ==================================
+
+The fast-corner figures rest on the SRAMs' -55 C view and are estimates.
+
+1.3 Release run
+---------------
+
+The release is signed off by ``make signoff SIGNOFF_ARGS=--release`` from a
+clean checkout of the release commit, with an empty build folder, as for
+release 1.1. Its result is recorded here once it has run.
+
+1.4 Open
+--------
+
+The following stay open in release 1.2:
+
+- The solver's latency bound of 400 clocks holds for N = 6 and 7 only, as
+  the specification now states (section 1). The built N = 6 gives 332
+  clocks, and N = 8 would give 413.
+- The south outputs carry about twice the hold padding that their budget
+  needs. It costs no slack that binds at 8.0 ns.
+- The shift-mode reset bound floats between layouts (1.246, 2.705 and
+  2.507 ns in 1.0, 1.1 and 1.2), since the flow holds the reset tree only
+  through its functional checks (run record, section 5.1).
+- The decoupling target rests on a one-clock droop model at the typical
+  corner, and no transient simulation of the grid was run.
+- The weaknesses of the verification document, section 5, and the four
+  surviving mutants argued there (section 3).
+- Metal fill and density rules were not run, and the SRAMs are black boxes
+  to DRC and LVS. Both are left to the chip.
+
+2 Release 1.1
+=============
+
+2.1 Contents
 ------------
 
 Release 1.1 is the hard macro gorzow_pcc of release 1.0 closed at 8.0 ns,
@@ -20,7 +127,7 @@ grades are one layout, one GDS and one set of views. The release is commit
 pins, SRAMs and cycle behaviour are those of release 1.0, which the locked
 bench and cases confirm clock for clock at both grades.
 
-Table 1 lists what changed from release 1.0.
+Table 4 lists what changed from release 1.0.
 
 ====================================  ==============================================
 Change                                Effect
@@ -37,7 +144,7 @@ power-check and two-instance at       both grades in make own-checks
 both grades
 ====================================  ==============================================
 
-Table 2 lists the views, which serve both grades but for the functional
+Table 5 lists the views, which serve both grades but for the functional
 boundary SDC. Every built file is made from committed files by make.
 
 ==================================  ===================  ========================
@@ -58,10 +165,10 @@ The Liberty models are the same bytes whether written with the 115 MHz or
 the 125 MHz constraints, since they hold no period (integration notes,
 section 2).
 
-1.2 Figures
+2.2 Figures
 -----------
 
-Table 3 gives the main figures of release 1.1 at both grades. The sign-off
+Table 6 gives the main figures of release 1.1 at both grades. The sign-off
 figures come from the whole sign-off runs with --record on the release
 layout (commits c46cf35 and e607b02), and the own-check figures from
 ``make -k own-checks`` on the same layout (run record "Closure at 8.0 ns
@@ -81,7 +188,7 @@ Two-instance, models against flat           -6 ps worst           -6 ps worst
 Boundary setup slack, two instances, slow   3.805 ns              3.110 ns
 ==========================================  ====================  ====================
 
-Table 4 gives the figures that do not depend on the grade.
+Table 7 gives the figures that do not depend on the grade.
 
 ==========================================  ==================================
 Figure                                      Release 1.1
@@ -99,7 +206,7 @@ Mutants, all / control                      29 of 30 / 17 of 20
 
 The fast-corner figures rest on the SRAMs' -55 C view and are estimates.
 
-1.3 Release run
+2.3 Release run
 ---------------
 
 The release is signed off by ``make signoff SIGNOFF_ARGS=--release`` from a
@@ -117,7 +224,7 @@ left out the kit's extra rules, as the command does in a release of over
 10,000 cells. The whole runs with --record on the same layout included
 them, with no marker.
 
-1.4 Open
+2.4 Open
 --------
 
 The following stay open in release 1.1:
@@ -135,10 +242,10 @@ The following stay open in release 1.1:
 - Sign-off's rtl check proves 22,594 of 23,794 compare points and passes the
   other 1,200 on 20,000 random cycles.
 
-2 Release 1.0
+3 Release 1.0
 =============
 
-2.1 Contents
+3.1 Contents
 ------------
 
 Release 1.0 is the hard macro gorzow_pcc, a burst-mode paired-carrier
@@ -152,7 +259,7 @@ for the second plan review only in the flow's hold repair, which now pads
 hold on extracted wires and no longer on global-route estimates (run record
 "Worst paths and hold at the abutment ports").
 
-Table 5 lists the views and how each is built. Every built file is made from
+Table 8 lists the views and how each is built. Every built file is made from
 committed files by make, and none of them is committed.
 
 ==================================  ===================  ========================
@@ -174,10 +281,10 @@ SPEFs are extracted with the sign-off's rules and scaled to each corner's RC,
 and the Liberty models carry the macro's own 5% derates in their check arcs
 only (integration notes of that commit, section 5).
 
-2.2 Figures
+3.2 Figures
 -----------
 
-Table 6 gives the main figures of release 1.0. The sign-off figures come
+Table 9 gives the main figures of release 1.0. The sign-off figures come
 from the whole sign-off run with --record on the layout of ec2e647, and the
 own-check figures from ``make -k own-checks`` on the same layout (run record
 "Sign-off of release 1.0").
@@ -205,7 +312,7 @@ Mutants, all / control                      29 of 30 / 17 of 20 (b328428)
 
 The fast-corner figures rest on the SRAMs' -55 C view and are estimates.
 
-2.3 Release run
+3.3 Release run
 ---------------
 
 The release is signed off by ``make signoff SIGNOFF_ARGS=--release`` from a
@@ -222,7 +329,7 @@ DRC left out the kit's extra rules, as the command does in a release of
 over 10,000 cells. The whole run with --record on the same layout included
 them, with no marker.
 
-2.4 Open
+3.4 Open
 --------
 
 The following stay open in release 1.0:

@@ -14,3 +14,7 @@ flow_8ns_1751795,sign-off timing at 8.0 ns,0.654,0.000,0.087,,,
 release_1_1_115_c46cf35,sign-off (routed GDS),1.327,0.000,0.078,0,0,1639631
 release_1_1_125_e607b02,sign-off (routed GDS),0.632,0.000,0.078,0,0,1639631
 release_1_1_44b203d_clean,sign-off (routed GDS),0.632,0.000,0.078,0,0,1639631
+spares_trial_insert_decap,sign-off timing at 8.0 ns (trial layout),0.513,0.000,0.065,,,
+spares_trial_eco_level,sign-off timing at 8.0 ns (trial layout),0.658,0.000,0.094,,,
+release_1_2_115_f2549c8,sign-off (routed GDS),1.373,0.000,0.096,0,0,1650991
+release_1_2_125_f2549c8,sign-off (routed GDS),0.678,0.000,0.096,0,0,1650991
