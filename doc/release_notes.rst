@@ -14,8 +14,7 @@ gorzow_pcc release notes
 
 Release 1.2 is the macro of release 1.1 with spare cells for a later
 metal-only change and decoupling cells between the rails, signed off at
-115 and 125 MHz. The release commit is named in section 1.3 once its
-release run has passed. The RTL is still that of
+115 and 125 MHz. The release is commit 029193f. The RTL is still that of
 commit 07fd9ae, and the outline, pins, SRAM placement, power grid and cycle
 behaviour are those of release 1.1, which the locked bench and cases
 confirm clock for clock at both grades. Release 1.1 is commit 44b203d and
@@ -91,7 +90,17 @@ The fast-corner figures rest on the SRAMs' -55 C view and are estimates.
 
 The release is signed off by ``make signoff SIGNOFF_ARGS=--release`` from a
 clean checkout of the release commit, with an empty build folder, as for
-release 1.1. Its result is recorded here once it has run.
+release 1.1.
+
+That run, in a clean clone of commit 029193f, gave SIGNOFF PASS in both
+configurations, 32 checks each (frozen and levels not applicable), with the
+seven planted faults caught and the record comparison passed in each, and
+every own check passed at both grades, in 60 minutes at 4 threads (run
+record "Spare cells, decoupling and sign-off of release 1.2", section 9).
+It rebuilt the same routed layout, byte for byte. Its DRC left out the
+kit's extra rules, as the command does in a release of over 10,000 cells.
+The whole runs with --record on the same layout included them, with no
+marker.
 
 1.4 Open
 --------

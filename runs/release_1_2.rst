@@ -433,6 +433,34 @@ decap-cap          decap_8 35.5 fF, decap_4 17.9 fF, cells 646.3 pF
 9 Release run
 =============
 
-The release run, ``make signoff SIGNOFF_ARGS=--release`` from a clean
-checkout of the release commit with an empty build folder, is recorded here
-once it has run.
+``make signoff SIGNOFF_ARGS=--release THREADS=4`` then ran in a clean clone
+of commit 029193f, the release commit, with an empty build folder. It
+rebuilt synthesis, the layout and the views, ran the sign-off command with
+its release bars for both grades and then every own check at both grades,
+in 60 minutes. The routed DEF came out byte for byte the same as the one of
+sections 6 to 8 (0.739 ns and 0.110 ns in the flow report), and so did
+every own-check figure.
+
+::
+
+   signoff/gorzow_pcc.toml --release
+   PASS  drc          3 of 3 items passed, 1138 s
+   PASS  faults       7 of 7 items passed, 282 s
+   PASS  record       16 of 16 items passed, 0 s
+   SIGNOFF PASS gorzow_pcc: 32 passed; not applicable: frozen, levels
+
+   signoff/gorzow_pcc_125.toml --release
+   PASS  drc          3 of 3 items passed, 1222 s
+   PASS  faults       7 of 7 items passed, 298 s
+   PASS  record       16 of 16 items passed, 0 s
+   SIGNOFF PASS gorzow_pcc_125: 32 passed; not applicable: frozen, levels
+
+Each configuration planted all seven faults, spare_on_clock and the three
+slow ones included, and each own check failed on its fault. Each record
+check compared the figures with the configuration's own rows in
+runs/signoff.csv and passed. The DRC of both left out the kit's extra
+rules, which the command does not run in a release of over 10,000 cells;
+the runs of section 6 included them, on the same layout, with no marker.
+Every own check passed after them (check-floorplan 30 of 30, check-spares
+4 of 4, scan-sim, xcheck, power-check and two-instance at both grades,
+clock-report, decap-cap). CI passed in a clean clone of 029193f.

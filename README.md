@@ -12,7 +12,7 @@ a column, abutted south to north.
 
 ![Routed layout, spare islands in green and decoupling cells in magenta](runs/release_1_2.png)
 
-Release 1.2 is the macro of release 1.1 with 45 islands of
+Release 1.2, commit 029193f, is the macro of release 1.1 with 45 islands of
 spare cells for a later metal-only change and 1.79 nF of decoupling cells,
 signed off in both speed grades on one layout: the specification's 115 MHz
 grade (signoff/gorzow_pcc.toml) and the 125 MHz grade
@@ -22,9 +22,12 @@ faults, committed views and the die-area goal included) on the layout built from
 07fd9ae, and every one of the project's own checks passed on that layout at
 both grades. The figures below come from those runs, made from the main
 work tree with --record at commit f2549c8, recorded in
-runs/release_1_2.rst, unless a row names another source. The release
-commit is named here once `make signoff SIGNOFF_ARGS=--release` from a
-clean checkout of it, with an empty build folder, has passed.
+runs/release_1_2.rst, unless a row names another source. The release run,
+`make signoff SIGNOFF_ARGS=--release` in a clean checkout of 029193f with an
+empty build folder, rebuilt the same layout and gave SIGNOFF PASS in both
+configurations, 32 checks each with the release bars, all seven planted
+faults and the record comparison, and every own check passed at both grades
+(runs/release_1_2.rst, section 9).
 Release 1.1 is commit 44b203d and release 1.0 commit 47cc92d, and both can
 still be built from their commits (doc/release_notes.rst).
 
