@@ -3,7 +3,7 @@
 # ------------------------------------------------------------------------------
 
 # The specification's grade: core_clk at 115 MHz (8.695 ns) in functional mode.
-include = ["signoff/gorzow_pcc.limits.toml", "signoff/macro.toml"]
+include = ["signoff/gorzow_pcc.limits.toml", "signoff/macro.toml", "signoff/base.toml"]
 
 # ------------------------------------------------------------------------------
 # Modes

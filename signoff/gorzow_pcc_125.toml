@@ -4,7 +4,7 @@
 
 # The 125 MHz grade: the same layout, views and checks, with core_clk at
 # 125 MHz (8.0 ns) in functional mode.
-include = ["signoff/gorzow_pcc_125.limits.toml", "signoff/macro.toml"]
+include = ["signoff/gorzow_pcc_125.limits.toml", "signoff/macro.toml", "signoff/base.toml"]
 
 # ------------------------------------------------------------------------------
 # Modes
