@@ -203,3 +203,112 @@ specification's.
        with ind_error, a read-back after initialization shows the write
        not executed after the reset, and the bench counts the commands cut
        (at least 5 of 8 required).
+
+Review of release 1.2
+=====================
+
+Release 1.2 was reviewed against the specification and the RTL, and five
+findings came with a failing case. Release 1.3 fixes E1 and E4 by a
+metal-only change and leaves the other three. Table 3 lists them with the
+run that covers each. The bench runs of release 1.3 use the cases that the
+changed model writes.
+
+.. list-table:: Findings on release 1.2
+   :header-rows: 1
+   :widths: 5 40 8 30 25
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - E1
+     - After ctrl_rst_n alone the host reads CTRL = 3 while the core keeps
+       the value last written, for example 0, so nothing is cancelled and
+       nothing written back. After core_rst_n alone the core's copy returns
+       to 1 and 1 while CTRL still reads what the host wrote.
+     - high
+     - The register bank sends CTRL to the core again each time either
+       reset ends, on the first clock in which it sees core_ready high.
+       The specification (section 9.1) derives the window in which a load
+       can still take the old values, and the interface (section 3.2)
+       states it.
+     - Bench runs ctrl_reset and core_reset, extended for release 1.3.
+       ctrl_reset writes CTRL = 0, pulses ctrl_rst_n and then runs a burst
+       that must load with cancel and adapt on. core_reset writes CTRL = 1,
+       pulses core_rst_n, writes the slot's taps through the register port,
+       runs a burst and reads the taps back unchanged.
+   * - E2
+     - A CTRL write does not reach bursts already loaded. With a
+       4,096-sample burst running, the host clears adapt_en and writes the
+       slot's taps, and the burst's write-back about 330 clocks after its
+       end overwrites them. No register shows when a host write is safe,
+       and cancelling cannot be stopped within a burst.
+     - medium
+     - None. The specification makes CTRL apply from each load instant for
+       the whole burst, and changing that changes the interface.
+     - No run. Known limitation (integration notes, section 10).
+   * - E3
+     - A head is loaded or dropped on sample t and a second valid arrives in
+       the next clock. The head rules run again on the head that has just
+       left, so a later descriptor is dropped as late or loaded at the
+       wrong instant, and the extra sample is not counted as a slip.
+     - medium
+     - None in release 1.3. Its damage ends with the bursts involved, where
+       E4's lasted until a core reset, and its fix is the largest of the
+       review, about 16 cells over the three decision registers and the
+       slip logic, with the model.
+     - No run. Known limitation (integration notes, section 10).
+   * - E4
+     - n_comp_valid every 7 clocks. No period is of full length, so an ended
+       burst never reaches its hand-off. The second load moves it aside,
+       the third overwrites it, its status beat is lost and the queue keeps
+       one loaded entry until core_rst_n.
+     - high
+     - No load while a burst waits for its hand-off. The head is then
+       dropped as late with its status beat, and under any cadence every
+       loaded burst leaves with its beat (specification, sections 3.4, 4.3
+       and 4.5).
+     - Bench run short_bursts, extended for release 1.3: three short bursts
+       with n_comp_valid every 7 clocks, then the 8-clock cadence again,
+       every status beat and its clock checked, and enough later bursts to
+       show that no queue entry is lost.
+   * - E5
+     - (a) ind_error is taken from the core domain at the acknowledge, and a
+       core reset inside the acknowledge window can leave it unsettled.
+       (b) A core reset of one instance cuts the composite for every
+       instance below it in the column. (c) The hand-off waits for a full
+       period after the end rather than for the correlators to go idle.
+     - low
+     - None in release 1.3. The E4 fix bounds the effect of (c) under any
+       cadence.
+     - No run. (a) and (b) are known limitations (integration notes,
+       section 10), (c) a known weakness (verification, section 5).
+
+E2, E3 and E5 were checked by reading the RTL of release 1.3, which is that
+of release 1.2 with the change applied. Each of them holds, for the reasons
+below.
+
+- E2. The scheduler copies cancel_en and adapt_en into the burst only at
+  ld_start (pcc_sched, act_cancel_en and act_adapt_en), and the subtract
+  and the hand-off use that copy to the end of the burst. STATUS holds only
+  core_ready, ind_busy and ind_error. The status beat of a burst that
+  writes back leaves with wb_done, so a host that sees the status port can
+  tell when a write-back has passed, but no register shows it.
+- E3. ld_start, drop_guard and drop_late are registered from c0_valid and
+  the head as it stands (pcc_sched), and the queue pops the head only at the
+  edge that ends the clock of the decision (pcc_sched_queue, pop from
+  head_load or head_drop). A valid captured in that clock is therefore
+  judged against the head that is leaving, and the decision falls on the
+  next descriptor. The burst just loaded becomes active only at the same
+  edge, so the extra sample is not in its span and is not counted as a
+  slip.
+- E5 (a). The control side takes ind_error into ind_failed at ind_finish
+  without a synchronizer, relying on the handshake to hold it stable
+  (pcc_regs). The core reset clears ind_error and ind_ack at once
+  (pcc_regs_core), while the control side's synchronized acknowledge can
+  stay high for two more ctrl_clk clocks, so a refused command can end
+  with ind_error clear. (b) The pass-through's valid registers are reset
+  with the core (pcc_passthru), so s_comp_valid is low during core_rst_n.
+  (c) The hand-off needs period_end, the last cycle of a period in which no
+  valid was captured (pcc_sched), and not the correlators' idle state.

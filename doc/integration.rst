@@ -253,3 +253,33 @@ The following were not run inside the macro and are left to the chip:
 - The fast-corner figures are estimates (section 1).
 - The model check arcs carry the macro's own 5% derates; a chip that times
   with other derates must time the column flat or write the models again.
+- A CTRL write does not reach bursts already loaded, since CTRL applies from
+  each load instant for the whole burst (review finding E2). With a
+  4,096-sample burst running, a host that clears adapt_en and writes the
+  slot's taps sees them overwritten by the burst's write-back, which ends at
+  most 332 core clocks after the burst's last sample at N = 6
+  (specification, section 6.5). Cancelling cannot be stopped within a burst
+  either. No register shows when the write-back has passed, but the burst's
+  status beat leaves with it, so the host should write a slot's taps only
+  after the beats of every burst of that slot loaded before the core took
+  the CTRL write.
+- A valid one clock after the valid of a head decision is misjudged (review
+  finding E3). When a descriptor is loaded or dropped on sample t and a
+  second valid arrives in the next clock, the head rules run again on the
+  descriptor that has just left. The next descriptor is then dropped as
+  late or guard, or loaded at the wrong instant, and the extra sample is not
+  counted as a slip. Only a composite off its cadence of 8 clocks can do
+  this, and one whose valids are at least 2 clocks apart cannot.
+- STATUS.ind_error is read from the core domain when the acknowledge of an
+  indirect command arrives, held stable by the handshake but not
+  synchronized (review finding E5). A core reset asserted while that
+  acknowledge crosses to ctrl_clk (about two ctrl_clk clocks) clears the bit
+  as it is sampled, so a command that the core refused can end with
+  ind_error clear or unsettled. Sign-off takes ind_error as a crossing
+  qualified by the acknowledge and does not judge the reset that breaks that
+  qualification.
+- A core reset of one instance holds its s_comp_valid low (specification,
+  section 2, and review finding E5), so every instance below it in the
+  column loses the composite until the reset ends. Their bursts in a span
+  slip at the missing valids, and descriptors whose load instants fall in
+  the gap are dropped as late.

@@ -114,14 +114,34 @@ wide: a write takes IND_WDATA_LO and a read returns zero in IND_RDATA_HI. The
 slot store has 64 words, so word bits 8:6 must be zero for memory 5.
 
 A write of CTRL sends cancel_en and adapt_en to the core through a
-handshake. The core's copy resets to 1 and 1 with core_rst_n only. ctrl_rst_n
-returns CTRL to its reset value but leaves the core's copy, which keeps the
-values last written until CTRL is written again. A CTRL write cut by
-ctrl_rst_n may or may not reach the core. The core samples its copy at each
-burst's load instant, and the values apply to that whole burst. With
-cancel_en 0 the burst is still estimated but nothing is subtracted. With
-adapt_en 0 the burst is estimated and reported but its write-back is
-skipped.
+handshake. The core's copy takes them at the third or fourth core_clk edge
+after the acknowledge clock, or later while an earlier send is still in
+progress. The core samples its copy at each burst's load instant, and the
+values apply to that whole burst. With cancel_en 0 the burst is still
+estimated but nothing is subtracted. With adapt_en 0 the burst is estimated
+and reported but its write-back is skipped.
+
+The core's copy resets to 1 and 1 with core_rst_n, and ctrl_rst_n returns
+CTRL to its reset value. The register bank therefore sends CTRL to the core
+again each time either reset ends: after core_rst_n once core_ready rises,
+and after ctrl_rst_n as soon as the bank leaves reset, or at core_ready if
+the core is still initializing. CTRL as read is then the value in effect for
+every burst loaded after the send. A burst whose load instant is within 15
+core clocks after core_ready rises (16 at 125 MHz) can still take 1 and 1.
+A burst loaded while ctrl_rst_n is low, or within 16 core clocks after it
+rises (17 at 125 MHz), can still take the copy from before the ctrl reset.
+The specification (section 9.1) derives these windows.
+
+A CTRL write cut by ctrl_rst_n is lost. Bursts loaded before the send may
+take it, and the core then takes 1 and 1. A CTRL write cut by core_rst_n
+stays in CTRL and reaches the core after the reset, by the send at
+core_ready at the latest.
+
+In release 1.2 the bank sent CTRL only when it was written. After ctrl_rst_n
+alone the core kept the values last written, or those of a write cut by the
+reset, while CTRL read 3. After core_rst_n alone the core ran with 1 and 1
+while CTRL read the values last written. Both lasted until the next CTRL
+write.
 
 3.3 Indirect access
 -------------------
@@ -169,13 +189,29 @@ Reference write over a sample still in use     Never: the feed waits (specificat
 Packet header and queue                        Paired with the oldest descriptor without a packet (section 4.2).
 Packet after its descriptor has gone           Discarded up to its tlast.
 Descriptor and late or guard rule              Dropped with a status beat; its packet is still consumed.
+Load and a burst waiting for its hand-off      No load. The descriptor stays at the head and is dropped as late
+                                               at the next sample, with its status beat. Under any cadence of
+                                               n_comp_valid no load overwrites a waiting burst, every loaded
+                                               burst leaves with its status beat, and the queue's capacity
+                                               returns with the cadence (specification, sections 3.4 and 4.5).
+                                               In release 1.2 the load went ahead. At a 7-clock cadence the
+                                               third load overwrote the waiting burst, its beat was lost, and
+                                               the queue kept one loaded entry until core_rst_n.
 Two status beats                               One per clock, in completion order.
 core_rst_n alone                               Section 2 of the specification. Register bank untouched; STATUS
                                                shows core_ready 0; an indirect command fails with ind_error.
+                                               The bank sends CTRL again once core_ready rises (section 3.2).
 core_rst_n during an indirect command          The command ends with ind_error; the core does not execute it
                                                after the reset.
+core_rst_n during a CTRL write                 CTRL keeps the write, and the core takes it after the reset, by
+                                               the send at core_ready at the latest. In release 1.2 the core
+                                               could keep 1 and 1.
 ctrl_rst_n alone                               Registers to reset values; the core keeps cancelling with its copy
-                                               of CTRL; an access the core has taken completes, response dropped.
+                                               of CTRL until the bank sends CTRL = 3 after the reset (section
+                                               3.2); an access the core has taken completes, response dropped.
+ctrl_rst_n during a CTRL write                 The write is lost. The core may take it for bursts loaded before
+                                               the send after the reset, then takes 1 and 1. In release 1.2 the
+                                               core could keep the cut write while CTRL read 3.
 First clock after core_rst_n ends              Initialization runs; the feeds' tready stay low until core_ready.
 First clock after ctrl_rst_n ends              A held request is taken once the synchronizer releases.
 IND_CMD written while ind_busy                 Ignored.

@@ -48,12 +48,12 @@ Solver lanes LS   see section 6.5             2       3       11
 
 Table 2 lists the clocks.
 
-==========  ==========  ===================  ===========  ==========================
-Clock       Port        func period          shift period Uncertainty setup / hold
-==========  ==========  ===================  ===========  ==========================
-core_clk    core_clk    8.695 ns (115 MHz)   40 ns        0.26 / 0.05 ns
-ctrl_clk    ctrl_clk    20 ns (50 MHz)       40 ns        0.6 / 0.05 ns
-==========  ==========  ===================  ===========  ==========================
+==========  ==========  ===================  ============  ==========================
+Clock       Port        func period          shift period  Uncertainty setup / hold
+==========  ==========  ===================  ============  ==========================
+core_clk    core_clk    8.695 ns (115 MHz)   40 ns         0.26 / 0.05 ns
+ctrl_clk    ctrl_clk    20 ns (50 MHz)       40 ns         0.6 / 0.05 ns
+==========  ==========  ===================  ============  ==========================
 
 ctrl_clk is asynchronous to core_clk. The modes are func and shift. In shift
 mode scan_en and test_mode are 1 and the tester drives both clocks at 25 MHz.
@@ -68,7 +68,9 @@ accumulators and the solver. During it s_comp_valid is low and no north
 sample, descriptor or reference word is accepted. When it ends, an
 initialization pass writes every tap word and every slot record to zero (512
 clocks), then core_ready is set and w_desc_tready and w_ref_tready may rise.
-The register bank is not touched.
+The register bank is not touched. The core's copy of CTRL returns to 1 and 1
+with the reset, and the bank sends CTRL to the core again once it sees
+core_ready rise (section 9.1).
 
 An indirect SRAM command that is outstanding when core_rst_n asserts (taken
 by the core, waiting at the core's synchronizer, or issued while the fall of
@@ -81,8 +83,14 @@ initialization pass, and a reference word keeps whichever value it had.
 
 ctrl_rst_n alone returns the register bank to its defaults. e_reg_ack stays
 low until it ends. The core keeps its own copy of the configuration bits and
-keeps cancelling. An indirect SRAM access that the core has already taken
+keeps cancelling with it until the bank, out of reset, sends CTRL = 3 to the
+core (section 9.1). An indirect SRAM access that the core has already taken
 completes, and its response is dropped.
+
+In release 1.2 the bank sent CTRL only when it was written. After ctrl_rst_n
+alone the core kept the values last written while CTRL read 3, and after
+core_rst_n alone it ran with 1 and 1 while CTRL read the values last written,
+in both cases until the next CTRL write.
 
 3 Sample timing
 ===============
@@ -133,6 +141,33 @@ that burst, its correlations are discarded, the rest of its reference packet
 is discarded and its status reports slip and not estimated. The scheduler then
 takes the new sample's timestamp as its time and applies the late rule again
 to the queue head. Outside that span a slip only resets the cadence.
+
+3.4 Early valids
+----------------
+
+A valid captured less than 8 clocks after the previous one cuts the
+previous period short. A period is of full length when no valid is captured
+in its cycles 1 to 7. Every hand-off waits for the end of a period of full
+length (section 4.5), so while every valid comes early no burst hands off,
+and every burst in its span slips at its next sample (section 3.3). Under
+any cadence of n_comp_valid the scheduler behaves as follows:
+
+- An ended burst waits for its hand-off. At most two wait, the active burst
+  and the one that the next load moved aside (section 4.5).
+- A load instant that finds a burst waiting does not load. The descriptor
+  stays at the head and is dropped as late at the next sample, with its
+  status beat (section 4.3).
+- No load overwrites a waiting burst, and every loaded burst leaves with its
+  status beat.
+- From the end of the first period of full length the waiting bursts hand
+  off in load order, as the solver takes them, and their queue entries are
+  freed, so the queue's capacity returns with the cadence.
+
+In release 1.2 a load went ahead while a burst waited. With n_comp_valid
+every 7 clocks no period was of full length, so the burst that the first
+load had ended never reached its hand-off. The second load moved it aside
+and the third overwrote it. Its status beat was lost, and the queue kept
+one loaded entry until core_rst_n.
 
 4 Burst schedule
 ================
@@ -201,10 +236,17 @@ timestamp of the sample in c0, in this order:
    guard but reaches the head only after the count has ended is dropped as
    late.
 2. Late: else if T0 - t < 16 (signed), it is dropped with the late flag.
-3. Load: else if T0 - t = 16, the load starts.
+3. Load: else if T0 - t = 16, the load starts, unless a burst is waiting
+   for its hand-off (section 4.5). The descriptor then stays at the head,
+   and the rules are applied to it again at the next sample, which drops it
+   as late unless the timestamp has stepped back.
 
 A dropped descriptor gives a status beat at once and its packet is still
-consumed. At most one descriptor leaves the head per sample period.
+consumed. At most one descriptor leaves the head per sample period. The
+exception in rule 3 is new in release 1.3. With every valid on cadence it
+never applies, because a waiting burst hands off within a few periods of its
+end (sections 4.5 and 6.5), and the next load instant comes at least
+L + 24 samples after the load that moved it aside.
 
 4.4 Load
 --------
@@ -256,7 +298,12 @@ entry is freed. The next burst's load can come before that hand-off (when
 the window ended at T0 + L + 7, or the previous hand-off is still held): the
 scheduler then keeps the ended burst's context, its loaded taps included,
 until its hand-off, since the store phase overwrites the FIR's taps. It holds
-at most one such burst.
+at most one such burst, and a load instant that finds it still waiting does
+not load (section 4.3). So a waiting burst is never overwritten, and it
+hands off once a period of full length has ended after its end, however
+early the valids come before that (section 3.4). In release 1.2 the load went
+ahead, and a third load could overwrite the waiting burst and lose its
+status beat.
 
 4.6 Underflow
 -------------
@@ -400,12 +447,12 @@ normalization, so no division is needed inside the sweep.
 6.3 Delay, gain and phase
 -------------------------
 
-With mag(h) = max(|hI|, |hQ|) + (min(|hI|, |hQ|) >> 1) on the solved taps,
-kp is the first index of the largest magnitude, m0 = mag(h[kp]), and m- and
-m+ are the magnitudes of its neighbours (0 beyond either end). If m0 is zero,
-the correction is zero and gain and phase are zero. Otherwise
+With mag(h) = max(abs(hI), abs(hQ)) + (min(abs(hI), abs(hQ)) >> 1) on the
+solved taps, kp is the first index of the largest magnitude, m0 = mag(h[kp]),
+and m- and m+ are the magnitudes of its neighbours (0 beyond either end). If
+m0 is zero, the correction is zero and gain and phase are zero. Otherwise
 
-    q     = floor(32 * |m+ - m-| / (m- + m0 + m+))      (0 .. 31)
+    q     = floor(32 * abs(m+ - m-) / (m- + m0 + m+))   (0 .. 31)
     delta = q with the sign of m+ - m-
     c     = (kp - C) * 64 + delta
     D'    = clamp(D + c, -512, 511)
@@ -599,6 +646,63 @@ stable, until wb_done. The store grants it in the first clock in which wb_req
 is high, no store phase runs and ld_start is low, and writes the tap words
 then the record on the following consecutive clocks. wb_done is high for one
 clock after the record's write (section 6.5).
+
+Configuration (pcc_regs to pcc_regs_core). The bank raises cfg_req with
+cfg_data = {adapt_en, cancel_en} and holds both until it sees cfg_ack through
+its synchronizer, then drops cfg_req and waits for cfg_ack to fall.
+pcc_regs_core loads its copy of CTRL and raises cfg_ack at the first core_clk
+edge at which its synchronized cfg_req is high. A send falls due when CTRL is
+written, and on the first ctrl_clk clock in which the bank's synchronized
+core_ready is high and the flop core_ready_seen, which follows it, is still
+low. The synchronizer of core_ready keeps no reset and core_ready_seen does,
+so this clock comes once core_ready rises after core_rst_n, and in the first
+clock after ctrl_rst_n ends while the core is ready. cfg_req rises in the
+next clock, or after the send in progress, and cfg_data then takes the value
+that CTRL holds. cfg_data keeps no reset, so a request cut by ctrl_rst_n is
+taken with the value written or not at all.
+
+A CTRL write taken at a ctrl_clk edge raises cfg_req at the next edge, which
+ends the acknowledge clock, and the core's copy changes at the third
+core_clk edge after it, or the fourth if the synchronizer resolves late. A
+send after a reset passes two synchronizer stages (of core_ready, or of the
+ctrl reset), then cfg_pending, before cfg_req rises, 3 to 4 ctrl_clk periods
+after core_ready rises or ctrl_rst_n ends. The copy changes 2 to 3 core_clk
+periods after that. With Tk = 20 ns, Tc the core_clk period and one late
+stage on each side, the copy changes 3 Tk + 2 Tc to 5 Tk + 4 Tc after the
+event: 77.4 to 134.8 ns at 115 MHz and 76.0 to 132.0 ns at 125 MHz. The
+bounds hold when ctrl_rst_n was low for at least one ctrl_clk period. A
+shorter pulse that cuts a send can delay the next one by less than one
+ctrl_clk period more.
+
+A burst takes the copy as it stands in its load instant. The earliest load
+after core_rst_n is in the fourth core clock after core_ready rises, since
+w_desc_tready rises in the second and the first descriptor is the head in
+the third. The table below gives the values that a burst takes when its load
+instant is core clock k, where clock 1 is the clock after the edge at which
+core_ready rises, or the clock in which ctrl_rst_n rises. A burst loaded
+while ctrl_rst_n is low takes the core's copy, which that reset leaves as it
+was.
+
+==========  =================================  ============  ============
+Reset       Burst loaded in clock k takes      115 MHz       125 MHz
+==========  =================================  ============  ============
+core_rst_n  1 and 1                            k = 4 to 9    k = 4 to 10
+core_rst_n  1 and 1, or CTRL                   k = 10 to 15  k = 11 to 16
+core_rst_n  CTRL                               k >= 16       k >= 17
+ctrl_rst_n  the old copy                       k <= 9        k <= 10
+ctrl_rst_n  the old copy, or CTRL              k = 10 to 16  k = 11 to 17
+ctrl_rst_n  CTRL                               k >= 17       k >= 18
+==========  =================================  ============  ============
+
+After either window CTRL as read is the value in effect for every burst
+loaded. A CTRL write cut by ctrl_rst_n is lost. The core takes it within 3
+core clocks of the reset's assertion or not at all, and the send after the
+reset gives it 1 and 1. A CTRL write cut by core_rst_n stays in CTRL. The
+core takes it after the reset if its request is still up, and otherwise
+through the send at core_ready, so it applies from the end of the window in
+either case. In release 1.2 a write cut by ctrl_rst_n could stay in the core
+while CTRL read 3, and one cut by core_rst_n after its acknowledge had
+reached the bank was lost in the core.
 
 Indirect access (pcc_regs_core to the stores and the window). mem_req is
 high for one clock. Memories 4 and 5 are served by pcc_store and 0 to 3 by
