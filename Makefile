@@ -42,6 +42,9 @@ define logged
 	fi
 endef
 
+# The first metal-only change, on the layout built here
+include eco.mk
+
 .PHONY: all test model-test function-signoff own-checks ci synth unit-counts floorplan pdn spares place cts groute route eco gds signoff check-floorplan decap-cap equivalence early picture clean-flow
 
 all: gds
@@ -156,9 +159,10 @@ own-checks: check-floorplan check-spares scan-sim xcheck power-check-grades cloc
 # Continuous integration
 # ------------------------------------------------------------------------------
 
-# The test command: function checks with mutants, the model's own tests, and
-# the flow through placement with its checks
-test: model-test function-signoff ci
+# The test command: function checks with mutants, the model's own tests, the
+# same for the first metal-only change on its patched copy, and the flow
+# through placement with its checks
+test: model-test function-signoff eco-function eco-sequences ci
 
 model-test:
 	python3 model/test_model.py
