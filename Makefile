@@ -135,16 +135,30 @@ $(FLOW_BUILD)/final.gds: $(FLOW_BUILD)/final.def flow/gds.py
 # Sign-off
 # ------------------------------------------------------------------------------
 
-# From a clean checkout: synthesis to GDS and the views, then every sign-off
-# check of both grades and the own checks. The views are made by a second
-# make, which finds the routed database that this one has just written.
+# From a clean checkout: synthesis to GDS and the views, the first metal-only
+# change with its views, then every sign-off check of the base and the change
+# at both grades, and the own checks of both. The views are made by a second
+# make, which finds the routed database that this one has just written. The
+# configurations run two at a time, each with its log in the build folder.
 SIGNOFF_ARGS ?=
+SIGNOFF_PAIRS = $(TOP):$(TOP)_125 $(TOP)_eco1:$(TOP)_eco1_125
+
 signoff: $(FLOW_BUILD)/final.gds
 	$(MAKE) --no-print-directory views
+	$(MAKE) --no-print-directory eco-synth eco-gds eco-views
 	@status=0; \
-	$(SIGNOFF) run signoff/$(TOP).toml $(SIGNOFF_ARGS) || status=1; \
-	$(SIGNOFF) run signoff/$(TOP)_125.toml $(SIGNOFF_ARGS) || status=1; \
+	for pair in $(SIGNOFF_PAIRS); do \
+	    for name in $${pair%:*} $${pair#*:}; do \
+	        $(SIGNOFF) run signoff/$$name.toml $(SIGNOFF_ARGS) > $(BUILD)/signoff_$$name.log 2>&1 & \
+	    done; \
+	    wait; \
+	    for name in $${pair%:*} $${pair#*:}; do \
+	        cat $(BUILD)/signoff_$$name.log; \
+	        tail -1 $(BUILD)/signoff_$$name.log | grep -q '^SIGNOFF PASS' || status=1; \
+	    done; \
+	done; \
 	$(MAKE) --no-print-directory -k own-checks || status=1; \
+	$(MAKE) --no-print-directory -k own-checks-eco1 || status=1; \
 	exit $$status
 
 # The project's own checks on the routed layout, for what sign-off does not
