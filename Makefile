@@ -42,8 +42,9 @@ define logged
 	fi
 endef
 
-# The first metal-only change, on the layout built here
+# The first metal-only change, on the layout built here, and its own checks
 include eco.mk
+include eco_checks.mk
 
 .PHONY: all test model-test function-signoff own-checks ci synth unit-counts floorplan pdn spares place cts groute route eco gds signoff check-floorplan decap-cap equivalence early picture clean-flow
 
@@ -167,7 +168,7 @@ signoff: $(FLOW_BUILD)/final.gds
 own-checks: NETLIST_SCAN  = $(FLOW_BUILD)/final.v
 own-checks: NETLIST_POWER = $(FLOW_BUILD)/final.v
 own-checks: DEF_POWER     = $(FLOW_BUILD)/final.def
-own-checks: check-floorplan check-spares scan-sim xcheck power-check-grades clock-report two-instance-grades decap-cap
+own-checks: check-floorplan check-spares scan-sim xcheck xcheck-routed power-check-grades clock-report two-instance-grades decap-cap
 
 # ------------------------------------------------------------------------------
 # Continuous integration

@@ -11,8 +11,9 @@ NETLIST_SCAN   ?= $(FLOW_BUILD)/4_dplace.v
 NETLIST_POWER  ?= $(FLOW_BUILD)/4_dplace.v
 DEF_POWER      ?= $(FLOW_BUILD)/4_dplace.def
 
-# RTL file list in place of design.json's files
+# RTL file list in place of the design description's files
 XCHECK_FILES   ?=
+XCHECK_DESIGN  ?= design.json
 
 # Dump windows in ns (start,length): the full-load one lies inside the
 # back-to-back bursts of the workload case, the idle one after initialization.
@@ -30,14 +31,29 @@ SPEF_POWER     ?= $(if $(filter $(ROUTED_DEFS),$(notdir $(DEF_POWER))),$(POWER_S
 
 POWER_CHECKS := $(addprefix power-check-,$(GRADES))
 
-.PHONY: scan-sim xcheck power-check power-check-grades $(POWER_CHECKS)
+# Testbench and cases of the power runs
+POWER_DESIGN ?= design.json
+POWER_BENCH  ?= tb/gorzow_pcc_tb.sv
+POWER_CASES  ?= tests/cases
+
+.PHONY: scan-sim xcheck xcheck-routed power-check power-check-grades $(POWER_CHECKS)
 
 scan-sim:
 	python3 scripts/scan_sim.py --netlist $(NETLIST_SCAN) --build $(CHECKS_DIR)/scan \
 	    --threads $(CHECKS_THREADS) --timeout $(CHECKS_TIMEOUT)
 
 xcheck:
-	python3 scripts/xcheck.py $(if $(XCHECK_FILES),--files $(XCHECK_FILES)) --build $(CHECKS_DIR)/xcheck \
+	python3 scripts/xcheck.py $(if $(XCHECK_FILES),--files $(XCHECK_FILES)) --design $(XCHECK_DESIGN) \
+	    --build $(CHECKS_DIR)/xcheck --threads $(CHECKS_THREADS) --timeout $(CHECKS_TIMEOUT)
+
+# The reset check on the routed netlist. The script adds the kit's cell and
+# SRAM models to any list, so the list holds the netlist alone.
+XCHECK_NETLIST ?= $(FLOW_BUILD)/final.v
+
+xcheck-routed:
+	@mkdir -p $(CHECKS_DIR)/xcheck_routed
+	@echo $(XCHECK_NETLIST) > $(CHECKS_DIR)/xcheck_routed/files.f
+	python3 scripts/xcheck.py --files $(CHECKS_DIR)/xcheck_routed/files.f --build $(CHECKS_DIR)/xcheck_routed \
 	    --threads $(CHECKS_THREADS) --timeout $(CHECKS_TIMEOUT)
 
 power-check: power-check-$(GRADE)
@@ -52,10 +68,17 @@ $(POWER_CHECKS): power-check-%:
 	python3 scripts/power_check.py --netlist $(NETLIST_POWER) --def $(DEF_POWER) --sdc $(GRADE_SDC_$*) \
 	    $(if $(SPEF_POWER),--spef $(SPEF_POWER)) --corner $(POWER_CORNER) \
 	    --full-window $(POWER_FULL_WINDOW) --idle-window $(POWER_IDLE_WINDOW) \
+	    --design $(POWER_DESIGN) --bench $(POWER_BENCH) --cases $(POWER_CASES) \
 	    --build $(CHECKS_DIR)/power_$* --threads $(CHECKS_THREADS) --timeout $(CHECKS_TIMEOUT)
 
 # The spare targets of check-floorplan, on the routed layout
-.PHONY: check-spares
+.PHONY: check-spares check-floorplan-routed
 check-spares: $(FLOW_BUILD)/final.def
 	python3 scripts/check_floorplan.py --only spares --def $(FLOW_BUILD)/final.def --settings flow/settings.tcl \
 	    --report $(FLOW_BUILD)/reports/check_spares.rpt
+
+# Every target of check-floorplan on the routed layout, for a layout that has
+# no placement stage of its own
+check-floorplan-routed: $(FLOW_BUILD)/final.def
+	python3 scripts/check_floorplan.py --def $(FLOW_BUILD)/final.def --settings flow/settings.tcl \
+	    --report $(FLOW_BUILD)/reports/check_floorplan_routed.rpt

@@ -22,11 +22,15 @@ ifeq ($(filter $(GRADE),$(GRADES)),)
 $(error GRADE is one of $(GRADES), not '$(GRADE)')
 endif
 
-# First database of the list that the flow has written
-first_stage = $(firstword $(foreach stage,$(1),$(if $(wildcard $(FLOW_BUILD)/$(stage).odb),$(stage))))
+# First database of the list that the flow has written, in FLOW_BUILD or in
+# the folder given
+first_stage = $(firstword $(foreach stage,$(1),$(if $(wildcard $(or $(2),$(FLOW_BUILD))/$(stage).odb),$(stage))))
 
+# A metal-only change keeps the clock tree of the layout it starts from, and
+# takes its tree stage from that layout's folder.
+TREE_BUILD   ?= $(FLOW_BUILD)
 ROUTED_STAGE ?= $(call first_stage,final 7_route)
-TREE_STAGE   ?= $(call first_stage,5_cts)
+TREE_STAGE   ?= $(call first_stage,5_cts,$(TREE_BUILD))
 
 # The routed database once there is one, the placed one before
 VIEW_STAGE ?= $(or $(ROUTED_STAGE),4_dplace)
@@ -107,9 +111,13 @@ clock-report:
 	@mkdir -p $(VIEW_DIR)/clock $(LOG_DIR)
 	@set -e; for stage in $(CLOCK_STAGES); do for corner in $(VIEW_CORNERS); do \
 	    log=$(LOG_DIR)/clock_$${stage}_$$corner.log; \
-	    spef=; if [ $$stage = $(CLOCK_ROUTED) ]; then spef=$(VIEW_DIR)/$(TOP)_$$corner.spef; fi; \
+	    spef=; database=$(TREE_BUILD)/$$stage.odb; \
+	    if [ $$stage = $(CLOCK_ROUTED) ]; then \
+	        spef=$(VIEW_DIR)/$(TOP)_$$corner.spef; database=$(FLOW_BUILD)/$$stage.odb; \
+	    fi; \
 	    rm -f $(VIEW_DIR)/clock/$${stage}_$$corner.csv; \
-	    env CLOCK_STAGE=$$stage CLOCK_CORNER=$$corner CLOCK_SPEF=$$spef $(PNR_RUN) scripts/clock_report.tcl > $$log 2>&1 \
+	    env CLOCK_STAGE=$$stage CLOCK_DATABASE=$$database CLOCK_CORNER=$$corner CLOCK_SPEF=$$spef \
+	        $(PNR_RUN) scripts/clock_report.tcl > $$log 2>&1 \
 	        || { tail -20 $$log; echo "clock-report: FAILED, see $$log"; exit 2; }; \
 	done; done
 	python3 scripts/clock_report.py $(CLOCK_REPORT_ARGS) --report $(VIEW_DIR)/clock/clock_report.rpt \

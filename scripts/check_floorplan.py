@@ -2,9 +2,9 @@
 # ------------------------------------------------------------------------------
 # check_floorplan.py : placed layout against floorplan and scan targets
 # ------------------------------------------------------------------------------
-"""Reads a placed DEF and the flow's settings and prints one line for each
-target, then FAIL or PASS. Exit status 1 on any failure, and 2 when an input
-cannot be read."""
+"""Reads a placed DEF, or a routed one, and the flow's settings and prints one
+line for each target, then FAIL or PASS, and the spares in use. Exit status 1
+on any failure, and 2 when an input cannot be read."""
 
 import argparse
 import fnmatch
@@ -162,9 +162,7 @@ def parse_section(design, section, body):
             design["nets"][name] = members
             for member in members:
                 design["net_of"][member] = name
-            for index, word in enumerate(words):
-                if word in ("ROUTED", "NEW", "FIXED") and index + 1 < len(words):
-                    design["wire_layers"].add(words[index + 1])
+            design["wire_layers"].update(wiring_layers(words))
     elif section == "SPECIALNETS":
         for words in statements(body):
             for index, word in enumerate(words):
@@ -174,6 +172,34 @@ def parse_section(design, section, body):
         for words in statements(body):
             numbers = [float(value) for value in re.findall(r"-?\d+(?:\.\d+)?", " ".join(words))]
             design["blockages"].append({"kind": words[0], "soft": "SOFT" in words, "rect": numbers[-4:]})
+
+
+def wiring_layers(words):
+    """Layers on which a net's routing has a wire segment or a patch."""
+    layers = set()
+    layer = None
+    points = 0
+    patch = False
+
+    # A routing entry of one point and a via is the via alone. On Metal1 that
+    # is the router's access to a cell pin, not a wire on the layer.
+    def close():
+        if layer is not None and (points > 1 or patch):
+            layers.add(layer)
+
+    for index, word in enumerate(words):
+        if word in ("ROUTED", "NEW", "FIXED", "COVER") and index + 1 < len(words):
+            close()
+            layer, points, patch = words[index + 1], 0, False
+        elif word == "+":
+            close()
+            layer = None
+        elif layer is not None and word == "(":
+            points += 1
+        elif layer is not None and word == "RECT":
+            patch = True
+    close()
+    return layers
 
 
 # ------------------------------------------------------------------------------
@@ -219,12 +245,16 @@ def overlaps(a, b):
 class Checks:
     def __init__(self):
         self.lines = []
+        self.notes = []
         self.failed = 0
 
     def report(self, name, passed, detail):
         self.lines.append(f"{'PASS' if passed else 'FAIL'}  {name:<22} {detail}")
         if not passed:
             self.failed += 1
+
+    def note(self, text):
+        self.notes.append(text)
 
 
 def check(design, cells, settings, chains, checks):
@@ -502,8 +532,9 @@ def trace_chains(design, cells, is_spare):
                 end = f"scan_out[{index}]"
             scan_loads = [inst for inst, pin in members if pin == "SCD" and inst != "PIN"]
 
-            # Spare flops are left out of the chains on purpose. One met on a
-            # chain is not followed, and is kept for the spare check.
+            # Free spare flops are left out of the chains on purpose. One met
+            # on a chain is not followed, and is kept for the spare check. A
+            # spare in use is not one of them and is followed as any flop.
             spares += [inst for inst in scan_loads if is_spare(inst)]
             following = [inst for inst in scan_loads if not is_spare(inst)]
             if not following or end:
@@ -584,7 +615,60 @@ def short_name(master):
     return master[len("sg13g2_"):] if master.startswith("sg13g2_") else master
 
 
-def check_spares(design, cells, spare, chains, checks):
+def spare_islands(design, cells, spare):
+    """Cells of each island, the island of each cell, the tie cells, and the
+    island of each tie net, by the cell that drives it or by its name."""
+    components = design["components"]
+    net_of = design["net_of"]
+    islands = {}
+    for name in components:
+        match = spare["pattern"].match(name)
+        if match:
+            islands.setdefault(f"{spare['prefix']}_i{match.group(1)}", []).append(name)
+    island_of = {name: island for island, names in islands.items() for name in names}
+    ties = {name for name in island_of if components[name]["master"] in (spare["tie_low"], spare["tie_high"])}
+    tie_nets = {}
+    named = re.compile(rf"^({re.escape(spare['prefix'])}_i\d+)_(lo|hi)_\d+$")
+    for net in design["nets"]:
+        match = named.match(net)
+        if match:
+            tie_nets[net] = match.group(1)
+    for tie in ties:
+        for pin in signal_pins(cells[components[tie]["master"]], "OUTPUT"):
+            if (tie, pin) in net_of:
+                tie_nets[net_of[(tie, pin)]] = island_of[tie]
+    return islands, island_of, ties, tie_nets
+
+
+def used_spares(design, cells, spare):
+    """Spare gates and flops taken into the logic: an input off the tie nets of
+    their own island (for a flop, its clock), and an output that drives a load."""
+    components = design["components"]
+    nets = design["nets"]
+    net_of = design["net_of"]
+    _, island_of, ties, tie_nets = spare_islands(design, cells, spare)
+
+    # Antenna diodes are no load
+    def is_load(inst, driver):
+        if inst == "PIN":
+            return True
+        return inst != driver and cells[components[inst]["master"]]["subclass"] != "ANTENNACELL"
+
+    used = set()
+    for name, island in island_of.items():
+        if name in ties:
+            continue
+        master = components[name]["master"]
+        inputs = ["CLK"] if REGISTER_CELL.match(master) else signal_pins(cells[master], "INPUT")
+        off_tie = any(tie_nets.get(net_of.get((name, pin))) != island for pin in inputs)
+        loaded = any(is_load(inst, name) for output in signal_pins(cells[master], "OUTPUT")
+                     if (name, output) in net_of for inst, _ in nets[net_of[(name, output)]])
+        if off_tie and loaded:
+            used.add(name)
+    return used
+
+
+def check_spares(design, cells, spare, chains, used, checks):
     components = design["components"]
     nets = design["nets"]
     net_of = design["net_of"]
@@ -599,24 +683,23 @@ def check_spares(design, cells, spare, chains, checks):
     def is_spare(inst):
         return inst != "PIN" and bool(spare["pattern"].match(inst))
 
+    def is_antenna(inst):
+        return cells[master_of(inst)]["subclass"] == "ANTENNACELL"
+
     # Islands
-    islands = {}
-    for name in components:
-        match = spare["pattern"].match(name)
-        if match:
-            islands.setdefault(f"{spare['prefix']}_i{match.group(1)}", []).append(name)
+    islands, island_of, ties, tie_island = spare_islands(design, cells, spare)
     if not islands:
         for target in SPARE_TARGETS:
             checks.report(target, False, f"no spare cells: no instance is named {spare['prefix']}_iNN_*")
         return
-    island_of = {name: island for island, names in islands.items() for name in names}
-    ties = {name for name in island_of if master_of(name) in (spare["tie_low"], spare["tie_high"])}
-    gates = sorted(name for name in island_of if name not in ties)
+    gates = sorted(name for name in island_of if name not in ties and name not in used)
     flops = [name for name in gates if REGISTER_CELL.match(master_of(name))]
     standard = [name for name, component in components.items()
                 if not is_spare(name) and cells[component["master"]]["class"] not in MACRO_CLASSES
                 and not is_filler(name)]
 
+    # Spares in use are counted with their island, as placed, and every other
+    # target judges the free ones.
     check_spare_count(islands, standard, spare, cells, master_of, checks)
 
     # Tie nets, by the cell that drives them or by their name
@@ -625,8 +708,7 @@ def check_spares(design, cells, spare, chains, checks):
         for pin in signal_pins(cells[master_of(tie)], "OUTPUT"):
             if (tie, pin) in net_of:
                 tie_nets[net_of[(tie, pin)]] = tie
-    named = re.compile(rf"^{re.escape(spare['prefix'])}_i\d+_(lo|hi)_\d+$")
-    spare_nets = set(tie_nets) | {net for net in nets if named.match(net)}
+    spare_nets = set(tie_island)
 
     def is_driver(inst, pin):
         if inst == "PIN":
@@ -706,6 +788,16 @@ def check_spares(design, cells, spare, chains, checks):
                   f"shared with logic{sample(shared)}; {len(flops)} spare flops, {len(chains)} chains traced")
 
     check_spare_reach(design, cells, islands, flops, standard, spare, checks)
+
+    # Spares in use and tie nets left without a load, reported without a limit
+    in_use = sorted(used, key=lambda name: (island_of[name], name))
+    checks.note(f"spares in use: {len(in_use)}, {len(gates)} free")
+    for name in in_use:
+        checks.note(f"  {name:<28} island {island_of[name][len(spare['prefix']) + 2:]:<4} {master_of(name)}")
+    unloaded = sorted(net for net in spare_nets
+                      if not any(not is_driver(inst, pin) and (inst == "PIN" or not is_antenna(inst))
+                                 for inst, pin in nets[net]))
+    checks.note(f"tie nets with no load: {len(unloaded)}{sample(unloaded, 10)}")
 
 
 def check_spare_count(islands, standard, spare, cells, master_of, checks):
@@ -826,16 +918,18 @@ def main():
         for component in design["components"].values():
             if component["master"] not in cells:
                 raise ValueError(f"no LEF for {component['master']}")
-        chains = trace_chains(design, cells, lambda name: bool(spare["pattern"].match(name)))
+        used = used_spares(design, cells, spare)
+        chains = trace_chains(design, cells, lambda name: bool(spare["pattern"].match(name)) and name not in used)
         checks = Checks()
         if args.only != "spares":
             check(design, cells, settings, chains, checks)
-        check_spares(design, cells, spare, chains, checks)
+        check_spares(design, cells, spare, chains, used, checks)
     except (OSError, KeyError, ValueError, IndexError) as error:
         print(f"FAIL  check could not run: {error!r}")
         return 2
 
-    text = "\n".join(checks.lines) + f"\n{len(checks.lines) - checks.failed} passed, {checks.failed} failed\n"
+    text = "\n".join(checks.lines + checks.notes)
+    text += f"\n{len(checks.lines) - checks.failed} passed, {checks.failed} failed\n"
     print(text, end="")
     if args.report:
         with open(args.report, "w") as report:

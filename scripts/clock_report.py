@@ -13,7 +13,8 @@ import os
 import sys
 
 CLOCKS = ("core_clk", "ctrl_clk")
-FIELDS = ["stage", "corner", "parasitics", "clock", "kind", "pin", "early_ns", "late_ns"]
+FIELDS = ["stage", "corner", "database", "parasitics", "clock", "kind", "pin", "early_ns", "late_ns"]
+SPARE_PREFIX = "spare_"
 WINDOW_CORNER = "slow_1p08V_125C"
 
 
@@ -42,10 +43,10 @@ def read_table(path):
         sinks.append(record)
     if not sinks:
         raise InputError(f"{path}: no sinks")
-    parasitics = {(sink["stage"], sink["corner"], sink["parasitics"]) for sink in sinks}
+    parasitics = {(sink["stage"], sink["corner"], sink["database"], sink["parasitics"]) for sink in sinks}
     if len(parasitics) != 1:
-        raise InputError(f"{path}: more than one stage, corner or source of parasitics")
-    _, corner, source = parasitics.pop()
+        raise InputError(f"{path}: more than one stage, corner, database or source of parasitics")
+    _, corner, _, source = parasitics.pop()
     if source != "estimate" and not (source.endswith(".spef") and corner in os.path.basename(source)):
         raise InputError(f"{path}: parasitics {source} are neither the estimate nor a SPEF of {corner}")
     return sinks
@@ -87,15 +88,19 @@ def main():
     lines = []
     misses = []
     sources = []
+    spares = []
     header = (f"{'stage':<10} {'corner':<16} {'parasitics':<10} {'clock':<9} {'sinks':>6} {'srams':>5} "
               f"{'min':>6} {'mean':>6} {'max':>6} {'skew':>6} {'sram':>6}  result")
     lines.append(header)
     lines.append("-" * len(header))
     for path, sinks in zip(args.tables, tables):
-        stage, corner, source = (sinks[0][key] for key in ("stage", "corner", "parasitics"))
+        stage, corner, database, source = (sinks[0][key] for key in ("stage", "corner", "database", "parasitics"))
         parasitics = "estimate" if source == "estimate" else "spef"
-        sources.append(f"  {stage:<10} {corner:<16} "
+        sources.append(f"  {stage:<10} {corner:<16} {database}, "
                        f"{'placement estimate' if source == 'estimate' else source}")
+        spares += [f"  {stage:<10} {corner:<16} {sink['clock']:<9} {sink['pin']:<32} "
+                   f"{sink['early_ns']:6.3f} {sink['late_ns']:6.3f}"
+                   for sink in sinks if sink["pin"].startswith(SPARE_PREFIX)]
         for clock in CLOCKS:
             found = [sink for sink in sinks if sink["clock"] == clock]
             if not found:
@@ -120,8 +125,10 @@ def main():
     lines.append("")
     lines.append(f"Window {args.window[0]:.2f} to {args.window[1]:.2f} ns at every sink at {WINDOW_CORNER}, "
                  f"skew at most {args.skew:.2f} ns at every corner; times in ns, derates off.")
-    lines.append("Parasitics of each stage and corner:")
+    lines.append("Database and parasitics of each stage and corner:")
     lines.extend(sources)
+    lines.append("Spare flops among the sinks, early and late:" if spares else "Spare flops among the sinks: none")
+    lines.extend(spares)
     lines.extend(misses)
     verdict = f"FAIL, {len(misses)} miss{'es' if len(misses) > 1 else ''}" if misses else "PASS"
     lines.append(f"clock report: {verdict}")

@@ -4,11 +4,12 @@
 
 source [file join [file dirname [info script]] .. flow views corner.tcl]
 
-set stage  $::env(CLOCK_STAGE)
-set corner $::env(CLOCK_CORNER)
+set stage    $::env(CLOCK_STAGE)
+set corner   $::env(CLOCK_CORNER)
+set database [expr {[info exists ::env(CLOCK_DATABASE)] ? $::env(CLOCK_DATABASE) : "$::env(FLOW_BUILD)/$stage.odb"}]
 
 read_corner_views $corner
-read_db $::env(FLOW_BUILD)/$stage.odb
+read_db $database
 read_model_constraints constraints/func.sdc ${stage}_$corner
 
 # Insertion is a property of the tree, so the OCV derates of the mode are
@@ -34,7 +35,7 @@ proc sink_kind {cell} {
 }
 
 set csv_file [open $view_dir/clock/${stage}_$corner.csv w]
-puts $csv_file "stage,corner,parasitics,clock,kind,pin,early_ns,late_ns"
+puts $csv_file "stage,corner,database,parasitics,clock,kind,pin,early_ns,late_ns"
 foreach clock_name {core_clk ctrl_clk} {
     set clock [get_clocks $clock_name]
     set period [get_property $clock period]
@@ -45,7 +46,7 @@ foreach clock_name {core_clk ctrl_clk} {
             if {$kind eq ""} continue
             set early [expr {[get_property $pin arrival_min_$edge] - $edge_time}]
             set late  [expr {[get_property $pin arrival_max_$edge] - $edge_time}]
-            puts $csv_file [format "%s,%s,%s,%s,%s,%s,%.4f,%.4f" $stage $corner $parasitics \
+            puts $csv_file [format "%s,%s,%s,%s,%s,%s,%s,%.4f,%.4f" $stage $corner $database $parasitics \
                 $clock_name $kind [get_full_name $pin] $early $late]
             incr count
         }

@@ -23,14 +23,12 @@ IDLE_LIMIT = 0.15
 GATED_LIMIT = 0.85
 ANNOTATED_LIMIT = 0.95
 
-BENCH = "tb/gorzow_pcc_tb.sv"
 WRAPPER = "tests/power/power_tb.sv"
 WRAPPER_TOP = "power_tb"
 SCOPE = "power_tb/bench/dut"
 SIMULATE = "tools/check_sim.sh"
 POWER_TCL = "scripts/power_check.tcl"
 SDC_READER = "flow/views/sdc_text.tcl"
-CASE_DIR = "tests/cases"
 SRAM_MACROS = (
     "RM_IHPSG13_1P_512x32_c2_bm_bist",
     "RM_IHPSG13_1P_512x64_c2_bm_bist",
@@ -96,7 +94,7 @@ def is_routed(path):
 # Activity
 # ------------------------------------------------------------------------------
 
-def write_file_list(path, netlist):
+def write_file_list(path, netlist, bench):
     kit = os.environ.get("PDK_ROOT")
     if not kit:
         raise CheckError("PDK_ROOT is not set")
@@ -105,7 +103,7 @@ def write_file_list(path, netlist):
     files = [f"{cells_dir}/sg13g2_udp.v", f"{cells_dir}/sg13g2_stdcell.v",
              f"{sram_dir}/RM_IHPSG13_1P_core_behavioral_bm_bist.v"]
     files += [f"{sram_dir}/{macro}.v" for macro in SRAM_MACROS]
-    files += [os.path.abspath(file) for file in (netlist, BENCH, WRAPPER)]
+    files += [os.path.abspath(file) for file in (netlist, bench, WRAPPER)]
     for file in files:
         if not os.path.isfile(file):
             raise CheckError(f"missing input {file}")
@@ -149,10 +147,10 @@ def simulate(name, window_ns, args, file_list, period_ns):
     log_path = os.path.join(args.build, f"sim_{name}.log")
     if os.path.exists(vcd):
         os.remove(vcd)
-    if not os.path.isdir(os.path.join(CASE_DIR, name)):
-        raise CheckError(f"missing case {CASE_DIR}/{name}")
+    if not os.path.isdir(os.path.join(args.cases, name)):
+        raise CheckError(f"missing case {args.cases}/{name}")
     command = [SIMULATE, "-t", str(args.threads), file_list, WRAPPER_TOP, f"+case={name}",
-               f"+period_ns={period_ns}", f"+vcd={os.path.abspath(vcd)}",
+               f"+case_dir={args.cases}", f"+period_ns={period_ns}", f"+vcd={os.path.abspath(vcd)}",
                f"+window_start_ns={window_ns[0]}", f"+window_ns={window_ns[1]}"]
     start = time.time()
     status = run(command, log_path, args.timeout)
@@ -177,7 +175,7 @@ def read_results(path):
         words = line.split()
         if not words:
             continue
-        if words[0] in ("flops", "spare_flops", "signal_pins") and len(words) == 2:
+        if words[0] in ("flops", "spare_flops", "used_spare_flops", "signal_pins") and len(words) == 2:
             results[words[0]] = int(words[1])
         elif words[0] == "period" and len(words) == 3 and words[1] == "core_clk":
             results["period"] = float(words[2])
@@ -194,7 +192,7 @@ def read_results(path):
             results["cases"][words[1]] = {key: float(value) for key, value in fields.items()}
         else:
             raise CheckError(f"{path}: unparsed line: {line.strip()}")
-    for key in ("flops", "spare_flops", "signal_pins", "period", "parasitics"):
+    for key in ("flops", "spare_flops", "used_spare_flops", "signal_pins", "period", "parasitics"):
         if key not in results:
             raise CheckError(f"{path}: no {key} line")
     return results
@@ -209,6 +207,9 @@ def main():
     parser.add_argument("--corner", choices=sorted(CORNERS), default="typ")
     parser.add_argument("--full", default="workload", help="full-load case")
     parser.add_argument("--idle", default="idle", help="idle case")
+    parser.add_argument("--design", default="design.json", help="design description with the bench's clocks")
+    parser.add_argument("--bench", default="tb/gorzow_pcc_tb.sv", help="top-level testbench")
+    parser.add_argument("--cases", default="tests/cases", help="folder of the bench's cases")
     parser.add_argument("--full-window", type=window, default=(60000.0, 50000.0), help="START_NS,LENGTH_NS")
     parser.add_argument("--idle-window", type=window, default=(20000.0, 50000.0), help="START_NS,LENGTH_NS")
     parser.add_argument("--build", default="build/checks/power", help="work folder")
@@ -218,8 +219,8 @@ def main():
 
     os.chdir(os.path.join(os.path.dirname(os.path.abspath(__file__)), ".."))
     start = time.time()
-    for path in (args.netlist, args.def_file, BENCH, WRAPPER, SIMULATE, POWER_TCL, SDC_READER, args.sdc,
-                 "design.json") + ((args.spef,) if args.spef else ()):
+    for path in (args.netlist, args.def_file, args.bench, WRAPPER, SIMULATE, POWER_TCL, SDC_READER, args.sdc,
+                 args.design) + ((args.spef,) if args.spef else ()):
         if not os.path.isfile(path):
             raise CheckError(f"missing input {path}")
     for variable in ("FLOW_HOME", "PDK_ROOT"):
@@ -236,7 +237,7 @@ def main():
     # toggle rate from the dump, so the SDC's period alone would not change
     # the power. The windows are given at the bench's own period and scaled,
     # so that they hold the same core clocks at every grade.
-    bench_period_ns = json.load(open("design.json"))["clocks"][0]["period_ns"]
+    bench_period_ns = json.load(open(args.design))["clocks"][0]["period_ns"]
     period_ns = core_period(args.sdc, args.timeout)
     scale = period_ns / bench_period_ns
     windows = {args.full: (args.full_window[0] * scale, args.full_window[1] * scale),
@@ -253,7 +254,7 @@ def main():
 
     # Activity
     file_list = os.path.join(args.build, "power.f")
-    write_file_list(file_list, netlist)
+    write_file_list(file_list, netlist, args.bench)
     faults = []
     vcds = {}
     for name, window_ns in windows.items():
@@ -325,6 +326,7 @@ def main():
         report.write(f"parasitics  {args.spef if args.spef else 'placement estimate'}\n")
         report.write(f"corner      {CORNERS[args.corner]}\n")
         report.write(f"constraints {args.sdc}, core_clk {period_ns:.3f} ns ({1000 / period_ns:.1f} MHz)\n")
+        report.write(f"testbench   {args.bench}, cases in {args.cases}\n")
         report.write(f"bench       core_clk at {period_ns:.3f} ns, windows scaled from the bench's "
                      f"{bench_period_ns:.3f} ns by {scale:.4f}\n\n")
         report.write(f"{'case':<10} {'window (us)':<12} {'sequential':>10} {'combin.':>10} {'clock':>10} "
@@ -340,6 +342,7 @@ def main():
         report.write(f"gated flops        {gated:7.1%}   limit {GATED_LIMIT:.0%} "
                      f"({sources.get('gate', 0)} of {results['flops']}, {sources.get('port', 0)} on a root clock)\n")
         report.write(f"spare flops        {results['spare_flops']:7d}   clock tied, not counted\n")
+        report.write(f"spare flops in use {results['used_spare_flops']:7d}   counted with the flops\n")
         units = {}
         for unit, count in results["root_units"].items():
             unit = unit if unit.startswith("u_") else "top level"

@@ -62,16 +62,41 @@ proc clock_source {inst gate_cell} {
     return undriven
 }
 
-# Spare flops have their clock tied and are counted apart
+# A spare flop is in use once its clock is off the tie nets of its island
+# and its Q drives a load. Antenna diodes are no load.
+proc spare_in_use {inst} {
+    if {![regexp {^spare_i(\d+)_} [$inst getName] -> island]} { return 0 }
+    set clock [[$inst findITerm CLK] getNet]
+    if {$clock eq "NULL" || [regexp "^spare_i${island}_(lo|hi)_\\d+$" [$clock getName]]} { return 0 }
+    foreach term [$clock getITerms] {
+        if {[$term isOutputSignal] && [string match spare_i${island}_tie* [[$term getInst] getName]]} { return 0 }
+    }
+    set q [[$inst findITerm Q] getNet]
+    if {$q eq "NULL"} { return 0 }
+    if {[llength [$q getBTerms]]} { return 1 }
+    foreach term [$q getITerms] {
+        if {[$term getInst] ne $inst && ![string match sg13g2_antenna* [[[$term getInst] getMaster] getName]]} {
+            return 1
+        }
+    }
+    return 0
+}
+
+# Free spare flops have their clock tied and are counted apart. Those in use
+# are registers of the design.
 set flops 0
 set spare_flops 0
+set used_spare_flops 0
 set sources [dict create gate 0 port 0]
 set root_units [dict create]
 foreach inst [[ord::get_db_block] getInsts] {
     if {![regexp {^sg13g2_s?df} [[$inst getMaster] getName]]} continue
     if {[string match spare_* [$inst getName]]} {
-        incr spare_flops
-        continue
+        if {![spare_in_use $inst]} {
+            incr spare_flops
+            continue
+        }
+        incr used_spare_flops
     }
     incr flops
     set source [clock_source $inst $gate_cell]
@@ -82,6 +107,7 @@ foreach inst [[ord::get_db_block] getInsts] {
 }
 puts $results "flops $flops"
 puts $results "spare_flops $spare_flops"
+puts $results "used_spare_flops $used_spare_flops"
 dict for {source count} $sources {
     puts $results "clock_source $source $count"
 }

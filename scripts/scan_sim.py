@@ -27,6 +27,11 @@ SRAM_MACROS = (
 
 FLOP = re.compile(r"^sg13g2_s?df")
 SPARE_PREFIX = "spare_"
+SPARE_CELL = re.compile(r"^spare_i(\d+)_")
+TIE_NET = re.compile(r"^spare_i(\d+)_(lo|hi)_\d+$")
+TIE_CELL = re.compile(r"^sg13g2_tie(lo|hi)$")
+ANTENNA = re.compile(r"^sg13g2_antenna")
+OUTPUT_PINS = ("Q", "X", "Y", "GCLK", "L_HI", "L_LO")
 SCAN_FLOP = re.compile(r"^sg13g2_sdf")
 BUFFER = re.compile(r"^sg13g2_(buf|dlygate)")
 INVERTER = re.compile(r"^sg13g2_inv_")
@@ -142,13 +147,45 @@ class Netlist:
         raise CheckError(f"flop {flop} has no clock port at the root of its clock")
 
 
-def trace_chains(netlist):
-    """Length, inversion and clock of each chain, and the flops on none."""
+def used_spare_flops(netlist):
+    """Spare flops taken into the logic: a clock off the tie nets of their own
+    island, and a Q that drives a load."""
+    island_of_net = {}
+    for net in netlist.loads:
+        match = TIE_NET.match(net)
+        if match:
+            island_of_net[net] = match.group(1)
+    for name, (cell, pins) in netlist.cells.items():
+        match = SPARE_CELL.match(name)
+        if match and TIE_CELL.match(cell):
+            for net in pins.values():
+                island_of_net[net] = match.group(1)
+
+    def is_loaded(net, driver):
+        if net in netlist.aliases or re.sub(r"\[\d+\]$", "", net) in netlist.widths:
+            return True
+        return any(name != driver and not ANTENNA.match(netlist.cells[name][0])
+                   for name, _ in netlist.loads.get(net, []))
+
+    used = set()
+    for name, (cell, pins) in netlist.cells.items():
+        match = SPARE_CELL.match(name)
+        if not match or not FLOP.match(cell):
+            continue
+        clocked = island_of_net.get(pins.get("CLK")) != match.group(1)
+        if clocked and any(is_loaded(net, name) for pin, net in pins.items() if pin in OUTPUT_PINS):
+            used.add(name)
+    return used
+
+
+def trace_chains(netlist, used):
+    """Length, inversion and clock of each chain, the flops on none, and the
+    place of each flop on its chain."""
     count = netlist.widths.get("scan_in")
     if not count or count != netlist.widths.get("scan_out"):
         raise CheckError("scan_in and scan_out ports missing or of unequal width")
     chains = []
-    on_chain = set()
+    on_chain = {}
     for chain in range(count):
         net = f"scan_in[{chain}]"
         flops = []
@@ -166,7 +203,7 @@ def trace_chains(netlist):
                 break
             if target in on_chain:
                 raise CheckError(f"chain {chain}: flop {target} is reached twice")
-            on_chain.add(target)
+            on_chain[target] = (chain, len(flops) + 1)
             flops.append(target)
             net = netlist.cells[target][1].get("Q")
             if net is None:
@@ -174,10 +211,12 @@ def trace_chains(netlist):
         if not flops:
             raise CheckError(f"chain {chain} holds no flop")
         chains.append((len(flops), inversions % 2, netlist.clock_port(flops[0])))
-    # Spare flops stay off the chains, and one found on a chain is a fault
+    # Free spare flops stay off the chains, and one found on a chain is a
+    # fault. A spare flop in use is a register of the design and belongs on one.
     flops = {name for name, (cell, _) in netlist.cells.items() if FLOP.match(cell)}
-    spares = {name for name in flops if name.startswith(SPARE_PREFIX)}
-    return chains, sorted(flops - on_chain - spares), sorted(spares - on_chain), sorted(spares & on_chain)
+    spares = {name for name in flops if name.startswith(SPARE_PREFIX)} - used
+    return (chains, sorted(flops - set(on_chain) - spares), sorted(spares - set(on_chain)),
+            sorted(spares & set(on_chain)), on_chain)
 
 
 # ------------------------------------------------------------------------------
@@ -276,7 +315,9 @@ def main():
 
     # Chains
     netlist = Netlist(args.netlist)
-    chains, off_chain, spares, spares_on_chain = trace_chains(netlist)
+    used = used_spare_flops(netlist)
+    chains, off_chain, spares, spares_on_chain, on_chain = trace_chains(netlist, used)
+    in_use = sorted(name for name in used if name in on_chain)
     print(f"scan-sim: {args.netlist}, {len(netlist.cells)} cells, chains of "
           + ", ".join(str(length) for length, _, _ in chains) + " flops")
 
@@ -309,6 +350,9 @@ def main():
             report.write(f"{chain:>5}  {clock:<8} {length:>6}  {inverted:>8}  {window:<15}\n")
         report.write(f"\nflops on no chain: {len(off_chain)}\n")
         report.write(f"spare flops off the chains: {len(spares)}\n")
+        report.write(f"spare flops in use on a chain: {len(in_use)}"
+                     + "".join(f", {name} on chain {on_chain[name][0]} at {on_chain[name][1]}" for name in in_use)
+                     + "\n")
         for line in faults + [f"mismatch: {error}" for error in errors[:20]]:
             report.write(line + "\n")
         report.write(f"\nscan-sim: {'PASS' if passed else 'FAIL'}\n")

@@ -1,11 +1,12 @@
 #!/usr/bin/env python3
 # ------------------------------------------------------------------------------
-# xcheck.py : four-state reset check of the RTL
+# xcheck.py : four-state reset check of the RTL or a netlist
 # ------------------------------------------------------------------------------
-"""Runs the RTL from X through a reset of both domains, of the core alone and
-of the control port alone, and fails when a control output, or a south sample
-or status beat while valid, is unknown after the reset asserts. Exit status 1
-when the check fails, 2 when it cannot run."""
+"""Runs the RTL, or a netlist with the kit's cell and SRAM models, from X
+through a reset of both domains, of the core alone and of the control port
+alone, and fails when a control output, or a south sample or status beat
+while valid, is unknown after the reset asserts. Exit status 1 when the check
+fails, 2 when it cannot run."""
 
 import argparse
 import json
@@ -31,15 +32,15 @@ class CheckError(Exception):
     """The check cannot run: exit status 2."""
 
 
-def design_files(file_list):
-    """RTL files of a list (one a line), or of design.json."""
+def design_files(file_list, design_path):
+    """Design files of a list (one a line), or of the design description."""
     if file_list:
         lines = [line.split("#")[0].split("//")[0].strip() for line in open(file_list)]
         return [line for line in lines if line]
-    design = json.load(open("design.json"))
+    design = json.load(open(design_path))
     files = design.get("files")
     if not files:
-        raise CheckError("design.json lists no files")
+        raise CheckError(f"{design_path} lists no files")
     return files
 
 
@@ -119,7 +120,8 @@ def read_log(path):
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument("--files", help="RTL file list in place of design.json's files")
+    parser.add_argument("--files", help="file list in place of the design description's files")
+    parser.add_argument("--design", default="design.json", help="design description")
     parser.add_argument("--build", default="build/checks/xcheck", help="work folder")
     parser.add_argument("--timeout", type=int, default=300, help="simulation limit in seconds")
     parser.add_argument("--threads", type=int, default=4)
@@ -127,14 +129,15 @@ def main():
 
     os.chdir(os.path.join(os.path.dirname(os.path.abspath(__file__)), ".."))
     start = time.time()
-    for path in (BENCH, SIMULATE) + ((args.files,) if args.files else ("design.json",)):
+    for path in (BENCH, SIMULATE) + ((args.files,) if args.files else (args.design,)):
         if not os.path.isfile(path):
             raise CheckError(f"missing input {path}")
     os.makedirs(args.build, exist_ok=True)
 
     file_list = os.path.join(args.build, "xcheck.f")
     log_path = os.path.join(args.build, "xcheck.log")
-    write_file_list(file_list, design_files(args.files))
+    sources = design_files(args.files, args.design)
+    write_file_list(file_list, sources)
     status = run([SIMULATE, "-t", str(args.threads), file_list, BENCH_TOP], log_path, args.timeout)
     phases, unknowns, reads, verdicts, faults = read_log(log_path)
     if status != 0:
@@ -143,6 +146,8 @@ def main():
     passed = not faults and not unknowns and verdicts == ["XCHECK PASS"]
     report_path = os.path.join(args.build, "xcheck.rpt")
     with open(report_path, "w") as report:
+        report.write(f"design {args.files or args.design}: "
+                     + (sources[0] if len(sources) == 1 else f"{len(sources)} files") + "\n\n")
         report.write(f"{'reset':<6} {'core clocks':>11} {'ctrl clocks':>11} {'unknown':>8}\n")
         for phase in PHASES:
             core, ctrl, unknown = phases.get(phase, (0, 0, 0))

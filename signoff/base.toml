@@ -75,6 +75,13 @@ command = "make xcheck"
 says    = "unknown: phase both"
 
 [[fault]]
+name    = "cancel_enable_reset_tied"
+build   = "python3 tests/faults/reset_tied_off.py build/flow/final.v 'u_regs.cancel_en$'"
+command = "make xcheck-routed"
+says    = "unknown: phase both"
+needs   = ["build/flow/final.v"]
+
+[[fault]]
 name    = "correlator_ungated"
 build   = "python3 tests/faults/ungate_flops.py build/flow/final.def u_corr. core_clk"
 command = "make power-check NETLIST_POWER=build/flow/final.v DEF_POWER=build/flow/final.def"
