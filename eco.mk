@@ -80,8 +80,11 @@ endif
 
 # The views' rules are those of the base, run on the change's folder. The
 # routed DEF is taken as it stands, so that make never runs the base flow
-# into that folder.
+# into that folder, and the SPEFs made from an older DEF are removed first,
+# since that also keeps make from extracting them again.
 eco-views: $(ECO_FLOW)/final.def
+	@mkdir -p $(ECO_VIEWS)
+	@find $(ECO_VIEWS) -maxdepth 1 -name '*.spef' ! -newer $(ECO_FLOW)/final.def -delete
 	$(MAKE) --no-print-directory views FLOW_BUILD=$(ECO_FLOW) VIEW_DIR=$(ECO_VIEWS) -o $(ECO_FLOW)/final.def
 
 # Pictures of the change: the whole macro and a close view of each fix

@@ -283,3 +283,72 @@ The following were not run inside the macro and are left to the chip:
   column loses the composite until the reset ends. Their bursts in a span
   slip at the missing valids, and descriptors whose load instants fall in
   the gap are dropped as late.
+
+11 Release 1.3: ECO 1
+=====================
+
+Release 1.3 is release 1.2 changed in metal only. Every cell of 1.2 stays in
+place with its master, and five spare cells take the two fixes of the
+review of 1.2 (design review, table 3). The ports, pins, outline, power grid
+and cell placement are those of 1.2, and so are the LEF, the pin file and
+both boundary SDCs. The Liberty models of 1.3 are written again from the
+changed layout and lie in views/eco1/, beside the views of 1.2 in views/.
+``make eco-layout eco-gds eco-views`` builds the change from the 1.2
+database that ``make gds`` rebuilds, into build/eco1/.
+
+11.1 What changes for the chip and its software
+-----------------------------------------------
+
+Table 11 lists the changes seen at the ports and registers.
+
+=================================  ===================================  ==========================================
+Event                              Release 1.2                          Release 1.3
+=================================  ===================================  ==========================================
+ctrl_rst_n alone                   CTRL reads 3, the core keeps the     The bank sends CTRL = 3 to the core after
+                                   values last written                  the reset (interface, section 3.2)
+core_rst_n alone                   The core runs with 1 and 1, CTRL     The bank sends CTRL to the core again
+                                   reads the values last written        once core_ready rises
+Load instant while a burst waits   The load goes ahead; at a 7-clock    No load: the descriptor is dropped as
+for its hand-off                   cadence a waiting burst is lost      late at the next sample, with its beat
+                                   with its beat, and the queue keeps   (specification, section 3.4)
+                                   one entry until core_rst_n
+=================================  ===================================  ==========================================
+
+Software that writes CTRL again after each reset, as 1.2 needed, works
+unchanged. A driver no longer needs that write, but a burst whose load
+instant comes within 15 core clocks after core_ready rises (16 at 125 MHz)
+can still take the reset values (interface, section 3.2). No register, port
+or timing model arc is added or removed. Chain 11 has one flop more, the
+new register core_ready_seen at its end, so it holds 268 flops, and a
+pattern set written for 1.2 must be written again for that chain.
+
+11.2 Spare cells used and left
+------------------------------
+
+Table 12 lists the spare cells that the change uses. The change script
+(flow/eco1.tcl) finds each net by query from the 1.2 register names, picks
+the free spare of each master nearest to the cells that it joins, takes its
+inputs off the island's tie nets, connects them and routes the changed nets
+again incrementally, with every other wire of 1.2 in place where the router
+could keep it.
+
+=======================  ======  ==========================================================
+Spare                    Island  Use
+=======================  ======  ==========================================================
+spare_i17_sdfrbpq_1_0    17      core_ready_seen: clock leaf clknet_leaf_8_ctrl_clk, the
+                                 ctrl reset net of cfg_pending, data from the synchronized
+                                 core_ready, last flop of chain 11
+spare_i30_inv_1_0        30      inverts core_ready_seen
+spare_i30_a21oi_1_0      30      NOR of the old next state of cfg_pending and the rise of
+                                 the synchronized core_ready
+spare_i30_inv_1_1        30      inverts that into the D input of cfg_pending
+spare_i13_mux2_1_0       13      ORs pend_valid into one term of the NOR that drives the D
+                                 input of ld_start, the term with the most setup slack
+=======================  ======  ==========================================================
+
+The other 625 spare gates and flops of the 45 islands stay tied and under
+dont_touch, with every island still whole but islands 13, 17 and 30, which
+lack the cells above. Two tie cells of island 17 now drive no load, since the
+flop that they tied is in use. 17 nets were routed again and two tie nets
+lost their wire, about 2,080 um of wire in all (build/eco1/flow/reports/
+eco1_spares.rpt).

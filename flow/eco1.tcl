@@ -84,6 +84,59 @@ proc nearest_spare {master cells} {
     return $best
 }
 
+# Every standard cell must stay within spare_reach of a free spare flop once
+# the change has taken one, so a flop is taken only where another covers the
+# cells nearest to it. Returns the free flops that keep the reach, nearest
+# to the given cells first.
+proc flops_within_reach {cells} {
+    global spare_prefix spare_reach
+    set flops {}
+    foreach instance [[block] getInsts] {
+        if {[[$instance getMaster] getName] eq "sg13g2_sdfrbpq_1" && [is_free_spare $instance]} {
+            lappend flops $instance
+        }
+    }
+    set points [lmap flop $flops {centre $flop}]
+    set reach [dbu $spare_reach]
+
+    # Taking a flop moves each cell nearest to it onto its second nearest
+    set worst_second [lrepeat [llength $flops] 0]
+    foreach instance [[block] getInsts] {
+        set master [$instance getMaster]
+        if {[$master isBlock] || [$master isFiller] || [string match ${spare_prefix}_* [$instance getName]]} continue
+        if {[string match sg13g2_decap_* [$master getName]]} continue
+        set point [centre $instance]
+        set first -1
+        set first_length 1e15
+        set second_length 1e15
+        set index 0
+        foreach flop_point $points {
+            set length [distance $point $flop_point]
+            if {$length < $first_length} {
+                set second_length $first_length
+                set first_length $length
+                set first $index
+            } elseif {$length < $second_length} {
+                set second_length $length
+            }
+            incr index
+        }
+        if {$second_length > [lindex $worst_second $first]} { lset worst_second $first $second_length }
+    }
+
+    set kept {}
+    set index 0
+    foreach flop $flops {
+        if {[lindex $worst_second $index] <= $reach} {
+            set length 0
+            foreach cell $cells { incr length [distance [centre $flop] [centre $cell]] }
+            lappend kept [list $length $flop]
+        }
+        incr index
+    }
+    lmap entry [lsort -integer -index 0 $kept] {lindex $entry 1}
+}
+
 # The nearest leaf net of a clock with a load to spare
 proc nearest_leaf {clock point fanout_limit} {
     set best ""
@@ -171,7 +224,8 @@ set ready_net   [net_of $ready_sync Q]
 set pending_d   [net_of $pending D]
 set ctrl_reset  [net_of $pending RESET_B]
 
-set seen  [nearest_spare sg13g2_sdfrbpq_1 [list $ready_sync]]
+set seen  [lindex [flops_within_reach [list $ready_sync]] 0]
+if {$seen eq ""} { error "eco1: every free spare flop leaves some cell out of reach" }
 set leaf  [nearest_leaf ctrl_clk [centre $seen] $max_fanout]
 use_spare $seen
 

@@ -48,6 +48,25 @@ max    = 0
 figure = "nets_rerouted"
 
 # ------------------------------------------------------------------------------
+# Faults
+# ------------------------------------------------------------------------------
+
+# The own checks of the change that judge its routed netlist and DEF
+[[fault]]
+name    = "eco1_cancel_enable_reset_tied"
+build   = "python3 tests/faults/reset_tied_off.py build/eco1/flow/final.v 'u_regs.cancel_en$'"
+command = "make xcheck-routed FLOW_BUILD=build/eco1/flow CHECKS_DIR=build/eco1/checks"
+says    = "unknown: phase both"
+needs   = ["build/eco1/flow/final.v"]
+
+[[fault]]
+name    = "eco1_spare_on_clock"
+build   = "python3 tests/faults/spare_on_clock.py build/eco1/flow/final.def spare_i00_sdfrbpq_1_0"
+command = "make check-spares FLOW_BUILD=build/eco1/flow -o build/eco1/flow/final.def"
+says    = "FAIL  spare scan and clock   1 on a clock net"
+needs   = ["build/eco1/flow/final.def"]
+
+# ------------------------------------------------------------------------------
 # Hand-off views
 # ------------------------------------------------------------------------------
 

@@ -22,4 +22,5 @@ sdc  = ["constraints/shift.sdc"]
 # ------------------------------------------------------------------------------
 
 [power]
-workload = "case=workload"
+# runs are named after their plusargs, with the case folder shortened
+workload = "case=workload,case_dir=cases"

@@ -25,4 +25,5 @@ sdc  = ["constraints/shift.sdc"]
 # The workload runs at the grade's period, as sign-off times power at the
 # func mode's clock
 [power]
-workload = "case=workload +period_ns=8.0"
+# runs are named after their plusargs, with the case folder shortened
+workload = "case=workload,case_dir=cases +period_ns=8.0"
