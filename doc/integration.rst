@@ -335,7 +335,7 @@ could keep it.
 =======================  ======  ==========================================================
 Spare                    Island  Use
 =======================  ======  ==========================================================
-spare_i17_sdfrbpq_1_0    17      core_ready_seen: clock leaf clknet_leaf_8_ctrl_clk, the
+spare_i09_sdfrbpq_1_0    9       core_ready_seen: clock leaf clknet_leaf_7_ctrl_clk, the
                                  ctrl reset net of cfg_pending, data from the synchronized
                                  core_ready, last flop of chain 11
 spare_i30_inv_1_0        30      inverts core_ready_seen
@@ -346,9 +346,12 @@ spare_i13_mux2_1_0       13      ORs pend_valid into one term of the NOR that dr
                                  input of ld_start, the term with the most setup slack
 =======================  ======  ==========================================================
 
-The other 625 spare gates and flops of the 45 islands stay tied and under
-dont_touch, with every island still whole but islands 13, 17 and 30, which
-lack the cells above. Two tie cells of island 17 now drive no load, since the
-flop that they tied is in use. 17 nets were routed again and two tie nets
-lost their wire, about 2,080 um of wire in all (build/eco1/flow/reports/
-eco1_spares.rpt).
+The flop is the nearest free one whose use leaves every standard cell within
+the 340 um reach of another free spare flop (specification, section 10.6).
+The nearest, in island 17, would have left cells 448 um from a free flop, so
+the flop of island 9, on an inner corner of the grid, is taken. The other 625
+spare gates and flops stay tied and under dont_touch, with every island
+still whole but islands 9, 13 and 30, which lack the cells above. Two tie
+cells of island 9 now drive no load, since the flop that they tied is in
+use. 17 nets were routed again and two tie nets lost their wire, about 3,760
+um of wire in all (build/eco1/flow/reports/eco1_spares.rpt).

@@ -878,6 +878,11 @@ to the correlators, the solver or the FIR, an island also goes on that
 corner, which halves the spacing there. This gives 45 islands (32 centres and
 13 corners) and 900 spare cells, 1.2% of the standard cells.
 
+The 340 um bound holds for the spares that remain free after a change, and
+for a free spare flop too. Release 1.3 uses five spares (integration notes,
+section 11), and a change takes a spare flop only where another free flop
+still lies within 340 um of every standard cell that the taken one served.
+
 10.7 Decoupling capacitance
 ---------------------------
 
