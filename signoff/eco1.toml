@@ -21,8 +21,9 @@ gds   = "$flow/final.gds"
 
 [frozen]
 start  = "build/flow/final.def"
-keep   = ["ports", "placement", "base_layers", "pins", "pin_order", "outline"]
-reason = "a metal-only change: every cell of release 1.2 stays in place, with the same master"
+keep   = ["ports", "placement", "base_layers", "clock_tree", "pins", "pin_order", "outline"]
+except = ["spare_i09_sdfrbpq_1_0"]
+reason = "a metal-only change: every cell of release 1.2 stays in place, with the same master; the one except is the spare flop that the change puts on a ctrl_clk leaf as core_ready_seen"
 
 # ------------------------------------------------------------------------------
 # Own targets of the change
