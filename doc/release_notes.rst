@@ -6,10 +6,87 @@
 gorzow_pcc release notes
 ==========================
 
-1 Release 1.2
+1 Release 1.3
 =============
 
 1.1 Contents
+------------
+
+Release 1.3 is release 1.2 changed in metal only (ECO 1), signed off at 115
+and 125 MHz. The release is the commit that adds this section. Every cell of 1.2 stays in
+place with its master, and five spare cells carry two fixes of the review of
+1.2 (design review, table 3). Release 1.2 stays commit 029193f, and make
+rebuilds its layout from the frozen files byte for byte. Table 1 lists what
+changed from release 1.2.
+
+====================================  ==============================================
+Change                                Effect
+====================================  ==============================================
+CTRL sent to the core again after     CTRL as read is in effect for every burst
+either reset (E1)                     loaded after the send (interface, 3.2)
+no load while a burst waits for its   no burst or status beat lost under any
+hand-off (E4)                         cadence (specification, 3.4 and 4.5)
+eco/rtl.patch, eco/model.patch        applied by make to a copy under build/eco1/src,
+                                      whose model writes the cases again
+flow/eco1.tcl on the 1.2 database     5 spares used, 19 nets routed again, no cell
+                                      added, removed, moved or resized
+signoff/gorzow_pcc_eco1.toml and      the change's sign-off at each grade, with a
+gorzow_pcc_eco1_125.toml              [frozen] table that starts from 1.2
+views/eco1/                           Liberty models of the changed layout; LEF,
+                                      pins and SDCs equal to 1.2's
+make eco-sequences, own-checks-eco1   the failing cases on both RTLs, every own
+                                      check on the changed layout
+xcheck-routed in own-checks           the reset check on the routed netlist
+====================================  ==============================================
+
+For the chip and its software, the integration notes (section 11) list what
+changed at the ports and registers. Chain 11 gains one flop, so it holds 268.
+
+1.2 Figures
+-----------
+
+Table 2 gives the main figures of release 1.3 at both grades, from the whole
+sign-off runs with --record on the changed layout (commit 7437c99) and
+``make own-checks-eco1`` on the same layout (run record "ECO 1 on the
+release 1.2 layout and its sign-off"). Figures of release 1.2 that moved
+are in brackets.
+
+==========================================  ====================  ====================
+Figure                                      115 MHz               125 MHz
+==========================================  ====================  ====================
+Sign-off command                            SIGNOFF PASS, 32      SIGNOFF PASS, 32
+Setup slack, func, slow                     0.983 (1.373) ns      0.288 (0.678) ns
+Setup slack, shift, slow                    2.506 ns              2.506 ns
+Hold slack, worst (func, fast)              0.096 ns              0.096 ns
+Cells added, removed, moved, resized        0, 0, 0, 0            0, 0, 0, 0
+Nets routed again                           19                    19
+Static IR drop, worst rail                  0.066%                0.072%
+Power, workload, typical (sign-off)         32.28 mW              35.06 mW
+Power, full load / idle (power-check)       35.99 mW / 4.5%       39.09 mW / 4.5%
+Clock insertion, ctrl_clk, slow             2.523 to 2.564 ns     the same
+Two-instance comparison, worst              -6 ps                 -6 ps
+==========================================  ====================  ====================
+
+1.3 Release run
+---------------
+
+The release run, ``make signoff SIGNOFF_ARGS=--release`` in a clean checkout of the release commit with an empty build folder, follows this commit.
+
+1.4 Open
+--------
+
+- ECO 1 cost the 125 MHz grade 0.390 ns of setup slack on the E4 path,
+  since the nearest spare mux lies about 190 um from the NOR that it feeds.
+- Three hand-made mutants of the E1 change survive, since they only send
+  CTRL more often (verification document, section 5).
+- Review findings E2, E3 and E5 are known limitations (integration notes,
+  section 10).
+- Everything listed open for release 1.2 (section 2.4) stays open.
+
+2 Release 1.2
+=============
+
+2.1 Contents
 ------------
 
 Release 1.2 is the macro of release 1.1 with spare cells for a later
@@ -37,10 +114,10 @@ power-check
 views rebuilt                         views/, compared by sign-off
 ====================================  ==============================================
 
-The views are those of release 1.1 in kind and make target (section 2.1),
+The views are those of release 1.1 in kind and make target (section 3.1),
 rebuilt from the 1.2 layout.
 
-1.2 Figures
+2.2 Figures
 -----------
 
 Table 2 gives the main figures of release 1.2 at both grades. The sign-off
@@ -85,7 +162,7 @@ Mutants, all / control                      29 of 30 / 17 of 20
 
 The fast-corner figures rest on the SRAMs' -55 C view and are estimates.
 
-1.3 Release run
+2.3 Release run
 ---------------
 
 The release is signed off by ``make signoff SIGNOFF_ARGS=--release`` from a
@@ -102,7 +179,7 @@ kit's extra rules, as the command does in a release of over 10,000 cells.
 The whole runs with --record on the same layout included them, with no
 marker.
 
-1.4 Open
+2.4 Open
 --------
 
 The following stay open in release 1.2:
@@ -122,10 +199,10 @@ The following stay open in release 1.2:
 - Metal fill and density rules were not run, and the SRAMs are black boxes
   to DRC and LVS. Both are left to the chip.
 
-2 Release 1.1
+3 Release 1.1
 =============
 
-2.1 Contents
+3.1 Contents
 ------------
 
 Release 1.1 is the hard macro gorzow_pcc of release 1.0 closed at 8.0 ns,
@@ -174,7 +251,7 @@ The Liberty models are the same bytes whether written with the 115 MHz or
 the 125 MHz constraints, since they hold no period (integration notes,
 section 2).
 
-2.2 Figures
+3.2 Figures
 -----------
 
 Table 6 gives the main figures of release 1.1 at both grades. The sign-off
@@ -215,7 +292,7 @@ Mutants, all / control                      29 of 30 / 17 of 20
 
 The fast-corner figures rest on the SRAMs' -55 C view and are estimates.
 
-2.3 Release run
+3.3 Release run
 ---------------
 
 The release is signed off by ``make signoff SIGNOFF_ARGS=--release`` from a
@@ -233,7 +310,7 @@ left out the kit's extra rules, as the command does in a release of over
 10,000 cells. The whole runs with --record on the same layout included
 them, with no marker.
 
-2.4 Open
+3.4 Open
 --------
 
 The following stay open in release 1.1:
@@ -251,10 +328,10 @@ The following stay open in release 1.1:
 - Sign-off's rtl check proves 22,594 of 23,794 compare points and passes the
   other 1,200 on 20,000 random cycles.
 
-3 Release 1.0
+4 Release 1.0
 =============
 
-3.1 Contents
+4.1 Contents
 ------------
 
 Release 1.0 is the hard macro gorzow_pcc, a burst-mode paired-carrier
@@ -290,7 +367,7 @@ SPEFs are extracted with the sign-off's rules and scaled to each corner's RC,
 and the Liberty models carry the macro's own 5% derates in their check arcs
 only (integration notes of that commit, section 5).
 
-3.2 Figures
+4.2 Figures
 -----------
 
 Table 9 gives the main figures of release 1.0. The sign-off figures come
@@ -321,7 +398,7 @@ Mutants, all / control                      29 of 30 / 17 of 20 (b328428)
 
 The fast-corner figures rest on the SRAMs' -55 C view and are estimates.
 
-3.3 Release run
+4.3 Release run
 ---------------
 
 The release is signed off by ``make signoff SIGNOFF_ARGS=--release`` from a
@@ -338,7 +415,7 @@ DRC left out the kit's extra rules, as the command does in a release of
 over 10,000 cells. The whole run with --record on the same layout included
 them, with no marker.
 
-3.4 Open
+4.4 Open
 --------
 
 The following stay open in release 1.0:

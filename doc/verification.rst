@@ -217,6 +217,13 @@ are planted only in a release run.
   and moves the hand-off to the end of the next full period (specification,
   section 4.5).
   The model refuses such a case, so that behaviour is unchecked.
+- Three mutants of the release 1.3 change, made by hand, survive every run:
+  core_ready_rise stuck at 1, core_ready_seen stuck at 0, and the rise taken
+  as the inverse of core_ready_seen. Each only sends CTRL to the core more
+  often, so the core's copy still equals CTRL outside the windows in which
+  the cases refuse a load (specification, section 9.1), and no case within
+  the model's rules can show them. The sign-off draw put no mutant on the
+  changed lines.
 - The hand-off waits for the end of a period of full length after a burst's
   end, not for the correlators to go idle (review finding E5). While every
   valid comes early no burst hands off, so the beats of ended bursts wait,
