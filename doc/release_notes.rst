@@ -13,7 +13,7 @@ gorzow_pcc release notes
 ------------
 
 Release 1.3 is release 1.2 changed in metal only (ECO 1), signed off at 115
-and 125 MHz. The release is the commit that adds this section. Every cell of 1.2 stays in
+and 125 MHz. The release is commit ec252c1. Every cell of 1.2 stays in
 place with its master, and five spare cells carry two fixes of the review of
 1.2 (design review, table 3). Release 1.2 stays commit 029193f, and make
 rebuilds its layout from the frozen files byte for byte. Table 1 lists what
@@ -70,7 +70,16 @@ Two-instance comparison, worst              -6 ps                 -6 ps
 1.3 Release run
 ---------------
 
-The release run, ``make signoff SIGNOFF_ARGS=--release`` in a clean checkout of the release commit with an empty build folder, follows this commit.
+``make signoff SIGNOFF_ARGS=--release THREADS=4`` ran in a clean checkout
+of ec252c1 with an empty build folder, in 82 minutes. It rebuilt both
+layouts, each routed DEF equal to the main tree's, and gave SIGNOFF PASS in
+both configurations of the change, 33 checks each with the release bars,
+the record comparison and both planted faults. Every own check of both
+layouts passed. The two base configurations failed only at the fault
+correlator_ungated, whose clean run found the disk full while both runs
+copied the project. Run again with --release in the same clone, they gave
+SIGNOFF PASS, 32 checks each with all eight faults caught (run record "ECO 1 on the release 1.2 layout and its
+sign-off", section 8).
 
 1.4 Open
 --------

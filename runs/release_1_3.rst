@@ -197,6 +197,33 @@ shift setup, slow           2.507 ns        2.506 ns        2.507 ns        2.50
 shift hold, fast            0.111 ns        0.111 ns        0.111 ns        0.111 ns
 ==========================  ==============  ==============  ==============  ==============
 
+At 125 MHz the worst path of each group runs as follows (startpoint to
+endpoint, slack), and the 115 MHz report has the same paths but for the
+period.
+
+::
+
+   func slow, setup
+     asynchronous  u_core_reset.u_sync.q        -> u_solver.u_core.full_h[0]      2.699
+     path delay    u_regs.ind_wdata[4]          -> u_regs_core.ind_rdata[4]       4.343
+     core_clk      u_sched.u_queue.read_ptr[1]  -> u_sched.ip_load                0.288
+     ctrl_clk      e_reg_req                    -> u_regs.e_reg_rdata[31]         6.520
+   func fast, hold
+     asynchronous  u_core_reset.u_sync.q        -> u_fir.prod_qi[18]              0.262
+     core_clk      u_store.sram_wdata[36]       -> u_regs_core.ind_rdata[41]      0.111
+     ctrl_clk      e_reg_wdata[10]              -> u_regs.wdata[10]               0.096
+   shift slow, setup
+     path delay    core_rst_n                   -> u_solver.u_core.full_h[0]      2.506
+     core_clk      u_corr.acc_r[33]             -> scan_out[4]                   26.587
+     ctrl_clk      spare_i09_sdfrbpq_1_0        -> scan_out[11]                  27.923
+   shift fast, hold
+     core_clk      u_store.sram_wdata[36]       -> u_regs_core.ind_rdata[41]      0.111
+     ctrl_clk      scan_in[11]                  -> u_regs.rdata[46]               0.137
+
+The new flop ends chain 11, so its path to scan_out[11] is now the worst
+ctrl_clk path in shift mode, with 27.9 ns to spare (28.1 ns before from
+the old last flop).
+
 The worst core_clk path is now the E4 term: from u_sched.u_queue.read_ptr[1]
 through the head rules, the and3_1 that drives the NOR's B input, 224 um of
 wire to the mux of island 13, the mux (0.411 ns with 210 um back) and the
@@ -265,7 +292,44 @@ change's DEF, spare_on_clock still fails check-spares.
   cases``).
 - Island 17's flop broke the spare reach (section 3.1).
 
-8 Not checked
+8 Release run
+=============
+
+``make signoff SIGNOFF_ARGS=--release THREADS=4`` ran in a clean clone of
+the release commit ec252c1 with an empty build folder. It rebuilt the 1.2
+layout (routed DEF with the MD5 of section 1) and the change on it, whose
+routed DEF equals the one of the record runs, and the views of both, then
+ran the four configurations two at a time and the own checks of both
+layouts, in 82 minutes. The release bars leave out the kit's extra DRC
+rules, since the design has over 10,000 cells.
+
+::
+
+   SIGNOFF PASS gorzow_pcc_eco1: 33 passed; not applicable: levels
+   SIGNOFF PASS gorzow_pcc_eco1_125: 33 passed; not applicable: levels
+   SIGNOFF FAIL gorzow_pcc: 31 passed; failed: faults; not applicable: frozen, levels
+   SIGNOFF FAIL gorzow_pcc_125: 31 passed; failed: faults; not applicable: frozen, levels
+
+The change's frozen check passed 8 of 8 items with the clock tree kept, its
+two faults were caught, and its figures matched the record. Both base runs
+failed only at the fault correlator_ungated, whose clean run stopped with
+``[Errno 28] No space left on device`` while the two base runs copied the
+project side by side on a disk that other folders filled; every other
+check, the record comparison included, passed. The disk was cleared and the
+two base configurations were run again with --release in the same clone,
+on the same build, after the make had ended.
+
+::
+
+   SIGNOFF PASS gorzow_pcc: 32 passed; not applicable: frozen, levels
+   SIGNOFF PASS gorzow_pcc_125: 32 passed; not applicable: frozen, levels
+
+Every own check passed in the same make, on both layouts and at both
+grades: check-floorplan 30 of 30 and check-spares 4 of 4 on each, scan-sim,
+xcheck on the RTL and on the routed netlist, power-check, clock-report,
+two-instance and decap-cap.
+
+9 Not checked
 =============
 
 The shift-mode check of the new scan path runs only through sign-off's

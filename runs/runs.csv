@@ -21,3 +21,4 @@ release_1_2_125_f2549c8,sign-off (routed GDS),0.678,0.000,0.096,0,0,1650991
 release_1_2_029193f_clean,sign-off (routed GDS),0.678,0.000,0.096,0,0,1650991
 release_1_3_eco1_115_7437c99,sign-off (routed GDS),0.983,0.000,0.096,0,0,1650991
 release_1_3_eco1_125_7437c99,sign-off (routed GDS),0.288,0.000,0.096,0,0,1650991
+release_1_3_ec252c1_clean,sign-off (routed GDS),0.288,0.000,0.096,0,0,1650991

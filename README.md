@@ -12,7 +12,7 @@ a column, abutted south to north.
 
 ![Routed layout of release 1.3: spare islands in green, the five spares that ECO 1 uses in red, decoupling cells in magenta](runs/release_1_3.png)
 
-Release 1.3, the commit that records these runs, is release 1.2 changed in metal only
+Release 1.3, commit ec252c1, is release 1.2 changed in metal only
 (ECO 1). Every cell of 1.2 stays in place with its master, and five of its
 900 spare cells, rewired and routed again by flow/eco1.tcl, fix two findings
 of a review of 1.2: CTRL is sent to the core again after either reset (E1),
@@ -28,7 +28,13 @@ signoff/gorzow_pcc_125.toml. The whole sign-off with --record gave
 each, DRC with the kit's extra rules) at commit 7437c99, and every own
 check passed on the changed layout at both grades; the figures below come
 from those runs and checks (runs/release_1_3.rst) unless a row names
-another source. The release run, `make signoff SIGNOFF_ARGS=--release` in a clean checkout of the release commit, follows.
+another source. The release run, `make signoff SIGNOFF_ARGS=--release` in
+a clean checkout of ec252c1 with an empty build folder, rebuilt both
+layouts and gave SIGNOFF PASS in both configurations of the change (33
+checks each, the record comparison and the planted faults included), and
+every own check of both layouts passed. Its two base runs failed only at one
+planted fault, whose clean run found the disk full; run again in the same
+clone, they gave SIGNOFF PASS, 32 checks each with all eight faults caught (runs/release_1_3.rst, section 8).
 Release 1.2 is commit 029193f, release 1.1 commit 44b203d and release 1.0
 commit 47cc92d, and each can still be built from its commit
 (doc/release_notes.rst).
@@ -111,7 +117,7 @@ coverage and mutant checks of release 1.2 and of ECO 1 (the latter on the
 patched copy that `make eco-source` writes), `make eco-sequences`, and the
 flow through placement with the floorplan check, equivalence of the placed
 netlist to the RTL and the sign-off command's early check of both grades,
-in about 13 minutes at 4 threads. The flow is driven at the 125 MHz grade's
+in about 15 minutes at 4 threads. The flow is driven at the 125 MHz grade's
 period. `make gds` builds the 1.2 layout, and `make eco-layout eco-gds
 eco-views` the change on it into build/eco1/. `make signoff` rebuilds
 everything from synthesis to GDS, the change and the views of both, runs
