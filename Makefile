@@ -42,10 +42,6 @@ define logged
 	fi
 endef
 
-# The first metal-only change, on the layout built here, and its own checks
-include eco.mk
-include eco_checks.mk
-
 .PHONY: all test model-test function-signoff own-checks ci synth unit-counts floorplan pdn spares place cts groute route eco gds signoff check-floorplan decap-cap equivalence early picture clean-flow
 
 all: gds
@@ -136,30 +132,33 @@ $(FLOW_BUILD)/final.gds: $(FLOW_BUILD)/final.def flow/gds.py
 # Sign-off
 # ------------------------------------------------------------------------------
 
-# From a clean checkout: synthesis to GDS and the views, the first metal-only
-# change with its views, then every sign-off check of the base and the change
-# at both grades, and the own checks of both. The views are made by a second
+# From a clean checkout: synthesis to GDS and the views, then every sign-off
+# check at both grades and the own checks. The views are made by a second
 # make, which finds the routed database that this one has just written. The
-# configurations run two at a time, each with its log in the build folder.
-SIGNOFF_ARGS ?=
-SIGNOFF_PAIRS = $(TOP):$(TOP)_125 $(TOP)_eco1:$(TOP)_eco1_125
+# two configurations run one after the other, since each holds about 9 GB from
+# its power check on and its DRC with the kit's extra rules runs several
+# processes of about 13 GB together: two DRC phases side by side reach the
+# memory of a 47 GB machine. Each configuration's log and time, and the peak
+# memory in use on the machine from the first run to the end of the own checks,
+# go to the build folder.
+SIGNOFF_ARGS    ?=
+SIGNOFF_CONFIGS  = $(TOP) $(TOP)_125
 
 signoff: $(FLOW_BUILD)/final.gds
 	$(MAKE) --no-print-directory views
-	$(MAKE) --no-print-directory eco-synth eco-gds eco-views
 	@status=0; \
-	for pair in $(SIGNOFF_PAIRS); do \
-	    for name in $${pair%:*} $${pair#*:}; do \
-	        $(SIGNOFF) run signoff/$$name.toml $(SIGNOFF_ARGS) > $(BUILD)/signoff_$$name.log 2>&1 & \
-	    done; \
-	    wait; \
-	    for name in $${pair%:*} $${pair#*:}; do \
-	        cat $(BUILD)/signoff_$$name.log; \
-	        tail -1 $(BUILD)/signoff_$$name.log | grep -q '^SIGNOFF PASS' || status=1; \
-	    done; \
+	: > $(BUILD)/signoff_times.txt; \
+	scripts/memory_peak.sh $(BUILD)/signoff_memory.txt & watcher=$$!; \
+	for name in $(SIGNOFF_CONFIGS); do \
+	    start=$$(date +%s); \
+	    $(SIGNOFF) run signoff/$$name.toml $(SIGNOFF_ARGS) > $(BUILD)/signoff_$$name.log 2>&1; \
+	    echo "signoff $$name: $$(( $$(date +%s) - start )) s" >> $(BUILD)/signoff_times.txt; \
+	    cat $(BUILD)/signoff_$$name.log; \
+	    tail -1 $(BUILD)/signoff_$$name.log | grep -q '^SIGNOFF PASS' || status=1; \
 	done; \
 	$(MAKE) --no-print-directory -k own-checks || status=1; \
-	$(MAKE) --no-print-directory -k own-checks-eco1 || status=1; \
+	kill $$watcher; wait $$watcher 2> /dev/null; \
+	cat $(BUILD)/signoff_times.txt $(BUILD)/signoff_memory.txt; \
 	exit $$status
 
 # The project's own checks on the routed layout, for what sign-off does not
@@ -174,10 +173,9 @@ own-checks: check-floorplan check-spares scan-sim xcheck xcheck-routed power-che
 # Continuous integration
 # ------------------------------------------------------------------------------
 
-# The test command: function checks with mutants, the model's own tests, the
-# same for the first metal-only change on its patched copy, and the flow
-# through placement with its checks
-test: model-test function-signoff eco-function eco-sequences ci
+# The test command: function checks with mutants, the model's own tests, and
+# the flow through placement with its checks
+test: model-test function-signoff ci
 
 model-test:
 	python3 model/test_model.py

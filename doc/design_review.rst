@@ -208,10 +208,11 @@ Review of release 1.2
 =====================
 
 Release 1.2 was reviewed against the specification and the RTL, and five
-findings came with a failing case. Release 1.3 fixes E1 and E4 by a
-metal-only change and leaves the other three. Table 3 lists them with the
-run that covers each. The bench runs of release 1.3 use the cases that the
-changed model writes.
+findings came with a failing case. Release 1.3 fixed E1 and E4 by a
+metal-only change (ECO 1) and left the other three. From release 1.4 both
+fixes are in the RTL and the model, and the bench runs use the cases of
+release 1.3, which the model writes. Table 3 lists the findings with the
+run that covers each.
 
 .. list-table:: Findings on release 1.2
    :header-rows: 1
@@ -233,7 +234,8 @@ changed model writes.
        The specification (section 9.1) derives the window in which a load
        can still take the old values, and the interface (section 3.2)
        states it.
-     - Bench runs ctrl_reset and core_reset, extended for release 1.3.
+     - Bench runs ctrl_reset and core_reset, extended for release 1.3,
+       which failed on the 1.2 RTL (run record of release 1.3, section 2).
        ctrl_reset writes CTRL = 0, pulses ctrl_rst_n and then runs a burst
        that must load with cancel and adapt on. core_reset writes CTRL = 1,
        pulses core_rst_n, writes the slot's taps through the register port,
@@ -254,7 +256,7 @@ changed model writes.
        left, so a later descriptor is dropped as late or loaded at the
        wrong instant, and the extra sample is not counted as a slip.
      - medium
-     - None in release 1.3. Its damage ends with the bursts involved, where
+     - None in releases 1.3 and 1.4. Its damage ends with the bursts involved, where
        E4's lasted until a core reset, and its fix is the largest of the
        review, about 16 cells over the three decision registers and the
        slip logic, with the model.
@@ -269,7 +271,8 @@ changed model writes.
        dropped as late with its status beat, and under any cadence every
        loaded burst leaves with its beat (specification, sections 3.4, 4.3
        and 4.5).
-     - Bench run short_bursts, extended for release 1.3: three short bursts
+     - Bench run short_bursts, extended for release 1.3 and failing on the
+       1.2 RTL: three short bursts
        with n_comp_valid every 7 clocks, then the 8-clock cadence again,
        every status beat and its clock checked, and enough later bursts to
        show that no queue entry is lost.
@@ -280,13 +283,14 @@ changed model writes.
        instance below it in the column. (c) The hand-off waits for a full
        period after the end rather than for the correlators to go idle.
      - low
-     - None in release 1.3. The E4 fix bounds the effect of (c) under any
+     - None in releases 1.3 and 1.4. The E4 fix bounds the effect of (c) under any
        cadence.
      - No run. (a) and (b) are known limitations (integration notes,
        section 10), (c) a known weakness (verification, section 5).
 
 E2, E3 and E5 were checked by reading the RTL of release 1.3, which is that
-of release 1.2 with the change applied. Each of them holds, for the reasons
+of release 1.2 with the change applied and is the RTL of release 1.4 before
+its power changes. Each of them holds, for the reasons
 below.
 
 - E2. The scheduler copies cancel_en and adapt_en into the burst only at

@@ -284,17 +284,18 @@ The following were not run inside the macro and are left to the chip:
   slip at the missing valids, and descriptors whose load instants fall in
   the gap are dropped as late.
 
-11 Release 1.3: ECO 1
-=====================
+11 Release 1.3: ECO 1, and its fold into the RTL
+=================================================
 
-Release 1.3 is release 1.2 changed in metal only. Every cell of 1.2 stays in
-place with its master, and five spare cells take the two fixes of the
-review of 1.2 (design review, table 3). The ports, pins, outline, power grid
-and cell placement are those of 1.2, and so are the LEF, the pin file and
-both boundary SDCs. The Liberty models of 1.3 are written again from the
-changed layout and lie in views/eco1/, beside the views of 1.2 in views/.
-``make eco-layout eco-gds eco-views`` builds the change from the 1.2
-database that ``make gds`` rebuilds, into build/eco1/.
+Release 1.3 was release 1.2 changed in metal only (ECO 1). Every cell of
+1.2 stayed in place with its master, and five spare cells took the two
+fixes of the review of 1.2 (design review, table 3). From release 1.4 the
+two fixes are in the RTL: the layout is built again from it, the new
+register core_ready_seen is an ordinary flop of the register bank, and
+every spare cell is free again. The record of the change on the 1.2
+database, with the spares that it used, stays in the run record of release
+1.3 (runs/release_1_3.rst) and in release 1.3's commit, which also holds
+its scripts and configurations.
 
 11.1 What changes for the chip and its software
 -----------------------------------------------
@@ -318,40 +319,7 @@ Software that writes CTRL again after each reset, as 1.2 needed, works
 unchanged. A driver no longer needs that write, but a burst whose load
 instant comes within 15 core clocks after core_ready rises (16 at 125 MHz)
 can still take the reset values (interface, section 3.2). No register, port
-or timing model arc is added or removed. Chain 11 has one flop more, the
-new register core_ready_seen at its end, so it holds 268 flops, and a
-pattern set written for 1.2 must be written again for that chain.
-
-11.2 Spare cells used and left
-------------------------------
-
-Table 12 lists the spare cells that the change uses. The change script
-(flow/eco1.tcl) finds each net by query from the 1.2 register names, picks
-the free spare of each master nearest to the cells that it joins, takes its
-inputs off the island's tie nets, connects them and routes the changed nets
-again incrementally, with every other wire of 1.2 in place where the router
-could keep it.
-
-=======================  ======  ==========================================================
-Spare                    Island  Use
-=======================  ======  ==========================================================
-spare_i09_sdfrbpq_1_0    9       core_ready_seen: clock leaf clknet_leaf_7_ctrl_clk, the
-                                 ctrl reset net of cfg_pending, data from the synchronized
-                                 core_ready, last flop of chain 11
-spare_i30_inv_1_0        30      inverts core_ready_seen
-spare_i30_a21oi_1_0      30      NOR of the old next state of cfg_pending and the rise of
-                                 the synchronized core_ready
-spare_i30_inv_1_1        30      inverts that into the D input of cfg_pending
-spare_i13_mux2_1_0       13      ORs pend_valid into one term of the NOR that drives the D
-                                 input of ld_start, the term with the most setup slack
-=======================  ======  ==========================================================
-
-The flop is the nearest free one whose use leaves every standard cell within
-the 340 um reach of another free spare flop (specification, section 10.6).
-The nearest, in island 17, would have left cells 448 um from a free flop, so
-the flop of island 9, on an inner corner of the grid, is taken. The other 625
-spare gates and flops stay tied and under dont_touch, with every island
-still whole but islands 9, 13 and 30, which lack the cells above. Two tie
-cells of island 9 now drive no load, since the flop that they tied is in
-use. 17 nets were routed again and two tie nets lost their wire, about 3,760
-um of wire in all (build/eco1/flow/reports/eco1_spares.rpt).
+or timing model arc is added or removed. In release 1.3 chain 11 held 268
+flops, the new register at its end; release 1.4 stitches every chain again
+(section 5), so a pattern set written for an earlier release must be
+written again.

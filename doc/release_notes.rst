@@ -42,6 +42,11 @@ xcheck-routed in own-checks           the reset check on the routed netlist
 For the chip and its software, the integration notes (section 11) list what
 changed at the ports and registers. Chain 11 gains one flop, so it holds 268.
 
+The patches, scripts, configurations and views of the change named above
+are in the release commit. After release 1.3 the two fixes were folded into
+the RTL and the model, and those files left the main line; release 1.3 is
+built from its commit.
+
 1.2 Figures
 -----------
 

@@ -99,21 +99,21 @@ races           host accesses racing loads, write-backs and the feed; R(0)
 The runs take about 8 s together in Verilator (``scripts/run_bench.sh``)
 and pass in the four-state simulator too (``make sim``).
 
-Release 1.3 keeps the twelve runs. Its cases are written by the changed
-model, and three runs are extended for review findings E1 and E4 (design
-review, table 3). ctrl_reset writes CTRL = 0, pulses ctrl_rst_n and then
-runs a burst that must load with cancel and adapt on. core_reset writes
-CTRL = 1, pulses core_rst_n, writes the slot's taps through the register
-port, runs a burst and reads the taps back unchanged. short_bursts runs
-three short bursts with n_comp_valid every 7 clocks, then returns to the
-8-clock cadence and checks every status beat and its clock. It then offers
-ten one-sample bursts at one sample, which the model holds eight at a time in
-the full queue, and every one must load and be answered. The bench does not
-check when a descriptor is taken, so a queue entry lost on its own would
-only delay acceptance; on the 1.2 RTL the run fails through the beats of the
-three short bursts. ``make eco-sequences`` runs the change's bench and cases
-on the 1.2 RTL and on the changed RTL, and passes only when the three
-extended runs fail on 1.2 and every run passes on the change.
+The twelve runs use the cases of release 1.3, in which three runs are
+extended for review findings E1 and E4 (design review, table 3); both
+fixes are in the RTL and the model. ctrl_reset writes CTRL = 0, pulses
+ctrl_rst_n and then runs a burst that must load with cancel and adapt on.
+core_reset writes CTRL = 1, pulses core_rst_n, writes the slot's taps
+through the register port, runs a burst and reads the taps back unchanged.
+short_bursts runs three short bursts with n_comp_valid every 7 clocks, then
+returns to the 8-clock cadence and checks every status beat and its clock.
+It then offers ten one-sample bursts at one sample, which the model holds
+eight at a time in the full queue, and every one must load and be answered.
+The bench does not check when a descriptor is taken, so a queue entry lost
+on its own would only delay acceptance. Release 1.3 showed each of the
+three extended runs failing on the 1.2 RTL and passing on the changed RTL;
+that record stays in its run record (runs/release_1_3.rst, section 2), and
+the check that ran it left the tree with the change's patches.
 
 3 Mutants and coverage
 ======================
@@ -217,13 +217,13 @@ are planted only in a release run.
   and moves the hand-off to the end of the next full period (specification,
   section 4.5).
   The model refuses such a case, so that behaviour is unchecked.
-- Three mutants of the release 1.3 change, made by hand, survive every run:
+- Three hand-made mutants of the E1 fix (pcc_regs) survive every run:
   core_ready_rise stuck at 1, core_ready_seen stuck at 0, and the rise taken
   as the inverse of core_ready_seen. Each only sends CTRL to the core more
   often, so the core's copy still equals CTRL outside the windows in which
   the cases refuse a load (specification, section 9.1), and no case within
-  the model's rules can show them. The sign-off draw put no mutant on the
-  changed lines.
+  the model's rules can show them. The sign-off draw of release 1.3 put no
+  mutant on those lines.
 - The hand-off waits for the end of a period of full length after a burst's
   end, not for the correlators to go idle (review finding E5). While every
   valid comes early no burst hands off, so the beats of ended bursts wait,

@@ -354,9 +354,41 @@ def case_short_bursts():
         b.burst(t, 1, slots[i % len(slots)])
         t = (t + 1 + pm.GUARD) & TS_MASK
     b.run(pm.ts_diff(t, b.now()) + 64)
-    b.final_reads(b.count, slots)
+    held = add_held_handoffs(b, 40)
+    b.final_reads(b.count, list(slots) + held)
     b.finish()
     return b
+
+
+def add_held_handoffs(b, first_slot, batch=10):
+    """Short bursts while n_comp_valid comes every 7 clocks, then a full
+    queue. Returns the slots to read back."""
+    held = range(first_slot, first_slot + 3)
+    for slot in held:
+        b.channel(slot, *fresh_channel(b.rng))
+
+    # With no period end the first two slip and wait for their hand-offs,
+    # and the third's load instant finds one waiting: it is dropped late on
+    # the next sample. Both hand-offs follow the first period end.
+    t = b.now() + 60
+    plans = []
+    for slot in held:
+        plans.append(b.burst(t, 1, slot))
+        t = (t + 1 + pm.GUARD) & TS_MASK
+    b.run(pm.ts_diff(plans[0].t0 - pm.LOAD_LEAD, b.now()) - 4)
+    b.run(pm.ts_diff(plans[-1].t0 - pm.LOAD_LEAD, b.now()) + 4, gap=7)
+    b.run(40)
+
+    # a batch larger than the queue, offered at one sample
+    full = range(first_slot + 3, first_slot + 3 + batch)
+    at = b.count
+    t = b.now() + 60
+    for slot in full:
+        b.channel(slot, *fresh_channel(b.rng))
+        b.burst(t, 1, slot, offer=at)
+        t = (t + 1 + pm.GUARD) & TS_MASK
+    b.run(pm.ts_diff(t, b.now()) + 64)
+    return list(held) + list(full)
 
 
 def case_same_slot():
@@ -533,8 +565,40 @@ def case_core_reset():
     # port's slowest timing
     b.run(800)
     add_reset_access(b)
+    add_ctrl_after_reset(b, 7)
     b.finish()
     return b
+
+
+def add_ctrl_after_reset(b, slot):
+    """CTRL = 1 across a core reset. The core takes it again once ready, so
+    a burst after the reset leaves the host's taps in place."""
+    b.run(100)
+    b.event(b.count, pm.REG_WRITE, pm.REG_CTRL, 1, note="adapt off")
+    b.run(60)
+    s, d = b.count, 20
+    b.event(s, pm.CORE_RESET, data=d)
+    b.run(d + 90)
+
+    # the initialization pass has cleared the stores
+    gain, delay = (11000, -6000), -40
+    b.channel(slot, gain, 4 * delay - 9)
+    taps = [(0, 0)] * b.sizes.n
+    taps[b.sizes.centre] = gain
+    words = pm.pack_tap_words(taps, b.sizes)
+    record = pm.pack_record(delay, 0, 0, 0, 0)
+    preload(b, b.count, slot, delay, gain)
+    b.run(150)
+
+    # The window discards up to the first tlast after the reset, so a stale
+    # packet goes ahead of the burst's own.
+    t0 = (b.now() + 30) & TS_MASK
+    b.burst(t0, 120, slot, stale_before=True)
+    b.run(pm.ts_diff(t0, b.now()) + 120 + 60)
+    b.event(b.count, pm.IND_READ, (pm.MEM_SLOT << 12) | slot, record, note="record not written back")
+    for w, word in enumerate(words):
+        b.event(b.count, pm.IND_READ, (pm.MEM_TAP << 12) | (8 * slot + w), word, note="taps not written back")
+    b.event(b.count, pm.REG_WRITE, pm.REG_CTRL, 3, note="adapt on")
 
 
 def case_slips():
@@ -680,11 +744,24 @@ def case_ctrl_reset():
     b.event(at, pm.REG_READ, pm.REG_STATUS, 0x1, 0xFFFFFFFF)
     b.run(400)
 
-    def burst_here(length, lead=30):
+    def burst_here(length, lead=30, on=slot):
         t0 = (b.now() + lead) & TS_MASK
-        b.burst(t0, length, slot)
+        b.burst(t0, length, on)
         b.run(pm.ts_diff(t0, b.now()) + length + 60)
         return t0
+
+    # CTRL = 0 before a ctrl reset: the core takes the reset value 3 again,
+    # so the next burst is cancelled and writes back its preloaded taps.
+    preset = 51
+    gain = (-9000, 9000)
+    b.channel(preset, gain, 4 * 96 + 13)
+    b.event(b.count, pm.REG_WRITE, pm.REG_CTRL, 0, note="cancel and adapt off")
+    preload(b, b.count, preset, 96, gain)
+    b.run(200)
+    b.event(b.count, pm.CTRL_RESET, data=12, note="ctrl reset with CTRL = 0")
+    b.event(b.count, pm.REG_READ, pm.REG_CTRL, 3, 0xFFFFFFFF)
+    b.run(40)
+    burst_here(120, on=preset)
 
     burst_here(150)
     b.event(b.count, pm.REG_WRITE, pm.REG_CTRL, 1, note="adapt off")
@@ -707,7 +784,7 @@ def case_ctrl_reset():
     b.event(b.count, pm.REG_WRITE, pm.REG_CTRL, 3, note="adapt on")
     b.run(40)
     burst_here(154)
-    b.final_reads(b.count, [slot])
+    b.final_reads(b.count, [slot, preset])
     b.finish()
     return b
 
@@ -1078,6 +1155,10 @@ def report_case(name, builder, result):
         line += f", correlators free {f['min_release_margin']} clocks before the next window"
     if f["window_full_clocks"]:
         line += f", reference feed held {f['window_full_clocks']} clocks by the full window"
+    if f["held_loads"]:
+        line += f", {f['held_loads']} loads held by a waiting burst, {f['held_handoffs']} hand-offs behind one"
+    if f["max_queue"] == pm.QUEUE_DEPTH:
+        line += ", queue full"
     for clock, mode, words in f["reset_feed"]:
         where = f"word {words} of a packet" if mode == "data" else "between packets"
         line += f", core reset at clock {clock} cuts the reference feed at {where}"

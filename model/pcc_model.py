@@ -449,6 +449,11 @@ IND_OP_MIN, IND_OP_MAX = 20, 260
 # clocks after the command's first register access starts.
 IND_CUT_CLOCKS = 28
 CTRL_CROSSING = 12
+# The control side sends CTRL again once it sees core_ready after either
+# reset. The core's copy changes 9 to 12 core clocks after core_ready rises
+# and 11 or 12 after ctrl_rst_n is released, a few more with a metastable
+# synchronizer stage, so a load within this many clocks is refused.
+CTRL_RESEND = 16
 
 
 @dataclass
@@ -533,6 +538,8 @@ class Burst:
     lost: bool = False
     stall_j: int = None
     stall_clock: int = None
+    wait_from: int = None
+    behind: object = None
 
     @property
     def t0(self):
@@ -670,6 +677,12 @@ class Model:
                      REG_RDATA_LO: 0, REG_RDATA_HI: 0}
         self.ind_error = 0
 
+    def resend_ctrl(self, first, last):
+        """The core takes CTRL again after a reset, somewhere between first
+        and last + CTRL_RESEND."""
+        self.core_ctrl = self.regs[REG_CTRL]
+        self.ctrl_effects.append((first, last + CTRL_RESEND))
+
     def reg_read(self, addr, c):
         if addr == REG_ID:
             return 0x50430000 | self.sizes.n
@@ -746,6 +759,7 @@ class Model:
                 self.hazard(f"REG_READ {ev.addr:#x} at sample {ev.at}: model {value:#x}, case {ev.data:#x}")
         elif ev.op == CTRL_RESET:
             self.register_reset()
+            self.resend_ctrl(ev.earliest, ev.latest)
         elif ev.op == IND_READ:
             if self.indirect(ev, False, c):
                 self.hazard(f"IND_READ {ev.addr:#x} at sample {ev.at} fails in the model")
@@ -781,6 +795,7 @@ class Model:
         self.pending_store = []
         self.store_busy = None
         self.last_loaded = None
+        self.waiting = None
         self.prev_sample = None
         self.period_start = None
         self.core_ctrl = 3
@@ -816,6 +831,14 @@ class Model:
         b.end_sample = n
         b.end_clock = self.valid_clock[n] if clock is None else clock
         b.handoff = self.handoff_clock(b.end_clock)
+        # Behind a burst that still waits for its hand-off, this one goes
+        # once the hand-off register is released, at copy count 2N - 1.
+        w = self.waiting
+        if w is not None and w is not b and w.handoff > b.end_clock:
+            after = w.handoff + 2 * self.sizes.n + 2
+            if b.handoff < after:
+                b.handoff = after
+                b.behind = w
         if b.handoff > self.valid_clock[-1]:
             raise CheckError(f"burst T0 {b.t0:#x} ends too close to the end of the north stream")
         self.pipeline.append(b)
@@ -913,8 +936,21 @@ class Model:
             self.drop(e, c, guard=1)
         elif lead < LOAD_LEAD:
             self.drop(e, c, late=1)
-        elif lead == LOAD_LEAD:
+        elif lead == LOAD_LEAD and not self.load_held(e, c - 1):
             self.load(e, n, c)
+
+    def load_held(self, e, v):
+        """True when a burst waits for its hand-off in the clock of the load
+        instant's valid. The head is then dropped late on the next sample."""
+        w = self.waiting
+        if w is None:
+            return False
+        if abs(v - w.handoff) <= 1:
+            self.hazard(f"descriptor T0 {e.t0:#x}: load instant at the hand-off of the waiting burst")
+        if w.wait_from < v < w.handoff:
+            self.held_loads += 1
+            return True
+        return False
 
     def drop(self, e, c, late=0, guard=0):
         e.dropped = True
@@ -926,6 +962,12 @@ class Model:
     def load(self, e, n, c):
         if self.active is not None:
             self.hazard(f"descriptor T0 {e.t0:#x} loads while another burst is active")
+        last = self.last_loaded
+        if last is not None and last.end_clock is not None and last.handoff > c:
+            if self.waiting is not None and self.waiting.handoff > c:
+                self.hazard(f"descriptor T0 {e.t0:#x} loads while two bursts wait for their hand-offs")
+            last.wait_from = c
+            self.waiting = last
         b = Burst(e, c, n, self.core_ctrl & 1, (self.core_ctrl >> 1) & 1)
         e.loaded = True
         e.burst = b
@@ -1064,6 +1106,7 @@ class Model:
         self.queue.append(e)
         self.entries.append(e)
         self.desc_ptr += 1
+        self.max_queue = max(self.max_queue, self.occupancy(c))
 
     def oldest_needed(self):
         b = self.active
@@ -1154,6 +1197,7 @@ class Model:
         self.store_busy = None
         self.active = None
         self.last_loaded = None
+        self.waiting = None
         self.prev_sample = None
         self.period_sample = -1
         self.period_start = None
@@ -1168,11 +1212,14 @@ class Model:
         self.reset_clocks = []
         self.reset_feed_state = []
         self.window_full_clocks = 0
+        self.held_loads = 0
+        self.max_queue = 0
         self.ld_start = None
         self.register_reset()
         self.schedule_events()
 
         reset_at = {a for a, _, _ in self.resets}
+        ready_at = {ready for _, _, ready in self.resets}
         ev_index = 0
         last_clock = max(self.valid_clock[-1] + PERIOD, self.events_end) + 1
         if end_clock is not None:
@@ -1181,6 +1228,8 @@ class Model:
         for c in range(last_clock):
             if c in reset_at:
                 self.flush(c)
+            if c in ready_at:
+                self.resend_ctrl(c, c)
             resetting = self.in_reset(c)
 
             n = self.clock_to_sample.get(c)
@@ -1217,6 +1266,7 @@ class Model:
         figures = {"max_core_wait": 0, "max_wb_after_last": 0, "min_release_margin": None,
                    "loads_before_handoff": 0, "min_handoff_gap": None, "cut_commands": self.cut_commands,
                    "max_store_wait": 0, "window_full_clocks": self.window_full_clocks,
+                   "held_loads": self.held_loads, "held_handoffs": 0, "max_queue": self.max_queue,
                    "reset_feed": self.reset_feed_state}
 
         for e in self.entries:
@@ -1253,20 +1303,27 @@ class Model:
                 gap = nxt.handoff - b.handoff
                 if figures["min_handoff_gap"] is None or gap < figures["min_handoff_gap"]:
                     figures["min_handoff_gap"] = gap
-            if b.copy_start != b.handoff:
+            # A burst handed off right behind a waiting one is outside the
+            # spacing that the solver's bounds assume.
+            held = b.behind is not None
+            figures["held_handoffs"] += int(held)
+            if held and b.behind.copy_start != b.behind.handoff:
+                self.hazard(f"burst T0 {b.t0:#x}: the burst ahead of it waits for the copy stage")
+            if b.copy_start != b.handoff and not held:
                 self.hazard(f"burst T0 {b.t0:#x}: copy waits {b.copy_start - b.handoff} clocks")
             wait = b.core_start - b.handoff
-            figures["max_core_wait"] = max(figures["max_core_wait"], wait)
-            if wait > sz.core_wait_bound:
+            if not held:
+                figures["max_core_wait"] = max(figures["max_core_wait"], wait)
+            if wait > sz.core_wait_bound and not held:
                 self.hazard(f"burst T0 {b.t0:#x}: core starts {wait} clocks after the hand-off "
                             f"(bound {sz.core_wait_bound})")
             if b.wb_grant is not None:
                 figures["max_store_wait"] = max(figures["max_store_wait"], b.wb_grant - b.wb_request)
                 after = b.wb_grant + sz.tap_words - self.valid_clock[b.end_sample]
                 figures["max_wb_after_last"] = max(figures["max_wb_after_last"], after)
-                if after > 400:
+                if after > 400 and not held:
                     self.hazard(f"burst T0 {b.t0:#x}: write-back ends {after} clocks after its last sample")
-                if b.wb_grant + sz.tap_words - b.handoff > sz.write_back_bound:
+                if b.wb_grant + sz.tap_words - b.handoff > sz.write_back_bound and not held:
                     self.hazard(f"burst T0 {b.t0:#x}: write-back ends past the bound of "
                                 f"{sz.write_back_bound} clocks after the hand-off")
             if nxt is not None:
@@ -1283,7 +1340,7 @@ class Model:
                     figures["loads_before_handoff"] += 1
                     if nxt.end_clock is not None and nxt.end_clock <= b.handoff:
                         self.hazard(f"burst T0 {nxt.t0:#x} ends before the previous hand-off")
-            if b.handoff != b.end_clock + 2 * PERIOD:
+            if b.handoff != b.end_clock + 2 * PERIOD and not (held or b.wait_from is not None):
                 self.hazard(f"burst T0 {b.t0:#x}: an early valid moves its hand-off")
 
         self.check_store_order()
@@ -1298,7 +1355,7 @@ class Model:
         for lo, hi in self.ctrl_effects:
             for lc, _ in self.load_log:
                 if lo <= lc <= hi:
-                    self.hazard(f"CTRL write reaches the core near the load at clock {lc}")
+                    self.hazard(f"CTRL reaches the core near the load at clock {lc}")
 
         keys = set()
         for c, beat in self.status:

@@ -227,6 +227,76 @@ def test_fill_stall_at_last_read():
     assert b.end_clock == period, f"underflow in the period at {b.end_clock}, the read at {read}"
 
 
+def ctrl_case(gap_after_reset):
+    # CTRL = 0 and a ctrl reset, then CTRL = 1 and a core reset, each
+    # followed by a burst; the first reset comes gap_after_reset samples
+    # before the first burst's load instant.
+    builder = gc.Builder("ctrl_resend", 116, start_ts=0x30000000)
+    builder.channel(3, (10000, 2000), 0)
+    builder.channel(4, (-6000, 9000), 0)
+    builder.run(72)
+    builder.event(72, pm.REG_WRITE, pm.REG_CTRL, 0)
+    builder.run(200)
+    first = builder.burst(builder.now() + 60, 40, 3)
+    builder.run(pm.ts_diff(first.t0 - pm.LOAD_LEAD, builder.now()) - gap_after_reset)
+    builder.event(builder.count, pm.CTRL_RESET, data=12)
+    builder.run(gap_after_reset + 40 + 60)
+    builder.event(builder.count, pm.REG_WRITE, pm.REG_CTRL, 1)
+    builder.run(60)
+    builder.event(builder.count, pm.CORE_RESET, data=20)
+    builder.run(20 + 90 + 100)
+    builder.burst(builder.now() + 40, 40, 4, stale_before=True)
+    builder.run(150)
+    builder.finish()
+    return pm.run_case(builder.build())
+
+
+def test_ctrl_sent_again_after_resets():
+    # The core takes CTRL = 3 after the ctrl reset and CTRL = 1 again after
+    # the core reset, and no write-back follows the second burst.
+    expect = [(0, 0), (1, 1)] if BAD else [(1, 1), (1, 0)]
+    result = ctrl_case(12)
+    seen = [(b.cancel_en, b.adapt_en) for b in result.bursts]
+    assert seen == expect, f"bursts loaded with (cancel, adapt) {seen}, expected {expect}"
+    assert result.bursts[1].wb_grant is None, "the burst after the core reset writes back"
+
+
+def test_ctrl_resend_window_refused():
+    # A load within the resend window after a ctrl reset is refused.
+    try:
+        ctrl_case(12 if BAD else 2)
+    except pm.CheckError as exc:
+        assert "CTRL reaches the core" in str(exc), f"refused for another reason: {exc}"
+        return
+    raise AssertionError("the model accepted a load next to the end of a ctrl reset")
+
+
+def test_load_held_by_waiting_burst():
+    # With n_comp_valid every 7 clocks no period ends: two slipped bursts
+    # wait, the third is dropped late on the sample after its load instant,
+    # and the second hands off 2N + 2 clocks after the first. The queue then
+    # fills to its depth and every burst of the batch is answered.
+    sz = pm.Sizes(pm.NUM_TAPS)
+    builder = gc.Builder("held", 117, start_ts=0x50000000)
+    builder.run(130)
+    slots = gc.add_held_handoffs(builder, 40)
+    builder.finish()
+    result = pm.run_case(builder.build())
+    a, b = result.bursts[:2]
+    drops = 0 if BAD else 1
+    assert len(result.drops) == drops, f"{len(result.drops)} drops, expected {drops}"
+    (clock, beat, entry), = result.drops
+    flags = pm.status_fields(beat)
+    load_instant = builder.load_sample(entry.t0)
+    assert a.slip and b.slip, "the first two bursts do not slip"
+    assert flags["late"] == 1 and entry.slot == slots[2], f"drop {flags} of slot {entry.slot}"
+    assert clock == result.valid_clock[load_instant + 1] + 1, "the drop is not on the sample after the load instant"
+    assert b.handoff == a.handoff + 2 * sz.n + 2, f"hand-offs {b.handoff - a.handoff} clocks apart"
+    assert result.figures["max_queue"] == pm.QUEUE_DEPTH, f"queue holds at most {result.figures['max_queue']}"
+    batch = result.bursts[2:]
+    assert len(batch) == len(slots) - 3 and all(x.status_clock is not None for x in batch), "a burst is lost"
+
+
 def test_model_rejects_bad_case():
     # A packet one sample short must stop the model, not pass silently.
     builder = gc.Builder("short_packet", 7)
@@ -259,6 +329,9 @@ TESTS = [
     test_guard_span_after_long_idle,
     test_handoff_after_missing_valid,
     test_fill_stall_at_last_read,
+    test_ctrl_sent_again_after_resets,
+    test_ctrl_resend_window_refused,
+    test_load_held_by_waiting_burst,
     test_model_rejects_bad_case,
 ]
 

@@ -135,6 +135,20 @@ module pcc_regs
   // ---------------------------------------------------------------------------
 
   logic cfg_pending;
+  logic core_ready_seen;
+  logic core_ready_rise;
+
+  // CTRL is sent again on the first clock with the core seen ready after
+  // either reset, so that the core's copy never parts from the register.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      core_ready_seen <= 1'b0;
+    end else begin
+      core_ready_seen <= core_ready_sync;
+    end
+  end
+
+  assign core_ready_rise = core_ready_sync && !core_ready_seen;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -147,7 +161,7 @@ module pcc_regs
         cfg_req <= 1'b1;
       end
 
-      if (write_ctrl) begin
+      if (write_ctrl || core_ready_rise) begin
         cfg_pending <= 1'b1;
       end else if (!cfg_req && !cfg_ack_sync) begin
         cfg_pending <= 1'b0;

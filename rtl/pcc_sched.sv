@@ -415,7 +415,9 @@ module pcc_sched
       guard_left  <= '0;
       prev_end    <= '0;
     end else begin
-      ld_start   <= c0_valid && head_valid && !rule_guard && !rule_late && rule_load;
+      // No load while a burst waits for its hand-off: the head is then
+      // dropped late on the next sample, with its status beat.
+      ld_start   <= c0_valid && head_valid && !rule_guard && !rule_late && rule_load && !pend_valid;
       drop_guard <= c0_valid && head_valid && rule_guard;
       drop_late  <= c0_valid && head_valid && !rule_guard && rule_late;
       if (ld_start) begin

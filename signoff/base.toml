@@ -1,8 +1,8 @@
 # ------------------------------------------------------------------------------
-# base.toml : layout, design and views of release 1.2
+# base.toml : layout, design and views of the macro
 # ------------------------------------------------------------------------------
 
-# Both grades of the base judge one layout, one set of views and the same
+# Both grades judge one layout, one set of views and the same
 # checks: gorzow_pcc.toml the specification's 115 MHz grade, gorzow_pcc_125.toml
 # the 125 MHz grade.
 

@@ -119,3 +119,9 @@ max    = 8.0
 figure = "die_area_um2"
 min    = 3079003
 max    = 3079005
+
+# Power recovery: at most 90% of the sign-off power of release 1.3 at 115 MHz
+# (workload run, typical corner)
+[[goal]]
+figure = "power_mw"
+max    = 29.0

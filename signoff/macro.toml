@@ -2,9 +2,9 @@
 # macro.toml : what every configuration of the macro shares
 # ------------------------------------------------------------------------------
 
-# Macros, scan, structure and crossings are the same in release 1.2 and in its
-# first change. The layout, design and views of each come from base.toml or
-# eco1.toml, and the grade's SDC and locked limits from the configuration.
+# Macros, scan, structure and crossings are the same at both grades. The
+# layout, design and views come from base.toml, and the grade's SDC and locked
+# limits from the configuration.
 
 # ------------------------------------------------------------------------------
 # Macros

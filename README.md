@@ -12,37 +12,35 @@ a column, abutted south to north.
 
 ![Routed layout of release 1.3: spare islands in green, the five spares that ECO 1 uses in red, decoupling cells in magenta](runs/release_1_3.png)
 
-Release 1.3, commit ec252c1, is release 1.2 changed in metal only
-(ECO 1). Every cell of 1.2 stays in place with its master, and five of its
-900 spare cells, rewired and routed again by flow/eco1.tcl, fix two findings
-of a review of 1.2: CTRL is sent to the core again after either reset (E1),
-and no burst is loaded while another waits for its hand-off (E4)
-(doc/integration.rst, section 11; doc/design_review.rst, table 3). The RTL
-and test changes are patches in eco/ that make applies to a copy. The change
-is signed off in its own configurations at both grades,
-signoff/gorzow_pcc_eco1.toml (115 MHz) and signoff/gorzow_pcc_eco1_125.toml
-(125 MHz), whose [frozen] table starts from the 1.2 database, and release
-1.2 still signs off in signoff/gorzow_pcc.toml and
-signoff/gorzow_pcc_125.toml. The whole sign-off with --record gave
-**SIGNOFF PASS** in both configurations of the change (32 checks
-each, DRC with the kit's extra rules) at commit 7437c99, and every own
-check passed on the changed layout at both grades; the figures below come
-from those runs and checks (runs/release_1_3.rst) unless a row names
-another source. The release run, `make signoff SIGNOFF_ARGS=--release` in
-a clean checkout of ec252c1 with an empty build folder, rebuilt both
-layouts and gave SIGNOFF PASS in both configurations of the change (33
-checks each, the record comparison and the planted faults included), and
-every own check of both layouts passed. Its two base runs failed only at one
-planted fault, whose clean run found the disk full; run again in the same
-clone, they gave SIGNOFF PASS, 32 checks each with all eight faults caught (runs/release_1_3.rst, section 8).
-Release 1.2 is commit 029193f, release 1.1 commit 44b203d and release 1.0
-commit 47cc92d, and each can still be built from its commit
+The main line is on its way to release 1.4, the same macro with lower power.
+Its first step is done: the two fixes of ECO 1, the metal-only change that
+made release 1.3 (E1, CTRL sent to the core again after either reset; E4,
+no load while a burst waits for its hand-off), are folded into the RTL and
+the model, which write the cases of release 1.3 byte for byte. The change's
+patches, layout scripts and configurations have left the tree; the layout
+is built from the RTL again and signed off in signoff/gorzow_pcc.toml (115
+MHz) and signoff/gorzow_pcc_125.toml (125 MHz). The layout of the folded
+RTL is not yet signed off, so the figures below are those of release 1.3.
+
+Release 1.3 is commit ec252c1: release 1.2 changed in metal only, every
+cell of 1.2 in place and five spare cells rewired (doc/integration.rst,
+section 11; doc/design_review.rst, table 3; runs/release_1_3.rst). The whole
+sign-off with --record gave **SIGNOFF PASS** in both configurations of the
+change (32 checks each, DRC with the kit's extra rules) at commit 7437c99,
+and every own check passed on the changed layout at both grades; the
+figures below come from those runs and checks unless a row names another
+source. Its release run, `make signoff SIGNOFF_ARGS=--release` in a clean
+checkout of ec252c1, gave SIGNOFF PASS in every configuration
+(runs/release_1_3.rst, section 8). Release 1.2 is commit 029193f, release
+1.1 commit 44b203d and release 1.0 commit 47cc92d, and each can still be
+built from its commit; since the lock now holds the cases of release 1.3,
+an earlier release rebuilt from its commit fails the lock comparison
 (doc/release_notes.rst).
 
 ## Targets and results
 
-The table gives release 1.3, with release 1.2 in brackets where the change
-moved a figure.
+The table gives release 1.3 (commit ec252c1), with release 1.2 in brackets
+where the change moved a figure.
 
 | Target | Specification | 115 MHz grade | 125 MHz grade | Source |
 |---|---|---|---|---|
@@ -73,26 +71,24 @@ moved a figure.
 
 ## Status
 
-Closed: release 1.3, ECO 1 on the 1.2 layout, signed off at both grades
-with its own configurations, faults and views; the review findings E1 and
-E4 fixed in the specification, the interface, the model, the bench's cases
-and the layout, each failing case shown failing on the 1.2 RTL and passing
-on the change (`make eco-sequences`); E2, E3 and E5 checked against the RTL
-and listed as known limitations (doc/integration.rst, section 10;
-doc/verification.rst, section 5); the four-state reset check on the routed
-netlist in the own checks; the specification's reStructuredText errors, so
-that every document builds without a docutils warning; release 1.2, which
-make rebuilds byte for byte from the frozen files and which still signs off;
-everything closed for 1.2 (doc/release_notes.rst, section 2).
+Closed: ECO 1 folded into the RTL and the model, whose cases equal the
+locked cases of release 1.3; the change's patches, scripts, configurations
+and views removed from the main line; `make signoff` runs the two
+configurations one after the other, so that their DRC phases never overlap,
+and reports the time of each and the peak memory in use. Release 1.3 and
+everything closed for it (doc/release_notes.rst, section 1).
 
 Open:
 - The solver's latency bound of 400 clocks holds for N = 6 and 7 only
   (specification, sections 1 and 6.5); the built N = 6 gives 332 clocks
   and N = 8 would give 413.
-- ECO 1 cost the 125 MHz grade 0.390 ns of setup slack on the E4 path,
-  since the nearest mux2_1 lies about 190 um from the NOR that it feeds
-  (runs/release_1_3.rst, section 5).
-- Three hand-made mutants of the E1 change survive, since they only send
+- Release 1.4: the layout of the folded RTL, the power breakdown, the power
+  plan and its review, the power fixes, the port-trace comparison with
+  release 1.3, and sign-off with the power goals of 29.0 mW (115 MHz) and
+  31.5 mW (125 MHz) now in the locked limits.
+- In release 1.3, ECO 1 cost the 125 MHz grade 0.390 ns of setup slack on
+  the E4 path (runs/release_1_3.rst, section 5).
+- Three hand-made mutants of the E1 fix survive, since they only send
   CTRL more often (doc/verification.rst, section 5).
 - The south outputs carry about twice the hold padding that their budget
   needs (runs/release_1_1.rst, section 4).
@@ -113,24 +109,21 @@ The test command, which CI runs, is:
     make test
 
 It runs the model's tests, the sign-off command's lock, design, bench,
-coverage and mutant checks of release 1.2 and of ECO 1 (the latter on the
-patched copy that `make eco-source` writes), `make eco-sequences`, and the
-flow through placement with the floorplan check, equivalence of the placed
-netlist to the RTL and the sign-off command's early check of both grades,
-in about 15 minutes at 4 threads. The flow is driven at the 125 MHz grade's
-period. `make gds` builds the 1.2 layout, and `make eco-layout eco-gds
-eco-views` the change on it into build/eco1/. `make signoff` rebuilds
-everything from synthesis to GDS, the change and the views of both, runs
-the whole sign-off of the four configurations two at a time (about an hour
-a pair, most of it in DRC; `make signoff SIGNOFF_ARGS=--release` for the
-release bars) and then the project's own checks of both layouts (`make
-own-checks` and `make own-checks-eco1`). `make views` writes the hand-off
-views into build/views/, `make update-views` copies the committed ones into
-views/ (those of the change lie in views/eco1/), `make worst-paths` reports
-the worst paths of each group and class (PATHS_GRADE=115 or 125),
-`make eco-picture` draws the change, `make check-spares` checks the spare
-islands of the routed layout, and `make decap-cap` the capacitance of the
-decoupling cells and of the layout's own cells from the kit's models.
+coverage and mutant checks, and the flow through placement with the
+floorplan check, equivalence of the placed netlist to the RTL and the
+sign-off command's early check of both grades, in about 10 minutes at 4
+threads. The flow is driven at the 125 MHz grade's period. `make gds`
+builds the layout. `make signoff` rebuilds everything from synthesis to GDS
+and the views, runs the whole sign-off of the two configurations one after
+the other (`make signoff SIGNOFF_ARGS=--release` for the release bars),
+and then the project's own checks (`make own-checks`); it writes each
+configuration's time to build/signoff_times.txt and the peak memory in use
+on the machine to build/signoff_memory.txt. `make views` writes the
+hand-off views into build/views/, `make update-views` copies them into
+views/, `make worst-paths` reports the worst paths of each group and class
+(PATHS_GRADE=115 or 125), `make check-spares` checks the spare islands of
+the routed layout, and `make decap-cap` the capacitance of the decoupling
+cells and of the layout's own cells from the kit's models.
 
 The project needs the sign-off command `signoff`, Verilator, OpenROAD,
 KLayout, ngspice, Python 3, patch and the IHP SG13G2 kit, and four programs
@@ -145,6 +138,5 @@ names with their versions and the steps they run.
 - doc/verification.rst: model, bench runs, mutants, own checks, weaknesses
 - doc/integration.rst: notes for the chip integrator
 - doc/release_notes.rst: what releases 1.3, 1.2, 1.1 and 1.0 hold, their commits, how each view is built, their figures
-- views/: the committed hand-off views of release 1.2 (LEF, Liberty, func SDC of each grade, pin file), and those of release 1.3 in views/eco1/
-- eco/: the RTL and model patches of ECO 1 and the design description of its patched copy
+- views/: the committed hand-off views (LEF, Liberty, func SDC of each grade, pin file); until the layout of the folded RTL is signed off they are those of release 1.2, and release 1.3's Liberty models are in its commit
 - runs/: the runs table and a record of each run that decided something
