@@ -7,6 +7,7 @@ include views.mk
 include checks.mk
 include paths.mk
 include tools/sim.mk
+include port_trace.mk
 
 TOP        := gorzow_pcc
 RTL_LIST   ?= rtl/files.f
@@ -173,9 +174,10 @@ own-checks: check-floorplan check-spares scan-sim xcheck xcheck-routed power-che
 # Continuous integration
 # ------------------------------------------------------------------------------
 
-# The test command: function checks with mutants, the model's own tests, and
-# the flow through placement with its checks
-test: model-test function-signoff ci
+# The test command: function checks with mutants, the model's own tests, the
+# port-trace comparison with release 1.3 and its planted fault, and the flow
+# through placement with its checks
+test: model-test function-signoff port-trace port-trace-fault ci
 
 model-test:
 	python3 model/test_model.py
