@@ -985,3 +985,130 @@ slew, so each of about 325 macro inputs gets about 0.5 ns of added delay.
 The crossings between core_clk and ctrl_clk are four-phase handshakes with
 two-flop synchronizers, and the data they carry is held stable while the
 request is up. Each is bounded by one core period.
+
+14 Power
+========
+
+14.1 Where the power goes
+-------------------------
+
+Release 1.3 draws 32.3 mW at 115 MHz in the sign-off workload run at the
+typical corner. The layout of the same RTL, built again from it, draws
+32.33 mW, and at full load (back-to-back bursts, the power check's window)
+its standard cells draw 35.6 mW. Table 14.1 splits full load by group, from
+the bench's activity on the routed netlist and the extracted parasitics.
+Internal power of the flops at their clock pins is the largest share. Every
+flop of the correlators, the FIR, the interpolator and the scheduler's
+burst state sees every edge while its root domain runs, which is nearly
+always at full load, whether or not its data can change.
+
+.. list-table:: Table 14.1 Full load at 115 MHz, typical corner
+   :header-rows: 1
+   :widths: 40 15 45
+
+   * - Group
+     - mW
+     - Largest parts
+   * - Flop clock pins (internal power)
+     - 15.4
+     - correlators 4.97, FIR 2.92, scheduler 2.68, reference window 1.74,
+       solver 1.36, interpolator 1.31
+   * - Clock network (buffers, gates, wire, pin load)
+     - 8.9
+     - tree of 1,270 buffers, 4 root and 118 fine gates
+   * - Flop data and outputs
+     - 3.7
+     -
+   * - Combinational logic
+     - 7.6
+     -
+   * - SRAMs
+     - 0.4
+     -
+
+Of the flop clock-pin power, the registers in table 14.2 load in few of
+the clocks that they see. Each already has an enable in the RTL.
+
+.. list-table:: Table 14.2 Registers clocked in cycles in which they hold
+   :header-rows: 1
+   :widths: 34 10 12 44
+
+   * - Register
+     - Bits
+     - Clock pins (mW)
+     - Loads
+   * - pcc_corr acc_r, acc_p
+     - 960
+     - 3.38
+     - tap k in step k of 8, and at the release
+   * - pcc_sched ho_ctx
+     - 255
+     - 1.03
+     - at each hand-off
+   * - pcc_fir hist
+     - 256
+     - 1.00
+     - once a sample
+   * - pcc_sched pend_taps and pending context
+     - 250
+     - 1.0
+     - at a load while a burst is active
+   * - pcc_fir taps
+     - 192
+     - 0.75
+     - from the store phase, once a burst
+   * - pcc_interp product, xq, coef
+     - 256
+     - 1.00
+     - two clocks a sample; coef once a fill
+   * - pcc_corr operands
+     - 86
+     - 0.30
+     - at the start of each sample's correlation
+
+14.2 Gating
+-----------
+
+Each register of table 14.2 moves behind a fine clock gate, an instance of
+the RTL's clock-gate cell, whose enable is the register's existing load
+condition. The register then loads on every gated edge, so the enable is
+the one that the function already needs and no enable is added. Synthesis
+infers no gate for these registers, for the reason given in section 11.
+The accumulators get one gate per tap, opened in the tap's step while the
+correlators run and at the release. The other gates open in exactly the
+clocks in which the register loads today.
+
+The pass-through, the timestamp tracking with its 8-clock cadence counter,
+the core side of the crossings and the status beat stay on the ungated root
+as before. The hold padding on the south outputs and the SRAM inputs is set
+by the port budgets and the SRAMs' hold (section 13) and is not changed.
+
+Below each new gate the tree builder puts a subtree of its own, balanced to
+the same insertion window as the rest. The clock tree is changed only where
+the breakdown after gating shows a share that a setting of the tree can
+reach.
+
+14.3 Expected saving
+--------------------
+
+Table 14.3 gives the saving expected at full load at 115 MHz, taken as the
+flop clock-pin power of each register times the share of clocks in which
+its gate stays shut, less about 0.03 mW for each gate. The leaf buffers and
+wires below a shut gate stop too, which is not counted.
+
+===================================  ==========
+Fix                                  Saving (mW)
+===================================  ==========
+Correlator accumulators, 6 gates     2.9
+Correlator operands                  0.25
+Scheduler hand-off context           1.0
+Scheduler pending context            1.0
+FIR history, taps and estimate       1.7
+Interpolator products and weights    0.8
+Total                                7.6
+===================================  ==========
+
+The sign-off workload keeps the correlators and the FIR running in most of
+its clocks, so about 90% of the full-load saving is expected there: about
+6.8 mW at 115 MHz against the 3.3 mW that the 29.0 mW goal needs, and
+about 7.4 mW at 125 MHz against 3.6 mW.
