@@ -316,3 +316,131 @@ below.
   with the core (pcc_passthru), so s_comp_valid is low during core_rst_n.
   (c) The hand-off needs period_end, the last cycle of a period in which no
   valid was captured (pcc_sched), and not the correlators' idle state.
+
+Review of the release 1.4 power plan
+====================================
+
+The power plan (specification, section 14) was reviewed before the RTL
+changed, by two reviewers who had no part in it and who read only the
+requirements, the interface and the specification. Table 4 lists their
+findings, and table 5 the findings of the review of the plan of release 1.4
+that came with the work, each with the fix or the reason and the test or
+run that covers it.
+
+.. list-table:: Findings on the release 1.4 power plan
+   :header-rows: 1
+   :widths: 5 40 8 30 25
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix or reason
+     - Covered by
+   * - Q1
+     - Every added gate lies inside a root domain that is already stopped at
+       idle, so idle power does not fall while full load does. Had release
+       1.3 idled above 11.8% of full load, the 15% limit would fail.
+     - high
+     - Release 1.3's layout idles at 4.7% (1.67 of 35.6 mW). The
+       specification (section 14.3) now states it and the ratio expected
+       after the change, about 6%. No idle-side cut is needed.
+     - Power check at both grades on the 1.4 layout.
+   * - Q2
+     - Nothing shows the cycle-for-cycle claim. A gate that opens a clock
+       late or misses a clear can vanish before a port that the bench
+       compares in that clock.
+     - medium
+     - The port-trace comparison records every functional output at every
+       edge of its clock in the twelve runs on the 1.3 and 1.4 RTL and
+       fails on any difference (verification, section 2). A formal
+       comparison of the two RTLs was not run, since the accumulators
+       change their register names.
+     - Port-trace comparison, in make test.
+   * - Q3
+     - The plan worded the accumulator gate as open "in the tap's step while
+       the correlators run". If that covers clocks in which no sample is
+       accumulated, stale products enter R and p.
+     - medium
+     - The enable is the existing load condition, ho_release or sum_valid
+       in step k (specification, table 14.3). No register is widened.
+     - Port-trace comparison; hand-made mutants of each gate.
+   * - Q4
+     - A gate's clock pin is reached earlier than its flops, so each enable
+       has about 0.5 ns less time than the multiplexer it replaces, worst
+       at 125 MHz at the slow corner.
+     - medium
+     - Every enable is a register or a small function of registers of the
+       same domain (table 14.3). Sign-off times the gates' setup at every
+       corner.
+     - Sign-off slack at both grades.
+   * - Q5
+     - The saving table counted the FIR estimate register, which the
+       register table left out, and left the gate cost out of two rows.
+     - low
+     - The estimate register is in table 14.2 and the rows are computed
+       again with 0.03 mW a gate: 7.3 mW in all.
+     - Power breakdown before and after (run record of release 1.4).
+   * - Q6
+     - Rows of the register table mix registers with different load
+       conditions, so one gate a row would load coef, or part of the
+       pending state, in clocks in which release 1.3 held it.
+     - low
+     - One gate for each distinct load condition, 16 in all, named with
+       its registers and enable in table 14.3.
+     - Port-trace comparison; hand-made mutants of each gate.
+   * - Q7
+     - The register widths and gate count are those of N = 6, while
+       section 1 quotes N = 8.
+     - low
+     - Section 14 states that its figures are those of the built design,
+       N = 6.
+     - No run.
+
+.. list-table:: Findings on the plan of release 1.4
+   :header-rows: 1
+   :widths: 5 40 8 30 25
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix or reason
+     - Covered by
+   * - P1
+     - A power fix moves the clock at which w_desc_tready, w_ref_tready or
+       e_reg_ack rises, or returns a read-back a clock later. The bench
+       compares read-backs by value and does not watch ready and
+       acknowledge signals clock by clock, so every run still passes.
+     - medium
+     - The claim holds in func mode at every functional output. A project
+       script runs the twelve runs on the 1.3 RTL (its release commit with
+       ECO 1 applied) and on the 1.4 RTL, records every functional output
+       at every edge of its clock and fails on any difference. Scan chains
+       and test patterns are new.
+     - make port-trace, in make test; make port-trace-fault shows it failing
+       on a w_desc_tready that rises a clock late.
+   * - P2
+     - An enable added only for power can be tied on without changing an
+       output, so its mutant survives every functional test.
+     - medium
+     - No enable is added only for power: each gate takes its register's
+       existing load condition, and the register loads on every gated edge,
+       so a gate tied on or off changes what the register holds.
+     - Hand-made mutants of each added gate, tied on and tied off, on the
+       twelve runs and the port-trace comparison (verification, section 3);
+       the sign-off mutant check.
+   * - P4
+     - A fix that moves the expected-timestamp counter into the queue
+       domain leaves it behind after an idle time, and a late descriptor
+       then passes the late rule.
+     - low
+     - The pass-through, the timestamp tracking with its 8-clock cadence
+       counter and the core side of the crossings stay on the ungated
+       root; no gate of table 14.3 touches them.
+     - Bench runs idle and races; port-trace comparison.
+   * - P5
+     - Removing a delay cell from the south outputs' hold padding lets an
+       output change about 0.35 ns after its mean clock arrival at fast,
+       which breaks the -0.5 ns budget.
+     - low
+     - The hold padding is not a candidate (specification, section 14.2).
+     - Sign-off port budgets and hold checks; the two-instance comparison.

@@ -992,10 +992,11 @@ request is up. Each is bounded by one core period.
 14.1 Where the power goes
 -------------------------
 
-Release 1.3 draws 32.3 mW at 115 MHz in the sign-off workload run at the
-typical corner. The layout of the same RTL, built again from it, draws
-32.33 mW, and at full load (back-to-back bursts, the power check's window)
-its standard cells draw 35.6 mW. Table 14.1 splits full load by group, from
+The figures of this section are those of the built design, N = 6. Release
+1.3 draws 32.3 mW at 115 MHz in the sign-off workload run at the typical
+corner. The layout of the same RTL, built again from it, draws 32.33 mW,
+and at full load (back-to-back bursts, the power check's window) its
+standard cells draw 35.6 mW, against 1.67 mW at idle (4.7%). Table 14.1 splits full load by group, from
 the bench's activity on the routed netlist and the extracted parasitics.
 Internal power of the flops at their clock pins is the largest share. Every
 flop of the correlators, the FIR, the interpolator and the scheduler's
@@ -1065,18 +1066,69 @@ the clocks that they see. Each already has an enable in the RTL.
      - 86
      - 0.30
      - at the start of each sample's correlation
+   * - pcc_fir est_i, est_q
+     - 24
+     - 0.09
+     - once a sample, after the last product
 
 14.2 Gating
 -----------
 
 Each register of table 14.2 moves behind a fine clock gate, an instance of
 the RTL's clock-gate cell, whose enable is the register's existing load
-condition. The register then loads on every gated edge, so the enable is
-the one that the function already needs and no enable is added. Synthesis
-infers no gate for these registers, for the reason given in section 11.
-The accumulators get one gate per tap, opened in the tap's step while the
-correlators run and at the release. The other gates open in exactly the
-clocks in which the register loads today.
+condition, one gate for each distinct condition (table 14.3). The register
+then loads on every gated edge, so the enable is the one that the function
+already needs and no enable is added. Synthesis infers no gate for these
+registers, for the reason given in section 11. Every enable is the output
+of a register or a small function of registers of the same domain, so a
+gate opens in exactly the clocks in which its register loads in release
+1.3.
+
+.. list-table:: Table 14.3 Added fine gates
+   :header-rows: 1
+   :widths: 30 30 40
+
+   * - Unit and gate
+     - Registers
+     - Enable
+   * - pcc_corr, one per tap k
+     - acc_r[k], acc_p[k]
+     - ho_release, or sum_valid in step k mod 8
+   * - pcc_corr u_op_gate
+     - op_u_*, op_r_*
+     - start
+   * - pcc_fir u_taps_gate
+     - taps
+     - tap_valid
+   * - pcc_fir u_hist_gate
+     - hist
+     - shift
+   * - pcc_fir u_est_gate
+     - est_i, est_q
+     - acc_last
+   * - pcc_interp u_coef_gate
+     - coef
+     - fill_start, unless load or stop
+   * - pcc_interp u_xq_gate
+     - xq
+     - rd_valid
+   * - pcc_interp u_product_gate
+     - product
+     - rd_valid or q_phase
+   * - pcc_interp u_out_gate
+     - u_out
+     - sum_i_valid or sum_q_valid
+   * - pcc_sched u_pend_gate
+     - pending context and taps
+     - ld_start while a burst is active
+   * - pcc_sched u_ho_gate
+     - ho_ctx
+     - a hand-off, pending or active
+
+There are 16 added gates. Each gate's clock pin is reached earlier than its
+flops by the gate and the subtree below it, about 0.5 ns, so each enable
+has that much less time than the enable multiplexer that it replaces. The
+sign-off timing checks the gates' setup and hold at every corner.
 
 The pass-through, the timestamp tracking with its 8-clock cadence counter,
 the core side of the crossings and the status beat stay on the ungated root
@@ -1091,24 +1143,27 @@ reach.
 14.3 Expected saving
 --------------------
 
-Table 14.3 gives the saving expected at full load at 115 MHz, taken as the
+Table 14.4 gives the saving expected at full load at 115 MHz, taken as the
 flop clock-pin power of each register times the share of clocks in which
 its gate stays shut, less about 0.03 mW for each gate. The leaf buffers and
 wires below a shut gate stop too, which is not counted.
 
-===================================  ==========
+===================================  ===========
 Fix                                  Saving (mW)
-===================================  ==========
-Correlator accumulators, 6 gates     2.9
-Correlator operands                  0.25
+===================================  ===========
+Correlator accumulators, 6 gates     2.78
+Correlator operands                  0.23
 Scheduler hand-off context           1.0
-Scheduler pending context            1.0
-FIR history, taps and estimate       1.7
-Interpolator products and weights    0.8
-Total                                7.6
-===================================  ==========
+Scheduler pending context            0.97
+FIR history, taps and estimate       1.56
+Interpolator products and weights    0.75
+Total                                7.3
+===================================  ===========
 
 The sign-off workload keeps the correlators and the FIR running in most of
-its clocks, so about 90% of the full-load saving is expected there: about
-6.8 mW at 115 MHz against the 3.3 mW that the 29.0 mW goal needs, and
-about 7.4 mW at 125 MHz against 3.6 mW.
+its clocks: its power is 0.9 of full load, so about 6.6 mW of saving is
+expected there at 115 MHz, against the 3.3 mW that the 29.0 mW goal needs,
+and about 7.2 mW at 125 MHz against 3.6 mW. No gate acts at idle, where
+every root domain is already stopped, so idle power stays at about 1.7 mW
+and the idle ratio rises from 4.7% to about 6% of the lower full load,
+under the 15% limit.
