@@ -29,14 +29,15 @@ POWER_SPEF_slow = $(VIEW_DIR)/$(TOP)_slow_1p08V_125C.spef
 ROUTED_DEFS    := 7_route.def 8_eco.def final.def
 SPEF_POWER     ?= $(if $(filter $(ROUTED_DEFS),$(notdir $(DEF_POWER))),$(POWER_SPEF_$(POWER_CORNER)))
 
-POWER_CHECKS := $(addprefix power-check-,$(GRADES))
+POWER_CHECKS     := $(addprefix power-check-,$(GRADES))
+POWER_BREAKDOWNS := $(addprefix power-breakdown-,$(GRADES))
 
 # Testbench and cases of the power runs
 POWER_DESIGN ?= design.json
 POWER_BENCH  ?= tb/gorzow_pcc_tb.sv
 POWER_CASES  ?= tests/cases
 
-.PHONY: scan-sim xcheck xcheck-routed power-check power-check-grades $(POWER_CHECKS)
+.PHONY: scan-sim xcheck xcheck-routed power-check power-check-grades $(POWER_CHECKS) power-breakdown $(POWER_BREAKDOWNS)
 
 scan-sim:
 	python3 scripts/scan_sim.py --netlist $(NETLIST_SCAN) --build $(CHECKS_DIR)/scan \
@@ -70,6 +71,19 @@ $(POWER_CHECKS): power-check-%:
 	    --full-window $(POWER_FULL_WINDOW) --idle-window $(POWER_IDLE_WINDOW) \
 	    --design $(POWER_DESIGN) --bench $(POWER_BENCH) --cases $(POWER_CASES) \
 	    --build $(CHECKS_DIR)/power_$* --threads $(CHECKS_THREADS) --timeout $(CHECKS_TIMEOUT)
+
+# Power by unit and group of the routed layout, for the whole workload run
+# and the full-load window, at each grade
+power-breakdown: $(POWER_BREAKDOWNS)
+
+$(POWER_BREAKDOWNS): power-breakdown-%: $(FLOW_BUILD)/final.def
+	@test "$$(cat $(VIEW_DIR)/stage.txt 2>/dev/null)" = final \
+	    || { echo "power-breakdown: the views in $(VIEW_DIR) are not of the routed layout; run make views"; exit 2; }
+	python3 scripts/power_breakdown.py --netlist $(FLOW_BUILD)/final.v --def $(FLOW_BUILD)/final.def \
+	    --spef $(POWER_SPEF_typ) --sdc $(GRADE_SDC_$*) --full-window $(POWER_FULL_WINDOW) \
+	    --design $(POWER_DESIGN) --bench $(POWER_BENCH) --cases $(POWER_CASES) \
+	    --build $(CHECKS_DIR)/breakdown_$* --report $(FLOW_BUILD)/reports/power_breakdown_$*.rpt \
+	    --threads $(CHECKS_THREADS) --timeout 3600
 
 # The spare targets of check-floorplan, on the routed layout
 .PHONY: check-spares check-floorplan-routed
