@@ -445,6 +445,7 @@ module gorzow_pcc
   pcc_interp u_interp (
     .clk        (ref_clk),
     .rst_n      (core_rst_sync_n),
+    .scan_en    (scan_en),
     .load       (ip_load),
     .load_t0    (ip_load_t0),
     .fill_start (ip_fill_start),
@@ -464,6 +465,7 @@ module gorzow_pcc
   pcc_fir u_fir (
     .clk       (ref_clk),
     .rst_n     (core_rst_sync_n),
+    .scan_en   (scan_en),
     .tap_valid (ld_tap_valid),
     .tap_word  (ld_tap_word),
     .tap_data  (ld_tap_data),
@@ -484,6 +486,7 @@ module gorzow_pcc
   pcc_corr u_corr (
     .clk        (corr_clk),
     .rst_n      (core_rst_sync_n),
+    .scan_en    (scan_en),
     .start      (corr_start),
     .hist       (hist),
     .r_i        (c1_i),

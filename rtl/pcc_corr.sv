@@ -7,6 +7,7 @@ module pcc_corr
 (
   input  logic                          clk,
   input  logic                          rst_n,
+  input  logic                          scan_en,
 
   // sample t, started in cycle 5 of its period; lag l lands in cycle l mod 8
   // of the next period
@@ -88,12 +89,6 @@ module pcc_corr
       step        <= '0;
       fetch_valid <= 1'b0;
       fetch_step  <= '0;
-      op_u_i      <= '0;
-      op_u_q      <= '0;
-      op_u_sum    <= '0;
-      op_r_i      <= '0;
-      op_r_q      <= '0;
-      op_r_sum    <= '0;
       for (int lane = 0; lane < LANES; lane++) begin
         lag_i[lane]       <= '0;
         lag_neg_sum[lane] <= '0;
@@ -105,12 +100,6 @@ module pcc_corr
       if (start) begin
         running  <= 1'b1;
         step     <= 3'd1;
-        op_u_i   <= hist[1].i;
-        op_u_q   <= hist[1].q;
-        op_u_sum <= (REF_W+1)'(hist[1].i) + (REF_W+1)'(hist[1].q);
-        op_r_i   <= r_i;
-        op_r_q   <= r_q;
-        op_r_sum <= (COMP_W+1)'(r_i) + (COMP_W+1)'(r_q);
       end else if (running) begin
         step <= step + 3'd1;
         if (step == 3'(STEPS - 1)) begin
@@ -125,6 +114,34 @@ module pcc_corr
           lag_diff[lane]    <= (REF_W+1)'(lag_next[lane].i) - (REF_W+1)'(lag_next[lane].q);
         end
       end
+    end
+  end
+
+  // Operands of a sample's correlation, clocked only at its start
+  logic op_clk;
+
+  pcc_clock_gate u_op_gate (
+    .clk     (clk),
+    .enable  (start),
+    .scan_en (scan_en),
+    .gclk    (op_clk)
+  );
+
+  always_ff @(posedge op_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      op_u_i   <= '0;
+      op_u_q   <= '0;
+      op_u_sum <= '0;
+      op_r_i   <= '0;
+      op_r_q   <= '0;
+      op_r_sum <= '0;
+    end else begin
+      op_u_i   <= hist[1].i;
+      op_u_q   <= hist[1].q;
+      op_u_sum <= (REF_W+1)'(hist[1].i) + (REF_W+1)'(hist[1].q);
+      op_r_i   <= r_i;
+      op_r_q   <= r_q;
+      op_r_sum <= (COMP_W+1)'(r_i) + (COMP_W+1)'(r_q);
     end
   end
 
@@ -210,23 +227,37 @@ module pcc_corr
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      acc_r <= '0;
-      acc_p <= '0;
-    end else if (ho_release) begin
-      acc_r <= '0;
-      acc_p <= '0;
-    end else if (sum_valid) begin
-      for (int lane = 0; lane < LANES; lane++) begin
-        for (int s = 0; s < STEPS; s++) begin
-          if (lane * STEPS + s < NUM_TAPS && int'(sum_step) == s) begin
-            acc_r[lane * STEPS + s] <= sum_r[lane];
-            acc_p[lane * STEPS + s] <= sum_p[lane];
-          end
-        end
+  // One gate for each tap, open in the tap's step and at the release
+  for (genvar k = 0; k < NUM_TAPS; k++) begin : g_acc
+    logic acc_load;
+    logic acc_clk;
+    acc_t acc_r_q;
+    acc_t acc_p_q;
+
+    assign acc_load = ho_release || (sum_valid && int'(sum_step) == k % STEPS);
+
+    pcc_clock_gate u_gate (
+      .clk     (clk),
+      .enable  (acc_load),
+      .scan_en (scan_en),
+      .gclk    (acc_clk)
+    );
+
+    always_ff @(posedge acc_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        acc_r_q <= '0;
+        acc_p_q <= '0;
+      end else if (ho_release) begin
+        acc_r_q <= '0;
+        acc_p_q <= '0;
+      end else begin
+        acc_r_q <= sum_r[k / STEPS];
+        acc_p_q <= sum_p[k / STEPS];
       end
     end
+
+    assign acc_r[k] = acc_r_q;
+    assign acc_p[k] = acc_p_q;
   end
 
   always_comb begin

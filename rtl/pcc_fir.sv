@@ -7,6 +7,7 @@ module pcc_fir
 (
   input  logic                     clk,
   input  logic                     rst_n,
+  input  logic                     scan_en,
 
   // taps from the store phase
   input  logic                     tap_valid,
@@ -57,10 +58,19 @@ module pcc_fir
   // Taps
   // ---------------------------------------------------------------------------
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  logic taps_clk;
+
+  pcc_clock_gate u_taps_gate (
+    .clk     (clk),
+    .enable  (tap_valid),
+    .scan_en (scan_en),
+    .gclk    (taps_clk)
+  );
+
+  always_ff @(posedge taps_clk or negedge rst_n) begin
     if (!rst_n) begin
       taps <= '0;
-    end else if (tap_valid) begin
+    end else begin
       for (int k = 0; k < NUM_TAPS; k++) begin
         if (k / 2 == int'(tap_word)) begin
           taps[k] <= tap_data[32 * (k % 2) +: 32];
@@ -73,10 +83,19 @@ module pcc_fir
   // History
   // ---------------------------------------------------------------------------
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  logic hist_clk;
+
+  pcc_clock_gate u_hist_gate (
+    .clk     (clk),
+    .enable  (shift),
+    .scan_en (scan_en),
+    .gclk    (hist_clk)
+  );
+
+  always_ff @(posedge hist_clk or negedge rst_n) begin
     if (!rst_n) begin
       hist <= '0;
-    end else if (shift) begin
+    end else begin
       hist <= {hist[NUM_TAPS:0], u_next};
     end
   end
@@ -203,11 +222,20 @@ module pcc_fir
     return shifted[COMP_W-1:0];
   endfunction
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  logic est_clk;
+
+  pcc_clock_gate u_est_gate (
+    .clk     (clk),
+    .enable  (acc_last),
+    .scan_en (scan_en),
+    .gclk    (est_clk)
+  );
+
+  always_ff @(posedge est_clk or negedge rst_n) begin
     if (!rst_n) begin
       est_i <= '0;
       est_q <= '0;
-    end else if (acc_last) begin
+    end else begin
       est_i <= sat_est(acc_i[ACC_BITS-1:18]);
       est_q <= sat_est(acc_q[ACC_BITS-1:18]);
     end

@@ -7,6 +7,7 @@ module pcc_interp
 (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
 
   // burst set-up from the scheduler
   input  logic        load,
@@ -105,9 +106,6 @@ module pcc_interp
       fill_left  <= '0;
       fill_wait  <= 1'b0;
       issue_gap  <= '0;
-      for (int m = 0; m < 4; m++) begin
-        coef[m] <= '0;
-      end
     end else begin
       if (issue_gap != 0) begin
         issue_gap <= issue_gap - 3'd1;
@@ -124,9 +122,6 @@ module pcc_interp
       end else begin
         if (fill_start) begin
           fill_wait <= 1'b0;
-          for (int m = 0; m < 4; m++) begin
-            coef[m] <= COEF_TABLE[{frac, 2'(m), 4'd0} +: COEF_W];
-          end
         end
         if (rd_req) begin
           need_ts <= need_ts + 32'd1;
@@ -139,37 +134,112 @@ module pcc_interp
     end
   end
 
+  // Weights of the burst's fraction, clocked only when a fill starts
+  logic coef_load;
+  logic coef_clk;
+
+  assign coef_load = fill_start && !load && !stop;
+
+  pcc_clock_gate u_coef_gate (
+    .clk     (clk),
+    .enable  (coef_load),
+    .scan_en (scan_en),
+    .gclk    (coef_clk)
+  );
+
+  always_ff @(posedge coef_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      for (int m = 0; m < 4; m++) begin
+        coef[m] <= '0;
+      end
+    end else begin
+      for (int m = 0; m < 4; m++) begin
+        coef[m] <= COEF_TABLE[{frac, 2'(m), 4'd0} +: COEF_W];
+      end
+    end
+  end
+
   // ---------------------------------------------------------------------------
   // Multiply and round: I in the clock the data arrive, Q in the next
   // ---------------------------------------------------------------------------
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      rd_pipe      <= '0;
-      q_phase      <= 1'b0;
-      sum_i_valid  <= 1'b0;
-      sum_q_valid  <= 1'b0;
-      u_out        <= '0;
-      for (int m = 0; m < 4; m++) begin
-        xq[m]      <= '0;
-        product[m] <= '0;
-      end
+      rd_pipe     <= '0;
+      q_phase     <= 1'b0;
+      sum_i_valid <= 1'b0;
+      sum_q_valid <= 1'b0;
     end else begin
       // fill values except the last go into the history when complete
       rd_pipe     <= {rd_pipe[4:0], fill_issue && fill_left != 4'd1};
       q_phase     <= rd_valid;
       sum_i_valid <= rd_valid;
       sum_q_valid <= q_phase;
-      if (rd_valid) begin
-        for (int m = 0; m < 4; m++) begin
-          xq[m]      <= rd_data[m].q;
-          product[m] <= coef[m] * rd_data[m].i;
-        end
-      end else if (q_phase) begin
-        for (int m = 0; m < 4; m++) begin
-          product[m] <= coef[m] * xq[m];
-        end
+    end
+  end
+
+  // Products in the two clocks of each read, the Q input held from the first
+  logic xq_clk;
+  logic product_load;
+  logic product_clk;
+
+  assign product_load = rd_valid || q_phase;
+
+  pcc_clock_gate u_xq_gate (
+    .clk     (clk),
+    .enable  (rd_valid),
+    .scan_en (scan_en),
+    .gclk    (xq_clk)
+  );
+
+  pcc_clock_gate u_product_gate (
+    .clk     (clk),
+    .enable  (product_load),
+    .scan_en (scan_en),
+    .gclk    (product_clk)
+  );
+
+  always_ff @(posedge xq_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      for (int m = 0; m < 4; m++) begin
+        xq[m] <= '0;
       end
+    end else begin
+      for (int m = 0; m < 4; m++) begin
+        xq[m] <= rd_data[m].q;
+      end
+    end
+  end
+
+  always_ff @(posedge product_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      for (int m = 0; m < 4; m++) begin
+        product[m] <= '0;
+      end
+    end else begin
+      for (int m = 0; m < 4; m++) begin
+        product[m] <= coef[m] * (rd_valid ? rd_data[m].i : xq[m]);
+      end
+    end
+  end
+
+  // Interpolated sample, I and Q each clocked in its own sum clock
+  logic out_load;
+  logic out_clk;
+
+  assign out_load = sum_i_valid || sum_q_valid;
+
+  pcc_clock_gate u_out_gate (
+    .clk     (clk),
+    .enable  (out_load),
+    .scan_en (scan_en),
+    .gclk    (out_clk)
+  );
+
+  always_ff @(posedge out_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      u_out <= '0;
+    end else begin
       if (sum_i_valid) begin
         u_out.i <= round_sat(product_sum);
       end

@@ -351,28 +351,47 @@ module pcc_sched
     end
   end
 
-  always_ff @(posedge queue_clk or negedge rst_n) begin
+  // The pending burst's context, clocked only when a burst is moved aside
+  logic pend_load;
+  logic pend_clk;
+
+  assign pend_load = ld_start && act_valid;
+
+  pcc_clock_gate u_pend_gate (
+    .clk     (queue_clk),
+    .enable  (pend_load),
+    .scan_en (scan_en),
+    .gclk    (pend_clk)
+  );
+
+  always_ff @(posedge pend_clk or negedge rst_n) begin
     if (!rst_n) begin
-      pend_valid     <= 1'b0;
       pend_t0        <= '0;
       pend_slot      <= '0;
       pend_delay     <= '0;
       pend_underflow <= 1'b0;
       pend_slip      <= 1'b0;
       pend_adapt_en  <= 1'b0;
-      pend_stage     <= '0;
       pend_taps      <= '0;
-    end else if (ld_start && act_valid) begin
-      pend_valid     <= 1'b1;
+    end else begin
       pend_t0        <= act_t0;
       pend_slot      <= act_slot;
       pend_delay     <= act_delay;
       pend_underflow <= act_underflow;
       pend_slip      <= act_slip;
       pend_adapt_en  <= act_adapt_en;
-      pend_stage     <= act_stage;
       // the store phase overwrites the FIR's taps from the next clock on
       pend_taps      <= fir_taps;
+    end
+  end
+
+  always_ff @(posedge queue_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      pend_valid <= 1'b0;
+      pend_stage <= '0;
+    end else if (pend_load) begin
+      pend_valid <= 1'b1;
+      pend_stage <= act_stage;
     end else begin
       if (pend_handoff) begin
         pend_valid <= 1'b0;
@@ -560,31 +579,44 @@ module pcc_sched
   always_ff @(posedge queue_clk or negedge rst_n) begin
     if (!rst_n) begin
       ho_valid <= 1'b0;
-      ho_ctx   <= '0;
+    end else if (handoff) begin
+      ho_valid <= 1'b1;
+    end else if (ho_release) begin
+      ho_valid <= 1'b0;
+    end
+  end
+
+  // The hand-off context, clocked only at a hand-off
+  logic ho_clk;
+
+  pcc_clock_gate u_ho_gate (
+    .clk     (queue_clk),
+    .enable  (handoff),
+    .scan_en (scan_en),
+    .gclk    (ho_clk)
+  );
+
+  always_ff @(posedge ho_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      ho_ctx <= '0;
+    end else if (pend_handoff) begin
+      ho_ctx.taps         <= pend_taps;
+      ho_ctx.resid_energy <= resid_energy;
+      ho_ctx.delay        <= pend_delay;
+      ho_ctx.t0           <= pend_t0;
+      ho_ctx.slot         <= pend_slot;
+      ho_ctx.underflow    <= pend_underflow;
+      ho_ctx.slip         <= pend_slip;
+      ho_ctx.adapt_en     <= pend_adapt_en;
     end else begin
-      if (pend_handoff) begin
-        ho_valid            <= 1'b1;
-        ho_ctx.taps         <= pend_taps;
-        ho_ctx.resid_energy <= resid_energy;
-        ho_ctx.delay        <= pend_delay;
-        ho_ctx.t0           <= pend_t0;
-        ho_ctx.slot         <= pend_slot;
-        ho_ctx.underflow    <= pend_underflow;
-        ho_ctx.slip         <= pend_slip;
-        ho_ctx.adapt_en     <= pend_adapt_en;
-      end else if (act_handoff) begin
-        ho_valid            <= 1'b1;
-        ho_ctx.taps         <= fir_taps;
-        ho_ctx.resid_energy <= resid_energy;
-        ho_ctx.delay        <= act_delay;
-        ho_ctx.t0           <= act_t0;
-        ho_ctx.slot         <= act_slot;
-        ho_ctx.underflow    <= act_underflow;
-        ho_ctx.slip         <= act_slip;
-        ho_ctx.adapt_en     <= act_adapt_en;
-      end else if (ho_release) begin
-        ho_valid <= 1'b0;
-      end
+      ho_ctx.taps         <= fir_taps;
+      ho_ctx.resid_energy <= resid_energy;
+      ho_ctx.delay        <= act_delay;
+      ho_ctx.t0           <= act_t0;
+      ho_ctx.slot         <= act_slot;
+      ho_ctx.underflow    <= act_underflow;
+      ho_ctx.slip         <= act_slip;
+      ho_ctx.adapt_en     <= act_adapt_en;
     end
   end
 
