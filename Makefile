@@ -168,7 +168,7 @@ signoff: $(FLOW_BUILD)/final.gds
 own-checks: NETLIST_SCAN  = $(FLOW_BUILD)/final.v
 own-checks: NETLIST_POWER = $(FLOW_BUILD)/final.v
 own-checks: DEF_POWER     = $(FLOW_BUILD)/final.def
-own-checks: check-floorplan check-spares scan-sim xcheck xcheck-routed power-check-grades clock-report two-instance-grades decap-cap
+own-checks: check-floorplan check-spares scan-sim xcheck xcheck-routed power-check-grades clock-report two-instance-grades decap-cap port-trace
 
 # ------------------------------------------------------------------------------
 # Continuous integration

@@ -189,6 +189,12 @@ two-instance        two abutted instances: model slack against flat
                     extracted slack on the boundary paths, with the func
                     mode's derates and the corner's RC on both sides, at
                     each grade's period
+port-trace          the twelve runs on the release 1.3 RTL and on this
+                    RTL, every functional output at every edge of its
+                    clock, no difference allowed
+power-breakdown     power by unit and group for the whole workload run and
+                    the full-load window; the groups must add up to the
+                    timer's total within 0.2%
 ==================  =======================================================
 
 On the routed layout, clock-report and power-check read the views' SPEF of
@@ -200,7 +206,18 @@ same for both grades, and the 125 MHz grade is held to them unchanged.
 scan-sim and power-check count the spare flops apart, since their clocks
 are tied, and scan-sim fails if one is found on a chain.
 
-Each of these checks is seen to fail on a planted fault, which the sign-off
+The port-trace comparison takes the release 1.3 RTL from that release's
+commit (ec252c1) with the ECO 1 patch applied, so it needs the repository's
+history. It runs in CI (make test) and in the own checks of make signoff, and CI
+also runs ``make port-trace-fault``,
+which plants a w_desc_tready that rises one clock late after each
+initialization and passes only when the comparison fails on that port. The
+locked bench passes that fault. The power breakdown was seen to fail once
+when the rows of the correlator accumulators were taken out of the timer's
+per-cell file (34.155 against 36.041 mW); it is a measurement for the run
+records and is not in the own checks.
+
+Each of the other checks is seen to fail on a planted fault, which the sign-off
 configuration lists under [[fault]] and the sign-off command plants in a copy
 of the project: a macro turned in the placed DEF, a spare flop's clock
 moved onto a clock net in the placed DEF, a scan enable tied low in
