@@ -8,6 +8,7 @@ include checks.mk
 include paths.mk
 include tools/sim.mk
 include port_trace.mk
+include gate_mutants.mk
 
 TOP        := gorzow_pcc
 RTL_LIST   ?= rtl/files.f
@@ -175,9 +176,9 @@ own-checks: check-floorplan check-spares scan-sim xcheck xcheck-routed power-che
 # ------------------------------------------------------------------------------
 
 # The test command: function checks with mutants, the model's own tests, the
-# port-trace comparison with release 1.3 and its planted fault, and the flow
-# through placement with its checks
-test: model-test function-signoff port-trace port-trace-fault ci
+# port-trace comparison with release 1.3 and its planted fault, the mutants
+# of the power gates, and the flow through placement with its checks
+test: model-test function-signoff port-trace port-trace-fault gate-mutants ci
 
 model-test:
 	python3 model/test_model.py

@@ -163,6 +163,33 @@ them.
   slot store before core_ready, since loads and indirect accesses wait
   for it.
 
+Survivor 12 of the same draw, present since the RTL of release 1.3 and not
+listed before, changes no output either. It inverts the tlast flag of the
+reference window's input buffer's second place in the clock in which a word
+is pushed into the first place (pcc_refwin, fifo_last). The second place is
+then empty, and its flag is written by the next push into it before it is
+read. A hand-made copy of this mutant passed all twelve runs.
+
+The gates of the power section (specification, table 14.3) each get two
+hand-made mutants, the gate's enable tied to 1 and tied to 0
+(``make gate-mutants``, scripts/gate_mutants.py, gates listed in
+tests/mutants/gates.txt), each run on the twelve runs and, if the bench
+passes, on the port-trace comparison. On the RTL without its hold
+assertions, 16 of the 22 were caught by the bench, and six tied-on mutants
+survived both: the FIR taps and estimate, the interpolator's Q input,
+products and output, and the hand-off context. Each of these registers
+loads again a value that nothing reads before the register's own load
+clock, or, for the taps and the output, the value that it already holds.
+Each now has an assertion in its unit that states when the register must
+hold or when its gate may open (est_held_after_last,
+taps_clocked_only_with_word, xq_held_without_read,
+product_held_between_reads, out_clocked_only_with_sum,
+ho_ctx_held_without_handoff), and with them the bench catches all 22.
+Verilator judges ``disable iff`` only at a clock edge, so an assertion whose
+clock stops with its domain across a core reset also accepts the reset
+value; a mutant that loads zero out of turn would pass those three. The
+interpolator's weights tied on are caught only by the races run.
+
 4 Own checks
 ============
 

@@ -243,4 +243,14 @@ module pcc_fir
 
   assign busy = start || running || fetch_valid || mult_valid || acc_last;
 
+  // The estimate must hold from one sample's last product to the next, and
+  // the taps' gate must open only with a tap word
+  est_held_after_last : assert property (
+    @(posedge clk) disable iff (!rst_n) !acc_last |=> $stable({est_i, est_q}) || {est_i, est_q} == '0
+  );
+
+  taps_clocked_only_with_word : assert property (
+    @(posedge taps_clk) tap_valid || scan_en
+  );
+
 endmodule

@@ -267,4 +267,22 @@ module pcc_interp
 
   assign busy = active || rd_pipe != 0 || q_phase || sum_i_valid || sum_q_valid;
 
+  // The Q input and the products must hold between reads, and the output's
+  // gate must open only with a sum. The reset value is accepted too, since
+  // the assertion's clock stops with the domain across a core reset.
+  xq_held_without_read : assert property (
+    @(posedge clk) disable iff (!rst_n) !rd_valid
+      |=> $stable({xq[0], xq[1], xq[2], xq[3]}) || {xq[0], xq[1], xq[2], xq[3]} == '0
+  );
+
+  product_held_between_reads : assert property (
+    @(posedge clk) disable iff (!rst_n) !product_load
+      |=> $stable({product[0], product[1], product[2], product[3]})
+          || {product[0], product[1], product[2], product[3]} == '0
+  );
+
+  out_clocked_only_with_sum : assert property (
+    @(posedge out_clk) out_load || scan_en
+  );
+
 endmodule

@@ -636,4 +636,9 @@ module pcc_sched
     @(posedge clk) !(ld_start && ((act_valid && !act_ended) || pend_valid))
   );
 
+  // The hand-off context must hold outside a hand-off
+  ho_ctx_held_without_handoff : assert property (
+    @(posedge clk) disable iff (!rst_n) !handoff |=> $stable(ho_ctx)
+  );
+
 endmodule

@@ -59,6 +59,11 @@ if [[ -n $rtl_list ]]; then
   bench_files=(tb/gorzow_pcc_tb.sv)
   period_ns=8.695
   default_runs=()
+  # The runs and the period stay those of the design description
+  if [[ -f design.json ]]; then
+    mapfile -t default_runs < <(design_field bench.plusargs)
+    period_ns=$(python3 -c 'import json; print(json.load(open("design.json"))["clocks"][0]["period_ns"])')
+  fi
 elif [[ -f design.json ]]; then
   mapfile -t rtl_files < <(design_field files)
   mapfile -t rtl_inc < <(design_field inc; design_field bench.inc)
@@ -72,16 +77,12 @@ else
 fi
 [[ ${#rtl_files[@]} -gt 0 && ${#bench_files[@]} -gt 0 ]] || { echo "run_bench: no design or bench files" >&2; exit 1; }
 
-if [[ ${#default_runs[@]} -eq 0 ]]; then
-  for name in workload idle short_bursts same_slot delay_ramp window_edges core_reset slips underflow ctrl_reset memories; do
-    default_runs+=("+case=$name")
-  done
-fi
 if [[ $# -gt 0 ]]; then
   runs=("$@")
 else
   runs=("${default_runs[@]}")
 fi
+[[ ${#runs[@]} -gt 0 ]] || { echo "run_bench: no runs given and none in design.json" >&2; exit 1; }
 
 # Kit models for local runs: the SRAM macros' functional views and the clock gate
 sram_dir=${PDK_ROOT:?PDK_ROOT is not set}/ihp-sg13g2/libs.ref/sg13g2_sram/verilog

@@ -1,0 +1,16 @@
+# ------------------------------------------------------------------------------
+# gate_mutants.mk : enable mutants of the fine clock gates
+# ------------------------------------------------------------------------------
+
+GATE_MUTANTS_FILES   ?= rtl/files.f
+GATE_MUTANTS_LIST    ?= tests/mutants/gates.txt
+GATE_MUTANTS_DIR     ?= $(BUILD)/gate_mutants
+GATE_MUTANTS_JOBS    ?= 2
+GATE_MUTANTS_THREADS ?= 8
+
+.PHONY: gate-mutants
+
+# The threads are shared out among the jobs.
+gate-mutants:
+	python3 scripts/gate_mutants.py --files $(GATE_MUTANTS_FILES) --gates $(GATE_MUTANTS_LIST) \
+	    --build $(GATE_MUTANTS_DIR) --jobs $(GATE_MUTANTS_JOBS) --threads $(GATE_MUTANTS_THREADS)
