@@ -875,31 +875,40 @@ the core, which leaves at most 306 um from a tile's corner to its centre. A
 centre that falls on a macro's halo moves just below or above it. Where at
 least 60% of the registers within half a tile of an inner grid corner belong
 to the correlators, the solver or the FIR, an island also goes on that
-corner, which halves the spacing there. This gives 45 islands (32 centres and
-13 corners) and 900 spare cells, 1.2% of the standard cells.
+corner, which halves the spacing there. The corners follow the placement,
+so their count moves with it: the layout of release 1.4 has 44 islands (32
+centres and 12 corners) and 880 spare cells, 1.2% of the standard cells,
+where release 1.2 had 45 and 900.
 
 The 340 um bound holds for the spares that remain free after a change, and
-for a free spare flop too. Release 1.3 uses five spares (integration notes,
-section 11), and a change takes a spare flop only where another free flop
-still lies within 340 um of every standard cell that the taken one served.
+for a free spare flop too. Release 1.3 used five spares of the 1.2 layout,
+and a change takes a spare flop only where another free flop still lies
+within 340 um of every standard cell that the taken one served. In release
+1.4 every spare is free again.
 
 10.7 Decoupling capacitance
 ---------------------------
 
-At full load at 125 MHz the core draws 39.54 mW, which at 1.2 V is 0.264 nC
-in each 8.0 ns clock (0.264 nC in each 8.695 ns clock at 115 MHz). If the
-grid gave no charge within the clock, one clock's charge would have to come
-from the capacitance between the rails, and the droop would be Q / C. The
-droop is held within 10% of 1.2 V (120 mV), the step from the typical supply
-to the 1.08 V at which timing is signed off, so the core needs 2.20 nF.
+At full load at 125 MHz the standard cells of release 1.4 draw 27.13 mW,
+which at 1.2 V is 0.181 nC in each 8.0 ns clock (less in each 8.695 ns clock
+at 115 MHz, at 24.98 mW). If the grid gave no charge within the clock, one
+clock's charge would have to come from the capacitance between the rails,
+and the droop would be Q / C. The droop is held within 10% of 1.2 V (120
+mV), the step from the typical supply to the 1.08 V at which timing is
+signed off, so the core needs 1.51 nF.
 
-The cells' own capacitance between the rails is 640 pF. It comes from an AC
-analysis in ngspice of each cell in the routed netlist of release 1.1, with
+The cells' own capacitance between the rails is 624 pF. It comes from an AC
+analysis in ngspice of each cell in the routed netlist of release 1.4, with
 the kit's typical device models at 1.2 V and 25 C, its inputs held at 0 and
-then at 1 and the two averaged. The switched capacitance, 0.264 nC / 1.2 V =
-220 pF, gives no support in its own clock and is taken off, which leaves
-420 pF. The grid's own capacitance is not counted. Both choices err towards
-more decoupling. The decoupling cells make up the other 1.78 nF.
+then at 1 and the two averaged. The switched capacitance, 0.181 nC / 1.2 V =
+151 pF, gives no support in its own clock and is taken off, which leaves
+473 pF. The grid's own capacitance is not counted. Both choices err towards
+more decoupling. The decoupling cells must make up the other 1.03 nF.
+
+Release 1.2 derived 1.78 nF in the same way from its full load of 39.54 mW,
+and the flow still inserts that amount, since more than the target may stay
+and the free row space holds it. The layout of release 1.4 has 1.78 nF of
+decoupling cells, 1.7 times the target.
 
 Table 12 gives the kit's decoupling cells. Their capacitance comes from the
 same AC analysis of the cell's transistors from the kit's netlist, flat from
