@@ -6,10 +6,109 @@
 gorzow_pcc release notes
 ==========================
 
-1 Release 1.3
+1 Release 1.4
 =============
 
 1.1 Contents
+------------
+
+Release 1.4 is the macro of release 1.3 with lower power, on the same
+outline, pin placement, SRAM placement and power grid, signed off at 115
+and 125 MHz. The release is the commit that adds the records of its sign-off runs. ECO 1 is folded into the RTL
+and the model, whose cases are those of release 1.3 byte for byte, and the
+layout is built again from the RTL. In func mode every functional output
+keeps the function of release 1.3 clock for clock (the port-trace
+comparison). The scan chains are stitched again, so the order of flops on
+each chain and every test pattern are new. Release 1.3 stays commit
+ec252c1. Table 1 lists what changed from release 1.3.
+
+====================================  ==============================================
+Change                                Effect
+====================================  ==============================================
+ECO 1 folded into the RTL and model   no spare in use; the 0.39 ns that the change
+                                      cost on the E4 path is gone
+16 fine clock gates on existing       the power falls from 32.28 to 22.89 mW at
+load conditions (specification,       115 MHz and from 35.06 to 24.86 mW at 125 MHz
+section 14)
+hold assertions on six gated          every hand-made gate mutant is caught
+registers
+port-trace comparison with 1.3        every functional output at every edge, in CI
+                                      and the own checks
+power breakdown by unit and group     make power-breakdown
+layout built again                    44 spare islands (880 cells), 1.78 nF of
+                                      decoupling against a new target of 1.03 nF
+views rebuilt                         LEF footprint and pins unchanged, Liberty
+                                      models and boundary SDCs of the new layout
+make signoff                          the two grades one after the other, with time
+                                      and peak memory
+====================================  ==============================================
+
+For the chip, the integration notes give the new clock insertion (section
+4), chains (section 5), boundary timing (section 6) and power (section 2).
+The ports, registers, timing budgets and pins are those of release 1.3.
+
+An earlier release rebuilt from its commit fails the lock comparison alone.
+The lock now holds the cases of release 1.3 and the power goals of 29.0 and
+31.5 mW. Every earlier release, 1.3 included (whose tree held the cases of
+1.2 and wrote the changed ones into its build folder), therefore finds three
+case folders and both limits files unequal. Every other
+check of those releases reads the project's own copies at their commits and
+passes as recorded. A later change to release 1.3 itself would restore the
+lock of 1.3 (design review, finding P3).
+
+1.2 Figures
+-----------
+
+Table 2 gives the main figures of release 1.4 at both grades, with those of
+release 1.3 in brackets. The sign-off figures come from the whole sign-off
+runs with --record at commit 45e070f (115 MHz) and 0ad0997 (125 MHz) on the layout of commit 0cc01c5, and the own-check
+figures from ``make -k own-checks`` on the same layout (run record
+"Release 1.4: power recovery").
+
+==========================================  ========================  ======================
+Figure                                      115 MHz                   125 MHz
+==========================================  ========================  ======================
+Sign-off command                            SIGNOFF PASS, 31          SIGNOFF PASS, 31
+Power, workload, typical (sign-off)         22.89 (32.28) mW          24.86 (35.06) mW
+Setup slack, func, slow                     1.462 (0.983) ns          0.767 (0.288) ns
+Setup slack, shift, slow                    2.963 (2.506) ns          2.963 (2.506) ns
+Hold slack, worst                           0.096 (0.096) ns          0.096 (0.096) ns
+Static IR drop, worst rail                  0.079% (0.066%)           0.086% (0.072%)
+Power, full load / idle (power-check)       24.98 mW / 6.5%           27.13 mW / 6.4%
+Clock insertion, core_clk, slow             2.209 to 2.574 ns         the same
+Clock skew, slow / typical / fast           0.364 / 0.223 / 0.149 ns  the same
+Two-instance comparison, worst              -11 (-6) ps               -11 (-6) ps
+Spare cells, free                           880 in 44 islands         the same
+Decoupling, built / target                  1.78 / 1.03 nF            the same
+==========================================  ========================  ======================
+
+1.3 Release run
+---------------
+
+The release run, ``make signoff SIGNOFF_ARGS=--release`` in a clean checkout
+of the release commit with an empty build folder, had not yet run when the
+release was committed.
+
+1.4 Open
+--------
+
+- The hold assertions on the FIR estimate and the interpolator's Q input
+  and products also accept the reset value (verification document,
+  section 3).
+- No formal comparison of the release 1.3 and 1.4 RTL was run; the
+  port-trace comparison covers the twelve runs.
+- Synthesis infers no clock gate for most enabled registers of the whole
+  design, and the cause was not found.
+- Three hand-made mutants of the E1 fix survive, since they only send CTRL
+  more often (verification document, section 5).
+- Review findings E2, E3 and E5 are known limitations (integration notes,
+  section 10).
+- Everything listed open for release 1.2 (section 3.4) stays open.
+
+2 Release 1.3
+=============
+
+2.1 Contents
 ------------
 
 Release 1.3 is release 1.2 changed in metal only (ECO 1), signed off at 115
@@ -47,7 +146,7 @@ are in the release commit. After release 1.3 the two fixes were folded into
 the RTL and the model, and those files left the main line; release 1.3 is
 built from its commit.
 
-1.2 Figures
+2.2 Figures
 -----------
 
 Table 2 gives the main figures of release 1.3 at both grades, from the whole
@@ -72,7 +171,7 @@ Clock insertion, ctrl_clk, slow             2.523 to 2.564 ns     the same
 Two-instance comparison, worst              -6 ps                 -6 ps
 ==========================================  ====================  ====================
 
-1.3 Release run
+2.3 Release run
 ---------------
 
 ``make signoff SIGNOFF_ARGS=--release THREADS=4`` ran in a clean checkout
@@ -86,7 +185,7 @@ copied the project. Run again with --release in the same clone, they gave
 SIGNOFF PASS, 32 checks each with all eight faults caught (run record "ECO 1 on the release 1.2 layout and its
 sign-off", section 8).
 
-1.4 Open
+2.4 Open
 --------
 
 - ECO 1 cost the 125 MHz grade 0.390 ns of setup slack on the E4 path,
@@ -95,12 +194,12 @@ sign-off", section 8).
   CTRL more often (verification document, section 5).
 - Review findings E2, E3 and E5 are known limitations (integration notes,
   section 10).
-- Everything listed open for release 1.2 (section 2.4) stays open.
+- Everything listed open for release 1.2 (section 3.4) stays open.
 
-2 Release 1.2
+3 Release 1.2
 =============
 
-2.1 Contents
+3.1 Contents
 ------------
 
 Release 1.2 is the macro of release 1.1 with spare cells for a later
@@ -128,10 +227,10 @@ power-check
 views rebuilt                         views/, compared by sign-off
 ====================================  ==============================================
 
-The views are those of release 1.1 in kind and make target (section 3.1),
+The views are those of release 1.1 in kind and make target (section 4.1),
 rebuilt from the 1.2 layout.
 
-2.2 Figures
+3.2 Figures
 -----------
 
 Table 2 gives the main figures of release 1.2 at both grades. The sign-off
@@ -176,7 +275,7 @@ Mutants, all / control                      29 of 30 / 17 of 20
 
 The fast-corner figures rest on the SRAMs' -55 C view and are estimates.
 
-2.3 Release run
+3.3 Release run
 ---------------
 
 The release is signed off by ``make signoff SIGNOFF_ARGS=--release`` from a
@@ -193,7 +292,7 @@ kit's extra rules, as the command does in a release of over 10,000 cells.
 The whole runs with --record on the same layout included them, with no
 marker.
 
-2.4 Open
+3.4 Open
 --------
 
 The following stay open in release 1.2:
@@ -213,10 +312,10 @@ The following stay open in release 1.2:
 - Metal fill and density rules were not run, and the SRAMs are black boxes
   to DRC and LVS. Both are left to the chip.
 
-3 Release 1.1
+4 Release 1.1
 =============
 
-3.1 Contents
+4.1 Contents
 ------------
 
 Release 1.1 is the hard macro gorzow_pcc of release 1.0 closed at 8.0 ns,
@@ -265,7 +364,7 @@ The Liberty models are the same bytes whether written with the 115 MHz or
 the 125 MHz constraints, since they hold no period (integration notes,
 section 2).
 
-3.2 Figures
+4.2 Figures
 -----------
 
 Table 6 gives the main figures of release 1.1 at both grades. The sign-off
@@ -306,7 +405,7 @@ Mutants, all / control                      29 of 30 / 17 of 20
 
 The fast-corner figures rest on the SRAMs' -55 C view and are estimates.
 
-3.3 Release run
+4.3 Release run
 ---------------
 
 The release is signed off by ``make signoff SIGNOFF_ARGS=--release`` from a
@@ -324,7 +423,7 @@ left out the kit's extra rules, as the command does in a release of over
 10,000 cells. The whole runs with --record on the same layout included
 them, with no marker.
 
-3.4 Open
+4.4 Open
 --------
 
 The following stay open in release 1.1:
@@ -342,10 +441,10 @@ The following stay open in release 1.1:
 - Sign-off's rtl check proves 22,594 of 23,794 compare points and passes the
   other 1,200 on 20,000 random cycles.
 
-4 Release 1.0
+5 Release 1.0
 =============
 
-4.1 Contents
+5.1 Contents
 ------------
 
 Release 1.0 is the hard macro gorzow_pcc, a burst-mode paired-carrier
@@ -381,7 +480,7 @@ SPEFs are extracted with the sign-off's rules and scaled to each corner's RC,
 and the Liberty models carry the macro's own 5% derates in their check arcs
 only (integration notes of that commit, section 5).
 
-4.2 Figures
+5.2 Figures
 -----------
 
 Table 9 gives the main figures of release 1.0. The sign-off figures come
@@ -412,7 +511,7 @@ Mutants, all / control                      29 of 30 / 17 of 20 (b328428)
 
 The fast-corner figures rest on the SRAMs' -55 C view and are estimates.
 
-4.3 Release run
+5.3 Release run
 ---------------
 
 The release is signed off by ``make signoff SIGNOFF_ARGS=--release`` from a
@@ -429,7 +528,7 @@ DRC left out the kit's extra rules, as the command does in a release of
 over 10,000 cells. The whole run with --record on the same layout included
 them, with no marker.
 
-4.4 Open
+5.4 Open
 --------
 
 The following stay open in release 1.0:

@@ -136,6 +136,12 @@ Branches               96.6%           96.8%
 The new branch is the scheduler's hold of an ended burst in the period in
 which it ended, reached by the slip onto a load instant in the slips run.
 
+On the RTL of release 1.4 (commit 2bf7265) the two checks give 28 of 30
+and 17 of 20 mutants and 97.8% of lines and 96.8% of branches, the figures
+of release 1.3's RTL, with the same five survivors. The draw caught a test
+enable inverted on one correlator accumulator gate; the hand-made mutants
+below cover the added gates' enables.
+
 The four survivors change no output in any reachable state, for the
 reasons below. Three change only the enables of an SRAM. The bench sees
 only the ports of gorzow_pcc, and the mutant check simulates a netlist

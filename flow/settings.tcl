@@ -192,8 +192,9 @@ set rcx_rules      $platform_dir/rcx_patterns.rules
 
 # Decoupling cells with their capacitance in pF at the typical corner, from
 # the kit's device models, and the total to insert. The layout needs
-# 1,780 pF, and the repair on extracted wires displaces about 1% of the
-# cells, so 1% more goes in.
+# 1,030 pF; the 1,780 pF derived for an earlier full load stays, and the
+# repair on extracted wires displaces about 1% of the cells, so 1% more goes
+# in.
 set decap_cells  {sg13g2_decap_8 0.03548 sg13g2_decap_4 0.01792}
 set decap_target 1800.0
 set decap_bin    50.0

@@ -22,3 +22,7 @@ release_1_2_029193f_clean,sign-off (routed GDS),0.678,0.000,0.096,0,0,1650991
 release_1_3_eco1_115_7437c99,sign-off (routed GDS),0.983,0.000,0.096,0,0,1650991
 release_1_3_eco1_125_7437c99,sign-off (routed GDS),0.288,0.000,0.096,0,0,1650991
 release_1_3_ec252c1_clean,sign-off (routed GDS),0.288,0.000,0.096,0,0,1650991
+release_1_4_baseline_115_484a250,sign-off timing and power (routed GDS),1.388,0.000,0.104,0,,
+release_1_4_baseline_125_484a250,sign-off timing and power (routed GDS),0.693,0.000,0.104,0,,
+release_1_4_115_45e070f,sign-off (routed GDS),1.462,0.000,0.096,0,0,1613866
+release_1_4_125_0ad0997,sign-off (routed GDS),0.767,0.000,0.096,0,0,1613866
