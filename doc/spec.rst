@@ -957,8 +957,13 @@ scheduler's burst state is on the queue domain, and only the cadence counter
 and the valid chain run on every clock. Within the root-domain units the data
 registers (pass-through stages, residual energy, timestamp tracking, status
 beat, indirect bus and read answers) sit behind fine clock gates instantiated
-in the RTL, because synthesis infers no gate for an enable whose register is
-reset through the reset synchronizer's test-mode multiplexer. At idle
+in the RTL, because synthesis infers gates for only a few of the whole
+design's enabled registers. The cause was first taken to be the reset
+synchronizer's test-mode multiplexer, but the correlators alone behind that
+synchronizer get their gates, and the cause in the whole design was not
+found. The power gates of section 14 are instantiated in the same way,
+below the root gates of the reference, correlator and queue domains. At
+idle
 (composite passing, queue empty, no reference traffic) every gated domain
 stops, and the standard-cell power must be at most 15% of full load
 (back-to-back bursts at the 24-sample guard, each one estimated). The clock
@@ -1088,7 +1093,7 @@ the RTL's clock-gate cell, whose enable is the register's existing load
 condition, one gate for each distinct condition (table 14.3). The register
 then loads on every gated edge, so the enable is the one that the function
 already needs and no enable is added. Synthesis infers no gate for these
-registers, for the reason given in section 11. Every enable is the output
+registers (section 11). Every enable is the output
 of a register or a small function of registers of the same domain, so a
 gate opens in exactly the clocks in which its register loads in release
 1.3.
