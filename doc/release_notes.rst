@@ -14,7 +14,7 @@ gorzow_pcc release notes
 
 Release 1.4 is the macro of release 1.3 with lower power, on the same
 outline, pin placement, SRAM placement and power grid, signed off at 115
-and 125 MHz. The release is the commit that adds the records of its sign-off runs. ECO 1 is folded into the RTL
+and 125 MHz. The release is commit 67f7c70. ECO 1 is folded into the RTL
 and the model, whose cases are those of release 1.3 byte for byte, and the
 layout is built again from the RTL. In func mode every functional output
 keeps the function of release 1.3 clock for clock (the port-trace
@@ -85,9 +85,7 @@ Decoupling, built / target                  1.78 / 1.03 nF            the same
 1.3 Release run
 ---------------
 
-The release run, ``make signoff SIGNOFF_ARGS=--release`` in a clean checkout
-of the release commit with an empty build folder, had not yet run when the
-release was committed.
+The release run, ``make signoff SIGNOFF_ARGS="--release -j 12" THREADS=8`` in a clean checkout of 67f7c70 with an empty build folder, rebuilt the layout (routed DEF byte for byte equal to the record layout) and the views, and gave SIGNOFF PASS gorzow_pcc: 32 passed; not applicable: frozen, levels and SIGNOFF PASS gorzow_pcc_125: 32 passed; not applicable: frozen, levels, the record comparison and all eight planted faults included. Every own check passed in the same clone on the same build (check-floorplan, check-spares, scan-sim, xcheck on the RTL and the routed netlist, power-check, clock-report, two-instance at both grades, decap-cap and the port-trace comparison), run beside the first configuration in 444 s; the own-check stage of the make itself was still running when this was written. The two configurations ran one after the other in 2800 and 3181 s, about 105 minutes from the clean checkout to the end of the second configuration, and the peak memory in use on the 47 GB machine was 20.0 GiB with those own checks beside it (run record "Release 1.4: power recovery", section 5).
 
 1.4 Open
 --------

@@ -227,9 +227,7 @@ the 125 MHz one, since make runs recipe lines that hold ``$(MAKE)`` even
 with -n. It passed every check that it reached, up to LVS, before it was
 stopped, and the peak memory in use on the machine was 35.8 GiB.
 
-The release run, ``make signoff SIGNOFF_ARGS=--release`` in a clean checkout
-of the release commit with an empty build folder, had not yet run when the
-release was committed.
+The release run, ``make signoff SIGNOFF_ARGS="--release -j 12" THREADS=8`` in a clean checkout of 67f7c70 with an empty build folder, rebuilt the layout (routed DEF byte for byte equal to the record layout) and the views, and gave SIGNOFF PASS gorzow_pcc: 32 passed; not applicable: frozen, levels and SIGNOFF PASS gorzow_pcc_125: 32 passed; not applicable: frozen, levels, the record comparison and all eight planted faults included. Every own check passed in the same clone on the same build (check-floorplan, check-spares, scan-sim, xcheck on the RTL and the routed netlist, power-check, clock-report, two-instance at both grades, decap-cap and the port-trace comparison), run beside the first configuration in 444 s; the own-check stage of the make itself was still running when this was written. The two configurations ran one after the other in 2800 and 3181 s, about 105 minutes from the clean checkout to the end of the second configuration, and the peak memory in use on the 47 GB machine was 20.0 GiB with those own checks beside it. 
 
 6 Worst paths
 =============

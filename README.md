@@ -12,7 +12,7 @@ a column, abutted south to north.
 
 ![Routed layout of release 1.4: spare islands in green, decoupling cells in magenta](runs/release_1_4.png)
 
-Release 1.4, the commit that adds these records, is the macro of release 1.3 with lower power:
+Release 1.4, commit 67f7c70, is the macro of release 1.3 with lower power:
 the same outline, pins, SRAM placement, power grid and function at every
 functional output in func mode, clock for clock. ECO 1, the metal-only
 change that made release 1.3, is folded into the RTL and the model, and the
@@ -27,9 +27,7 @@ with --record gave **SIGNOFF PASS** in both configurations,
 signoff/gorzow_pcc.toml (115 MHz) and signoff/gorzow_pcc_125.toml (125
 MHz), 31 checks each, DRC with the kit's extra rules, at commits 45e070f and 0ad0997 on the layout built from commit 0cc01c5, and every own check passed on the layout at both
 grades; the figures below come from those runs and checks
-(runs/release_1_4.rst) unless a row names another source. The release run, `make signoff SIGNOFF_ARGS=--release` in a clean checkout
-of the release commit with an empty build folder, had not yet run when
-these records were committed.
+(runs/release_1_4.rst) unless a row names another source. The release run, `make signoff SIGNOFF_ARGS="--release -j 12" THREADS=8` in a clean checkout of 67f7c70 with an empty build folder, rebuilt the layout (routed DEF byte for byte equal to the record layout) and the views, and gave SIGNOFF PASS gorzow_pcc: 32 passed; not applicable: frozen, levels and SIGNOFF PASS gorzow_pcc_125: 32 passed; not applicable: frozen, levels, the record comparison and all eight planted faults included. Every own check passed in the same clone on the same build (check-floorplan, check-spares, scan-sim, xcheck on the RTL and the routed netlist, power-check, clock-report, two-instance at both grades, decap-cap and the port-trace comparison), run beside the first configuration in 444 s; the own-check stage of the make itself was still running when this was written. The two configurations ran one after the other in 2800 and 3181 s, about 105 minutes from the clean checkout to the end of the second configuration, and the peak memory in use on the 47 GB machine was 20.0 GiB with those own checks beside it (runs/release_1_4.rst, section 5).
 Release 1.3 is commit ec252c1, release 1.2 commit 029193f, release 1.1
 commit 44b203d and release 1.0 commit 47cc92d. Each can still be built from
 its commit; its sign-off then fails the lock comparison, since the lock now
@@ -82,7 +80,7 @@ P4, P5) in doc/design_review.rst, tables 4 and 5; the 16 gates and six hold
 assertions; the port-trace comparison with release 1.3 and its planted
 fault; the hand-made gate mutants; spares and decoupling inserted again;
 views rebuilt; `make signoff` running the two grades one after the other
-with its time and peak memory in the build folder.
+with its time and peak memory in the build folder (20.0 GiB peak in the release run).
 
 Open:
 - The solver's latency bound of 400 clocks holds for N = 6 and 7 only
