@@ -12,6 +12,7 @@ usage: scripts/run_bench.sh [-r RTL_LIST] [-d CASE_DIR] [-l] [RUN ...]
   RUN          plusargs of one run, quoted; default: the bench runs in design.json
   -r RTL_LIST  design files, one a line, in place of those in design.json
   -d CASE_DIR  cases from CASE_DIR instead of tests/cases
+  -b BUILD_DIR build folder, build/bench unless given
   -l           write build/bench/files.f and stop
 EOF
   exit 2
@@ -21,10 +22,11 @@ build_dir=build/bench
 rtl_list=""
 case_dir=""
 list_only=0
-while getopts "r:d:l" option; do
+while getopts "r:d:b:l" option; do
   case $option in
     r) rtl_list=$OPTARG ;;
     d) case_dir=$OPTARG ;;
+    b) build_dir=$OPTARG ;;
     l) list_only=1 ;;
     *) usage ;;
   esac
