@@ -45,16 +45,16 @@ reason = "descriptor bits 63:50 are reserved and ignored (interface, section 2; 
 [[crossing]]
 scheme = "reset"
 from   = ["core_rst_n"]
-to     = ["u_core_reset.u_sync.*"]
+to     = ["u_core_reset.stage*"]
 modes  = ["func"]
-reason = "asynchronous core reset, released through its two-flop synchronizer"
+reason = "asynchronous core reset, asserted at a clock edge and released through a two-flop synchronizer"
 
 [[crossing]]
 scheme = "reset"
 from   = ["ctrl_rst_n"]
-to     = ["u_ctrl_reset.u_sync.*"]
+to     = ["u_ctrl_reset.stage*"]
 modes  = ["func"]
-reason = "asynchronous control reset, released through its two-flop synchronizer"
+reason = "asynchronous control reset, asserted at a clock edge and released through a two-flop synchronizer"
 
 [[crossing]]
 scheme = "synchroniser"
