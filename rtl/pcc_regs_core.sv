@@ -105,14 +105,12 @@ module pcc_regs_core
       in_flight <= 1'b0;
       withdrawn <= 1'b0;
       ind_ack   <= 1'b0;
-      ind_error <= 1'b0;
     end else begin
       mem_req <= take && !refuse;
 
       if (take) begin
         in_flight <= !refuse;
         withdrawn <= 1'b0;
-        ind_error <= refuse;
       end else if (in_flight) begin
         if (mem_done) begin
           in_flight <= 1'b0;
@@ -129,6 +127,15 @@ module pcc_regs_core
       end else if (!ind_req_sync) begin
         ind_ack <= 1'b0;
       end
+    end
+  end
+
+  // The answer's error bit keeps no reset. A core reset while the control
+  // side still takes an acknowledge must not clear it under that clock, and
+  // every command after the reset is refused until core_ready rises.
+  always_ff @(posedge clk) begin
+    if (take) begin
+      ind_error <= refuse;
     end
   end
 
