@@ -44,7 +44,7 @@ define logged
 	fi
 endef
 
-.PHONY: all test model-test function-signoff own-checks ci synth unit-counts floorplan pdn spares place cts groute route eco gds signoff check-floorplan decap-cap equivalence early picture clean-flow
+.PHONY: all test model-test directed release-faults function-signoff own-checks ci synth unit-counts floorplan pdn spares place cts groute route eco gds signoff check-floorplan decap-cap equivalence early picture clean-flow
 
 all: gds
 
@@ -169,19 +169,28 @@ signoff: $(FLOW_BUILD)/final.gds
 own-checks: NETLIST_SCAN  = $(FLOW_BUILD)/final.v
 own-checks: NETLIST_POWER = $(FLOW_BUILD)/final.v
 own-checks: DEF_POWER     = $(FLOW_BUILD)/final.def
-own-checks: check-floorplan check-spares scan-sim xcheck xcheck-routed power-check-grades clock-report two-instance-grades decap-cap port-trace
+own-checks: check-floorplan check-spares scan-sim xcheck xcheck-routed power-check-grades clock-report two-instance-grades decap-cap port-trace directed
 
 # ------------------------------------------------------------------------------
 # Continuous integration
 # ------------------------------------------------------------------------------
 
 # The test command: function checks with mutants, the model's own tests, the
-# port-trace comparison with release 1.3 and its planted fault, the mutants
+# directed benches, the tests of the mended faults on release 1.4, the
+# port-trace comparison with release 1.4 and its planted fault, the mutants
 # of the power gates, and the flow through placement with its checks
-test: model-test function-signoff port-trace port-trace-fault gate-mutants ci
+test: model-test function-signoff directed release-faults port-trace port-trace-fault gate-mutants ci
 
 model-test:
 	python3 model/test_model.py
+
+# Directed benches that the case format cannot express
+directed:
+	scripts/run_directed.sh -b $(BUILD)/directed
+
+# Each test of a fault mended since release 1.4 must fail on its RTL
+release-faults:
+	scripts/release_faults.sh $(BUILD)/release_faults
 
 function-signoff:
 	$(SIGNOFF) run signoff/$(TOP).toml --only lock,design,bench,coverage,mutants

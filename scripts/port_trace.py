@@ -1,10 +1,11 @@
 #!/usr/bin/env python3
 # ------------------------------------------------------------------------------
-# port_trace.py : clock-by-clock output trace comparison against release 1.3
+# port_trace.py : clock-by-clock output trace comparison against release 1.4
 # ------------------------------------------------------------------------------
-"""Compares the functional outputs of a new RTL with those of release 1.3,
-edge by edge, over every bench run. Exit status 1 when the check fails, 2 when
-it cannot run."""
+"""Compares the functional outputs of a new RTL with those of release 1.4,
+edge by edge, over every bench run. Files given with --mended replace the
+release's own, so that a difference can be tied to a mend. Exit status 1 when
+the check fails, 2 when it cannot run."""
 
 import argparse
 import json
@@ -17,8 +18,7 @@ import sys
 import time
 from concurrent.futures import ThreadPoolExecutor
 
-RELEASE = "ec252c1"
-RELEASE_PATCH = "eco/rtl.patch"
+RELEASE = "67f7c70"
 BENCH = "tb/gorzow_pcc_tb.sv"
 WRAPPER = "tests/trace/trace_tb.sv"
 WRAPPER_TOP = "trace_tb"
@@ -64,22 +64,29 @@ def list_entries(path):
 # Designs
 # ------------------------------------------------------------------------------
 
-def reference_design(folder):
-    """Release 1.3 is the release commit's RTL with its metal-only change."""
+def reference_design(folder, mended):
+    """Release 1.4 is the release commit's RTL; mended files of the working tree
+    replace the release's own."""
     source = os.path.join(folder, "src")
     shutil.rmtree(source, ignore_errors=True)
     os.makedirs(source)
-    archive = subprocess.run(["git", "archive", RELEASE, "rtl", "eco"], capture_output=True)
+    archive = subprocess.run(["git", "archive", RELEASE, "rtl"], capture_output=True)
     if archive.returncode != 0:
         raise CheckError(f"git archive {RELEASE}: {archive.stderr.decode().strip()}")
     subprocess.run(["tar", "-x", "-C", source], input=archive.stdout, check=True)
-    apply_patch(os.path.join(source, RELEASE_PATCH), source, os.path.join(folder, "patch.log"))
+    for file in mended:
+        if not os.path.isfile(file) or not os.path.isfile(os.path.join(source, file)):
+            raise CheckError(f"mended file {file} is not in both the working tree and {RELEASE}")
+        shutil.copyfile(file, os.path.join(source, file))
 
     release_design = subprocess.run(["git", "show", f"{RELEASE}:design.json"], capture_output=True, text=True)
     if release_design.returncode != 0:
         raise CheckError(f"git show {RELEASE}:design.json: {release_design.stderr.strip()}")
-    files = json.loads(release_design.stdout).get("files") or []
-    return [os.path.join(source, file) for file in files], f"{RELEASE} with {RELEASE_PATCH}"
+    release = json.loads(release_design.stdout)
+    files = release.get("files") or []
+    runs = release.get("bench", {}).get("plusargs") or []
+    label = RELEASE + (f" with {', '.join(mended)} of the working tree" if mended else "")
+    return [os.path.join(source, file) for file in files], label, runs
 
 
 def faulty_design(folder, patch_path, files):
@@ -258,6 +265,7 @@ def arguments():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--new-files", help="RTL file list of the new design in place of design.json's files")
     parser.add_argument("--fault", help="patch applied to a copy of rtl/ to make the new design")
+    parser.add_argument("--mended", nargs="*", default=[], help="working-tree files that replace the release's")
     parser.add_argument("--build", default="build/port_trace", help="work folder")
     parser.add_argument("--report", help="report file, port_trace.rpt in the work folder by default")
     parser.add_argument("--threads", type=int, default=4, help="build jobs and parallel runs")
@@ -280,15 +288,17 @@ def main(args):
 
     design = json.load(open("design.json"))
     top = design.get("top")
-    runs = design.get("bench", {}).get("plusargs") or []
     period_ns = design.get("clocks", [{}])[0].get("period_ns")
-    if not top or not runs or not period_ns:
-        raise CheckError("design.json lacks the top, the bench runs or the core_clk period")
+    if not top or not period_ns:
+        raise CheckError("design.json lacks the top or the core_clk period")
 
     # Sources of both designs
     reference_folder = os.path.join(args.build, "reference")
     os.makedirs(reference_folder, exist_ok=True)
-    reference_files, reference_label = reference_design(reference_folder)
+    # The runs are the release's own; runs added since then test its faults.
+    reference_files, reference_label, runs = reference_design(reference_folder, args.mended)
+    if not runs:
+        raise CheckError(f"design.json of {RELEASE} lists no bench runs")
     if args.fault:
         new_folder = os.path.join(args.build, os.path.splitext(os.path.basename(args.fault))[0])
         os.makedirs(new_folder, exist_ok=True)
