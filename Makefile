@@ -44,7 +44,7 @@ define logged
 	fi
 endef
 
-.PHONY: all test model-test directed release-faults function-signoff own-checks ci synth unit-counts floorplan pdn spares place cts groute route eco gds signoff check-floorplan decap-cap equivalence early picture clean-flow
+.PHONY: all test model-test fault-cases directed release-faults function-signoff own-checks ci synth unit-counts floorplan pdn spares place cts groute route eco gds signoff check-floorplan decap-cap equivalence early picture clean-flow
 
 all: gds
 
@@ -169,7 +169,7 @@ signoff: $(FLOW_BUILD)/final.gds
 own-checks: NETLIST_SCAN  = $(FLOW_BUILD)/final.v
 own-checks: NETLIST_POWER = $(FLOW_BUILD)/final.v
 own-checks: DEF_POWER     = $(FLOW_BUILD)/final.def
-own-checks: check-floorplan check-spares scan-sim xcheck xcheck-routed power-check-grades clock-report two-instance-grades decap-cap port-trace directed
+own-checks: check-floorplan check-spares scan-sim xcheck xcheck-routed power-check-grades clock-report two-instance-grades decap-cap reset-outputs port-trace fault-cases directed
 
 # ------------------------------------------------------------------------------
 # Continuous integration
@@ -179,7 +179,7 @@ own-checks: check-floorplan check-spares scan-sim xcheck xcheck-routed power-che
 # directed benches, the tests of the mended faults on release 1.4, the
 # port-trace comparison with release 1.4 and its planted fault, the mutants
 # of the power gates, and the flow through placement with its checks
-test: model-test function-signoff directed release-faults port-trace port-trace-fault gate-mutants ci
+test: model-test function-signoff fault-cases directed release-faults port-trace port-trace-fault gate-mutants ci
 
 model-test:
 	python3 model/test_model.py
@@ -187,6 +187,12 @@ model-test:
 # Directed benches that the case format cannot express
 directed:
 	scripts/run_directed.sh -b $(BUILD)/directed
+
+# One case for each fault mended since release 1.4. Sign-off's bench takes
+# twelve runs, so slips and underflow carry the same inputs there.
+FAULT_CASES := stale_packet bank_access early_valids id_reuse head_slip
+fault-cases:
+	scripts/run_bench.sh -b $(BUILD)/fault_cases $(foreach case,$(FAULT_CASES),'+case=$(case)')
 
 # Each test of a fault mended since release 1.4 must fail on its RTL
 release-faults:

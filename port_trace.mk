@@ -8,10 +8,12 @@ PORT_TRACE_FILES      ?=
 PORT_TRACE_FAULT      ?= tests/faults/late_ready.patch
 PORT_TRACE_FAULT_PORT ?= w_desc_tready
 
-# Mends that change the outputs in the bench runs. The reference is release
-# 1.4 with these files of the working tree, so that every difference from
-# release 1.4 in these runs is shown to come from them.
-PORT_TRACE_MENDED     ?= rtl/pcc_reset_sync.sv
+# Mends that change the outputs in the bench runs: the reset that asserts at
+# a clock edge (core_reset) and the host access beside the feed's writes to
+# other banks (races, an indirect command ends sooner). The reference is
+# release 1.4 with these files of the working tree, so that every difference
+# from release 1.4 in these runs is shown to come from them.
+PORT_TRACE_MENDED     ?= rtl/pcc_reset_sync.sv rtl/pcc_refwin.sv
 
 .PHONY: port-trace port-trace-fault
 

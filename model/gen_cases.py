@@ -663,9 +663,12 @@ def case_slips():
     b.jump(100)
     b.burst((b.now() + 16) & TS_MASK, 60, 21, offer=b.count - 30)
     run_to(b.now(), 16 + 60 + 80)
+    # early valids after a window and one clock after a head decision
+    b.run(60)
+    cadence = add_early_valids(b) + add_head_slip(b)
     # second review, case 1
     idle = add_long_idle(b)
-    b.final_reads(b.count, [20, 21, 22] + idle)
+    b.final_reads(b.count, [20, 21, 22] + cadence + idle)
     b.finish()
     return b
 
@@ -714,7 +717,9 @@ def case_underflow():
     u1.packet_offer = b.load_sample(u1.t0) + 3
     for plan in [stalled, filling] + later:
         plan.resume = b.load_sample(plan.t0) + 300
-    b.final_reads(b.count, [30, 31, 32, 33])
+    # stale packets, host access to a streaming bank, descriptor numbers
+    window = add_stale_packet(b) + add_bank_access(b, 14) + add_id_reuse(b, 12, 40)
+    b.final_reads(b.count, [30, 31, 32, 33] + window)
     b.finish()
     return b
 
@@ -1023,6 +1028,234 @@ def add_reset_access(b):
         b.run(150 + 7 * k)
 
 
+def add_id_reuse(b, slot, first_slot):
+    """A burst of 4096 samples on a preloaded slot and, while its packet still
+    streams, twenty stale descriptors that the guard drops, on slots
+    first_slot to first_slot + 19. Returns the slot to read back."""
+    gain, _ = fresh_channel(b.rng)
+    b.channel(slot, gain, 4 * 90 + b.rng.randrange(-40, 41))
+    preload(b, b.count, slot, 90, gain)
+    b.run(300)
+    long_burst = b.burst(b.now() + 10, 4096, slot)
+
+    # 8 to 37 samples apart, each dropped at the next sample
+    at = b.load_sample(long_burst.t0) + 8
+    for k in range(20):
+        t0 = long_burst.t0 - b.rng.randrange(100, 3001)
+        b.burst(t0, b.rng.randrange(1, 201), first_slot + k, offer=at, transmit=False, packet="missing")
+        at += b.rng.randrange(8, 38)
+    b.run(pm.ts_diff(long_burst.t0 + long_burst.length, b.now()) + 64)
+    return [slot]
+
+
+def case_id_reuse():
+    b = Builder("id_reuse", 113, start_ts=0x13570000)
+    b.run(72)
+    slots = add_id_reuse(b, 12, 20)
+    b.final_reads(b.count, slots)
+    b.finish()
+    return b
+
+
+def add_early_valids(b):
+    """Valids off cadence just after a burst's last window sample, and a slip
+    inside a window. Returns the slots to read back."""
+    delay, length = 392, 6
+    window = pm.window_length(length, delay)
+    # Gaps of the valids after the last window sample t, from that of t + 1.
+    # The last plan slips inside its window instead: the valid of t - 3 comes
+    # 5 clocks after that of t - 4 and the next one 2 clocks later.
+    plans = [(7, 7), (7,), (2,), (3,), (1,), (4,), (5,), (6,), (2, 3), (1, 1, 1)]
+    slots = list(range(8, 8 + len(plans) + 1))
+    at = b.count
+    b.run(8)
+    for slot in slots:
+        gain, _ = fresh_channel(b.rng)
+        b.channel(slot, gain, 4 * delay + b.rng.randrange(-12, 13))
+        preload(b, at, slot, delay, gain)
+    b.run(100 + 40 * len(slots))
+
+    def burst_here(slot, burst_length=length):
+        t0 = (b.now() + 40) & TS_MASK
+        b.burst(t0, burst_length, slot)
+        return t0
+
+    for slot, gaps in zip(slots, plans):
+        t0 = burst_here(slot)
+        b.run(pm.ts_diff((t0 + (delay >> 6) + window - 1) & TS_MASK, b.now()) + 1)
+        for gap in gaps:
+            b.gap_next(gap)
+            b.run(1)
+        b.run(60)
+
+    slipped = burst_here(slots[-1])
+    b.run(pm.ts_diff((slipped + (delay >> 6) + 3) & TS_MASK, b.now()))
+    b.gap_next(5)
+    b.run(1)
+    b.gap_next(2)
+    b.run(60)
+    # the slipped burst is a token, and the next on its slot is estimated
+    t0 = burst_here(slots[-1], 40)
+    b.run(pm.ts_diff(t0, b.now()) + 40 + 60)
+    return slots
+
+
+def case_early_valids():
+    b = Builder("early_valids", 121, start_ts=0x0E000000)
+    slots = add_early_valids(b)
+    b.final_reads(b.count, slots)
+    b.finish()
+    return b
+
+
+def add_head_slip(b):
+    """Valids one clock after the valid of a head decision. Returns the slots
+    to read back."""
+    slots = [50, 51, 52, 53, 54, 55, 56, 57]
+    for slot in slots:
+        b.channel(slot, *fresh_channel(b.rng))
+    b.run(130)
+
+    def one_clock_after(count=1):
+        for _ in range(count):
+            b.gap_next(1)
+            b.run(1)
+
+    # A loads at its load instant and the next valid comes one clock later:
+    # A slips there, and B loads at its own load instant. Then the same with
+    # a third valid one clock after the second.
+    for slot_a, slot_b, extra in ((50, 51, 1), (52, 53, 2)):
+        a = b.burst(b.now() + 60, 11, slot_a)
+        b.burst(a.t0 + 75, 20, slot_b)
+        b.run(pm.ts_diff(a.t0 - pm.LOAD_LEAD, b.now()) + 1)
+        one_clock_after(extra)
+        b.run(75 + 20 + 60)
+
+    # A's packet is missing: A underflows at its load and the valid one clock
+    # later is outside its span. B loads at its own load instant.
+    a = b.burst(b.now() + 60, 11, 54, packet="missing")
+    b.burst(a.t0 + 75, 20, 55)
+    b.run(pm.ts_diff(a.t0 - pm.LOAD_LEAD, b.now()) + 1)
+    one_clock_after()
+    b.run(75 + 20 + 60)
+
+    # A timestamp step drops A as late, and the valid one clock later is B's
+    # load instant
+    a = b.burst(b.now() + 60, 11, 56, transmit=False, packet="missing")
+    b.run(pm.ts_diff(a.t0 - 30, b.now()))
+    b.jump(20)
+    c = b.burst(b.now() + 1 + pm.LOAD_LEAD, 20, 56)
+    b.run(1)
+    one_clock_after()
+    b.run(pm.ts_diff(c.t0, b.now()) + 20 + 60)
+
+    # P loads, and A within its guard reaches the head at once and is dropped
+    # at the next sample. The valid one clock later slips P, and B loads at its
+    # own load instant.
+    p = b.burst(b.now() + 60, 30, 57)
+    b.burst(p.t0 + 10, 5, 57, transmit=False, packet="missing")
+    b.burst(p.t0 + 30 + pm.GUARD + 30, 20, 50)
+    b.run(pm.ts_diff(p.t0 - pm.LOAD_LEAD, b.now()) + 2)
+    one_clock_after()
+    b.run(30 + pm.GUARD + 30 + 20 + 60)
+    return slots
+
+
+def case_head_slip():
+    b = Builder("head_slip", 122, start_ts=0x7A000000)
+    slots = add_head_slip(b)
+    b.final_reads(b.count, slots)
+    b.finish()
+    return b
+
+
+def add_stale_behind_long(b, slots, long_length=800, length=1940, distance=1000, stale_length=700):
+    """A long burst, a burst queued behind it and a stale descriptor behind
+    that, all offered together. Returns the slots to read back."""
+    long_slot, slot, stale_slot = slots
+    for s in (long_slot, slot):
+        if s not in b.channels:
+            b.channel(s, *fresh_channel(b.rng))
+    at = b.count
+    t_long = (b.now() + 120) & TS_MASK
+    t_next = (t_long + long_length + pm.GUARD + 20) & TS_MASK
+    b.burst(t_long, long_length, long_slot, offer=at)
+    b.burst(t_next, length, slot, offer=at)
+
+    # The next packet fills the window about when the long burst ends, so the
+    # stale packet streams from before that end to past the next load.
+    b.burst((t_next - distance) & TS_MASK, stale_length, stale_slot, offer=at, transmit=False)
+    b.run(pm.ts_diff((t_next + length) & TS_MASK, b.now()) + 64)
+    return [long_slot, slot]
+
+
+def add_bank_access(b, slot):
+    """Host accesses to the four reference banks while a 4096-sample packet
+    streams into the window. Returns the slot to read back."""
+    b.channel(slot, *fresh_channel(b.rng))
+    b.run(72)
+    lead = 200
+    long_burst = b.burst(b.now() + 300, 4096, slot, lead=lead)
+    b.run(pm.ts_diff(long_burst.t0 + long_burst.length, b.now()) + 64)
+
+    # The feed starts at the offer and the window takes about a word a clock
+    # for some 2,000 clocks. Host writes go to window words that the feed
+    # reaches only later, and host reads to words that it has written once
+    # and writes again only after the load.
+    at = b.index_hint(long_burst.t0 - 16 - lead) + 25
+    for bank in range(4):
+        k = (long_burst.t0 - 16 + 1500 + bank) % pm.WINDOW_SIZE
+        b.event(at, pm.IND_WRITE, (k % 4) << 12 | k // 4, b.rng.getrandbits(32), note="ahead of the feed")
+    for bank in range(4):
+        k = (long_burst.t0 - 16 + 100 + bank) % pm.WINDOW_SIZE
+        b.event(at, pm.IND_READ, (k % 4) << 12 | k // 4, note="behind the feed")
+    return [slot]
+
+
+def case_bank_access():
+    b = Builder("bank_access", 115, start_ts=0x5A000000)
+    slots = add_bank_access(b, 14)
+    b.final_reads(b.count, slots)
+    b.finish()
+    return b
+
+
+def add_stale_packet(b):
+    """A dropped descriptor's packet 2048 samples stale behind a burst, and a
+    stale descriptor behind a burst queued behind a long one. Returns the
+    slots to read back."""
+    for slot in (4, 5):
+        b.channel(slot, *fresh_channel(b.rng))
+    b.run(72)
+
+    # Slots 0 and 7 start from a preloaded estimate, so that a corrupted
+    # reference shows in the cancelled samples too.
+    for slot, delay in ((0, 40), (7, -60)):
+        gain, _ = fresh_channel(b.rng)
+        b.channel(slot, gain, 4 * delay + b.rng.randrange(-40, 41))
+        preload(b, 70, slot, delay, gain)
+    b.run(300)
+
+    # A with V 2048 samples stale behind it, then C, offered at T - 150. V's
+    # packet is paired with V before A loads, and V is dropped by the guard.
+    t = (b.now() + 150) & TS_MASK
+    at = b.count
+    b.burst(t, 50, 0, offer=at)
+    b.burst((t - 2048) & TS_MASK, 20, 4, offer=at)
+    b.burst((t + 94) & TS_MASK, 40, 5, offer=at)
+    b.run(pm.ts_diff((t + 94 + 40) & TS_MASK, b.now()) + 64)
+
+    return [0, 5] + add_stale_behind_long(b, (6, 7, 8))
+
+
+def case_stale_packet():
+    b = Builder("stale_packet", 114, start_ts=0x4E000000)
+    slots = add_stale_packet(b)
+    b.final_reads(b.count, slots)
+    b.finish()
+    return b
+
+
 CASES = {
     "workload": case_workload,
     "idle": case_idle,
@@ -1036,6 +1269,11 @@ CASES = {
     "ctrl_reset": case_ctrl_reset,
     "memories": case_memories,
     "races": case_races,
+    "id_reuse": case_id_reuse,
+    "stale_packet": case_stale_packet,
+    "bank_access": case_bank_access,
+    "early_valids": case_early_valids,
+    "head_slip": case_head_slip,
 }
 
 

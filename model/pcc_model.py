@@ -26,6 +26,9 @@ LOAD_LEAD = 16
 GUARD_SPAN = LOAD_LEAD + GUARD
 SWEEPS = 4
 PERIOD = 8
+# A sample's first correlation term reaches its accumulator in the clock this
+# many clocks after the sample's valid.
+CORR_FIRST = 4
 
 INIT_CLOCKS = 512
 SYNC_CLOCKS = 2
@@ -798,6 +801,7 @@ class Model:
         self.waiting = None
         self.prev_sample = None
         self.period_start = None
+        self.eval_wait = False
         self.core_ctrl = 3
         self.reset_feed_state.append((c, self.ref_mode, len(self.ref_entry.words) if self.ref_entry else 0))
         self.ref_mode = "discard"
@@ -830,7 +834,9 @@ class Model:
     def end_burst(self, b, n, clock=None):
         b.end_sample = n
         b.end_clock = self.valid_clock[n] if clock is None else clock
-        b.handoff = self.handoff_clock(b.end_clock)
+        # A burst that ends at or just after its load also waits for its own
+        # store phase, which ends ceil(N / 2) + 4 clocks after it starts.
+        b.handoff = max(self.handoff_clock(b.end_clock), b.store_clock + self.sizes.tap_words + 6)
         # Behind a burst that still waits for its hand-off, this one goes
         # once the hand-off register is released, at copy count 2N - 1.
         w = self.waiting
@@ -873,11 +879,12 @@ class Model:
         yi, yq = ri, rq
         b = self.active
         if b is not None:
-            if b.taps is None:
-                raise CheckError(f"burst T0 {b.t0:#x}: sample {n} arrives before its store phase")
+            # a valid in the load's own clock slips before the store phase
             if not (on_cadence and tag_ok):
                 b.slip = True
                 self.end_burst(b, n)
+            elif b.taps is None:
+                raise CheckError(f"burst T0 {b.t0:#x}: sample {n} arrives before its store phase")
             else:
                 offset = ts_diff(ts, (b.t0 + b.path.dint) & TS_MASK)
                 if 0 <= offset < b.window:
@@ -930,8 +937,12 @@ class Model:
         if e.first_eval is None:
             e.first_eval = lead
             e.head_on_accept = e.accept >= self.valid_clock[n] - PERIOD
+        # The guard counts the samples captured after the load instant's
+        # sample up to the clock before the rules run, so a sample judged a
+        # clock late is counted too.
         last = self.last_loaded
-        if last is not None and n - last.load_sample < last.length + GUARD_SPAN and \
+        counted = n - (1 if self.valid_clock[n] == c - 1 else 0)
+        if last is not None and counted - last.load_sample < last.length + GUARD_SPAN - 1 and \
                 ts_before(e.t0, (last.t0 + last.length + GUARD) & TS_MASK):
             self.drop(e, c, guard=1)
         elif lead < LOAD_LEAD:
@@ -953,6 +964,7 @@ class Model:
         return False
 
     def drop(self, e, c, late=0, guard=0):
+        self.decision_clock = c
         e.dropped = True
         e.free = c + 1
         beat = pack_status(e.slot, e.t0, late=late, guard=guard, not_estimated=1)
@@ -968,6 +980,7 @@ class Model:
                 self.hazard(f"descriptor T0 {e.t0:#x} loads while two bursts wait for their hand-offs")
             last.wait_from = c
             self.waiting = last
+        self.decision_clock = c
         b = Burst(e, c, n, self.core_ctrl & 1, (self.core_ctrl >> 1) & 1)
         e.loaded = True
         e.burst = b
@@ -1120,6 +1133,22 @@ class Model:
         e = self.head()
         return None if e is None else (e.t0 - 16) & TS_MASK
 
+    def check_overwrite(self, e, ts, word, c):
+        """A word written over a different sample that another queued or
+        loaded burst still reads would corrupt that burst, which the model
+        does not predict."""
+        sz = self.sizes
+        for other in self.queue:
+            if other is e or other.packet != "paired" or other.dropped:
+                continue
+            if (other.free is not None and other.free <= c) or \
+                    (other.burst is not None and other.burst.end_sample is not None):
+                continue
+            j = ts_diff(ts, other.t0)
+            if sz.centre - sz.n - 1 <= j <= other.length + sz.centre + 1 and j + 16 < len(other.words) \
+                    and other.words[j + 16] != unpack_iq16(word):
+                self.hazard(f"packet T0 {e.t0:#x} written over x({j}) of T0 {other.t0:#x} at clock {c}")
+
     def ref_step(self, c):
         if self.ref_ptr >= len(self.case.ref):
             return
@@ -1161,18 +1190,28 @@ class Model:
         j = len(e.words) - 16
         alive = not e.dropped and (e.free is None or e.free > c) and \
             not (e.burst is not None and e.burst.end_sample is not None)
+        written = alive
         if alive:
             ts = (e.t0 + j) & TS_MASK
             oldest = self.oldest_needed()
-            if oldest is not None and ts_diff(ts, oldest) >= WINDOW_SIZE:
+            ahead = None if oldest is None else ts_diff(ts, oldest)
+            if ahead is not None and ahead >= WINDOW_SIZE:
                 self.window_full_clocks += 1
                 return
-            k = ts % WINDOW_SIZE
-            self.ref_mem[k % 4][(k // 4) % 512] = word
+            # A word before the oldest sample in use is taken but not
+            # written, since its index belongs to a sample in use.
+            if ahead is not None and ahead < 0:
+                written = False
+                self.stale_words += 1
+            else:
+                self.check_overwrite(e, ts, word, c)
+                k = ts % WINDOW_SIZE
+                self.ref_mem[k % 4][(k // 4) % 512] = word
+                self.ref_write_log.setdefault(k, []).append(c)
         if not alive and e.discard_clock is None:
             e.discard_clock = c
         e.words.append(unpack_iq16(word))
-        e.write_clock.append(c if alive else None)
+        e.write_clock.append(c if written else None)
         self.ref_ptr += 1
         if last:
             if j != e.length + 15:
@@ -1212,9 +1251,13 @@ class Model:
         self.reset_clocks = []
         self.reset_feed_state = []
         self.window_full_clocks = 0
+        self.stale_words = 0
+        self.ref_write_log = {}
         self.held_loads = 0
         self.max_queue = 0
         self.ld_start = None
+        self.eval_wait = False
+        self.decision_clock = None
         self.register_reset()
         self.schedule_events()
 
@@ -1232,6 +1275,18 @@ class Model:
                 self.resend_ctrl(c, c)
             resetting = self.in_reset(c)
 
+            # The head rules take effect in the clock after a valid, or one
+            # clock later when a descriptor left the head in the valid's own
+            # clock. A sample arriving in that clock already sees the result.
+            n1 = self.clock_to_sample.get(c - 1)
+            due = self.eval_wait or (n1 is not None and n1 == self.period_sample)
+            self.eval_wait = False
+            if due and not resetting:
+                if self.decision_clock == c - 1:
+                    self.eval_wait = True
+                else:
+                    self.evaluate_head(self.period_sample, c)
+
             n = self.clock_to_sample.get(c)
             if n is not None and n not in self.lost_samples:
                 if resetting:
@@ -1239,10 +1294,6 @@ class Model:
                 self.arrive(n, c)
             elif not resetting and self.period_start is not None and c == self.period_start + PERIOD:
                 self.empty_period(c)
-
-            n1 = self.clock_to_sample.get(c - 1)
-            if n1 is not None and not resetting and n1 == self.period_sample:
-                self.evaluate_head(n1, c)
 
             while ev_index < len(self.reg_events) and self.reg_events[ev_index].effect <= c:
                 self.run_event(self.reg_events[ev_index], c)
@@ -1266,6 +1317,7 @@ class Model:
         figures = {"max_core_wait": 0, "max_wb_after_last": 0, "min_release_margin": None,
                    "loads_before_handoff": 0, "min_handoff_gap": None, "cut_commands": self.cut_commands,
                    "max_store_wait": 0, "window_full_clocks": self.window_full_clocks,
+                   "stale_words": self.stale_words,
                    "held_loads": self.held_loads, "held_handoffs": 0, "max_queue": self.max_queue,
                    "reset_feed": self.reset_feed_state}
 
@@ -1329,7 +1381,7 @@ class Model:
             if nxt is not None:
                 if nxt.first_window_sample is not None:
                     release = b.copy_start + sz.t_copy - 1
-                    margin = self.valid_clock[nxt.first_window_sample] + PERIOD - release
+                    margin = self.valid_clock[nxt.first_window_sample] + CORR_FIRST - release
                     if figures["min_release_margin"] is None or margin < figures["min_release_margin"]:
                         figures["min_release_margin"] = margin
                     if margin <= 0:
@@ -1340,8 +1392,6 @@ class Model:
                     figures["loads_before_handoff"] += 1
                     if nxt.end_clock is not None and nxt.end_clock <= b.handoff:
                         self.hazard(f"burst T0 {nxt.t0:#x} ends before the previous hand-off")
-            if b.handoff != b.end_clock + 2 * PERIOD and not (held or b.wait_from is not None):
-                self.hazard(f"burst T0 {b.t0:#x}: an early valid moves its hand-off")
 
         self.check_store_order()
         self.check_host_races()
@@ -1410,6 +1460,10 @@ class Model:
     def check_host_races(self):
         for kind, lo, hi, mem, word in (x for x in self.store_log if x[0] == "host"):
             if mem < 4:
+                # the feed and the host meet on one word in any order
+                k = 4 * word + mem
+                if any(lo - 8 <= wc <= hi + 8 for wc in self.ref_write_log.get(k, ())):
+                    self.hazard(f"host access to window index {k} meets a reference write")
                 continue
             slot = word // 8 if mem == MEM_TAP else word
             for other in self.store_log:

@@ -297,6 +297,38 @@ def test_load_held_by_waiting_burst():
     assert len(batch) == len(slots) - 3 and all(x.status_clock is not None for x in batch), "a burst is lost"
 
 
+def test_valid_after_head_decision():
+    # A loads at its load instant and the next valid comes one clock later:
+    # A slips at it, and B, 75 samples behind A, loads at its own load
+    # instant. After a late drop, the valid one clock later is judged against
+    # the new head and loads it, one clock later than on cadence.
+    gap = 2 if BAD else 1
+    builder = gc.Builder("head_valid", 118, start_ts=0x60000000)
+    builder.channel(3, (10000, 2000), 0)
+    builder.channel(4, (-6000, 9000), 0)
+    builder.run(130)
+    a = builder.burst(builder.now() + 60, 11, 3)
+    builder.burst(a.t0 + 75, 20, 4)
+    builder.run(pm.ts_diff(a.t0 - pm.LOAD_LEAD, builder.now()) + 1)
+    builder.gap_next(gap)
+    builder.run(200)
+    dropped = builder.burst(builder.now() + 60, 11, 3, transmit=False, packet="missing")
+    builder.run(pm.ts_diff(dropped.t0 - 30, builder.now()))
+    builder.jump(20)
+    c = builder.burst(builder.now() + 1 + pm.LOAD_LEAD, 20, 4)
+    builder.run(1)
+    builder.gap_next(gap)
+    builder.run(200)
+    builder.finish()
+    result = pm.run_case(builder.build())
+    first, second, third = result.bursts
+    assert first.slip and first.end_sample == first.load_sample + 1, "A does not slip at the next valid"
+    assert second.estimated and second.entry.t0 == a.t0 + 75, "B is not loaded and estimated"
+    assert len(result.drops) == 1 and result.drops[0][2].t0 == dropped.t0, "another descriptor is dropped"
+    load = result.valid_clock[third.load_sample]
+    assert third.estimated and third.load_clock == load + 2, f"the new head loads {third.load_clock - load} clocks after its valid"
+
+
 def test_model_rejects_bad_case():
     # A packet one sample short must stop the model, not pass silently.
     builder = gc.Builder("short_packet", 7)
@@ -332,6 +364,7 @@ TESTS = [
     test_ctrl_sent_again_after_resets,
     test_ctrl_resend_window_refused,
     test_load_held_by_waiting_burst,
+    test_valid_after_head_decision,
     test_model_rejects_bad_case,
 ]
 

@@ -176,6 +176,8 @@ module gorzow_pcc
   logic [31:0]                   limit_ts;
   logic [3:0]                    active_id;
   logic                          active_paired;
+  logic                          packet_held;
+  logic [3:0]                    packet_id;
 
   logic                          ho_valid;
   burst_ctx_t                    ho_ctx;
@@ -354,6 +356,8 @@ module gorzow_pcc
     .active_id     (active_id),
     .active_paired (active_paired),
     .rd_underflow  (rd_underflow),
+    .packet_held   (packet_held),
+    .packet_id     (packet_id),
     .ho_valid      (ho_valid),
     .ho_ctx        (ho_ctx),
     .ho_release    (ho_release),
@@ -423,6 +427,8 @@ module gorzow_pcc
     .pair_after    (pair_after),
     .abort_valid   (abort_valid),
     .abort_id      (abort_id),
+    .packet_held   (packet_held),
+    .packet_id     (packet_id),
     .limit_valid   (limit_valid),
     .limit_ts      (limit_ts),
     .active_id     (active_id),

@@ -9,8 +9,8 @@ module pcc_corr
   input  logic                          rst_n,
   input  logic                          scan_en,
 
-  // sample t, started in cycle 5 of its period; lag l lands in cycle l mod 8
-  // of the next period
+  // sample t, started in cycle 1 of its period; lag l is fetched in the
+  // clock l mod 8 after the start and accumulated 3 clocks later
   input  logic                          start,
   input  tap_t [NUM_TAPS+1:0]           hist,
   input  logic signed [COMP_W-1:0]      r_i,
@@ -68,8 +68,8 @@ module pcc_corr
   acc_t [LANES-1:0]         sum_p;
 
   // ---------------------------------------------------------------------------
-  // Fetch. Steps 0 to 3 fall before the history shift at the end of cycle 0,
-  // so they read one place lower.
+  // Fetch. All eight steps fall between the history shift that brings in
+  // u(t) and the next one, so lag l is always hist[l + 1].
   // ---------------------------------------------------------------------------
 
   always_comb begin
@@ -77,7 +77,7 @@ module pcc_corr
       lag_next[lane] = '0;
       for (int s = 0; s < STEPS; s++) begin
         if ((start ? 0 : int'(step)) == s && lane * STEPS + s < NUM_TAPS) begin
-          lag_next[lane] = hist[lane * STEPS + s + (s >= 4 ? 2 : 1)];
+          lag_next[lane] = hist[lane * STEPS + s + 1];
         end
       end
     end
@@ -206,7 +206,7 @@ module pcc_corr
   end
 
   // ---------------------------------------------------------------------------
-  // Accumulators, frozen while handed off and cleared by the release
+  // Accumulators, held once the copy stage has read them, cleared by the release
   // ---------------------------------------------------------------------------
 
   // one adder per component and lane, on the accumulator of this step's lag
@@ -229,12 +229,14 @@ module pcc_corr
 
   // One gate for each tap, open in the tap's step and at the release
   for (genvar k = 0; k < NUM_TAPS; k++) begin : g_acc
+    logic acc_add;
     logic acc_load;
     logic acc_clk;
     acc_t acc_r_q;
     acc_t acc_p_q;
 
-    assign acc_load = ho_release || (sum_valid && int'(sum_step) == k % STEPS);
+    assign acc_add  = sum_valid && int'(sum_step) == k % STEPS;
+    assign acc_load = ho_release || acc_add;
 
     pcc_clock_gate u_gate (
       .clk     (clk),
@@ -258,6 +260,12 @@ module pcc_corr
 
     assign acc_r[k] = acc_r_q;
     assign acc_p[k] = acc_p_q;
+
+    // The copy stage reads R(k) at ho_sel = k and p(k) at NUM_TAPS + k, and
+    // R(0) from the hand-off on, so neither may change from then on
+    held_after_copy_read : assert property (
+      @(posedge clk) disable iff (!rst_n) !(acc_add && ho_valid && int'(ho_sel) >= k)
+    );
   end
 
   always_comb begin
@@ -270,8 +278,10 @@ module pcc_corr
 
   assign busy = start || running || fetch_valid || mult_valid || sum_valid || ho_release;
 
-  no_accumulate_while_handed_off : assert property (
-    @(posedge clk) !(sum_valid && ho_valid)
+  // the release clears every accumulator, so no earlier sample may still be
+  // on its way to them
+  no_sample_across_release : assert property (
+    @(posedge clk) disable iff (!rst_n) !(ho_release && (running || fetch_valid || mult_valid || sum_valid))
   );
 
 endmodule

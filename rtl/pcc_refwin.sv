@@ -27,6 +27,10 @@ module pcc_refwin
   input  logic        abort_valid,
   input  logic [3:0]  abort_id,
 
+  // the packet being written or discarded keeps its number
+  output logic        packet_held,
+  output logic [3:0]  packet_id,
+
   // oldest sample in use: a word must stay less than 2048 samples after it
   input  logic        limit_valid,
   input  logic [31:0] limit_ts,
@@ -63,6 +67,7 @@ module pcc_refwin
   state_t      state;
   logic [31:0] cur_ts;
   logic [3:0]  cur_id;
+  logic        cur_held;
 
   logic [1:0]  fifo_count;
   logic        expect_header;
@@ -81,6 +86,8 @@ module pcc_refwin
   logic        header_before;
   logic [31:0] space_diff;
   logic        space_ok;
+  logic        stale;
+  logic        word_go;
   logic        write_go;
   logic [31:0] written_diff;
 
@@ -90,6 +97,7 @@ module pcc_refwin
   logic [8:0]  ind_word;
   logic [31:0] ind_wdata;
   logic        ind_go;
+  logic        ind_clash;
   logic [2:0]  ind_pipe;
   logic [1:0]  ind_bank_pipe [3];
 
@@ -155,9 +163,14 @@ module pcc_refwin
   assign header_equal  = header_diff == 32'd0;
   assign header_before = target_diff != 32'd0 && !target_diff[31];
 
+  // A word before the oldest sample in use is needed by no burst that can
+  // still load. It is taken from the feed but not written, since its index
+  // would alias a sample in use.
   assign space_diff = cur_ts - limit_ts;
-  assign space_ok   = !limit_valid || space_diff[31] || space_diff < 32'(WINDOW_SIZE);
-  assign write_go   = state == WRITE && head_valid && space_ok && !rd_req;
+  assign stale      = limit_valid && space_diff[31];
+  assign space_ok   = !limit_valid || stale || space_diff < 32'(WINDOW_SIZE);
+  assign word_go    = state == WRITE && head_valid && space_ok && (stale || !rd_req);
+  assign write_go   = word_go && !stale;
 
   assign pair_hit   = state == HEADER && head_valid && pair_valid && header_equal;
   assign pair_after = state == HEADER && head_valid && pair_valid && !header_equal
@@ -168,7 +181,7 @@ module pcc_refwin
     case (state)
       DISCARD: pop = head_valid;
       HEADER:  pop = head_valid && pair_valid && (header_equal || header_before);
-      WRITE:   pop = write_go;
+      WRITE:   pop = word_go;
       default: pop = 1'b0;
     endcase
   end
@@ -176,19 +189,22 @@ module pcc_refwin
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       // the tail of a packet cut by the reset is never paired
-      state  <= DISCARD;
-      cur_ts <= '0;
-      cur_id <= '0;
+      state    <= DISCARD;
+      cur_ts   <= '0;
+      cur_id   <= '0;
+      cur_held <= 1'b0;
     end else begin
       if (pop && head_last) begin
-        state <= HEADER;
+        state    <= HEADER;
+        cur_held <= 1'b0;
       end else begin
         case (state)
           HEADER: begin
             if (pair_hit) begin
-              state  <= pair_dead ? DISCARD : WRITE;
-              cur_ts <= pair_t0 - 32'(LOAD_LEAD);
-              cur_id <= pair_id;
+              state    <= pair_dead ? DISCARD : WRITE;
+              cur_ts   <= pair_t0 - 32'(LOAD_LEAD);
+              cur_id   <= pair_id;
+              cur_held <= 1'b1;
             end else if (pop) begin
               state <= DISCARD;
             end
@@ -201,11 +217,14 @@ module pcc_refwin
           default: state <= state;
         endcase
       end
-      if (write_go) begin
+      if (word_go) begin
         cur_ts <= cur_ts + 32'd1;
       end
     end
   end
+
+  assign packet_held = cur_held;
+  assign packet_id   = cur_id;
 
   // ---------------------------------------------------------------------------
   // Underflow: the newest of the four samples must already be written
@@ -217,10 +236,11 @@ module pcc_refwin
                             && (written_diff == 32'd0 || written_diff[31])));
 
   // ---------------------------------------------------------------------------
-  // Indirect access, served when neither a read nor a write wants the banks
+  // Indirect access, served when neither a read nor a write wants its bank
   // ---------------------------------------------------------------------------
 
-  assign ind_go = ind_pending && !rd_req && !write_go;
+  assign ind_clash = write_go && cur_ts[1:0] == ind_bank;
+  assign ind_go    = ind_pending && !rd_req && !ind_clash;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -254,7 +274,8 @@ module pcc_refwin
   assign mem_rdata = mem_done ? bank_q[ind_bank_pipe[2]] : 32'd0;
 
   // ---------------------------------------------------------------------------
-  // Bank inputs, registered: read first, then the feed, then the host
+  // Bank inputs, registered: read first, then the feed, then the host, each
+  // bank on its own
   // ---------------------------------------------------------------------------
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -275,21 +296,17 @@ module pcc_refwin
           bank_men[b]  <= 1'b1;
           bank_ren[b]  <= 1'b1;
           bank_addr[b] <= 9'((rd_ts + 32'((b - int'(rd_ts[1:0])) & 3)) >> 2);
-        end else if (write_go) begin
-          if (cur_ts[1:0] == 2'(b)) begin
-            bank_men[b]   <= 1'b1;
-            bank_wen[b]   <= 1'b1;
-            bank_addr[b]  <= cur_ts[10:2];
-            bank_wdata[b] <= head_data;
-          end
-        end else if (ind_go) begin
-          if (ind_bank == 2'(b)) begin
-            bank_men[b]   <= 1'b1;
-            bank_wen[b]   <= ind_write;
-            bank_ren[b]   <= !ind_write;
-            bank_addr[b]  <= ind_word;
-            bank_wdata[b] <= ind_wdata;
-          end
+        end else if (write_go && cur_ts[1:0] == 2'(b)) begin
+          bank_men[b]   <= 1'b1;
+          bank_wen[b]   <= 1'b1;
+          bank_addr[b]  <= cur_ts[10:2];
+          bank_wdata[b] <= head_data;
+        end else if (ind_go && ind_bank == 2'(b)) begin
+          bank_men[b]   <= 1'b1;
+          bank_wen[b]   <= ind_write;
+          bank_ren[b]   <= !ind_write;
+          bank_addr[b]  <= ind_word;
+          bank_wdata[b] <= ind_wdata;
         end
       end
     end
@@ -347,5 +364,18 @@ module pcc_refwin
 
   assign busy = head_valid || ind_pending || ind_pipe != 0 || rd_pipe != 0
                 || bank_men[0] || bank_men[1] || bank_men[2] || bank_men[3];
+
+  // A pending host access goes within 8 clocks: fill reads come every second
+  // clock, step reads once a period, and the feed writes a bank at most once
+  // in four writes, so no 8 clocks in a row can all be taken.
+  logic ind_held;
+
+  assign ind_held = ind_pending && !ind_go;
+
+  host_access_within_8_clocks : assert property (
+    @(posedge clk) disable iff (!rst_n)
+      !(ind_held && $past(ind_held, 1) && $past(ind_held, 2) && $past(ind_held, 3)
+        && $past(ind_held, 4) && $past(ind_held, 5) && $past(ind_held, 6) && $past(ind_held, 7))
+  );
 
 endmodule

@@ -67,6 +67,8 @@ module pcc_sched
   output logic [3:0]                    active_id,
   output logic                          active_paired,
   input  logic                          rd_underflow,
+  input  logic                          packet_held,
+  input  logic [3:0]                    packet_id,
 
   // hand-off to the solver
   output logic                          ho_valid,
@@ -107,6 +109,10 @@ module pcc_sched
   logic [3:0]  target_id;
   logic        target_mark;
   logic [1:0]  target_packet;
+  logic        loaded_held;
+  logic [3:0]  loaded_id;
+  logic        waiting_held;
+  logic [3:0]  waiting_id;
   logic        queue_held;
 
   pcc_sched_queue u_queue (
@@ -125,6 +131,12 @@ module pcc_sched
     .head_load      (head_load),
     .head_drop      (head_drop),
     .burst_free     (burst_free),
+    .loaded_held    (loaded_held),
+    .loaded_id      (loaded_id),
+    .waiting_held   (waiting_held),
+    .waiting_id     (waiting_id),
+    .packet_held    (packet_held),
+    .packet_id      (packet_id),
     .target_valid   (target_valid),
     .target_is_head (target_is_head),
     .target_t0      (target_t0),
@@ -235,6 +247,7 @@ module pcc_sched
   logic                      pend_valid;
   logic [31:0]               pend_t0;
   logic [5:0]                pend_slot;
+  logic [3:0]                pend_id;
   logic signed [DELAY_W-1:0] pend_delay;
   logic                      pend_underflow;
   logic                      pend_slip;
@@ -293,6 +306,9 @@ module pcc_sched
       act_pt        <= '0;
       loading       <= 1'b0;
     end else begin
+      // A valid in the load's own clock is the first of the span and off
+      // cadence, so the burst slips there. After an underflow at the load,
+      // that valid starts the first period after the end instead.
       if (ld_start) begin
         act_valid     <= 1'b1;
         act_t0        <= head_t0;
@@ -303,11 +319,11 @@ module pcc_sched
         act_cancel_en <= cancel_en;
         act_adapt_en  <= adapt_en;
         act_rec       <= 1'b0;
-        act_ended     <= load_underflow;
-        act_abort     <= load_underflow;
+        act_ended     <= load_underflow || c0_valid;
+        act_abort     <= load_underflow || c0_valid;
         act_underflow <= load_underflow;
-        act_slip      <= 1'b0;
-        act_stage     <= '0;
+        act_slip      <= c0_valid && !load_underflow;
+        act_stage     <= {1'b0, c0_valid && load_underflow};
         act_pt        <= -PT_W'(LOAD_LEAD);
         loading       <= 1'b1;
       end else begin
@@ -368,6 +384,7 @@ module pcc_sched
     if (!rst_n) begin
       pend_t0        <= '0;
       pend_slot      <= '0;
+      pend_id        <= '0;
       pend_delay     <= '0;
       pend_underflow <= 1'b0;
       pend_slip      <= 1'b0;
@@ -376,6 +393,7 @@ module pcc_sched
     end else begin
       pend_t0        <= act_t0;
       pend_slot      <= act_slot;
+      pend_id        <= act_id;
       pend_delay     <= act_delay;
       pend_underflow <= act_underflow;
       pend_slip      <= act_slip;
@@ -404,6 +422,12 @@ module pcc_sched
     end
   end
 
+  // numbers the queue must not give again
+  assign loaded_held  = act_valid;
+  assign loaded_id    = act_id;
+  assign waiting_held = pend_valid;
+  assign waiting_id   = pend_id;
+
   // ---------------------------------------------------------------------------
   // Head rules, evaluated on the sample in c0 and applied in cycle 1
   // ---------------------------------------------------------------------------
@@ -417,6 +441,14 @@ module pcc_sched
   logic        rule_load;
   logic        drop_guard;
   logic        drop_late;
+  logic        head_moves;
+  logic        head_eval;
+  logic        eval_wait;
+
+  // The head leaves at the edge that ends a decision's clock. A valid
+  // captured in that clock is judged in the next one, against the new head.
+  assign head_moves = ld_start || drop_guard || drop_late;
+  assign head_eval  = (c0_valid || eval_wait) && !head_moves;
 
   assign lead       = head_t0 - c0_ts;
   assign guard_diff = prev_end - head_t0;
@@ -431,16 +463,20 @@ module pcc_sched
       ld_start    <= 1'b0;
       drop_guard  <= 1'b0;
       drop_late   <= 1'b0;
+      eval_wait   <= 1'b0;
       guard_left  <= '0;
       prev_end    <= '0;
     end else begin
       // No load while a burst waits for its hand-off: the head is then
       // dropped late on the next sample, with its status beat.
-      ld_start   <= c0_valid && head_valid && !rule_guard && !rule_late && rule_load && !pend_valid;
-      drop_guard <= c0_valid && head_valid && rule_guard;
-      drop_late  <= c0_valid && head_valid && !rule_guard && rule_late;
+      ld_start   <= head_eval && head_valid && !rule_guard && !rule_late && rule_load && !pend_valid;
+      drop_guard <= head_eval && head_valid && rule_guard;
+      drop_late  <= head_eval && head_valid && !rule_guard && rule_late;
+      eval_wait  <= (c0_valid || eval_wait) && head_moves;
+      // a valid in the load's own clock is already counted
       if (ld_start) begin
-        guard_left  <= 13'(head_len_m1) + 13'(GUARD_SAMPLES + LOAD_LEAD);
+        guard_left  <= 13'(head_len_m1) + (c0_valid ? 13'(GUARD_SAMPLES + LOAD_LEAD - 1)
+                                                    : 13'(GUARD_SAMPLES + LOAD_LEAD));
         prev_end    <= head_t0 + 32'(head_len_m1) + 32'(GUARD_SAMPLES + 1);
       end else if (c0_valid && guard_left != 13'd0) begin
         guard_left  <= guard_left - 13'd1;
@@ -514,21 +550,17 @@ module pcc_sched
   // Per-sample decisions in cycle 0, for the sample moving into c1
   // ---------------------------------------------------------------------------
 
-  logic correlate;
-
+  // The correlators start in cycle 1, while c1 and hist[1] hold the sample
+  // whatever the cadence, and fetch every lag before the next history shift.
   always_ff @(posedge queue_clk or negedge rst_n) begin
     if (!rst_n) begin
-      cancel    <= 1'b0;
-      resid_en  <= 1'b0;
-      correlate <= 1'b0;
+      cancel     <= 1'b0;
+      resid_en   <= 1'b0;
+      corr_start <= 1'b0;
     end else begin
-      cancel   <= cycle0 && in_window && ts_match && act_cancel_en;
-      resid_en <= cycle0 && in_window && ts_match;
-      if (cycle0) begin
-        correlate <= in_window && ts_match;
-      end else if (corr_start) begin
-        correlate <= 1'b0;
-      end
+      cancel     <= cycle0 && in_window && ts_match && act_cancel_en;
+      resid_en   <= cycle0 && in_window && ts_match;
+      corr_start <= cycle0 && in_window && ts_match;
     end
   end
 
@@ -547,7 +579,6 @@ module pcc_sched
       ip_step    <= 1'b0;
       hist_shift <= 1'b0;
       fir_start  <= 1'b0;
-      corr_start <= 1'b0;
     end else begin
       ip_step    <= datapath_live && !act_ended && cnt_next == 3'd0
                     && x_ahead >= -PT_W'(1) && x_ahead <= last_x - PT_W'(2);
@@ -555,7 +586,6 @@ module pcc_sched
                     && x_ahead >= -PT_W'(1) && x_ahead <= last_x + PT_W'(1);
       fir_start  <= datapath_live && !act_ended && cnt_next == 3'd6
                     && x_ahead >= -PT_W'(2) && x_ahead <= last_x - PT_W'(2);
-      corr_start <= correlate && !corr_start && cnt_next == 3'd5;
     end
   end
 
@@ -628,7 +658,7 @@ module pcc_sched
   // held hand-off, a store answer, or a pulse that must fall again.
   assign queue_busy = queue_held || burst_busy || loading || ld_rec_valid || ld_done || ho_valid
                       || guard_left != 13'd0
-                      || drop_guard || drop_late || cancel || resid_en || correlate
+                      || drop_guard || drop_late || eval_wait || cancel || resid_en
                       || ip_step || hist_shift || fir_start || corr_start;
 
   // a load finds the previous burst ended, and at most one waiting

@@ -29,6 +29,14 @@ module pcc_sched_queue
   // the loaded burst leaves at its hand-off
   input  logic        burst_free,
 
+  // numbers held outside the queue
+  input  logic        loaded_held,
+  input  logic [3:0]  loaded_id,
+  input  logic        waiting_held,
+  input  logic [3:0]  waiting_id,
+  input  logic        packet_held,
+  input  logic [3:0]  packet_id,
+
   // oldest unloaded descriptor without a packet
   output logic        target_valid,
   output logic        target_is_head,
@@ -56,6 +64,8 @@ module pcc_sched_queue
   logic [PTR_W:0]   occupancy;
   logic [PTR_W:0]   occupancy_next;
   logic [PTR_W-1:0] target_ptr;
+  logic             entry_queued [QUEUE_DEPTH];
+  logic [15:0]      id_held;
   logic [3:0]       next_id;
   logic             push;
   logic             pop;
@@ -78,6 +88,39 @@ module pcc_sched_queue
   assign target_t0      = entry_t0[target_ptr];
   assign target_id      = entry_id[target_ptr];
 
+  // A number stays held while a queued descriptor, the loaded or the waiting
+  // burst, or the packet in the window carries it. At most QUEUE_DEPTH + 3 =
+  // 11 of the 16 numbers are held, so an accepted descriptor always finds a
+  // free one.
+  always_comb begin
+    id_held = '0;
+    for (int k = 0; k < QUEUE_DEPTH; k++) begin
+      entry_queued[k] = {1'b0, PTR_W'(k) - read_ptr} < count;
+      if (entry_queued[k]) begin
+        id_held[entry_id[k]] = 1'b1;
+      end
+    end
+    if (loaded_held) begin
+      id_held[loaded_id] = 1'b1;
+    end
+    if (waiting_held) begin
+      id_held[waiting_id] = 1'b1;
+    end
+    if (packet_held) begin
+      id_held[packet_id] = 1'b1;
+    end
+  end
+
+  // lowest free number
+  always_comb begin
+    next_id = '0;
+    for (int n = 15; n >= 0; n--) begin
+      if (!id_held[n]) begin
+        next_id = 4'(n);
+      end
+    end
+  end
+
   // loaded bursts keep their entries until their hand-offs
   assign occupancy      = count + (PTR_W+1)'(loaded);
   assign occupancy_next = occupancy + (PTR_W+1)'(push) - (PTR_W+1)'(head_drop)
@@ -90,7 +133,6 @@ module pcc_sched_queue
       count         <= '0;
       paired        <= '0;
       loaded        <= '0;
-      next_id       <= '0;
       w_desc_tready <= 1'b0;
     end else begin
       w_desc_tready <= core_ready && occupancy_next < (PTR_W+1)'(QUEUE_DEPTH);
@@ -99,7 +141,6 @@ module pcc_sched_queue
       loaded        <= loaded + 2'(head_load) - 2'(burst_free);
       if (push) begin
         write_ptr <= write_ptr + 1'b1;
-        next_id   <= next_id + 4'd1;
       end
       if (pop) begin
         read_ptr <= read_ptr + 1'b1;
@@ -131,5 +172,39 @@ module pcc_sched_queue
   end
 
   assign busy = occupancy != 0;
+
+  // Two descriptors never share a number. Of the queued descriptors, only the
+  // one paired with the packet in the window shares its number.
+  logic id_shared;
+
+  always_comb begin
+    id_shared = loaded_held && waiting_held && loaded_id == waiting_id;
+    for (int k = 0; k < QUEUE_DEPTH; k++) begin
+      if (entry_queued[k]) begin
+        for (int m = k + 1; m < QUEUE_DEPTH; m++) begin
+          if (entry_queued[m] && entry_id[m] == entry_id[k]) begin
+            id_shared = 1'b1;
+          end
+        end
+        if (loaded_held && loaded_id == entry_id[k]) begin
+          id_shared = 1'b1;
+        end
+        if (waiting_held && waiting_id == entry_id[k]) begin
+          id_shared = 1'b1;
+        end
+        if (packet_held && packet_id == entry_id[k] && entry_packet[k] != 2'b01) begin
+          id_shared = 1'b1;
+        end
+      end
+    end
+  end
+
+  ids_held_once : assert property (
+    @(posedge clk) disable iff (!rst_n) !id_shared
+  );
+
+  free_id_on_accept : assert property (
+    @(posedge clk) disable iff (!rst_n) push |-> !id_held[next_id]
+  );
 
 endmodule
