@@ -70,7 +70,7 @@ def reference_design(folder, mended):
     source = os.path.join(folder, "src")
     shutil.rmtree(source, ignore_errors=True)
     os.makedirs(source)
-    archive = subprocess.run(["git", "archive", RELEASE, "rtl"], capture_output=True)
+    archive = subprocess.run(["git", "archive", RELEASE, "rtl", "tests/cases"], capture_output=True)
     if archive.returncode != 0:
         raise CheckError(f"git archive {RELEASE}: {archive.stderr.decode().strip()}")
     subprocess.run(["tar", "-x", "-C", source], input=archive.stdout, check=True)
@@ -86,7 +86,7 @@ def reference_design(folder, mended):
     files = release.get("files") or []
     runs = release.get("bench", {}).get("plusargs") or []
     label = RELEASE + (f" with {', '.join(mended)} of the working tree" if mended else "")
-    return [os.path.join(source, file) for file in files], label, runs
+    return [os.path.join(source, file) for file in files], label, runs, os.path.join(source, "tests", "cases")
 
 
 def faulty_design(folder, patch_path, files):
@@ -162,14 +162,15 @@ def run_name(plusargs):
     return "_".join(argument.lstrip("+").replace("=", "_").replace("/", "_") for argument in plusargs.split())
 
 
-def simulate(binary, folder, plusargs, period_ns, timeout):
+def simulate(binary, folder, plusargs, period_ns, case_dir, timeout):
     """Runs the bench once with its trace and returns the bench's faults."""
     name = run_name(plusargs)
     log_path = os.path.join(folder, f"{name}.log")
     trace_path = os.path.join(folder, f"{name}.trace")
     if os.path.exists(trace_path):
         os.remove(trace_path)
-    arguments = [binary] + plusargs.split() + [f"+period_ns={period_ns}", f"+trace={trace_path}"]
+    arguments = [binary] + plusargs.split() + [f"+case_dir={os.path.abspath(case_dir)}", f"+period_ns={period_ns}",
+                                               f"+trace={trace_path}"]
     status = run(arguments, log_path, timeout=timeout)
 
     # Verilator closes the log with lines of its own that begin with "- ".
@@ -295,8 +296,9 @@ def main(args):
     # Sources of both designs
     reference_folder = os.path.join(args.build, "reference")
     os.makedirs(reference_folder, exist_ok=True)
-    # The runs are the release's own; runs added since then test its faults.
-    reference_files, reference_label, runs = reference_design(reference_folder, args.mended)
+    # The runs and cases are the release's own; cases changed or added since
+    # then test its faults.
+    reference_files, reference_label, runs, case_dir = reference_design(reference_folder, args.mended)
     if not runs:
         raise CheckError(f"design.json of {RELEASE} lists no bench runs")
     if args.fault:
@@ -331,7 +333,7 @@ def main(args):
         for plusargs in runs:
             for label, folder in (("reference", reference_folder), ("new design", new_folder)):
                 jobs[plusargs, label] = pool.submit(simulate, binaries[label], folder, plusargs, period_ns,
-                                                    args.timeout)
+                                                    case_dir, args.timeout)
     bench_faults = {key: job.result() for key, job in jobs.items()}
     runs_seconds = time.time() - runs_start
 
