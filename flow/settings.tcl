@@ -91,7 +91,7 @@ set pin_pitch_ew    4.20
 # Scan
 # ------------------------------------------------------------------------------
 
-# First register of every two-flop synchronizer (pcc_sync2)
+# First register of every reset and two-flop synchronizer
 set sync_first_stage *.stage1*
 
 # ------------------------------------------------------------------------------
@@ -175,6 +175,18 @@ set signal_layer_min Metal2
 set signal_layer_max Metal5
 set place_density    0.60
 set pnr_threads      4
+
+# Reset branches of the output registers: the buffer that starts each edge's
+# branch, and the bound on the reset's arrival from the synchronizer's last
+# stage's clock pin, clock latency aside. Less the recovery time and the
+# uncertainty, it leaves about 1.24 ns for the branch.
+set reset_branch_buffer sg13g2_buf_8
+set reset_branch_delay  1.7
+
+# Extra output delay in layout for the outputs that the core reset clears:
+# the branch's 1.24 ns after recovery time and uncertainty, 0.36 ns of clock
+# skew and 0.1 ns more in the clear arc than in clock-to-output
+set reset_output_margin 1.7
 
 # Share of each layer's tracks held back in global routing. Metal2 carries
 # most pin access, so it gives up the most.

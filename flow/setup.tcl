@@ -55,7 +55,7 @@ proc save_stage {stage} {
 # shows in check_setup, so both stop the flow here.
 proc read_constraints {} {
     global flow_dir
-    foreach sdc [list $::env(SDC) $flow_dir/free_scan.sdc] {
+    foreach sdc [list $::env(SDC) $flow_dir/free_scan.sdc $flow_dir/reset_margin.sdc] {
         with_output_to_variable messages { read_sdc $sdc }
         puts -nonewline $messages
         set faults [regexp -all -line {^\[(WARNING|ERROR) STA-[0-9]+\].*$} $messages]
@@ -63,12 +63,52 @@ proc read_constraints {} {
             error "constraints: $faults warnings while reading $sdc"
         }
     }
+    bound_reset_branches
     with_output_to_variable open_items { check_setup -verbose }
     set open_items [drop_unused_inputs $open_items]
     if {[string trim $open_items] ne ""} {
         puts $open_items
         error "constraints: check_setup is not clean"
     }
+}
+
+# The timer leaves clear-to-output arcs out, so the assertion of a reset is
+# not timed to the output ports. The layout bounds the reset's arrival at each
+# output register instead, which leaves the clear-to-output path inside the
+# port's output delay (make reset-outputs checks it).
+proc bound_reset_branches {} {
+    global reset_branch_delay
+    set pins {}
+    foreach bterm [[block] getBTerms] {
+        if {[$bterm getIoType] ne "OUTPUT" || [string match scan_out* [$bterm getName]]} continue
+        set flop [output_register $bterm]
+        if {$flop ne "" && [$flop findITerm RESET_B] ne "NULL"} {
+            lappend pins [$flop getName]/RESET_B
+        }
+    }
+    set_max_delay $reset_branch_delay -ignore_clock_latency \
+        -from [get_cells {u_core_reset.stage2* u_ctrl_reset.stage2*}] -to [get_pins [lsort -unique $pins]]
+}
+
+# The flop that drives an output port, through buffers only
+proc output_register {bterm} {
+    set net [$bterm getNet]
+    while {$net ne "NULL"} {
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} { set driver $iterm }
+        }
+        if {$driver eq ""} { return "" }
+        set inst [$driver getInst]
+        if {[[$inst getMaster] isSequential]} { return $inst }
+        set inputs {}
+        foreach iterm [$inst getITerms] {
+            if {[$iterm isInputSignal]} { lappend inputs $iterm }
+        }
+        if {[llength $inputs] != 1} { return "" }
+        set net [[lindex $inputs 0] getNet]
+    }
+    return ""
 }
 
 # Once the budgets take a reference pin, the timer lists input ports that
