@@ -96,3 +96,29 @@ check-spares: $(FLOW_BUILD)/final.def
 check-floorplan-routed: $(FLOW_BUILD)/final.def
 	python3 scripts/check_floorplan.py --def $(FLOW_BUILD)/final.def --settings flow/settings.tcl \
 	    --report $(FLOW_BUILD)/reports/check_floorplan_routed.rpt
+
+# ------------------------------------------------------------------------------
+# Reset assertion to the output ports
+# ------------------------------------------------------------------------------
+
+# The reset asserts at a clock edge, and the clear-to-output arcs are timed
+# against the output delays at the slow and fast corners of each grade, on the
+# views' SPEF of the routed layout.
+RESET_CORNERS := slow_1p08V_125C fast_1p32V_m40C
+RESET_DIR      = $(VIEW_DIR)/reset_outputs
+
+.PHONY: reset-outputs
+reset-outputs: $(FLOW_BUILD)/final.def
+	@test "$$(cat $(VIEW_DIR)/stage.txt 2>/dev/null)" = final \
+	    || { echo "reset-outputs: the views in $(VIEW_DIR) are not of the routed layout; run make views"; exit 2; }
+	@mkdir -p $(RESET_DIR) $(LOG_DIR)
+	@set -e; for grade in $(GRADES); do for corner in $(RESET_CORNERS); do \
+	    case $$grade in 115) sdc=$(GRADE_SDC_115) ;; *) sdc=$(GRADE_SDC_125) ;; esac; \
+	    log=$(LOG_DIR)/reset_outputs_$${grade}_$$corner.log; rm -f $(RESET_DIR)/$${grade}_$$corner.csv; \
+	    env RESET_CORNER=$$corner RESET_SDC=$$sdc RESET_SPEF=$(VIEW_DIR)/$(TOP)_$$corner.spef \
+	        RESET_DATABASE=$(FLOW_BUILD)/final.odb RESET_CSV=$(RESET_DIR)/$${grade}_$$corner.csv \
+	        $(PNR_RUN) scripts/reset_outputs.tcl > $$log 2>&1 \
+	        || { tail -20 $$log; echo "reset-outputs: FAILED, see $$log"; exit 2; }; \
+	done; done
+	python3 scripts/reset_outputs.py --report $(FLOW_BUILD)/reports/reset_outputs.rpt \
+	    $(foreach grade,$(GRADES),$(foreach corner,$(RESET_CORNERS),$(RESET_DIR)/$(grade)_$(corner).csv))
