@@ -189,7 +189,7 @@ directed:
 	scripts/run_directed.sh -b $(BUILD)/directed
 
 # One case for each fault mended since release 1.4. Sign-off's bench takes
-# twelve runs, so slips and underflow carry the same inputs there.
+# twelve runs, all of them locked, so these run on their own.
 FAULT_CASES := stale_packet bank_access early_valids id_reuse head_slip
 fault-cases:
 	scripts/run_bench.sh -b $(BUILD)/fault_cases $(foreach case,$(FAULT_CASES),'+case=$(case)')

@@ -663,12 +663,9 @@ def case_slips():
     b.jump(100)
     b.burst((b.now() + 16) & TS_MASK, 60, 21, offer=b.count - 30)
     run_to(b.now(), 16 + 60 + 80)
-    # early valids after a window and one clock after a head decision
-    b.run(60)
-    cadence = add_early_valids(b) + add_head_slip(b)
     # second review, case 1
     idle = add_long_idle(b)
-    b.final_reads(b.count, [20, 21, 22] + cadence + idle)
+    b.final_reads(b.count, [20, 21, 22] + idle)
     b.finish()
     return b
 
@@ -717,9 +714,7 @@ def case_underflow():
     u1.packet_offer = b.load_sample(u1.t0) + 3
     for plan in [stalled, filling] + later:
         plan.resume = b.load_sample(plan.t0) + 300
-    # stale packets, host access to a streaming bank, descriptor numbers
-    window = add_stale_packet(b) + add_bank_access(b, 14) + add_id_reuse(b, 12, 40)
-    b.final_reads(b.count, [30, 31, 32, 33] + window)
+    b.final_reads(b.count, [30, 31, 32, 33])
     b.finish()
     return b
 
