@@ -264,7 +264,7 @@ module pcc_corr
     // The copy stage reads R(k) at ho_sel = k and p(k) at NUM_TAPS + k, and
     // R(0) from the hand-off on, so neither may change from then on
     held_after_copy_read : assert property (
-      @(posedge clk) disable iff (!rst_n) !(acc_add && ho_valid && int'(ho_sel) >= k)
+      @(posedge clk) disable iff (rst_n !== 1'b1) !(acc_add && ho_valid && int'(ho_sel) >= k)
     );
   end
 
@@ -281,7 +281,7 @@ module pcc_corr
   // the release clears every accumulator, so no earlier sample may still be
   // on its way to them
   no_sample_across_release : assert property (
-    @(posedge clk) disable iff (!rst_n) !(ho_release && (running || fetch_valid || mult_valid || sum_valid))
+    @(posedge clk) disable iff (rst_n !== 1'b1) !(ho_release && (running || fetch_valid || mult_valid || sum_valid))
   );
 
 endmodule

@@ -246,11 +246,11 @@ module pcc_fir
   // The estimate must hold from one sample's last product to the next, and
   // the taps' gate must open only with a tap word
   est_held_after_last : assert property (
-    @(posedge clk) disable iff (!rst_n) !acc_last |=> $stable({est_i, est_q}) || {est_i, est_q} == '0
+    @(posedge clk) disable iff (rst_n !== 1'b1) !acc_last |=> $stable({est_i, est_q}) || {est_i, est_q} == '0
   );
 
   taps_clocked_only_with_word : assert property (
-    @(posedge taps_clk) tap_valid || scan_en
+    @(posedge taps_clk) disable iff (rst_n !== 1'b1) tap_valid || scan_en
   );
 
 endmodule

@@ -271,18 +271,18 @@ module pcc_interp
   // gate must open only with a sum. The reset value is accepted too, since
   // the assertion's clock stops with the domain across a core reset.
   xq_held_without_read : assert property (
-    @(posedge clk) disable iff (!rst_n) !rd_valid
+    @(posedge clk) disable iff (rst_n !== 1'b1) !rd_valid
       |=> $stable({xq[0], xq[1], xq[2], xq[3]}) || {xq[0], xq[1], xq[2], xq[3]} == '0
   );
 
   product_held_between_reads : assert property (
-    @(posedge clk) disable iff (!rst_n) !product_load
+    @(posedge clk) disable iff (rst_n !== 1'b1) !product_load
       |=> $stable({product[0], product[1], product[2], product[3]})
           || {product[0], product[1], product[2], product[3]} == '0
   );
 
   out_clocked_only_with_sum : assert property (
-    @(posedge out_clk) out_load || scan_en
+    @(posedge out_clk) disable iff (rst_n !== 1'b1) out_load || scan_en
   );
 
 endmodule

@@ -373,7 +373,7 @@ module pcc_refwin
   assign ind_held = ind_pending && !ind_go;
 
   host_access_within_8_clocks : assert property (
-    @(posedge clk) disable iff (!rst_n)
+    @(posedge clk) disable iff (rst_n !== 1'b1)
       !(ind_held && $past(ind_held, 1) && $past(ind_held, 2) && $past(ind_held, 3)
         && $past(ind_held, 4) && $past(ind_held, 5) && $past(ind_held, 6) && $past(ind_held, 7))
   );

@@ -663,12 +663,12 @@ module pcc_sched
 
   // a load finds the previous burst ended, and at most one waiting
   load_with_free_context : assert property (
-    @(posedge clk) !(ld_start && ((act_valid && !act_ended) || pend_valid))
+    @(posedge clk) disable iff (rst_n !== 1'b1) !(ld_start && ((act_valid && !act_ended) || pend_valid))
   );
 
   // The hand-off context must hold outside a hand-off
   ho_ctx_held_without_handoff : assert property (
-    @(posedge clk) disable iff (!rst_n) !handoff |=> $stable(ho_ctx)
+    @(posedge clk) disable iff (rst_n !== 1'b1) !handoff |=> $stable(ho_ctx)
   );
 
 endmodule

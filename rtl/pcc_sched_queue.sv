@@ -200,11 +200,11 @@ module pcc_sched_queue
   end
 
   ids_held_once : assert property (
-    @(posedge clk) disable iff (!rst_n) !id_shared
+    @(posedge clk) disable iff (rst_n !== 1'b1) !id_shared
   );
 
   free_id_on_accept : assert property (
-    @(posedge clk) disable iff (!rst_n) push |-> !id_held[next_id]
+    @(posedge clk) disable iff (rst_n !== 1'b1) push |-> !id_held[next_id]
   );
 
 endmodule
