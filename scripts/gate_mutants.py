@@ -256,7 +256,7 @@ def outcome(mutant):
 # ------------------------------------------------------------------------------
 
 def report_lines(args, baseline, mutants, runs, seconds, threads):
-    lines = [f"design:   {args.files}", f"gates:    {args.gates}", f"runs:     {len(runs)} bench runs of design.json",
+    lines = [f"design:   {args.files}", f"gates:    {args.gates}", f"runs:     {len(runs)} bench runs, design.json's and {len(args.extra_runs)} more",
              f"baseline: bench {'PASS' if not baseline['bench']['failed'] else 'FAIL'}, "
              f"port trace {'PASS' if not baseline['trace']['port'] else 'FAIL'}", ""]
 
@@ -313,6 +313,7 @@ def arguments():
     parser.add_argument("--jobs", type=int, default=2, help="mutants checked side by side")
     parser.add_argument("--threads", type=int, default=8, help="threads of all jobs together")
     parser.add_argument("--timeout", type=int, default=1800, help="limit of one bench or port trace in seconds")
+    parser.add_argument("--extra-runs", nargs="*", default=[], help="bench runs beyond design.json's, as plusargs")
     args = parser.parse_args()
     args.report = args.report or os.path.join(args.build, "gate_mutants.rpt")
     return args
@@ -335,6 +336,7 @@ def main(args):
     runs = json.load(open("design.json")).get("bench", {}).get("plusargs") or []
     if not runs:
         raise CheckError("design.json has no bench runs")
+    runs += args.extra_runs
 
     # Mutants
     files = design_files(args.files)
