@@ -250,17 +250,6 @@ run that covers each.
      - None. The specification makes CTRL apply from each load instant for
        the whole burst, and changing that changes the interface.
      - No run. Known limitation (integration notes, section 10).
-   * - E3
-     - A head is loaded or dropped on sample t and a second valid arrives in
-       the next clock. The head rules run again on the head that has just
-       left, so a later descriptor is dropped as late or loaded at the
-       wrong instant, and the extra sample is not counted as a slip.
-     - medium
-     - None in releases 1.3 and 1.4. Its damage ends with the bursts involved, where
-       E4's lasted until a core reset, and its fix is the largest of the
-       review, about 16 cells over the three decision registers and the
-       slip logic, with the model.
-     - No run. Known limitation (integration notes, section 10).
    * - E4
      - n_comp_valid every 7 clocks. No period is of full length, so an ended
        burst never reaches its hand-off. The second load moves it aside,
@@ -277,21 +266,18 @@ run that covers each.
        every status beat and its clock checked, and enough later bursts to
        show that no queue entry is lost.
    * - E5
-     - (a) ind_error is taken from the core domain at the acknowledge, and a
-       core reset inside the acknowledge window can leave it unsettled.
-       (b) A core reset of one instance cuts the composite for every
+     - (b) A core reset of one instance cuts the composite for every
        instance below it in the column. (c) The hand-off waits for a full
        period after the end rather than for the correlators to go idle.
      - low
-     - None in releases 1.3 and 1.4. The E4 fix bounds the effect of (c) under any
-       cadence.
-     - No run. (a) and (b) are known limitations (integration notes,
-       section 10), (c) a known weakness (verification, section 5).
+     - None. The E4 fix bounds the effect of (c) under any cadence.
+     - No run. (b) is a known limitation (integration notes, section 10),
+       (c) a known weakness (verification, section 5).
 
-E2, E3 and E5 were checked by reading the RTL of release 1.3, which is that
+E2 and E5 were checked by reading the RTL of release 1.3, which is that
 of release 1.2 with the change applied and is the RTL of release 1.4 before
 its power changes. Each of them holds, for the reasons
-below.
+below. E3 and E5 (a) were mended in release 1.5 (release notes, section 1).
 
 - E2. The scheduler copies cancel_en and adapt_en into the burst only at
   ld_start (pcc_sched, act_cancel_en and act_adapt_en), and the subtract
@@ -299,21 +285,8 @@ below.
   core_ready, ind_busy and ind_error. The status beat of a burst that
   writes back leaves with wb_done, so a host that sees the status port can
   tell when a write-back has passed, but no register shows it.
-- E3. ld_start, drop_guard and drop_late are registered from c0_valid and
-  the head as it stands (pcc_sched), and the queue pops the head only at the
-  edge that ends the clock of the decision (pcc_sched_queue, pop from
-  head_load or head_drop). A valid captured in that clock is therefore
-  judged against the head that is leaving, and the decision falls on the
-  next descriptor. The burst just loaded becomes active only at the same
-  edge, so the extra sample is not in its span and is not counted as a
-  slip.
-- E5 (a). The control side takes ind_error into ind_failed at ind_finish
-  without a synchronizer, relying on the handshake to hold it stable
-  (pcc_regs). The core reset clears ind_error and ind_ack at once
-  (pcc_regs_core), while the control side's synchronized acknowledge can
-  stay high for two more ctrl_clk clocks, so a refused command can end
-  with ind_error clear. (b) The pass-through's valid registers are reset
-  with the core (pcc_passthru), so s_comp_valid is low during core_rst_n.
+- E5 (b). The pass-through's valid registers are reset with the core
+  (pcc_passthru), so s_comp_valid is low during core_rst_n.
   (c) The hand-off needs period_end, the last cycle of a period in which no
   valid was captured (pcc_sched), and not the correlators' idle state.
 

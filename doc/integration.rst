@@ -110,10 +110,13 @@ ctrl_clk    mid-east   50 MHz, async       2.529 to 2.566   1.569 to 1.600   1.0
 ==========  =========  ==================  ===============  ===============  ===============
 
 The Liberty models carry these insertions in their arcs. core_rst_n and
-ctrl_rst_n are asynchronous, active low, and released through two-flop
-synchronizers inside the macro. Either may be asserted alone. After
-core_rst_n ends, the macro initializes its stores for 512 core clocks and
-then sets STATUS.core_ready.
+ctrl_rst_n are asynchronous and active low. Inside the macro each asserts
+at the first rising edge of its clock at which it is low and releases at
+the second at which it is high, so every output changes only within its
+output delay after an edge, also when a reset asserts (specification,
+section 2). A reset must be low across at least one rising edge to act.
+Either may be asserted alone at any time. After core_rst_n ends, the macro
+initializes its stores for 512 core clocks and then sets STATUS.core_ready.
 
 5 Test
 ======
@@ -268,26 +271,12 @@ The following were not run inside the macro and are left to the chip:
   status beat leaves with it, so the host should write a slot's taps only
   after the beats of every burst of that slot loaded before the core took
   the CTRL write.
-- A valid one clock after the valid of a head decision is misjudged (review
-  finding E3). When a descriptor is loaded or dropped on sample t and a
-  second valid arrives in the next clock, the head rules run again on the
-  descriptor that has just left. The next descriptor is then dropped as
-  late or guard, or loaded at the wrong instant, and the extra sample is not
-  counted as a slip. Only a composite off its cadence of 8 clocks can do
-  this, and one whose valids are at least 2 clocks apart cannot.
-- STATUS.ind_error is read from the core domain when the acknowledge of an
-  indirect command arrives, held stable by the handshake but not
-  synchronized (review finding E5). A core reset asserted while that
-  acknowledge crosses to ctrl_clk (about two ctrl_clk clocks) clears the bit
-  as it is sampled, so a command that the core refused can end with
-  ind_error clear or unsettled. Sign-off takes ind_error as a crossing
-  qualified by the acknowledge and does not judge the reset that breaks that
-  qualification.
-- A core reset of one instance holds its s_comp_valid low (specification,
-  section 2, and review finding E5), so every instance below it in the
-  column loses the composite until the reset ends. Their bursts in a span
-  slip at the missing valids, and descriptors whose load instants fall in
-  the gap are dropped as late.
+- A core reset of one instance holds its s_comp_valid low from the first
+  core_clk edge at which its core_rst_n is low (specification, section 2,
+  and review finding E5), so every instance below it in the column loses
+  the composite until the reset ends. Their bursts in a span slip at the
+  missing valids, and descriptors whose load instants fall in the gap are
+  dropped as late. The samples that do pass are whole.
 
 11 Release 1.3: ECO 1, and its fold into the RTL
 =================================================

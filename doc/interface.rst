@@ -64,7 +64,8 @@ clock edge with tvalid and tready both high. Neither tready depends
 combinationally on tvalid. The formats and the pairing of packets with
 descriptors are given in the specification, section 4. The status port has
 no back-pressure. e_stat_data holds the last beat between beats, and is zero
-from core_rst_n until the first beat after it.
+from the first core_clk edge at which core_rst_n is low until the first beat
+after the reset.
 
 The composite has no back-pressure either. n_comp_valid is high for one clock
 in every 8, and n_ts increases by one for each sample. Section 3 of the
@@ -82,8 +83,10 @@ otherwise. The port takes a request when e_reg_req is high and e_reg_ack was
 low in the previous clock, so the host may present the next request in the
 clock after the acknowledge. e_reg_ack follows within 4 ctrl_clk clocks.
 
-While ctrl_rst_n is low, and for the two clocks of its synchronizer after it
-rises, no request is taken and e_reg_ack stays low. A request that the host
+From the first ctrl_clk rising edge at which ctrl_rst_n is low, and for the
+two clocks of its synchronizer after it rises, no request is taken and
+e_reg_ack stays low. e_reg_ack and e_reg_rdata fall only after a ctrl_clk
+edge, also when the reset asserts. A request that the host
 raises in the first clock after the reset ends is held and taken then.
 
 3.2 Registers
@@ -165,8 +168,11 @@ ind_error. STATUS.core_ready is the core's ready bit through a synchronizer.
 
 The core performs the access when its SRAM is free, after every load,
 write-back, initialization, interpolator read and reference write that wants
-the same macro in that clock. An access takes at most 100 core clocks plus the
-crossing in each direction while bursts run back to back.
+the same macro in that clock. The feed writes each reference bank at most once
+in four words, and the interpolator reads in at most five clocks of any eight,
+so a reference bank access waits at most 7 core clocks. An access takes at most
+100 core clocks plus the crossing in each direction while bursts run back to
+back.
 
 4 Outcomes of meeting requests
 ==============================
@@ -184,11 +190,18 @@ Host access and load, write-back, init         The host access waits. A host wri
                                                queued races its write-back: the later write wins, order free.
 Host read of a word being written back         Returns the old or the new word, order free.
 Reference write and interpolator read          The read goes first; the word waits in the window's input register.
-Reference write and host access to a bank      The reference write goes first.
-Reference write over a sample still in use     Never: the feed waits (specification, section 4.2).
+Reference write and host access to a bank      The reference write goes first if it writes the same bank. A
+                                               write to another bank does not hold the host access.
+Reference write over a sample still in use     Never. A word past the window waits, and a word before the oldest
+                                               sample in use is taken without being written (specification,
+                                               section 4.2). A word of a later packet at a timestamp that the
+                                               window already holds is written again over it, so the feed must
+                                               carry one value for each timestamp in every packet.
 Packet header and queue                        Paired with the oldest descriptor without a packet (section 4.2).
 Packet after its descriptor has gone           Discarded up to its tlast.
-Descriptor and late or guard rule              Dropped with a status beat; its packet is still consumed.
+Descriptor and late or guard rule              Dropped with a status beat; its packet is still consumed. The
+                                               packets of the other descriptors and bursts are not cut
+                                               (specification, section 4.2).
 Load and a burst waiting for its hand-off      No load. The descriptor stays at the head and is dropped as late
                                                at the next sample, with its status beat. Under any cadence of
                                                n_comp_valid no load overwrites a waiting burst, every loaded
@@ -197,16 +210,26 @@ Load and a burst waiting for its hand-off      No load. The descriptor stays at 
                                                In release 1.2 the load went ahead. At a 7-clock cadence the
                                                third load overwrote the waiting burst, its beat was lost, and
                                                the queue kept one loaded entry until core_rst_n.
+Head decision and a valid in the next clock    The valid is judged one clock later against the new head. A burst
+                                               loaded in that clock slips at it (specification, sections 3.3 and
+                                               4.3).
+Early valid after a burst's last sample        The burst is estimated from its whole window. Its hand-off moves
+                                               to the end of the next period of full length (specification,
+                                               sections 4.5 and 5.4).
 Two status beats                               One per clock, in completion order.
-core_rst_n alone                               Section 2 of the specification. Register bank untouched; STATUS
-                                               shows core_ready 0; an indirect command fails with ind_error.
+core_rst_n alone                               Section 2 of the specification. The outputs take their reset
+                                               values after the first core_clk edge at which the port is low;
+                                               an instance below sees whole samples or none. Register bank
+                                               untouched; STATUS shows core_ready 0; an indirect command fails
+                                               with ind_error.
                                                The bank sends CTRL again once core_ready rises (section 3.2).
 core_rst_n during an indirect command          The command ends with ind_error; the core does not execute it
                                                after the reset.
 core_rst_n during a CTRL write                 CTRL keeps the write, and the core takes it after the reset, by
                                                the send at core_ready at the latest. In release 1.2 the core
                                                could keep 1 and 1.
-ctrl_rst_n alone                               Registers to reset values; the core keeps cancelling with its copy
+ctrl_rst_n alone                               Registers to reset values at the first ctrl_clk edge at which the
+                                               port is low; the core keeps cancelling with its copy
                                                of CTRL until the bank sends CTRL = 3 after the reset (section
                                                3.2); an access the core has taken completes, response dropped.
 ctrl_rst_n during a CTRL write                 The write is lost. The core may take it for bursts loaded before

@@ -6,10 +6,10 @@
 gorzow_pcc release notes
 ==========================
 
-1 Release 1.4
+2 Release 1.4
 =============
 
-1.1 Contents
+2.1 Contents
 ------------
 
 Release 1.4 is the macro of release 1.3 with lower power, on the same
@@ -56,7 +56,7 @@ check of those releases reads the project's own copies at their commits and
 passes as recorded. A later change to release 1.3 itself would restore the
 lock of 1.3 (design review, finding P3).
 
-1.2 Figures
+2.2 Figures
 -----------
 
 Table 2 gives the main figures of release 1.4 at both grades, with those of
@@ -82,12 +82,12 @@ Spare cells, free                           880 in 44 islands         the same
 Decoupling, built / target                  1.78 / 1.03 nF            the same
 ==========================================  ========================  ======================
 
-1.3 Release run
+2.3 Release run
 ---------------
 
 The release run, ``make signoff SIGNOFF_ARGS="--release -j 12" THREADS=8`` in a clean checkout of 67f7c70 with an empty build folder, rebuilt the layout (routed DEF byte for byte equal to the record layout) and the views, and gave SIGNOFF PASS gorzow_pcc: 32 passed; not applicable: frozen, levels and SIGNOFF PASS gorzow_pcc_125: 32 passed; not applicable: frozen, levels, the record comparison and all eight planted faults included. Every own check passed in the same clone on the same build (check-floorplan, check-spares, scan-sim, xcheck on the RTL and the routed netlist, power-check, clock-report, two-instance at both grades, decap-cap and the port-trace comparison), run beside the first configuration in 444 s; the own-check stage of the make itself was still running when this was written. The two configurations ran one after the other in 2800 and 3181 s, about 105 minutes from the clean checkout to the end of the second configuration, and the peak memory in use on the 47 GB machine was 20.0 GiB with those own checks beside it (run record "Release 1.4: power recovery", section 5).
 
-1.4 Open
+2.4 Open
 --------
 
 - The hold assertions on the FIR estimate and the interpolator's Q input
@@ -103,10 +103,10 @@ The release run, ``make signoff SIGNOFF_ARGS="--release -j 12" THREADS=8`` in a 
   section 10).
 - Everything listed open for release 1.2 (section 3.4) stays open.
 
-2 Release 1.3
+3 Release 1.3
 =============
 
-2.1 Contents
+3.1 Contents
 ------------
 
 Release 1.3 is release 1.2 changed in metal only (ECO 1), signed off at 115
@@ -144,7 +144,7 @@ are in the release commit. After release 1.3 the two fixes were folded into
 the RTL and the model, and those files left the main line; release 1.3 is
 built from its commit.
 
-2.2 Figures
+3.2 Figures
 -----------
 
 Table 2 gives the main figures of release 1.3 at both grades, from the whole
@@ -169,7 +169,7 @@ Clock insertion, ctrl_clk, slow             2.523 to 2.564 ns     the same
 Two-instance comparison, worst              -6 ps                 -6 ps
 ==========================================  ====================  ====================
 
-2.3 Release run
+3.3 Release run
 ---------------
 
 ``make signoff SIGNOFF_ARGS=--release THREADS=4`` ran in a clean checkout
@@ -183,7 +183,7 @@ copied the project. Run again with --release in the same clone, they gave
 SIGNOFF PASS, 32 checks each with all eight faults caught (run record "ECO 1 on the release 1.2 layout and its
 sign-off", section 8).
 
-2.4 Open
+3.4 Open
 --------
 
 - ECO 1 cost the 125 MHz grade 0.390 ns of setup slack on the E4 path,
@@ -194,10 +194,10 @@ sign-off", section 8).
   section 10).
 - Everything listed open for release 1.2 (section 3.4) stays open.
 
-3 Release 1.2
+4 Release 1.2
 =============
 
-3.1 Contents
+4.1 Contents
 ------------
 
 Release 1.2 is the macro of release 1.1 with spare cells for a later
@@ -228,7 +228,7 @@ views rebuilt                         views/, compared by sign-off
 The views are those of release 1.1 in kind and make target (section 4.1),
 rebuilt from the 1.2 layout.
 
-3.2 Figures
+4.2 Figures
 -----------
 
 Table 2 gives the main figures of release 1.2 at both grades. The sign-off
@@ -273,7 +273,7 @@ Mutants, all / control                      29 of 30 / 17 of 20
 
 The fast-corner figures rest on the SRAMs' -55 C view and are estimates.
 
-3.3 Release run
+4.3 Release run
 ---------------
 
 The release is signed off by ``make signoff SIGNOFF_ARGS=--release`` from a
@@ -290,7 +290,7 @@ kit's extra rules, as the command does in a release of over 10,000 cells.
 The whole runs with --record on the same layout included them, with no
 marker.
 
-3.4 Open
+4.4 Open
 --------
 
 The following stay open in release 1.2:
@@ -310,10 +310,10 @@ The following stay open in release 1.2:
 - Metal fill and density rules were not run, and the SRAMs are black boxes
   to DRC and LVS. Both are left to the chip.
 
-4 Release 1.1
+5 Release 1.1
 =============
 
-4.1 Contents
+5.1 Contents
 ------------
 
 Release 1.1 is the hard macro gorzow_pcc of release 1.0 closed at 8.0 ns,
@@ -362,7 +362,7 @@ The Liberty models are the same bytes whether written with the 115 MHz or
 the 125 MHz constraints, since they hold no period (integration notes,
 section 2).
 
-4.2 Figures
+5.2 Figures
 -----------
 
 Table 6 gives the main figures of release 1.1 at both grades. The sign-off
@@ -403,7 +403,7 @@ Mutants, all / control                      29 of 30 / 17 of 20
 
 The fast-corner figures rest on the SRAMs' -55 C view and are estimates.
 
-4.3 Release run
+5.3 Release run
 ---------------
 
 The release is signed off by ``make signoff SIGNOFF_ARGS=--release`` from a
@@ -421,7 +421,7 @@ left out the kit's extra rules, as the command does in a release of over
 10,000 cells. The whole runs with --record on the same layout included
 them, with no marker.
 
-4.4 Open
+5.4 Open
 --------
 
 The following stay open in release 1.1:
@@ -439,10 +439,10 @@ The following stay open in release 1.1:
 - Sign-off's rtl check proves 22,594 of 23,794 compare points and passes the
   other 1,200 on 20,000 random cycles.
 
-5 Release 1.0
+6 Release 1.0
 =============
 
-5.1 Contents
+6.1 Contents
 ------------
 
 Release 1.0 is the hard macro gorzow_pcc, a burst-mode paired-carrier
@@ -478,7 +478,7 @@ SPEFs are extracted with the sign-off's rules and scaled to each corner's RC,
 and the Liberty models carry the macro's own 5% derates in their check arcs
 only (integration notes of that commit, section 5).
 
-5.2 Figures
+6.2 Figures
 -----------
 
 Table 9 gives the main figures of release 1.0. The sign-off figures come
@@ -509,7 +509,7 @@ Mutants, all / control                      29 of 30 / 17 of 20 (b328428)
 
 The fast-corner figures rest on the SRAMs' -55 C view and are estimates.
 
-5.3 Release run
+6.3 Release run
 ---------------
 
 The release is signed off by ``make signoff SIGNOFF_ARGS=--release`` from a
@@ -526,7 +526,7 @@ DRC left out the kit's extra rules, as the command does in a release of
 over 10,000 cells. The whole run with --record on the same layout included
 them, with no marker.
 
-5.4 Open
+6.4 Open
 --------
 
 The following stay open in release 1.0:

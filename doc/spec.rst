@@ -59,13 +59,35 @@ ctrl_clk is asynchronous to core_clk. The modes are func and shift. In shift
 mode scan_en and test_mode are 1 and the tester drives both clocks at 25 MHz.
 Scan capture is timed by func.
 
-core_rst_n and ctrl_rst_n are active low, asserted asynchronously and released
-through two-flop synchronizers in their own domains. With test_mode = 1 each
-reset port drives its flops directly.
+core_rst_n and ctrl_rst_n are active low and asynchronous to both clocks.
+Each passes through a synchronizer in its own domain whose second stage has
+no clear, so the reset asserts at the first rising edge at which the port is
+low and releases at the second rising edge at which it is high. Every
+register of the domain, and so every output, changes only after a clock
+edge, and an abutted instance below never captures a sample half cleared. A
+pulse that no rising edge sees low is ignored. With test_mode = 1 each reset
+port drives its flops directly.
+
+Table 2a gives the clock at which each output takes its reset value, counted
+from the first rising edge of its clock at which its reset port is low (edge
+0). The value is on the pin within the output delay of that edge, since the
+clear-to-output arcs are timed against the same budget (make reset-outputs).
+
+=============================================  ==========  ======  ====================
+Outputs                                        Reset       Edge    Value
+=============================================  ==========  ======  ====================
+s_comp_valid, s_comp_i, s_comp_q, s_ts         core_rst_n  0       0
+w_desc_tready, w_ref_tready                    core_rst_n  0       0
+e_stat_valid, e_stat_data                      core_rst_n  0       0
+e_reg_ack, e_reg_rdata                         ctrl_rst_n  0       0
+=============================================  ==========  ======  ====================
+
+A transfer at edge 0 is the last that a port takes. The word is cleared with
+the rest of the domain, as any word in flight.
 
 core_rst_n alone flushes the descriptor queue, the reference window, the
-accumulators and the solver. During it s_comp_valid is low and no north
-sample, descriptor or reference word is accepted. When it ends, an
+accumulators and the solver. From edge 0 until the release s_comp_valid is
+low and no north sample, descriptor or reference word is accepted. When it ends, an
 initialization pass writes every tap word and every slot record to zero (512
 clocks), then core_ready is set and w_desc_tready and w_ref_tready may rise.
 The register bank is not touched. The core's copy of CTRL returns to 1 and 1
@@ -77,12 +99,14 @@ by the core, waiting at the core's synchronizer, or issued while the fall of
 core_ready is still in the control side's synchronizer) ends with ind_busy
 clear and ind_error set. The core never executes it after the reset: a
 request that the core finds raised after its reset, while core_ready is 0,
-is answered with the error bit and no access. The access may have reached
+is answered with the error bit and no access. The core's error bit keeps
+no reset, so a reset while the acknowledge of a refused command crosses back
+does not clear it before the control side takes it. The access may have reached
 its SRAM before the reset; a tap word or slot record is then cleared by the
 initialization pass, and a reference word keeps whichever value it had.
 
 ctrl_rst_n alone returns the register bank to its defaults. e_reg_ack stays
-low until it ends. The core keeps its own copy of the configuration bits and
+low from edge 0 until the release. The core keeps its own copy of the configuration bits and
 keeps cancelling with it until the bank, out of reset, sends CTRL = 3 to the
 core (section 9.1). An indirect SRAM access that the core has already taken
 completes, and its response is dropped.
@@ -134,13 +158,17 @@ timestamp plus one. A sample is cancelled only if its timestamp equals the
 tag and it arrived on cadence. Inside a window, and between a burst's load and
 its window, a tag mismatch, an off-cadence valid or a missing valid is a
 timestamp slip. The span runs from the sample after the load instant's
-sample through the burst's last window sample. A missing valid ends the burst
+sample through the burst's last window sample. A valid captured in the clock
+in which the load takes effect is the first of the span and off cadence, so
+the burst slips at it. A missing valid ends the burst
 in the period in which it was due, and the next sample that arrives comes off
 cadence and passes unchanged. The sample passes unchanged, cancellation ends for the rest of
 that burst, its correlations are discarded, the rest of its reference packet
 is discarded and its status reports slip and not estimated. The scheduler then
 takes the new sample's timestamp as its time and applies the late rule again
-to the queue head. Outside that span a slip only resets the cadence.
+to the queue head. Outside that span a slip only resets the cadence. An
+early valid after the last window sample therefore leaves the burst's
+correlations and estimate as they are with valids on cadence (section 5.4).
 
 3.4 Early valids
 ----------------
@@ -162,6 +190,10 @@ any cadence of n_comp_valid the scheduler behaves as follows:
 - From the end of the first period of full length the waiting bursts hand
   off in load order, as the solver takes them, and their queue entries are
   freed, so the queue's capacity returns with the cadence.
+- Every lag of every cancelled window sample enters R and p, and the copy
+  stage reads each accumulator after its last term (section 5.4).
+- A valid captured in the clock in which a descriptor leaves the head is
+  judged against the new head (section 4.3).
 
 In release 1.2 a load went ahead while a burst waited. With n_comp_valid
 every 7 clocks no period was of full length, so the burst that the first
@@ -202,6 +234,13 @@ exists.
   marked, and will report underflow at its load, and the header is compared
   with the next descriptor.
 
+The window keeps the number of the descriptor whose packet it takes, and a
+drop (section 4.3) or the underflow check (section 4.6) finds that packet by
+this number. Each accepted descriptor is given the lowest of 16 numbers that
+no queued descriptor, loaded or waiting burst, or packet in the window still
+holds. At most 8 + 3 numbers are held at once, so a free one always exists,
+and a drop cuts only the dropped descriptor's own packet.
+
 After every core_rst_n, the one at power-up included, the window discards
 words up to and including the next word with w_ref_tlast, so the tail of a
 packet cut by the reset is never paired. A feed therefore opens with one word
@@ -211,24 +250,38 @@ descriptors' start times and it is discarded, provided that time has moved
 forward across the reset.
 
 Sample x(j) of a packet with header T0 is written at window index
-k = (T0 + j) mod 2048, in bank k mod 4 at word (k div 4) mod 512. A word is
-accepted only if its timestamp T0 + j is less than 2048 samples after the
-oldest sample that the active burst still needs (or, with no burst loaded,
-after T0 - 16 of the head descriptor), so the window never overwrites a
-sample in use. A 4,096-sample burst streams through the 2,048-sample window
-in this way.
+k = (T0 + j) mod 2048, in bank k mod 4 at word (k div 4) mod 512. The
+oldest sample in use is the oldest that the active burst still needs while
+a loaded burst has not ended, and otherwise T0 - 16 of the head descriptor.
+A word is written only if its timestamp T0 + j is that sample or less than
+2048 samples after it, so the window never overwrites a sample in use. A
+later word waits. An earlier word is needed by no burst that can still load
+(for example the packet of a descriptor queued behind one with a later T0,
+which the guard drops), and it is taken from the feed without being written.
+With no descriptor queued and no burst active, every word is written. A
+4,096-sample burst streams through the 2,048-sample window in this way.
+Packets that share timestamps (the tail of one burst and the head of the
+next, or a descriptor inside another's span that the guard drops later) are
+written over each other at those timestamps, so the feed must give one value
+for each timestamp in every packet that carries it.
 
 4.3 Head rules
 --------------
 
 The head is the oldest queued descriptor that has not been loaded. The
-scheduler evaluates it once per captured valid, in cycle 1, with t the
-timestamp of the sample in c0, in this order:
+scheduler evaluates it once per captured valid, with t the timestamp of the
+sample in c0, and the decision takes effect in cycle 1. The descriptor leaves
+the head at the end of that clock. A valid captured in that clock is
+therefore judged one clock later, in its cycle 1, against the new head, and
+its decision takes effect in its cycle 2. If a further valid is captured in
+that clock, the rules run once, for the newer sample. The rules are, in this
+order:
 
 1. Guard: if a previous burst was loaded since the last core reset (whether
    or not it later underflowed or slipped), fewer than L + 40 samples have
    been captured since that burst's load instant's sample, and T0 is before
-   its T0 + L + 24, the descriptor is dropped with the guard flag. The count
+   its T0 + L + 24, the descriptor is dropped with the guard flag. A sample
+   judged one clock late is counted as one more. The count
    ends the rule at the sample T0 + L + 24 while timestamps run on, after
    which no descriptor that passes the late rule can break the guard. So a
    carrier unused for 2^31 samples (149.4 s) or more, for which the modulo
@@ -251,7 +304,9 @@ L + 24 samples after the load that moved it aside.
 4.4 Load
 --------
 
-The load instant is cycle 1 of the period whose sample has timestamp T0 - 16.
+The load instant is cycle 1 of the period whose sample has timestamp T0 - 16,
+or cycle 2 when that sample was captured in the clock in which the previous
+head left (section 4.3).
 The store phase of the load reads the slot record, then the ceil(N/2) tap
 words, on consecutive clocks. It starts at the load instant unless a
 write-back (section 6.6) is running, in which case it starts in the clock
@@ -283,15 +338,20 @@ last window sample is at most T0 + L + 7, before the next burst's load
 instant at T0 + L + 8 or later.
 
 The burst ends after its last window sample, or at an underflow or slip.
-The correlators take each sample one period after it (section 5.4), so the
-hand-off is in cycle 0 of the second period after the burst's last window
-sample, or of the second period after the period of the underflow or slip.
+With valids on cadence the hand-off is in cycle 0 of the second period after
+the burst's last window sample, or of the second period after the period of
+the underflow or slip.
 A slip at a missing valid is in the empty period where the valid was due.
 A missing valid after the last window sample is outside the span and leaves
 the hand-off where it was, 16 clocks after the last sample's period started.
 In general the hand-off comes at the end of the first period of full
 length after the period of the end, so a valid captured early between the
-two moves it to the end of the next full period.
+two moves it to the end of the next full period. The earliest hand-off is
+thus 9 clocks after the valid of the last window sample, which leaves the
+correlators' last terms ahead of the copy stage's reads (section 5.4). A
+burst that ends at its load instant or at the next sample also waits for its
+own store phase, and hands off no earlier than ceil(N/2) + 6 clocks after the
+store phase starts.
 Then the accumulators, the loaded delay and taps, the slot, T0, the flags and
 the residual energy are handed to the solver (section 6.1), and the queue
 entry is freed. The next burst's load can come before that hand-off (when
@@ -395,9 +455,19 @@ and l = 0 .. N - 1, with r the composite (before subtraction):
 Each bracket is summed exactly and shifted once. The accumulators are 40-bit
 two's complement. A term of R is at most 2^26 and a term of p at most 2^26,
 so 4,096 full-scale samples cannot overflow them. Both sums are in units of
-2^-25. The correlators take lag l of sample t in cycle l mod 8 on lane
-l div 8 of the period of sample t + 1, when it is known whether sample t was
-cancelled.
+2^-25.
+
+The correlators start on sample t in cycle 1 of its period, when it is known
+whether the sample is cancelled. c1 and the history then hold r(t) and
+u(t) to u(t - N + 1) whatever the cadence, because a later sample reaches c1
+no earlier than cycle 2 and the history shifts again no earlier than the end
+of the eighth clock after the valid. Lag l is fetched on lane l div 8 in the
+clock l mod 8 after the start and reaches its accumulator 3 clocks later, so
+the last term of a sample is added 11 clocks after its valid. The copy stage
+reads R(0) from the hand-off on, R(l) from the (l + 1)th clock after it and
+p(l) from the (N + l + 1)th. With the hand-off at least 9 clocks after the
+last window sample's valid (section 4.5), every accumulator is read after
+its last term, and no term reaches an accumulator after the release.
 
 5.5 Residual energy
 -------------------
@@ -632,8 +702,10 @@ until ho_release, with ho_ctx stable. ho_sel selects accumulator R(l) for
 0 .. N - 1 and p(l - N) for N .. 2N - 1, and ho_acc shows it in the same
 clock. The solver's copy stage starts in the first clock in which ho_valid is
 high and its input registers are free, captures ho_ctx then, and pulses
-ho_release within T_COPY clocks. The correlators may hand off the next burst
-from the clock after ho_release.
+ho_release within T_COPY clocks. The last terms of the burst's last window
+sample may still reach the accumulators while ho_valid is high, each before
+the copy stage selects that accumulator (section 5.4). The correlators may
+hand off the next burst from the clock after ho_release.
 
 Load (scheduler to stores). ld_start is high for one clock at the load
 instant with ld_slot. The store phase starts in that clock, or in the clock
@@ -999,6 +1071,18 @@ slew, so each of about 325 macro inputs gets about 0.5 ns of added delay.
 The crossings between core_clk and ctrl_clk are four-phase handshakes with
 two-flop synchronizers, and the data they carry is held stable while the
 request is up. Each is bounded by one core period.
+
+A reset that asserts at a clock edge clears an output register through its
+clear arc, and that path must meet the same output delay as the register's
+clock-to-output path. It is longer by the reset's way from the
+synchronizer's second stage to the register, the skew between the two clock
+pins and the clear arc's extra delay. The layout gives the output registers
+of each edge a branch of their own from the root of the reset net, bounds
+the reset's arrival there at 1.7 ns from the second stage's clock pin (1.24
+ns after the recovery time and uncertainty), and closes every output that
+the core reset clears with 1.7 ns of extra output delay, which covers the
+branch, 0.36 ns of skew and 0.1 ns of clear arc. The timer leaves
+clear-to-output arcs out, so make reset-outputs times them separately.
 
 14 Power
 ========

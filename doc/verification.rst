@@ -96,8 +96,43 @@ races           host accesses racing loads, write-backs and the feed; R(0)
                 from 0 to 2^33; full-scale reference samples
 ==============  ============================================================
 
-The runs take about 8 s together in Verilator (``scripts/run_bench.sh``)
+The runs take about 14 s together in Verilator (``scripts/run_bench.sh``)
 and pass in the four-state simulator too (``make sim``).
+
+The sign-off command takes twelve runs, and the cases of all twelve are
+locked, so the cases of the faults mended in release 1.5 run on their own,
+outside it. Table 1a lists them with the directed benches, which the case
+format cannot express (tests/directed/, ``scripts/run_directed.sh``).
+``make fault-cases`` and ``make directed`` run them in CI, and ``make
+release-faults`` takes the RTL of release 1.4 from the repository's history
+and requires each of them to fail on it (tests/release_faults.txt). Neither
+the sign-off command's coverage and mutant checks nor its netlist runs see
+these seven tests.
+
+=================  ==========================================================
+Test               Content
+=================  ==========================================================
+stale_packet       a packet 2048 samples stale paired behind a burst, and a
+                   stale descriptor behind a burst queued behind a long one;
+                   the stale words must not be written
+bank_access        host reads and writes of the four reference banks while a
+                   4,096-sample packet streams at full rate
+early_valids       a burst with D = 392 and L = 6 followed by ten plans of
+                   early valids after its last window sample, and a slip of
+                   5 then 2 clocks inside a window
+id_reuse           a 4,096-sample burst and, while its packet streams, twenty
+                   stale descriptors that the guard drops
+head_slip          a valid one clock after a load, a drop as late and a drop
+                   by the guard; A slips, B loads at its own instant
+ind_error_reset    IND_CMD to memory 7, core_rst_n 0 to 200 ns after the
+                   command's acknowledge in 5 ns steps, for 1 to 6 clocks;
+                   every command must end with ind_error set (246 trials)
+abut_reset         three abutted instances; the top one's core_rst_n falls
+                   8.5 ns after a south valid's edge and its ctrl_rst_n 7 ns
+                   after an acknowledge; its outputs may change only at its
+                   clocks' rising edges, and every sample that the next
+                   instance captures must be one the first was given
+=================  ==========================================================
 
 The twelve runs use the cases of release 1.3, in which three runs are
 extended for review findings E1 and E4 (design review, table 3); both
@@ -222,9 +257,16 @@ two-instance        two abutted instances: model slack against flat
                     extracted slack on the boundary paths, with the func
                     mode's derates and the corner's RC on both sides, at
                     each grade's period
-port-trace          the twelve runs on the release 1.3 RTL and on this
-                    RTL, every functional output at every edge of its
+port-trace          the twelve runs of release 1.4, with its cases, on its
+                    RTL with the mended files named in port_trace.mk and on
+                    this RTL, every functional output at every edge of its
                     clock, no difference allowed
+reset-outputs       the paths from each reset's last synchronizer stage
+                    through the clear-to-output arcs to every output that
+                    it clears, against the output delays, at the slow and
+                    fast corners of each grade
+fault-cases,        the five fault cases and the two directed benches of
+directed            table 1a
 power-breakdown     power by unit and group for the whole workload run and
                     the full-load window; the groups must add up to the
                     timer's total within 0.2%
@@ -239,9 +281,13 @@ same for both grades, and the 125 MHz grade is held to them unchanged.
 scan-sim and power-check count the spare flops apart, since their clocks
 are tied, and scan-sim fails if one is found on a chain.
 
-The port-trace comparison takes the release 1.3 RTL from that release's
-commit (ec252c1) with the ECO 1 patch applied, so it needs the repository's
-history. It runs in CI (make test) and in the own checks of make signoff, and CI
+The port-trace comparison takes the release 1.4 RTL, its design
+description and its cases from that release's commit (67f7c70), so it needs
+the repository's history. The files named in PORT_TRACE_MENDED
+(pcc_reset_sync.sv and pcc_refwin.sv) replace the release's own, so a pass
+shows that every difference from release 1.4 in these runs comes from those
+mends; without them the core_reset run differs at the reset's assertion edge
+and the races run where an indirect command ends sooner. It runs in CI (make test) and in the own checks of make signoff, and CI
 also runs ``make port-trace-fault``,
 which plants a w_desc_tready that rises one clock late after each
 initialization and passes only when the comparison fails on that port. The
@@ -262,11 +308,6 @@ are planted only in a release run.
 5 Known weaknesses
 ==================
 
-- Between a burst's end and its hand-off the model accepts only valids on
-  cadence or missing ones. A valid captured early there cuts a period short
-  and moves the hand-off to the end of the next full period (specification,
-  section 4.5).
-  The model refuses such a case, so that behaviour is unchecked.
 - Three hand-made mutants of the E1 fix (pcc_regs) survive every run:
   core_ready_rise stuck at 1, core_ready_seen stuck at 0, and the rise taken
   as the inverse of core_ready_seen. Each only sends CTRL to the core more
@@ -315,3 +356,25 @@ are planted only in a release run.
 - The decoupling cells go first into the bins with the most power under the
   timer's default activity, not the workload's, so a bin whose logic is
   idle in operation can rank above a busy one.
+- The window writes a word at a timestamp that it already holds from an
+  earlier packet still in use (specification, section 4.2). The model
+  refuses a case in which such a word differs from the sample that it
+  replaces, so a feed that gives two values for one timestamp is untested.
+- The sign-off command's timing leaves clear-to-output arcs out, and so does
+  the flow's repair. The reset branches of the output registers are built by
+  construction in the placement stage, and only reset-outputs times them.
+- The reuse of a descriptor number by the underflow check (pcc_refwin,
+  cur_id against active_id) has no case of its own. It rests on the same
+  mend as id_reuse and on the assertions ids_held_once and
+  free_id_on_accept, which held in every run.
+- The hand-off is not gated on the correlators going idle. The last terms of
+  a burst can still land after ho_valid rises, before the copy stage selects
+  their accumulators; the assertions held_after_copy_read and
+  no_sample_across_release check that order in every run.
+- Which of the two mends in pcc_refwin makes the races run differ from
+  release 1.4 in the port-trace comparison was read from the differing
+  value (STATUS.ind_busy clears sooner), not shown by a separate run.
+- stage2 of a reset synchronizer samples stage1 as it is cleared. A reset
+  port that falls within the flop's resolution window of an edge asserts
+  the reset at that edge or the next, for every register of the domain at
+  once.
