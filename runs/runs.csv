@@ -26,3 +26,8 @@ release_1_4_baseline_115_484a250,sign-off timing and power (routed GDS),1.388,0.
 release_1_4_baseline_125_484a250,sign-off timing and power (routed GDS),0.693,0.000,0.104,0,,
 release_1_4_115_45e070f,sign-off (routed GDS),1.462,0.000,0.096,0,0,1613866
 release_1_4_125_0ad0997,sign-off (routed GDS),0.767,0.000,0.096,0,0,1613866
+release_1_5_reset_tree_4ab31c4,routed GDS and own reset-outputs,-1.489 (reset to outputs),,,0,,
+release_1_5_branch_only,routed GDS and own reset-outputs,-3.334 (reset to outputs),,,0,,
+release_1_5_branch_bound,routed GDS and own reset-outputs,-0.025 (reset to outputs),,,0,,
+release_1_5_115_9968322,sign-off (routed GDS),0.907,0.000,0.074,0,0,1092554
+release_1_5_125_9968322,sign-off (routed GDS),0.212,0.000,0.074,0,0,1092554
