@@ -60,9 +60,9 @@ bound on the crossings between core_clk and ctrl_clk, which is one core
 period. The port budgets, insertion, hold, shift mode and ctrl_clk are the
 same. The figures that follow the period are the setup slack, the boundary
 setup slack of two abutted instances (section 6, table 8) and the power.
-In release 1.4 the standard cells draw 24.98 mW at full load at 115 MHz and
-27.13 mW at 125 MHz (typical corner, workload case, ``make power-check``),
-with idle power at 6.5% and 6.4% of it.
+In release 1.5 the standard cells draw 24.88 mW at full load at 115 MHz and
+27.02 mW at 125 MHz (typical corner, workload case, ``make power-check``),
+with idle power at 6.0% of it at both grades.
 
 3 Column
 ========
@@ -99,14 +99,14 @@ chip's skew between neighbours at hold. Hold does not depend on the grade.
 
 Table 4 gives what the chip must deliver at each clock pin, and the
 insertion inside the macro from ``make clock-report`` on the routed layout of
-release 1.4 (built from commit 0cc01c5), timed on the views' SPEFs (derates
+release 1.5 (built from commit 9968322), timed on the views' SPEFs (derates
 off).
 
 ==========  =========  ==================  ===============  ===============  ===============
 Clock       Pin        Frequency           Slow (ns)        Typical (ns)     Fast (ns)
 ==========  =========  ==================  ===============  ===============  ===============
-core_clk    mid-west   115 or 125 MHz      2.209 to 2.574   1.397 to 1.620   0.932 to 1.081
-ctrl_clk    mid-east   50 MHz, async       2.529 to 2.566   1.569 to 1.600   1.047 to 1.067
+core_clk    mid-west   115 or 125 MHz      2.249 to 2.620   1.416 to 1.634   0.957 to 1.106
+ctrl_clk    mid-east   50 MHz, async       2.468 to 2.502   1.531 to 1.562   1.022 to 1.051
 ==========  =========  ==================  ===============  ===============  ===============
 
 The Liberty models carry these insertions in their arcs. core_rst_n and
@@ -125,13 +125,14 @@ scan_en and test_mode are held at 0 in functional mode. In shift mode both
 are 1 and both clocks run at 25 MHz, and each reset port then drives its
 flops directly. Table 5 gives the chains. Each runs from scan_in[k] to
 scan_out[k], and chains of several instances can be joined by the chip.
-Release 1.4 stitches every chain again, so the order of flops on each chain
+Release 1.5 stitches every chain again, so the order of flops on each chain
 and every test pattern differ from earlier releases.
 
 =========  ==========  =========
 Chains     Clock       Flops
 =========  ==========  =========
-0 to 10    core_clk    656 each
+0 to 9     core_clk    654 each
+10         core_clk    645
 11         ctrl_clk    268
 =========  ==========  =========
 
@@ -190,18 +191,18 @@ times the macro: propagated clocks, the corner's SPEF on the flat side, and
 the functional mode's clocks, uncertainties and derates on both sides, once
 for each grade. The check fails when the model and flat slack of any
 abutment net differ by more than 100 ps. Table 8 gives the worst boundary
-slack and the largest differences on the routed layout of release 1.4,
+slack and the largest differences on the routed layout of release 1.5,
 where a positive difference means that the model is optimistic. The
 differences are the same at both grades, and only the setup slack moves
 with the period.
 
-=================  ====================  ====================  =======================  =======================
-Corner             Setup slack, 115 MHz  Setup slack, 125 MHz  Setup, largest diff.     Hold, largest diff.
-=================  ====================  ====================  =======================  =======================
-slow_1p08V_125C    3.713 ns              3.018 ns              -11 ps (abut_comp_q[0])  +1 ps (abut_comp_q[2])
-typ_1p20V_25C      5.556 ns              4.862 ns              -3 ps (abut_comp_valid)  +1 ps (abut_ts[3])
-fast_1p32V_m40C    6.564 ns              5.869 ns              -2 ps (abut_ts[2])       +0 ps (abut_comp_q[11])
-=================  ====================  ====================  =======================  =======================
+=================  ====================  ====================  ========================  ========================
+Corner             Setup slack, 115 MHz  Setup slack, 125 MHz  Setup, largest diff.      Hold, largest diff.
+=================  ====================  ====================  ========================  ========================
+slow_1p08V_125C    3.865 ns              3.171 ns              -10 ps (abut_comp_valid)  +1 ps (abut_comp_valid)
+typ_1p20V_25C      5.642 ns              4.947 ns              -3 ps (abut_comp_valid)   +1 ps (abut_comp_valid)
+fast_1p32V_m40C    6.617 ns              5.922 ns              -2 ps (abut_comp_valid)   +1 ps (abut_comp_valid)
+=================  ====================  ====================  ========================  ========================
 
 7 Power
 =======
@@ -215,7 +216,7 @@ pins, and the chip's grid drop adds to it.
 8 Spare cells and decoupling
 ============================
 
-The macro holds 44 islands of spare cells for a metal-only change, named
+The macro holds 45 islands of spare cells for a metal-only change, named
 ``spare_iNN_`` and listed in the specification (section 10.6). Each island
 holds two inv_1, a buf_2, two nand2_1, two nor2_1, an a22oi_1, an a21oi_1, an
 o21ai_1, an xor2_1, an xnor2_1, a mux2_1 and one sdfrbpq_1 scan flop, with
@@ -224,7 +225,7 @@ clock, data, scan data and scan enable are tied low and its reset high, so
 it is in no scan chain and on no clock tree. The islands lie on a grid of
 about 307 x 305 um over the core, with more on the grid's inner corners over
 the correlators, the solver and the FIR. No standard cell lies more than
-307 um (Manhattan) from an island or 313 um from a spare flop, within the
+307 um (Manhattan) from an island or a spare flop, within the
 340 um that the specification allows. Every spare is free. build/flow/reports/spares.rpt lists each
 island's place.
 
@@ -235,7 +236,7 @@ the layout database, so that the flow's repair neither uses nor removes them,
 and a later change can list them by their prefix.
 
 About 56,000 decoupling cells (sg13g2_decap_8 and sg13g2_decap_4) give
-1.78 nF between VDD and VSS, over the correlators, the solver and the FIR
+1.79 nF between VDD and VSS, over the correlators, the solver and the FIR
 first. One clock's charge at full load needs 1.03 nF besides the cells' own
 0.47 nF to hold the droop within 10% of 1.2 V if no charge came from the
 chip's grid within that clock (specification, section 10.7), so the macro

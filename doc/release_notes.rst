@@ -6,6 +6,98 @@
 gorzow_pcc release notes
 ==========================
 
+1 Release 1.5
+=============
+
+1.1 Contents
+------------
+
+Release 1.5 is release 1.4 with seven functional faults at its ports
+mended in the RTL and the model, laid out again on the same outline, pin
+placement, SRAM placement and power grid, and signed off at 115 and 125 MHz.
+The release is commit 234aa18, whose layout was built from the RTL of
+commit 9968322. Table 1 lists the changes. Each fault has a test that fails
+on the RTL of release 1.4 (make release-faults), and in the twelve runs of
+release 1.4 the ports differ from that release only where the mends of the
+reset synchronizer and the reference window act (make port-trace).
+
+==========================================  ==============================================
+Change                                      Effect
+==========================================  ==============================================
+window: words before the oldest sample in   a dropped descriptor's packet no longer
+use taken without a write                   overwrites an earlier burst's samples
+window: host access beside writes to other  a reference bank access waits at most 7 clocks
+banks                                       while a packet streams
+correlators start in cycle 1                early valids after a window leave the
+                                            estimate as on cadence
+descriptor numbers given only when free     a drop no longer cuts another burst's packet
+head rules one clock later after a          review finding E3 mended
+decision
+ind_error without reset on the core side    review finding E5 (a) mended
+resets assert at a clock edge               every output changes only within its output
+                                            delay after an edge; a sample below is whole
+reset branches of the output registers      the clear meets the output delays
+                                            (make reset-outputs)
+views rebuilt                               LEF footprint and pins unchanged, Liberty
+                                            models and boundary SDCs of the new layout
+==========================================  ==============================================
+
+For the chip, the integration notes give the reset behaviour and the new
+clock insertion (section 4), chains (section 5), boundary timing (section
+6) and power (section 2). The feed must give one value for each timestamp
+in every packet (interface, table 3). The ports, registers, timing budgets
+and pins are those of release 1.4; each output's reset clock is in the
+specification, section 2, table 2a.
+
+1.2 Figures
+-----------
+
+Table 2 gives the main figures of release 1.5 at both grades, with those of
+release 1.4 in brackets. The sign-off figures come from the whole sign-off
+runs with --record on the layout of commit 9968322, and the own-check
+figures from ``make -k own-checks`` on the same layout (run record "Release
+1.5: seven functional faults at the ports").
+
+==========================================  ========================  ======================
+Figure                                      115 MHz                   125 MHz
+==========================================  ========================  ======================
+Sign-off command                            SIGNOFF PASS, 31          SIGNOFF PASS, 31
+Power, workload, typical (sign-off)         22.80 (22.89) mW          24.76 (24.86) mW
+Setup slack, func, slow                     0.907 (1.462) ns          0.212 (0.767) ns
+Setup slack, shift, slow                    2.484 (2.963) ns          2.484 (2.963) ns
+Hold slack, worst                           0.074 (0.096) ns          0.074 (0.096) ns
+Static IR drop, worst rail                  0.062% (0.079%)           0.068% (0.086%)
+Reset to outputs, worst setup, slow         1.655 ns                  0.960 ns
+Power, full load / idle (power-check)       24.88 mW / 6.0%           27.02 mW / 6.0%
+Clock insertion, core_clk, slow             2.249 to 2.620 ns         the same
+Clock skew, slow / typical / fast           0.371 / 0.218 / 0.148 ns  the same
+Two-instance comparison, worst              -10 (-11) ps              -10 (-11) ps
+Synthesized cells                           63,959 (63,456)           the same
+Lines / branches covered                    97.4% / 96.2%             the same
+Mutants, all / control                      27 of 30 / 19 of 20       the same
+==========================================  ========================  ======================
+
+1.3 Release run
+---------------
+
+The release run, ``make signoff SIGNOFF_ARGS="--release -j 12" THREADS=8``
+in a clean checkout of 234aa18 with an empty build folder, was started
+after the record; its layout and views were rebuilt byte for byte (routed
+DEF MD5 965f8b119689b32fdd198c60e2a03e86, every committed view equal). Its
+outcome is not on record at this commit.
+
+1.4 Open
+--------
+
+- The fault cases and directed benches run outside sign-off's twelve
+  locked runs, so its coverage, mutant and netlist checks do not see them.
+- The reset-to-output paths are timed only by make reset-outputs.
+- No formal comparison of the release 1.4 and 1.5 RTL was run.
+- The changed reset scheme was not reviewed by reviewers who had no part
+  in it.
+- Everything listed open for release 1.4 (section 2.4) stays open, but
+  E3 and E5 (a), which are mended.
+
 2 Release 1.4
 =============
 
@@ -101,7 +193,7 @@ The release run, ``make signoff SIGNOFF_ARGS="--release -j 12" THREADS=8`` in a 
   more often (verification document, section 5).
 - Review findings E2, E3 and E5 are known limitations (integration notes,
   section 10).
-- Everything listed open for release 1.2 (section 3.4) stays open.
+- Everything listed open for release 1.2 (section 4.4) stays open.
 
 3 Release 1.3
 =============
@@ -192,7 +284,7 @@ sign-off", section 8).
   CTRL more often (verification document, section 5).
 - Review findings E2, E3 and E5 are known limitations (integration notes,
   section 10).
-- Everything listed open for release 1.2 (section 3.4) stays open.
+- Everything listed open for release 1.2 (section 4.4) stays open.
 
 4 Release 1.2
 =============
@@ -225,7 +317,7 @@ power-check
 views rebuilt                         views/, compared by sign-off
 ====================================  ==============================================
 
-The views are those of release 1.1 in kind and make target (section 4.1),
+The views are those of release 1.1 in kind and make target (section 5.1),
 rebuilt from the 1.2 layout.
 
 4.2 Figures

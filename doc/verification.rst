@@ -177,8 +177,17 @@ of release 1.3's RTL, with the same five survivors. The draw caught a test
 enable inverted on one correlator accumulator gate; the hand-made mutants
 below cover the added gates' enables.
 
-The four survivors change no output in any reachable state, for the
-reasons below. Three change only the enables of an SRAM. The bench sees
+On the RTL of release 1.5 (commit 9968322) the two checks give 27 of 30
+and 19 of 20 mutants and 97.4% of lines and 96.2% of branches, in the
+record runs of both grades. The survivors are 3 and 104 (pcc_store, the
+slot store's enable during initialization, as survivor 107 below), 12, and
+a new one, 16, which ties the reset port's input of pcc_reset_sync's
+test_mode multiplexer to 0. With test_mode low the bench cannot see it; the
+directed bench reset_bypass holds test_mode high and fails on that mutant
+made by hand (no e_reg_ack within 4 ctrl_clk clocks).
+
+The four survivors of release 1.4 change no output in any reachable state,
+for the reasons below. Three change only the enables of an SRAM. The bench sees
 only the ports of gorzow_pcc, and the mutant check simulates a netlist
 without the RTL's assertions, so no check of the SRAMs' enables can catch
 them.
@@ -214,8 +223,10 @@ read. A hand-made copy of this mutant passed all twelve runs.
 The gates of the power section (specification, table 14.3) each get two
 hand-made mutants, the gate's enable tied to 1 and tied to 0
 (``make gate-mutants``, scripts/gate_mutants.py, gates listed in
-tests/mutants/gates.txt), each run on the twelve runs and, if the bench
-passes, on the port-trace comparison. On the RTL without its hold
+tests/mutants/gates.txt), each run on the twelve runs and the five fault
+cases and, if the bench passes, on the port-trace comparison. Since the
+correlators start in cycle 1, their operand gate tied on changes a result
+only when the next valid comes early, and only early_valids catches it. On the RTL without its hold
 assertions, 16 of the 22 were caught by the bench, and six tied-on mutants
 survived both: the FIR taps and estimate, the interpolator's Q input,
 products and output, and the hand-off context. Each of these registers
@@ -265,8 +276,9 @@ reset-outputs       the paths from each reset's last synchronizer stage
                     through the clear-to-output arcs to every output that
                     it clears, against the output delays, at the slow and
                     fast corners of each grade
-fault-cases,        the five fault cases and the two directed benches of
-directed            table 1a
+fault-cases,        the five fault cases and the directed benches of table
+directed            1a, and reset_bypass, which holds test_mode high and
+                    checks that each reset port acts directly
 power-breakdown     power by unit and group for the whole workload run and
                     the full-load window; the groups must add up to the
                     timer's total within 0.2%
@@ -378,3 +390,7 @@ are planted only in a release run.
   port that falls within the flop's resolution window of an edge asserts
   the reset at that edge or the next, for every register of the domain at
   once.
+- The model applies a core reset from the clock of the falling edge at
+  which the bench asserts it, where the RTL asserts it at the next rising
+  edge. The two differ only by a word that a port takes at that edge and
+  the reset then clears, which no case's expected output shows.
