@@ -169,10 +169,21 @@ PASS.
 =============
 
 The release run, ``make signoff SIGNOFF_ARGS="--release -j 12" THREADS=8``
-in a clean checkout of 234aa18 with an empty build folder, was started
-after the record; its layout and views were rebuilt byte for byte (routed
-DEF MD5 965f8b119689b32fdd198c60e2a03e86, every committed view equal). Its
-outcome is not on record at this commit.
+in a clean checkout of 234aa18 with an empty build folder, rebuilt the
+layout and views byte for byte (routed DEF MD5
+965f8b119689b32fdd198c60e2a03e86, every committed view equal) and gave
+SIGNOFF PASS gorzow_pcc: 32 passed; not applicable: frozen, levels (faults
+8 of 8, record 16 of 16, rebuilt 7 of 7), in 1117 s, and SIGNOFF PASS
+gorzow_pcc_125: 32 passed; not applicable: frozen, levels, in 1094 s. Its
+DRC ran without the kit's extra rules, which the command leaves out of a
+release of over 10,000 cells; the record runs ran them. The make's own
+checks then passed (check-floorplan 30 of 30, check-spares 4 of 4,
+scan-sim, xcheck, power-check, clock-report, two-instance, decap-cap,
+reset-outputs, port-trace, fault cases, directed benches) with the
+figures of section 5, and the make ended with exit 0. Peak memory in use
+on the machine was 20.4 GiB. A first release run of the same commit on an
+earlier machine had given the same two passes (2346 s and 2091 s) when
+that machine was shut down during its own-check stage.
 
 7 Not run
 =========

@@ -34,8 +34,9 @@ extra rules, on the layout built from commit 9968322, and every own check
 passed on it; the figures below come from those runs and checks
 (runs/release_1_5.rst) unless a row names another source. The release
 run, `make signoff SIGNOFF_ARGS="--release -j 12" THREADS=8` in a clean
-checkout of 234aa18, rebuilt the layout and views byte for byte; its outcome
-is not on record at this commit.
+checkout of 234aa18, rebuilt the layout and views byte for byte and gave
+**SIGNOFF PASS** in both configurations (32 passed each, 1117 s and 1094 s)
+and every own check passed after them (doc/release_notes.rst, section 1.3).
 Release 1.4 is commit 67f7c70, release 1.3 commit ec252c1, release 1.2
 commit 029193f, release 1.1 commit 44b203d and release 1.0 commit 47cc92d.
 Each can still be built from its commit; its sign-off then fails the lock
