@@ -24,7 +24,7 @@ North  n_ts[31:0]                  in   core_clk  -0.2 / 3.1       timestamp, +1
 South  s_comp_i[11:0]              out  core_clk  -0.5 / 3.1       composite I after cancelling
 South  s_comp_q[11:0]              out  core_clk  -0.5 / 3.1       composite Q after cancelling
 South  s_comp_valid                out  core_clk  -0.5 / 3.1       n_comp_valid, 4 clocks later
-South  s_ts[31:0]                  out  core_clk  -0.5 / 3.1       n_ts, 4 clocks later
+South  s_ts[31:0]                  out  core_clk  -0.5 / 3.1       timestamp of the sample
 West   core_clk                    in                              core clock, 115 MHz
 West   core_rst_n                  in             asynchronous     core reset, active low
 West   w_desc_tdata[63:0]          in   core_clk  0 / 3.9          descriptor
@@ -69,7 +69,10 @@ after the reset.
 
 The composite has no back-pressure either. n_comp_valid is high for one clock
 in every 8, and n_ts increases by one for each sample. Section 3 of the
-specification says what happens when it does not.
+specification says what happens when it does not. n_comp_i, n_comp_q and
+n_ts are read only in the clock of n_comp_valid. s_comp_i, s_comp_q and s_ts
+carry a sample, with its timestamp, only in the clock in which s_comp_valid
+is high, 4 clocks after it entered; in the other clocks they are free.
 
 3 Register port
 ===============
@@ -151,7 +154,8 @@ write.
 
 A write to IND_CMD starts one SRAM access with the address and data held in
 IND_ADDR and IND_WDATA. STATUS.ind_busy is set until the access completes,
-and then a read updates IND_RDATA. The access fails, with STATUS.ind_error set
+and then a read updates IND_RDATA. A write, or a command that fails, leaves
+IND_RDATA unchanged. The access fails, with STATUS.ind_error set
 and, except where said, no effect on any memory, when:
 
 - STATUS.core_ready is 0 when the command is written, or the core is in reset
@@ -172,7 +176,16 @@ the same macro in that clock. The feed writes each reference bank at most once
 in four words, and the interpolator reads in at most five clocks of any eight,
 so a reference bank access waits at most 7 core clocks. An access takes at most
 100 core clocks plus the crossing in each direction while bursts run back to
-back.
+back. ind_busy rises at the ctrl_clk edge at which the IND_CMD write's
+e_reg_ack rises, and the request crosses at the next edge, or, for a command
+written just after the previous one ended, at the fifth ctrl_clk edge after
+that one's ind_busy cleared at the latest. The core takes it in the clock
+after the second core_clk edge after that (the third if a synchronizer
+resolves late) and acknowledges within 100 core clocks of taking it, and
+ind_busy clears at the third ctrl_clk edge after the acknowledge (the
+fourth if late). When the request crosses at the next edge, that is at most
+5 ctrl_clk and 103 core_clk periods from the write's acknowledge to ind_busy
+clear, 996 ns at 115 MHz and 924 ns at 125 MHz.
 
 4 Outcomes of meeting requests
 ==============================
@@ -195,8 +208,8 @@ Reference write and host access to a bank      The reference write goes first if
 Reference write over a sample still in use     Never. A word past the window waits, and a word before the oldest
                                                sample in use is taken without being written (specification,
                                                section 4.2). A word of a later packet at a timestamp that the
-                                               window already holds is written again over it, so the feed must
-                                               carry one value for each timestamp in every packet.
+                                               window already holds is written again over it, with the same
+                                               sample (specification, section 4.1).
 Packet header and queue                        Paired with the oldest descriptor without a packet (section 4.2).
 Packet after its descriptor has gone           Discarded up to its tlast.
 Descriptor and late or guard rule              Dropped with a status beat; its packet is still consumed. The
@@ -216,7 +229,9 @@ Head decision and a valid in the next clock    The valid is judged one clock lat
 Early valid after a burst's last sample        The burst is estimated from its whole window. Its hand-off moves
                                                to the end of the next period of full length (specification,
                                                sections 4.5 and 5.4).
-Two status beats                               One per clock, in completion order.
+Two status beats                               One per clock, in completion order. A solver beat and a drop that
+                                               complete in the same clock leave in that order, the drop's in the
+                                               next clock.
 core_rst_n alone                               Section 2 of the specification. The outputs take their reset
                                                values after the first core_clk edge at which the port is low;
                                                an instance below sees whole samples or none. Register bank

@@ -44,8 +44,8 @@ views rebuilt                               LEF footprint and pins unchanged, Li
 
 For the chip, the integration notes give the reset behaviour and the new
 clock insertion (section 4), chains (section 5), boundary timing (section
-6) and power (section 2). The feed must give one value for each timestamp
-in every packet (interface, table 3). The ports, registers, timing budgets
+6) and power (section 2). Packets that share a timestamp must carry the
+same sample at it (specification, section 4.1). The ports, registers, timing budgets
 and pins are those of release 1.4; each output's reset clock is in the
 specification, section 2, table 2a.
 

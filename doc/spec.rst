@@ -130,7 +130,8 @@ cadence counter that restarts at every captured valid. A valid captured 8
 clocks after the previous one is on cadence. A valid captured earlier, or no
 valid within 8 clocks, is off cadence. When no valid is captured 8 clocks
 after a period started, an empty period starts there, and it counts as a
-period in every rule below.
+period in every rule below but the guard's count (section 4.3), which counts
+captured samples.
 
 3.2 Pass-through
 ----------------
@@ -189,7 +190,11 @@ any cadence of n_comp_valid the scheduler behaves as follows:
   status beat.
 - From the end of the first period of full length the waiting bursts hand
   off in load order, as the solver takes them, and their queue entries are
-  freed, so the queue's capacity returns with the cadence.
+  freed, so the queue's capacity returns with the cadence. The second
+  waiting burst hands off in the second clock after the first one's
+  ho_release (section 9.1), or at its own hand-off (section 4.5) if that is
+  later. A burst's queue entry is freed in its hand-off clock, in which
+  w_desc_tready can rise.
 - Every lag of every cancelled window sample enters R and p, and the copy
   stage reads each accumulator after its last term (section 5.4).
 - A valid captured in the clock in which a descriptor leaves the head is
@@ -215,7 +220,11 @@ full or core_ready is 0.
 For each descriptor, in queue order, the reference feed carries one packet
 ended by w_ref_tlast: a header word equal to T0, then L + 32 samples x(j) for
 j = -16 to L + 15, where x(0) is the burst's first transmitted sample. A
-reference word holds I in bits 15:0 and Q in bits 31:16.
+reference word holds I in bits 15:0 and Q in bits 31:16. The feed carries the
+terminal's transmitted signal, so packets that share a timestamp carry the
+same sample at it: a burst's last 8 samples and the next burst's first at
+the minimum guard, or a descriptor inside another's span that the guard
+drops.
 
 Timestamps are compared modulo 2^32: a is before b when (b - a) mod 2^32 lies
 in 1 .. 2^31 - 1.
@@ -223,9 +232,14 @@ in 1 .. 2^31 - 1.
 4.2 Packet pairing
 ------------------
 
-The window pairs each header with the oldest queued descriptor that has no
-packet yet. It holds w_ref_tready low on a header while no such descriptor
-exists.
+The window takes the feed through a two-word input buffer, and the pairing,
+the 2048-sample limit and the writes act on the word at its head, so up to
+two words are taken ahead of them. The window pairs each header with the
+oldest queued descriptor that has no packet yet. It holds w_ref_tready low on
+a header while no such descriptor exists. A header that waits at the head
+of the buffer for a descriptor, after it has marked the last one missing,
+holds the feed after at most one more word. A word that the limit holds waits in the
+buffer, so a host read of its index returns the old sample meanwhile.
 
 - Header equal to that descriptor's T0: the packet is written to the window.
 - Header before it: the packet belongs to a descriptor that has gone and is
@@ -260,10 +274,8 @@ later word waits. An earlier word is needed by no burst that can still load
 which the guard drops), and it is taken from the feed without being written.
 With no descriptor queued and no burst active, every word is written. A
 4,096-sample burst streams through the 2,048-sample window in this way.
-Packets that share timestamps (the tail of one burst and the head of the
-next, or a descriptor inside another's span that the guard drops later) are
-written over each other at those timestamps, so the feed must give one value
-for each timestamp in every packet that carries it.
+Packets that share timestamps are written over each other at those
+timestamps, with the same sample (section 4.1).
 
 4.3 Head rules
 --------------
@@ -278,12 +290,14 @@ that clock, the rules run once, for the newer sample. The rules are, in this
 order:
 
 1. Guard: if a previous burst was loaded since the last core reset (whether
-   or not it later underflowed or slipped), fewer than L + 40 samples have
-   been captured since that burst's load instant's sample, and T0 is before
-   its T0 + L + 24, the descriptor is dropped with the guard flag. A sample
-   judged one clock late is counted as one more. The count
-   ends the rule at the sample T0 + L + 24 while timestamps run on, after
-   which no descriptor that passes the late rule can break the guard. So a
+   or not it later underflowed or slipped), fewer than L + 40 samples, the
+   one judged included, have been captured since that burst's load instant's
+   sample, and T0 is before its T0 + L + 24, the descriptor is dropped with
+   the guard flag. A sample judged one clock late is counted as one more.
+   The count is of captured samples, so an empty period adds nothing and
+   each missing valid lengthens the rule by one sample. With every valid
+   present the count ends the rule at the sample T0 + L + 24, after which no
+   descriptor that passes the late rule can break the guard. So a
    carrier unused for 2^31 samples (149.4 s) or more, for which the modulo
    comparison would turn round, is not dropped. A descriptor that breaks the
    guard but reaches the head only after the count has ended is dropped as
@@ -385,7 +399,11 @@ S + 4 + 2k. An underflow at a fill read
 is in the period that holds its clock. With the store phase at the load
 instant and N = 6, reads 0 and 1 fall in the load instant's period and
 reads 2 to 5 in the next. The read for u(1) follows in cycle 0 of the
-period of sample T0 + Dint - 1.
+period of sample T0 + Dint - 1, and each later read, for u(t + 2), in cycle 0
+of the period of sample t. A word of the burst's packet is written in the
+first clock after its transfer in which no interpolator read is issued, no
+older word waits and the limit allows it (section 4.2), and reads from the
+next clock on find it.
 
 5 Signal path
 =============
@@ -702,10 +720,11 @@ until ho_release, with ho_ctx stable. ho_sel selects accumulator R(l) for
 0 .. N - 1 and p(l - N) for N .. 2N - 1, and ho_acc shows it in the same
 clock. The solver's copy stage starts in the first clock in which ho_valid is
 high and its input registers are free, captures ho_ctx then, and pulses
-ho_release within T_COPY clocks. The last terms of the burst's last window
-sample may still reach the accumulators while ho_valid is high, each before
-the copy stage selects that accumulator (section 5.4). The correlators may
-hand off the next burst from the clock after ho_release.
+ho_release for one clock 2N clocks after it starts, within T_COPY. The last
+terms of the burst's last window sample may still reach the accumulators
+while ho_valid is high, each before the copy stage selects that accumulator
+(section 5.4). ho_valid falls in the clock after ho_release, and the next
+hand-off can raise it again in the clock after that.
 
 Load (scheduler to stores). ld_start is high for one clock at the load
 instant with ld_slot. The store phase starts in that clock, or in the clock

@@ -102,8 +102,9 @@ Open:
   In the layout it rests on a bound and an output margin that only the flow
   reads (specification, section 13).
 - A packet word at a timestamp that the window already holds is written
-  again over it; the feed must give one value for each timestamp
-  (interface, table 3).
+  again over it. The window relies on the feed, the terminal's transmitted
+  signal, carrying the same sample at a timestamp in every packet that
+  holds it (specification, section 4.1), and checks no such pair.
 - Setup slack at 125 MHz fell from 0.767 to 0.212 ns. The worst path is a
   recovery check on the core reset's internal tree, which timing repair
   serves after the output registers' branch.
