@@ -90,7 +90,15 @@ taken out of the known limitations; the reset branches of the output
 registers in the layout and the own check of the reset-to-output paths; the
 port trace against release 1.4 with every difference tied to a mend; views
 rebuilt (LEF footprint and pins unchanged); sign-off with --record at both
-grades and every own check passed (runs/release_1_5.rst).
+grades and every own check passed (runs/release_1_5.rst), and the release
+run at both grades with every own check after it. After the release commit
+234aa18, main changes documents and records only: the specification and
+interface now settle nine points that a reader of the ports had to guess
+(the window's input buffer, one sample per timestamp, the guard's count,
+the second waiting burst's hand-off, a reference word's deadline, the south
+port between samples, IND_RDATA after a failed command, the indirect
+access bound in clocks, two status beats in one clock), each read from the
+RTL of 234aa18.
 
 Open:
 - The five fault cases and the three directed benches run outside the
