@@ -111,10 +111,10 @@ ctrl_clk    mid-east   50 MHz, async       2.468 to 2.502   1.531 to 1.562   1.0
 
 The Liberty models carry these insertions in their arcs. core_rst_n and
 ctrl_rst_n are asynchronous and active low. Inside the macro each asserts
-at the first rising edge of its clock at which it is low and releases at
-the second at which it is high, so every output changes only within its
-output delay after an edge, also when a reset asserts (specification,
-section 2). A reset must be low across at least one rising edge to act.
+at edge 0 and releases at a later rising edge of its clock (specification,
+section 2), so a pulse between two rising edges resets the domain for one
+clock, and every output changes only within its output delay after an edge,
+also when a reset asserts.
 Either may be asserted alone at any time. After core_rst_n ends, the macro
 initializes its stores for 512 core clocks and then sets STATUS.core_ready.
 
@@ -272,12 +272,12 @@ The following were not run inside the macro and are left to the chip:
   status beat leaves with it, so the host should write a slot's taps only
   after the beats of every burst of that slot loaded before the core took
   the CTRL write.
-- A core reset of one instance holds its s_comp_valid low from the first
-  core_clk edge at which its core_rst_n is low (specification, section 2,
-  and review finding E5), so every instance below it in the column loses
-  the composite until the reset ends. Their bursts in a span slip at the
-  missing valids, and descriptors whose load instants fall in the gap are
-  dropped as late. The samples that do pass are whole.
+- A core reset of one instance holds its s_comp_valid low from edge 0 of
+  its core_rst_n (specification, section 2, and review finding E5), so
+  every instance below it in the column loses the composite until the reset
+  ends. Their bursts in a span slip at the missing valids, and descriptors
+  whose load instants fall in the gap are dropped as late. The samples that
+  do pass are whole.
 
 11 Release 1.3: ECO 1, and its fold into the RTL
 =================================================

@@ -64,7 +64,7 @@ clock edge with tvalid and tready both high. Neither tready depends
 combinationally on tvalid. The formats and the pairing of packets with
 descriptors are given in the specification, section 4. The status port has
 no back-pressure. e_stat_data holds the last beat between beats, and is zero
-from the first core_clk edge at which core_rst_n is low until the first beat
+from edge 0 of core_rst_n (specification, section 2) until the first beat
 after the reset.
 
 The composite has no back-pressure either. n_comp_valid is high for one clock
@@ -86,11 +86,10 @@ otherwise. The port takes a request when e_reg_req is high and e_reg_ack was
 low in the previous clock, so the host may present the next request in the
 clock after the acknowledge. e_reg_ack follows within 4 ctrl_clk clocks.
 
-From the first ctrl_clk rising edge at which ctrl_rst_n is low, and for the
-two clocks of its synchronizer after it rises, no request is taken and
-e_reg_ack stays low. e_reg_ack and e_reg_rdata fall only after a ctrl_clk
-edge, also when the reset asserts. A request that the host
-raises in the first clock after the reset ends is held and taken then.
+From edge 0 of ctrl_rst_n until its release (specification, section 2), no
+request is taken and e_reg_ack stays low. e_reg_ack and e_reg_rdata fall
+only after a ctrl_clk edge, also when the reset asserts. A request that the
+host raises in the first clock after the reset ends is held and taken then.
 
 3.2 Registers
 -------------
@@ -233,7 +232,7 @@ Two status beats                               One per clock, in completion orde
                                                complete in the same clock leave in that order, the drop's in the
                                                next clock.
 core_rst_n alone                               Section 2 of the specification. The outputs take their reset
-                                               values after the first core_clk edge at which the port is low;
+                                               values after the port's edge 0;
                                                an instance below sees whole samples or none. Register bank
                                                untouched; STATUS shows core_ready 0; an indirect command fails
                                                with ind_error.
@@ -243,8 +242,8 @@ core_rst_n during an indirect command          The command ends with ind_error; 
 core_rst_n during a CTRL write                 CTRL keeps the write, and the core takes it after the reset, by
                                                the send at core_ready at the latest. In release 1.2 the core
                                                could keep 1 and 1.
-ctrl_rst_n alone                               Registers to reset values at the first ctrl_clk edge at which the
-                                               port is low; the core keeps cancelling with its copy
+ctrl_rst_n alone                               Registers to reset values at the port's edge 0 (specification,
+                                               section 2); the core keeps cancelling with its copy
                                                of CTRL until the bank sends CTRL = 3 after the reset (section
                                                3.2); an access the core has taken completes, response dropped.
 ctrl_rst_n during a CTRL write                 The write is lost. The core may take it for bursts loaded before

@@ -60,18 +60,21 @@ mode scan_en and test_mode are 1 and the tester drives both clocks at 25 MHz.
 Scan capture is timed by func.
 
 core_rst_n and ctrl_rst_n are active low and asynchronous to both clocks.
-Each passes through a synchronizer in its own domain whose second stage has
-no clear, so the reset asserts at the first rising edge at which the port is
-low and releases at the second rising edge at which it is high. Every
-register of the domain, and so every output, changes only after a clock
-edge, and an abutted instance below never captures a sample half cleared. A
-pulse that no rising edge sees low is ignored. With test_mode = 1 each reset
-port drives its flops directly.
+Each passes through a synchronizer in its own domain: the port clears the
+first stage at once and the second stage has no clear. The reset asserts at
+edge 0, the first rising edge of its clock after the port falls, and releases
+at the second rising edge at which the port is high. A pulse that rises again
+before the next rising edge therefore resets the domain for one clock. A fall
+within the synchronizer's setup time before an edge is taken at that edge or
+at the next one. Every register of the domain, and so every output, changes
+only after a clock edge, and an abutted instance below never captures a
+sample half cleared. With test_mode = 1 each reset port drives its flops
+directly.
 
 Table 2a gives the clock at which each output takes its reset value, counted
-from the first rising edge of its clock at which its reset port is low (edge
-0). The value is on the pin within the output delay of that edge, since the
-clear-to-output arcs are timed against the same budget (make reset-outputs).
+from edge 0 of its reset. The value is on the pin within the output delay
+of that edge, since the clear-to-output arcs are timed against the same
+budget (make reset-outputs).
 
 =============================================  ==========  ======  ====================
 Outputs                                        Reset       Edge    Value

@@ -98,7 +98,10 @@ interface now settle nine points that a reader of the ports had to guess
 the second waiting burst's hand-off, a reference word's deadline, the south
 port between samples, IND_RDATA after a failed command, the indirect
 access bound in clocks, two status beats in one clock), each read from the
-RTL of 234aa18.
+RTL of 234aa18. The documents also name the edge at which a reset asserts
+in one way, as the RTL of 234aa18 acts: edge 0, the first rising edge after
+the port falls, so that a pulse between two rising edges resets the domain
+for one clock (specification, section 2).
 
 Open:
 - The five fault cases and the three directed benches run outside the
@@ -117,6 +120,10 @@ Open:
   recovery check on the core reset's internal tree, which timing repair
   serves after the output registers' branch.
 - The changed reset scheme was not put to reviewers who had no part in it.
+- A reset's fall is synchronized by the second stage alone, which drives
+  the domain's reset tree: a fall within its setup time before an edge can
+  leave it metastable, and the clear of the outputs then comes late by the
+  resolution time. No failure rate was computed and no test covers it.
 - The solver's latency bound of 400 clocks holds for N = 6 and 7 only
   (specification, sections 1 and 6.5); the built N = 6 gives 332 clocks
   and N = 8 would give 413.
