@@ -44,7 +44,7 @@ define logged
 	fi
 endef
 
-.PHONY: all test model-test fault-cases directed release-faults function-signoff own-checks ci synth unit-counts floorplan pdn spares place cts groute route eco gds signoff check-floorplan decap-cap equivalence early picture clean-flow
+.PHONY: all test model-test fault-cases directed release-faults port-mutants function-signoff own-checks ci synth unit-counts floorplan pdn spares place cts groute route eco gds signoff check-floorplan decap-cap equivalence early picture clean-flow
 
 all: gds
 
@@ -177,9 +177,10 @@ own-checks: check-floorplan check-spares scan-sim xcheck xcheck-routed power-che
 
 # The test command: function checks with mutants, the model's own tests, the
 # directed benches, the tests of the mended faults on release 1.4, the
-# port-trace comparison with release 1.4 and its planted fault, the mutants
-# of the power gates, and the flow through placement with its checks
-test: model-test function-signoff fault-cases directed release-faults port-trace port-trace-fault gate-mutants ci
+# one-line mutants that a test must show at the ports, the port-trace
+# comparison with release 1.4 and its planted fault, the mutants of the
+# power gates, and the flow through placement with its checks
+test: model-test function-signoff fault-cases directed release-faults port-mutants port-trace port-trace-fault gate-mutants ci
 
 model-test:
 	python3 model/test_model.py
@@ -197,6 +198,11 @@ fault-cases:
 # Each test of a fault mended since release 1.4 must fail on its RTL
 release-faults:
 	scripts/release_faults.sh $(BUILD)/release_faults
+
+# Each one-line mutant in tests/mutants/ports.txt must fail the test named
+# for it
+port-mutants:
+	python3 scripts/port_mutants.py --list tests/mutants/ports.txt --build $(BUILD)/port_mutants
 
 function-signoff:
 	$(SIGNOFF) run signoff/$(TOP).toml --only lock,design,bench,coverage,mutants

@@ -105,9 +105,10 @@ outside it. Table 1a lists them with the directed benches, which the case
 format cannot express (tests/directed/, ``scripts/run_directed.sh``).
 ``make fault-cases`` and ``make directed`` run them in CI, and ``make
 release-faults`` takes the RTL of release 1.4 from the repository's history
-and requires each of them to fail on it (tests/release_faults.txt). Neither
-the sign-off command's coverage and mutant checks nor its netlist runs see
-these seven tests.
+and requires each test of a mended fault, the first seven rows, to fail on
+it (tests/release_faults.txt). ind_wdata tests no mended fault and is not
+run on release 1.4. Neither the sign-off command's coverage and mutant
+checks nor its netlist runs see these eight tests.
 
 =================  ==========================================================
 Test               Content
@@ -132,6 +133,12 @@ abut_reset         three abutted instances; the top one's core_rst_n falls
                    after an acknowledge; its outputs may change only at its
                    clocks' rising edges, and every sample that the next
                    instance captures must be one the first was given
+ind_wdata          48 indirect writes of a tap word, IND_WDATA_HI and
+                   IND_WDATA_LO written in three orders around IND_ADDR with
+                   idle clocks and reads between, e_reg_wdata zero outside
+                   write requests in 24 and a new value in every such clock
+                   in 24; both halves must read back before and after
+                   IND_CMD, and an indirect read must return the word
 =================  ==========================================================
 
 The twelve runs use the cases of release 1.3, in which three runs are
@@ -220,6 +227,23 @@ is pushed into the first place (pcc_refwin, fifo_last). The second place is
 then empty, and its flag is written by the next push into it before it is
 read. A hand-made copy of this mutant passed all twelve runs.
 
+One-line mutants that the twelve runs do not show have a test named for
+each in tests/mutants/ports.txt, and ``make port-mutants``
+(scripts/port_mutants.py) puts each mutant into a copy of the design files
+and requires its test to fail. The list holds one mutant: IND_WDATA_HI
+loaded when it is not written (pcc_regs, the load condition inverted). In
+the twelve runs the host writes IND_WDATA_HI and then IND_CMD in the next
+request, and reads neither IND_WDATA register back. The mutant holds the
+register in the write's take clock and loads e_reg_wdata in the next clock,
+the acknowledge clock, in which the host still holds the same value, so
+IND_CMD takes the right word and every run passes. ind_wdata reads both
+halves back and leaves idle clocks and other requests between the write
+and IND_CMD, and fails on the mutant in 140 of its 338 checks. A probe of
+the same inversion on the loads of CTRL, IND_ADDR and IND_WDATA_LO, run
+once and not kept in the list, found each failing the twelve runs; ind_wdata
+also fails on the IND_ADDR and IND_WDATA_LO inversions and passes on the
+CTRL inversion, which it does not test.
+
 The gates of the power section (specification, table 14.3) each get two
 hand-made mutants, the gate's enable tied to 1 and tied to 0
 (``make gate-mutants``, scripts/gate_mutants.py, gates listed in
@@ -279,6 +303,8 @@ reset-outputs       the paths from each reset's last synchronizer stage
 fault-cases,        the five fault cases and the directed benches of table
 directed            1a, and reset_bypass, which holds test_mode high and
                     checks that each reset port acts directly
+port-mutants        each one-line mutant of tests/mutants/ports.txt in a
+                    copy of the design files; its test must fail
 power-breakdown     power by unit and group for the whole workload run and
                     the full-load window; the groups must add up to the
                     timer's total within 0.2%
@@ -303,7 +329,10 @@ and the races run where an indirect command ends sooner. It runs in CI (make tes
 also runs ``make port-trace-fault``,
 which plants a w_desc_tready that rises one clock late after each
 initialization and passes only when the comparison fails on that port. The
-locked bench passes that fault. The power breakdown was seen to fail once
+locked bench passes that fault. port-mutants runs in CI only, not in the
+own checks of make signoff; it was seen to fail on a list with an old text
+that the named line does not hold, a mutant named with reset_bypass, which
+passes on it, and a bench that does not exist. The power breakdown was seen to fail once
 when the rows of the correlator accumulators were taken out of the timer's
 per-cell file (34.155 against 36.041 mW); it is a measurement for the run
 records and is not in the own checks.
@@ -327,6 +356,13 @@ are planted only in a release run.
   the cases refuse a load (specification, section 9.1), and no case within
   the model's rules can show them. The sign-off draw of release 1.3 put no
   mutant on those lines.
+- The twelve runs write each register just before the request that uses
+  it, in back-to-back requests, and read IND_WDATA back in none of them. A
+  register that loads out of turn only in the clock after its write's take
+  clock, while the host still holds the data, passes them. ind_wdata covers
+  IND_WDATA_LO and IND_WDATA_HI against this; CTRL and IND_ADDR have no
+  such directed bench, and the probe of section 3 showed only that the
+  twelve runs catch an inverted load of either.
 - The hand-off waits for the end of a period of full length after a burst's
   end, not for the correlators to go idle (review finding E5). While every
   valid comes early no burst hands off, so the beats of ended bursts wait,

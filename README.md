@@ -92,7 +92,7 @@ port trace against release 1.4 with every difference tied to a mend; views
 rebuilt (LEF footprint and pins unchanged); sign-off with --record at both
 grades and every own check passed (runs/release_1_5.rst), and the release
 run at both grades with every own check after it. After the release commit
-234aa18, main changes documents and records only: the specification and
+234aa18, main changes documents, records and tests only, and no RTL: the specification and
 interface now settle nine points that a reader of the ports had to guess
 (the window's input buffer, one sample per timestamp, the guard's count,
 the second waiting burst's hand-off, a reference word's deadline, the south
@@ -101,10 +101,16 @@ access bound in clocks, two status beats in one clock), each read from the
 RTL of 234aa18. The documents also name the edge at which a reset asserts
 in one way, as the RTL of 234aa18 acts: edge 0, the first rising edge after
 the port falls, so that a pulse between two rising edges resets the domain
-for one clock (specification, section 2).
+for one clock (specification, section 2). The directed bench ind_wdata reads
+IND_WDATA_HI and IND_WDATA_LO back and writes the tap store with idle clocks
+and other requests between the write of each half and IND_CMD. `make
+port-mutants` puts each one-line mutant of tests/mutants/ports.txt into a
+copy of the RTL and requires the test named for it to fail: IND_WDATA_HI
+loaded when it is not written, which passed every earlier test in CI, fails
+ind_wdata in 140 of its 338 checks (doc/verification.rst, section 3).
 
 Open:
-- The five fault cases and the three directed benches run outside the
+- The five fault cases and the four directed benches run outside the
   sign-off command's twelve runs, whose cases are all locked, so its
   coverage, mutant and netlist checks do not see them (doc/verification.rst,
   section 2).
@@ -130,6 +136,10 @@ Open:
 - The hold assertions on the FIR estimate and the interpolator's Q input
   and products also accept the reset value; a mutant that loads zero out
   of turn would pass them (doc/verification.rst, section 3).
+- The twelve runs write each register just before the request that uses
+  it and read IND_WDATA back in none of them, so a register that loads out
+  of turn while the host still holds its data passes them. ind_wdata covers
+  the IND_WDATA registers only (doc/verification.rst, section 5).
 - A formal comparison of the release 1.4 and 1.5 RTL was not run; the
   port-trace comparison covers the twelve runs only.
 - Synthesis infers no clock gate for most enabled registers in the whole
@@ -159,7 +169,8 @@ It runs the model's tests, the sign-off command's lock, design, bench,
 coverage and mutant checks, the five fault cases (`make fault-cases`), the
 directed benches (`make directed`), the tests of the mended faults on the
 release 1.4 RTL, each of which must fail there (`make release-faults`), the
-port-trace comparison with release 1.4 and its planted fault, the
+one-line mutants that a test must show at the ports (`make port-mutants`),
+the port-trace comparison with release 1.4 and its planted fault, the
 hand-made mutants of the power gates, and the flow through placement with
 the floorplan check, equivalence of the placed netlist to the RTL and the
 sign-off command's early check of both grades, in about 20 minutes at 4
